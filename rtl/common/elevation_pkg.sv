@@ -1,0 +1,49 @@
+// Sizes, operation codes and word layouts shared by every level.
+package elevation_pkg;
+
+    // SIZING
+    localparam int UPDATE_QUEUE_DEPTH = 16;     // tile queue entries, 8 to 32
+    localparam int POINT_CREDITS      = 4;      // dispatch input buffer, front end side
+
+    // SCAN CHAINS PER LEVEL
+    localparam int TOP_SCAN_CHAINS  = 8;
+    localparam int FE_SCAN_CHAINS   = 16;
+    localparam int TILE_SCAN_CHAINS = 16;
+    localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + FE_SCAN_CHAINS + 4 * TILE_SCAN_CHAINS;
+
+    // POINT WORD KINDS (pt_data[63:62])
+    localparam logic [1:0] PT_POINT = 2'd0;
+    localparam logic [1:0] PT_START = 2'd1;
+    localparam logic [1:0] PT_END   = 2'd2;
+
+    // TILE OPERATIONS (upd_op)
+    localparam logic [2:0] OP_POINT   = 3'd0;
+    localparam logic [2:0] OP_READ    = 3'd1;
+    localparam logic [2:0] OP_CLEAR   = 3'd2;
+    localparam logic [2:0] OP_REFRESH = 3'd3;
+    localparam logic [2:0] OP_FRAME   = 3'd4;
+
+    // POINT PAYLOAD FIELDS (pt_data and upd_data)
+    localparam int F_ROW_LSB    = 0;    // [6:0] ring row
+    localparam int F_COL_LSB    = 7;    // [12:7] column, or [11:7] column pair
+    localparam int F_VOID_R1    = 13;
+    localparam int F_VOID_C1    = 14;
+    localparam int F_FX_LSB     = 15;   // [18:15]
+    localparam int F_FY_LSB     = 19;   // [22:19]
+    localparam int F_WRANGE_LSB = 23;   // [30:23]
+    localparam int F_HEIGHT_LSB = 31;   // [46:31]
+    localparam int F_TAG_LSB    = 13;   // READ: [20:13] {track, window row}
+
+    localparam int UPD_DATA_BITS = 47;
+
+    // CELL WORD
+    localparam int SUM_BITS    = 36;
+    localparam int WEIGHT_BITS = 20;
+    localparam int AGE_BITS    = 8;
+    localparam int AGE_LIMIT   = 32;    // an age difference of 32 or more is empty
+
+    // MBIST
+    localparam int MACRO_COUNT = 35;
+    localparam int MARCH_WORDS = 256;
+
+endpackage
