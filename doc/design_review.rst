@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a
+failing case, was checked against the plan, and changed it. A second reading of
+the plan and the requirements raised the S cases, which were settled in the
+specification (doc/interface.rst) before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Raster order sends runs of 20 to 60 points into one cell, so into one
+       bank of every tile. At two bank cycles an update the tiles fall to
+       about 0.5 points per cycle.
+     - high
+     - An update whose cell is between read and write takes the in-flight
+       result through the forward path and skips its read. Each update still
+       writes once, so a run costs one read and one write per point, at one
+       point per cycle (the queue merge of the plan was dropped, see S1).
+     - bench run ``same_cell`` (64 points into one cell); ``workload``
+       figure points_per_cycle
+   * - R2
+     - At depth 8 the credit loop of about 10 cycles limits dispatch to 0.8
+       points per cycle before any bank wait, and a depth chosen by cell count
+       alone could land there.
+     - medium
+     - Depths are first screened by the workload run (0.7 with margin); the
+       cell count picks among those that pass.
+     - workload runs at depths 8, 16 and 32 (runs/)
+   * - R3
+     - Random bank contents at power-up, or all-ones words left by a core
+       reset during MBIST, read as recent, heavily weighted cells.
+     - high
+     - After every core reset all 35 macros are written to zero before any
+       point is accepted, the seed table is refilled and a configuration
+       transfer is requested. ``disp_tready`` stays low until all three end.
+     - bench runs ``random_start`` and ``reset_mbist``
+   * - R4
+     - An unsigned scroll reads a step back by one row (pose noise at a stop)
+       as a huge advance and clears the grid every other frame.
+     - high
+     - The row base is 16 bits and the scroll is its signed difference: far
+       rows cleared for k > 0, near rows for k < 0, all for abs(k) >= 128.
+     - bench run ``scroll`` (k = 0, +1, -1, +127, -127, +128, -128, +129, -129)
+   * - R5
+     - After a failing run, a start followed by a quick status read can see
+       the old done with the new (cleared) fail bits, which reads as a pass.
+     - medium
+     - Writing start clears done at once. Done is set only by the synchronized
+       completion event of that run, and the fail bits read zero unless done.
+     - bench run ``mbist_repeat`` (back-to-back runs, STATUS polled every
+       fabric cycle)
+   * - R6
+     - Footprint corners beyond window row 127 or column 63 wrap into the
+       opposite edge of the ring.
+     - medium
+     - The front end marks such corners void. The tile writes nothing for a
+       void corner and returns the credit.
+     - bench run ``edges``
+   * - R7
+     - Refresh restamps a live cell's age, so a stale height survives up to
+       63 frames.
+     - medium
+     - Refresh only empties cells whose age difference is 32 or more and
+       leaves every other cell untouched.
+     - bench run ``aging`` (a cell unobserved for 40 frames across its refresh)
+   * - R8
+     - Decay can give W = 0 with S non-zero, which later corrupts the height.
+     - medium
+     - S and W are scaled and rounded alike, and a cell whose scaled W is zero
+       is written empty.
+     - bench run ``aging`` (a cell decayed to zero weight, then updated)
+   * - R9
+     - The plan's first sizes miss 53% utilization, and the tile does not fit
+       the short leg.
+     - medium
+     - Each partition is sized from its own synthesis as (cells + macros) /
+       0.53 plus the hold buffers at macro inputs, and the die height follows
+       from the tile's height.
+     - floorplan check in CI; first placement of every level (runs/)
+   * - S1
+     - With updates merged in the queue, a cell near full weight is halved
+       once or twice depending on bank contention, so one frame can give two
+       profiles and no model predicts them.
+     - high
+     - No merging in the queue. Every update is applied alone, in order,
+       with its own halving decision.
+     - bench run ``saturate`` (W near its maximum, repeated updates under
+       contention)
+   * - S2
+     - An update that skipped its read had no write slot of its own, so its
+       write could collide with another cell's read in the single-port bank.
+     - high
+     - Every update, forwarded or not, reserves its write slot when it is
+       selected, and each in-flight result stays available for forwarding.
+     - bench runs ``same_cell`` and ``workload``; latency assertion in the tile
+   * - S3
+     - "Idle" allowed a configuration change or MBIST between two image lines,
+       so one frame could use two configurations or lose a line to MBIST.
+     - high
+     - Requests are taken only at a frame boundary, and ``disp_tready`` is held
+       low from the next ``disp_tlast`` until the request is done.
+     - bench run ``mid_frame_requests``
+   * - S4
+     - A core reset alone cleared the fail flops but left the fabric copy of
+       done set, which reads as a pass; a reset during a run left done low
+       for ever.
+     - high
+     - A core reset clears the fabric copies of done and busy and sets
+       MBIST_ABORTED, which the next start clears. Fail bits read zero unless
+       done is set.
+     - bench run ``reset_mbist``
+   * - S5
+     - Readout responses could come back out of order across banks, and the
+       response carried no tag.
+     - medium
+     - The readout keeps one READ outstanding, and each response carries its
+       tag {track, window row}, from which the snapshot address is formed.
+     - bench run ``workload`` (profiles checked against the model)
