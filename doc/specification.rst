@@ -1,0 +1,235 @@
+Wheel-track elevation accumulator
+=================================
+
+The accumulator turns rectified stereo disparity into a scrolling elevation grid
+of the road ahead and streams a height and variance profile along the two wheel
+tracks to the suspension controller. It runs at 943 ps (1.06 GHz) at the slow
+corner of ASAP7 (SS, 0.63 V, 100 C), with hold also closed at FF. It is built as
+a top level with five hardened partitions, one front end and four copies of one
+grid tile, and holds 35 SRAM macros, memory BIST and full scan.
+
+Everything seen at the ports and registers, with the arithmetic, is specified in
+doc/interface.rst. This note covers the structure, the clocks, the floorplan
+and the budgets.
+
+Data flow
+---------
+
+A pixel enters on the disparity stream at most once a cycle. The front end
+triangulates it with a reciprocal of its disparity, rotates and translates the
+point into the grid window with the frame's pose, computes a range weight and
+the bilinear fractions of its 2x2 footprint, and writes one 64-bit point word
+into the point FIFO. Pixels with too small a disparity, or outside the window,
+are dropped there.
+
+The window has 128 rows (forward, a ring indexed modulo 128) by 64 columns
+(lateral). Tile ``{row[0], col[0]}`` owns the cells of that parity, so the four
+corners of a footprint land in four different tiles. The dispatch in the top
+pops a point word and sends it to all four tiles at once, and each tile turns
+it into one cell update of its own corner and fuses it by read-modify-write.
+
+At the end of a frame the readout reads 128 cells along each of the two track
+columns, divides out height and variance, writes 256 entries into the snapshot
+SRAM and streams them as 128 beats of 64 bits.
+
+The peak rate is one point per cycle. Two 8-MP pairs at 30 frames per second
+need 0.45 points per cycle, and the block is specified to sustain 0.7 on the
+testbench's road-scene workload.
+
+Levels, units and memories
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (signoff name)
+     - Instances
+     - Units
+     - Macros
+   * - ``elevation_accumulator`` (top)
+     - 1
+     - dispatch, row clear and refresh, readout with divider, snapshot, profile
+       stream, AHB-Lite slave and registers, configuration transfer, core
+       control, MBIST controller, reset synchronizers
+     - ``u_snapshot`` (``fakeram7_256x32``)
+   * - ``front_end``
+     - ``u_front_end``
+     - disparity receiver and header parser, reciprocal with seed table and seed
+       fill, triangulation, pose transform, grid mapping and weights, point FIFO
+     - ``u_seed_table`` (``fakeram7_64x28``), ``u_point_fifo``
+       (``fakeregfile_128x64``)
+   * - ``grid_tile``
+     - ``u_tile0`` to ``u_tile3``
+     - input register, update queue, bank scheduler, eight bank collars, lazy
+       decay, accumulate with same-cell forwarding, read response
+     - ``u_bank0`` to ``u_bank7`` (``fakeram_256x64``)
+
+Every macro and synchronizer sits behind a wrapper module. The design uses no
+clock gates. The kit ships no model for ``fakeram7_64x28``, a regfile model with
+the wrong ports, and fakeram models that OR a write into the old word, so the
+project keeps its own model of every macro in sim/macros/.
+
+The sizing parameter is the tile's ``UPDATE_QUEUE_DEPTH`` (elevation_pkg, 8 to
+32). It is chosen by the workload run first and by cell count second (see
+runs/).
+
+Tile pipeline
+-------------
+
+A cell is one 64-bit word: a signed weighted height sum S (36 bits), a weight W
+(20 bits) and an age (8 bits, the frame number of its last update). Tile-local
+row ``tr = row >> 1`` and column ``tc = col >> 1`` select bank
+``(tc[2:0] + tr[2:0]) mod 8`` and word ``{tr, tc[4:3]}``, so a run of columns
+walks across all eight banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - tile input register
+   * - 1
+     - update queue write
+   * - 2
+     - scheduler selects an entry, reserves its write slot, bank address register
+   * - 3
+     - BIST mux, macro read
+   * - 4
+     - read data register (first register after ``rd_out``)
+   * - 5, 6
+     - lazy decay of S and W by the table factor of the age difference
+   * - 7
+     - forward select, halving, accumulate ``S + w*h`` and ``W + w``
+   * - 8
+     - write data register, BIST mux, macro write
+
+A bank is single-port, so an update costs it a read cycle and a write cycle.
+Raster order puts runs of 20 to 60 consecutive points into one cell, which at
+two bank cycles each would hold the block near 0.5 points per cycle. An update
+whose cell is already between read and write therefore skips the read and
+takes the predecessor's result through the forward path at cycle 7. Each update
+keeps its own write slot, reserved when it is selected, and is applied alone
+with its own halving decision, so the result never depends on contention.
+
+Front end pipeline
+------------------
+
+The header carries the pose and the window's row base. The calibration
+constants (focal length times baseline, baseline, principal point, image width,
+weight gain, minimum disparity, reference variance and track columns) are AHB
+registers, copied into the core by a configuration transfer. The reciprocal
+takes a 27-bit seed from the 64-entry table and refines it by one Newton-Raphson
+step. Every multiplier is split over two or three pipeline stages. The pipeline
+never stalls: ``disp_tready`` falls early enough that the point FIFO (128 words)
+can take every pixel already in flight.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty setup / hold
+     - Domain
+   * - core
+     - ``core_clk``
+     - 943 ps
+     - 25 / 8 ps
+     - everything but the AHB slave
+   * - fabric
+     - ``fabric_clk``
+     - 2.5 ns, asynchronous to core
+     - 75 / 8 ps
+     - AHB-Lite slave and its registers
+   * - scan shift
+     - both
+     - 10 ns
+     - 300 / 8 ps
+     - shift mode only
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Purpose
+   * - ``func``
+     - ``scan_en = 0``, ``scan_mode = 0``, BIST selects 0
+     - normal operation
+   * - ``mbist``
+     - ``scan_en = 0``, ``scan_mode = 0``, BIST selects 1
+     - March C- over all 35 macros at the core clock
+   * - ``shift``
+     - ``scan_en = 1``, ``scan_mode = 1``
+     - scan shift at 100 MHz on both clocks
+
+Signals between the two domains are single-bit levels through two-flop
+synchronizers, or data held stable behind a four-phase handshake (configuration
+transfer) or behind a synchronized completion event (MBIST results). Each reset
+pin has its own synchronizer, and the top hands the synchronized core reset to
+each partition, which registers it once more.
+
+Memory BIST
+-----------
+
+The March C- controller in the top broadcasts one operation a cycle (read or
+write, data background, address over 256 words) through pipeline registers to a
+collar beside every macro. A collar ignores addresses beyond its macro's depth,
+so all 35 macros run in one pass of 10 x 256 operations plus the pipeline
+latency, well inside the specification's 12,000 core cycles.
+
+* Exactly one 2:1 mux of test logic sits in front of every macro input pin,
+  selected by a static register (``bist_en``).
+* ``rd_out`` goes straight into the functional read data register. The compare
+  and the sticky fail flop read that register.
+* After every core reset the controller runs one write-zero pass, so every
+  macro starts at zero (an empty grid) whatever it held before.
+
+Floorplan
+---------
+
+The outline is an L: a northeast notch of 40% of the width and 45% of the
+height is left for the lockstep safety processor. The south band over the full
+width is the long leg, and the west 60% of the width is the short leg.
+
+::
+
+    y=H    +---------+-------+-----------+
+           |  front  |  hub  |  tile 3   |        notch
+           |  end    |       |  (MX)     |
+    0.55H  +---------+-------+-----------+-------------------+
+           |  spine: dispatch, credit, response and BIST nets  |
+           +-----------+-----------+-----------+---------------+
+           |  tile 0   |  tile 1   |  tile 2   |
+           +-----------+-----------+-----------+---------------+
+           |  south strip: profile, AHB-Lite, test and reset pins
+    y=0    +---------------------------------------------------+
+           x=0                                              x=W
+
+* The front end lies against the west edge beside the disparity pins, with its
+  output edge facing the hub.
+* The hub holds dispatch, row clear, readout, the snapshot SRAM and the MBIST
+  controller.
+* Tiles 0 to 2 sit side by side in the long leg with their pins on the north
+  edge. Tile 3 is mirrored (MX) so that its pin edge faces the same spine.
+  M7 runs vertically, so east-west top-level wiring uses the spine.
+* Channels between partitions are at most 12 um and hold only repeaters and
+  pipeline flops. No pins go on the notch edges.
+* Inside a tile the banks stand in two facing pairs of two-high stacks, each
+  pair mirrored so that both pin edges face the logic between them. The
+  collar registers sit at the pin edge.
+
+Partitions route on M1 to M6, with their power pins on M6. The top routes
+signals on M7 and its power grid on M7 to M9, with M8 and M9 for power only.
+
+Power and IR drop
+-----------------
+
+The specification allows a 3% static drop per rail in all. We give 1% to each
+partition (its own grid from its M6 pins down) and 2% to the top (from the
+supply bumps to the partition pins), since the two drops add. The drop analysis
+charges 1.5 mW to each 256x64 macro and 0.5 mW to every other macro.

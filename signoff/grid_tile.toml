@@ -1,0 +1,29 @@
+include = "signoff/grid_tile.limits.toml"
+design = "designs/grid_tile.json"
+
+[files]
+synth = "build/grid_tile/synth.v"
+odb = "build/grid_tile/final.odb"
+gds = "build/grid_tile/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grid_tile_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/grid_tile_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grid_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
