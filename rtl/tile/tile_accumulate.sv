@@ -1,0 +1,135 @@
+// Accumulate loop, result history for forwarding, bank write data and READ response.
+module tile_accumulate (
+    input  logic               clk,
+    input  logic               rst_q,
+    input  logic [7:0]         frame,
+
+    // STAGE 4
+    input  logic [35:0]        operand_sum,
+    input  logic [19:0]        operand_weight,
+    input  logic               operand_empty,
+    input  logic               chain,              // operand is the previous result
+    input  logic               accumulate_update,
+    input  logic [11:0]        weight,             // zero unless an update
+    input  logic signed [27:0] weighted_height,
+    output logic               refresh_empty,
+
+    // STAGE 5
+    output logic [63:0]        write_data,
+    output logic [35:0]        history_sum    [4],
+    output logic [19:0]        history_weight [4],
+    output logic [3:0]         history_empty,
+    input  logic               response_valid,
+    input  logic [7:0]         response_tag,
+
+    // READ RESPONSE
+    output logic               rsp_valid,
+    output logic [7:0]         rsp_tag,
+    output logic [35:0]        rsp_sum,
+    output logic [19:0]        rsp_weight
+);
+
+    logic [35:0] result_sum;
+    logic [19:0] result_weight;
+    logic [7:0]  result_age;
+    logic        result_empty;
+
+    // OPERAND
+    logic [35:0] current_sum;
+    logic [19:0] current_weight;
+    logic        current_empty;
+
+    assign current_sum    = chain ? result_sum : operand_sum;
+    assign current_weight = chain ? result_weight : operand_weight;
+    assign current_empty  = chain ? result_empty : operand_empty;
+    assign refresh_empty  = current_empty;
+
+    // UPDATE
+    // Both the plain and the halved sums are formed at once, and the carry out
+    // of W + w picks one, which keeps the loop to one adder and a mux.
+    logic [20:0] weight_total;
+    logic [19:0] weight_halved;
+    logic [35:0] height_term;
+    logic [35:0] sum_total;
+    logic [35:0] sum_halved;
+    logic        halve;
+
+    assign weight_total  = {1'b0, current_weight} + {9'd0, weight};
+    assign weight_halved = {1'b0, current_weight[19:1]} + {8'd0, weight};
+    assign height_term   = 36'(weighted_height);
+    assign sum_total     = current_sum + height_term;
+    assign sum_halved    = {current_sum[35], current_sum[35:1]} + height_term;
+    assign halve         = weight_total[20];
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            result_sum    <= 36'd0;
+            result_weight <= 20'd0;
+            result_age    <= 8'd0;
+            result_empty  <= 1'b1;
+        end else begin
+            result_sum    <= halve ? sum_halved : sum_total;
+            result_weight <= halve ? weight_halved : weight_total[19:0];
+            result_age    <= accumulate_update ? frame : 8'd0;
+            result_empty  <= current_empty & ~accumulate_update;
+        end
+    end
+
+    assign write_data = {result_age, result_weight, result_sum};
+
+    // HISTORY
+    // Slot n holds the result produced n + 1 cycles before the forwarding operation
+    // loads its operand, which covers producers up to five issues back.
+    logic [35:0] older_sum    [3];
+    logic [19:0] older_weight [3];
+    logic [2:0]  older_empty;
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            for (int i = 0; i < 3; i++) begin
+                older_sum[i]    <= 36'd0;
+                older_weight[i] <= 20'd0;
+            end
+            older_empty <= 3'b111;
+        end else begin
+            older_sum[0]    <= result_sum;
+            older_weight[0] <= result_weight;
+            older_empty[0]  <= result_empty;
+            for (int i = 1; i < 3; i++) begin
+                older_sum[i]    <= older_sum[i-1];
+                older_weight[i] <= older_weight[i-1];
+                older_empty[i]  <= older_empty[i-1];
+            end
+        end
+    end
+
+    assign history_sum[0]    = result_sum;
+    assign history_weight[0] = result_weight;
+    assign history_empty[0]  = result_empty;
+
+    always_comb begin
+        for (int i = 1; i < 4; i++) begin
+            history_sum[i]    = older_sum[i-1];
+            history_weight[i] = older_weight[i-1];
+            history_empty[i]  = older_empty[i-1];
+        end
+    end
+
+    // READ RESPONSE
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            rsp_valid  <= 1'b0;
+            rsp_tag    <= 8'd0;
+            rsp_sum    <= 36'd0;
+            rsp_weight <= 20'd0;
+        end else begin
+            rsp_valid <= response_valid;
+            if (response_valid) begin
+                rsp_tag    <= response_tag;
+                rsp_sum    <= result_sum;
+                rsp_weight <= result_weight;
+            end
+        end
+    end
+
+endmodule
