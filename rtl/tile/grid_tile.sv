@@ -83,7 +83,8 @@ module grid_tile
     end
 
     // DECODE
-    logic        new_update;
+    logic        new_point;
+    logic        new_zero;
     logic        new_read;
     logic        new_clear;
     logic        new_refresh;
@@ -99,7 +100,8 @@ module grid_tile
         .valid        (upd_valid_q),
         .op           (upd_op_q),
         .data         (upd_data_q),
-        .is_update    (new_update),
+        .is_point     (new_point),
+        .weight_zero  (new_zero),
         .is_read      (new_read),
         .is_clear     (new_clear),
         .is_refresh   (new_refresh),
@@ -113,20 +115,20 @@ module grid_tile
 
     // UPDATE QUEUE
     logic        pop;
+    logic        bypass;
     logic        head_valid;
     logic [48:0] head_entry;
-    logic        queue_empty_after;
 
     tile_queue u_queue (
-        .clk         (clk),
-        .rst_q       (rst_q),
-        .push        (upd_valid_q),
-        .push_entry  ({new_update, new_read, new_clear, new_refresh, new_frame,
-                       new_bank, new_word, new_footprint, new_range, new_payload}),
-        .pop         (pop),
-        .head_valid  (head_valid),
-        .head_entry  (head_entry),
-        .empty_after (queue_empty_after)
+        .clk          (clk),
+        .rst_q        (rst_q),
+        .arrive       (upd_valid_q),
+        .bypass       (bypass),
+        .arrive_entry ({new_point & ~new_zero, new_read, new_clear, new_refresh, new_frame,
+                        new_bank, new_word, new_footprint, new_range, new_payload}),
+        .pop          (pop),
+        .head_valid   (head_valid),
+        .head_entry   (head_entry)
     );
 
     logic        head_update;
@@ -152,9 +154,11 @@ module grid_tile
     logic [7:0] read_word;
     logic [7:0] write_word;
     logic [7:0] data_select;
-    logic       decay_clear;
-    logic [3:0] decay_forward;
+    logic       merge_clear;
+    logic [3:0] merge_forward;
     logic       chain;
+    logic       previous;
+    logic       direct;
     logic       accumulate_update;
     logic       response_valid;
     logic [7:0] response_tag;
@@ -173,6 +177,17 @@ module grid_tile
         .head_word         (head_word),
         .head_tag          (head_payload[7:0]),
         .pop               (pop),
+        .arrive            (upd_valid_q),
+        .arrive_point      (new_point),
+        .arrive_zero       (new_zero),
+        .arrive_read       (new_read),
+        .arrive_clear      (new_clear),
+        .arrive_refresh    (new_refresh),
+        .arrive_frame      (new_frame),
+        .arrive_bank       (new_bank),
+        .arrive_word       (new_word),
+        .arrive_tag        (new_payload[7:0]),
+        .bypass            (bypass),
         .issue_update      (issue_update),
         .credit            (upd_credit),
         .frame             (frame),
@@ -182,14 +197,14 @@ module grid_tile
         .read_word         (read_word),
         .write_word        (write_word),
         .data_select       (data_select),
-        .decay_clear       (decay_clear),
-        .decay_forward     (decay_forward),
+        .merge_clear       (merge_clear),
+        .merge_forward     (merge_forward),
         .chain             (chain),
+        .previous          (previous),
+        .direct            (direct),
         .accumulate_update (accumulate_update),
         .response_valid    (response_valid),
-        .response_tag      (response_tag),
-        .fresh_update      (new_update & queue_empty_after),
-        .fresh_cell        ({new_bank, new_word})
+        .response_tag      (response_tag)
     );
 
     // WEIGHT PIPELINE
@@ -200,9 +215,9 @@ module grid_tile
         .clk             (clk),
         .rst_q           (rst_q),
         .issue_update    (issue_update),
-        .head_footprint  (head_footprint),
-        .head_range      (head_range),
-        .head_height     (head_payload),
+        .footprint       (head_valid ? head_footprint : new_footprint),
+        .range_weight    (head_valid ? head_range : new_range),
+        .height          (head_valid ? head_payload : new_payload),
         .weight          (weight),
         .weighted_height (weighted_height)
     );
@@ -354,9 +369,9 @@ module grid_tile
     );
 
     // DECAY
-    logic [35:0] operand_sum;
-    logic [19:0] operand_weight;
-    logic        operand_empty;
+    logic [35:0] decayed_sum;
+    logic [19:0] decayed_weight;
+    logic        decayed_empty;
     logic [35:0] history_sum    [4];
     logic [19:0] history_weight [4];
     logic [3:0]  history_empty;
@@ -367,14 +382,14 @@ module grid_tile
         .frame          (frame),
         .bank_data      (bank_data),
         .data_select    (data_select),
-        .decay_clear    (decay_clear),
-        .decay_forward  (decay_forward),
+        .merge_clear    (merge_clear),
+        .merge_forward  (merge_forward),
         .history_sum    (history_sum),
         .history_weight (history_weight),
         .history_empty  (history_empty),
-        .operand_sum    (operand_sum),
-        .operand_weight (operand_weight),
-        .operand_empty  (operand_empty)
+        .decayed_sum    (decayed_sum),
+        .decayed_weight (decayed_weight),
+        .decayed_empty  (decayed_empty)
     );
 
     // ACCUMULATE
@@ -382,10 +397,12 @@ module grid_tile
         .clk               (clk),
         .rst_q             (rst_q),
         .frame             (frame),
-        .operand_sum       (operand_sum),
-        .operand_weight    (operand_weight),
-        .operand_empty     (operand_empty),
+        .decayed_sum       (decayed_sum),
+        .decayed_weight    (decayed_weight),
+        .decayed_empty     (decayed_empty),
         .chain             (chain),
+        .previous          (previous),
+        .direct            (direct),
         .accumulate_update (accumulate_update),
         .weight            (weight),
         .weighted_height   (weighted_height),

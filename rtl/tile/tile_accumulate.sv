@@ -4,17 +4,19 @@ module tile_accumulate (
     input  logic               rst_q,
     input  logic [7:0]         frame,
 
-    // STAGE 4
-    input  logic [35:0]        operand_sum,
-    input  logic [19:0]        operand_weight,
-    input  logic               operand_empty,
-    input  logic               chain,              // operand is the previous result
+    // STAGE 5
+    input  logic [35:0]        decayed_sum,
+    input  logic [19:0]        decayed_weight,
+    input  logic               decayed_empty,
+    input  logic               chain,              // operand is the last result
+    input  logic               previous,           // operand is the result before it
+    input  logic               direct,             // operand is the decayed cell
     input  logic               accumulate_update,
     input  logic [11:0]        weight,             // zero unless an update
     input  logic signed [27:0] weighted_height,
     output logic               refresh_empty,
 
-    // STAGE 5
+    // STAGE 6
     output logic [63:0]        write_data,
     output logic [35:0]        history_sum    [4],
     output logic [19:0]        history_weight [4],
@@ -29,6 +31,9 @@ module tile_accumulate (
     output logic [19:0]        rsp_weight
 );
 
+    logic [35:0] older_sum    [3];
+    logic [19:0] older_weight [3];
+    logic [2:0]  older_empty;
     logic [35:0] result_sum;
     logic [19:0] result_weight;
     logic [7:0]  result_age;
@@ -39,27 +44,48 @@ module tile_accumulate (
     logic [19:0] current_weight;
     logic        current_empty;
 
-    assign current_sum    = chain ? result_sum : operand_sum;
-    assign current_weight = chain ? result_weight : operand_weight;
-    assign current_empty  = chain ? result_empty : operand_empty;
+    assign current_sum    = ({36{chain}} & result_sum) | ({36{previous}} & older_sum[0])
+                          | ({36{direct}} & decayed_sum);
+    assign current_weight = ({20{chain}} & result_weight) | ({20{previous}} & older_weight[0])
+                          | ({20{direct}} & decayed_weight);
+    assign current_empty  = (chain & result_empty) | (previous & older_empty[0])
+                          | (direct & decayed_empty);
     assign refresh_empty  = current_empty;
 
     // UPDATE
-    // Both the plain and the halved sums are formed at once, and the carry out
-    // of W + w picks one, which keeps the loop to one adder and a mux.
+    // Both the plain and the halved sums are formed at once, and the carry out of
+    // W + w picks one. The sums are carry-select, split at bit 18, to keep the loop
+    // short.
     logic [20:0] weight_total;
     logic [19:0] weight_halved;
     logic [35:0] height_term;
-    logic [35:0] sum_total;
-    logic [35:0] sum_halved;
+    logic [35:0] sum_halved_operand;
     logic        halve;
 
-    assign weight_total  = {1'b0, current_weight} + {9'd0, weight};
-    assign weight_halved = {1'b0, current_weight[19:1]} + {8'd0, weight};
-    assign height_term   = 36'(weighted_height);
-    assign sum_total     = current_sum + height_term;
-    assign sum_halved    = {current_sum[35], current_sum[35:1]} + height_term;
-    assign halve         = weight_total[20];
+    assign weight_total       = {1'b0, current_weight} + {9'd0, weight};
+    assign weight_halved      = {1'b0, current_weight[19:1]} + {8'd0, weight};
+    assign height_term        = 36'(weighted_height);
+    assign sum_halved_operand = {current_sum[35], current_sum[35:1]};
+    assign halve              = weight_total[20];
+
+    logic [18:0] total_low;
+    logic [17:0] total_high;
+    logic [17:0] total_high_carry;
+    logic [18:0] halved_low;
+    logic [17:0] halved_high;
+    logic [17:0] halved_high_carry;
+    logic [35:0] sum_total;
+    logic [35:0] sum_halved;
+
+    assign total_low         = {1'b0, current_sum[17:0]} + {1'b0, height_term[17:0]};
+    assign total_high        = current_sum[35:18] + height_term[35:18];
+    assign total_high_carry  = current_sum[35:18] + height_term[35:18] + 18'd1;
+    assign halved_low        = {1'b0, sum_halved_operand[17:0]} + {1'b0, height_term[17:0]};
+    assign halved_high       = sum_halved_operand[35:18] + height_term[35:18];
+    assign halved_high_carry = sum_halved_operand[35:18] + height_term[35:18] + 18'd1;
+
+    assign sum_total  = {total_low[18] ? total_high_carry : total_high, total_low[17:0]};
+    assign sum_halved = {halved_low[18] ? halved_high_carry : halved_high, halved_low[17:0]};
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
@@ -78,11 +104,8 @@ module tile_accumulate (
     assign write_data = {result_age, result_weight, result_sum};
 
     // HISTORY
-    // Slot n holds the result produced n + 1 cycles before the forwarding operation
-    // loads its operand, which covers producers up to five issues back.
-    logic [35:0] older_sum    [3];
-    logic [19:0] older_weight [3];
-    logic [2:0]  older_empty;
+    // Slot n holds the result made n cycles before the current one. The decay merge
+    // takes slots 0 to 3 for producers three to six issues back.
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin

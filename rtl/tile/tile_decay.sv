@@ -11,16 +11,16 @@ module tile_decay
     input  logic [7:0]  data_select,
 
     // STAGE 3
-    input  logic        decay_clear,
-    input  logic [3:0]  decay_forward,
+    input  logic        merge_clear,
+    input  logic [3:0]  merge_forward,
     input  logic [35:0] history_sum    [4],
     input  logic [19:0] history_weight [4],
     input  logic [3:0]  history_empty,
 
-    // STAGE 4
-    output logic [35:0] operand_sum,
-    output logic [19:0] operand_weight,
-    output logic        operand_empty
+    // STAGE 5
+    output logic [35:0] decayed_sum,
+    output logic [19:0] decayed_weight,
+    output logic        decayed_empty
 );
 
     // k[d] = round(256 * 2^(-d/8))
@@ -92,47 +92,66 @@ module tile_decay
     end
 
     // FACTOR AND EMPTY TEST
-    logic [35:0] sum;
-    logic [19:0] weight;
-    logic [7:0]  distance;
-    logic [8:0]  factor;
-    logic [2:0]  limit;
-    logic        empty;
+    // Empty by age, by W = 0, or because W * k[d] rounds to zero, all without the product.
+    logic [7:0] distance;
+    logic [2:0] limit;
+    logic       empty;
 
-    assign sum      = stored[35:0];
-    assign weight   = stored[55:36];
     assign distance = frame - stored[63:56];
-    assign factor   = decay_factor(distance[4:0]);
     assign limit    = zero_limit(distance[4:0]);
+    assign empty    = (distance >= 8'(AGE_LIMIT)) | ((stored[55:39] == 17'd0) & (stored[38:36] <= limit));
 
-    // Empty by age, by W = 0, or because W * k[d] rounds to zero.
-    assign empty = (distance >= 8'(AGE_LIMIT)) | ((weight[19:3] == 17'd0) & (weight[2:0] <= limit));
+    // STAGE 3 REGISTERS
+    logic [35:0] sum_3;
+    logic [19:0] weight_3;
+    logic [8:0]  factor_3;
+    logic        empty_3;
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            sum_3    <= 36'd0;
+            weight_3 <= 20'd0;
+            factor_3 <= 9'd0;
+            empty_3  <= 1'b1;
+        end else begin
+            sum_3    <= stored[35:0];
+            weight_3 <= stored[55:36];
+            factor_3 <= decay_factor(distance[4:0]);
+            empty_3  <= empty;
+        end
+    end
 
     // PARTIAL PRODUCTS
     // Nine rows each: the factor bits, with k = 256 folded into row 7 since it
     // excludes every other bit, and the rounding constant 128.
     logic [43:0] sum_wide;
+    logic [28:0] weight_wide;
     logic [43:0] sum_row    [9];
     logic [28:0] weight_row [9];
 
-    assign sum_wide = {{8{sum[35]}}, sum};
+    assign sum_wide    = {{8{sum_3[35]}}, sum_3};
+    assign weight_wide = {9'd0, weight_3};
 
     always_comb begin
         for (int j = 0; j < 7; j++) begin
-            sum_row[j]    = factor[j] ? sum_wide << j : 44'd0;
-            weight_row[j] = factor[j] ? {9'd0, weight} << j : 29'd0;
+            sum_row[j]    = factor_3[j] ? sum_wide << j : 44'd0;
+            weight_row[j] = factor_3[j] ? weight_wide << j : 29'd0;
         end
-        sum_row[7]    = factor[7] ? sum_wide << 7 : (factor[8] ? sum_wide << 8 : 44'd0);
-        weight_row[7] = factor[7] ? {9'd0, weight} << 7 : (factor[8] ? {9'd0, weight} << 8 : 29'd0);
+        sum_row[7]    = factor_3[7] ? sum_wide << 7 : (factor_3[8] ? sum_wide << 8 : 44'd0);
+        weight_row[7] = factor_3[7] ? weight_wide << 7 : (factor_3[8] ? weight_wide << 8 : 29'd0);
         sum_row[8]    = 44'd128;
         weight_row[8] = 29'd128;
     end
 
-    // CARRY-SAVE LEVELS 1 AND 2
+    // CARRY-SAVE LEVELS 1 TO 4
     logic [43:0] sum_level1    [6];
     logic [28:0] weight_level1 [6];
     logic [43:0] sum_level2    [4];
     logic [28:0] weight_level2 [4];
+    logic [43:0] sum_level3    [3];
+    logic [28:0] weight_level3 [3];
+    logic [43:0] sum_level4    [2];
+    logic [28:0] weight_level4 [2];
 
     always_comb begin
         for (int i = 0; i < 3; i++) begin
@@ -151,91 +170,88 @@ module tile_decay
             weight_level2[2*i+1] = ((weight_level1[3*i] & weight_level1[3*i+1]) | (weight_level1[3*i] & weight_level1[3*i+2])
                                  | (weight_level1[3*i+1] & weight_level1[3*i+2])) << 1;
         end
+        sum_level3[0]    = sum_level2[0] ^ sum_level2[1] ^ sum_level2[2];
+        sum_level3[1]    = ((sum_level2[0] & sum_level2[1]) | (sum_level2[0] & sum_level2[2])
+                         | (sum_level2[1] & sum_level2[2])) << 1;
+        sum_level3[2]    = sum_level2[3];
+        weight_level3[0] = weight_level2[0] ^ weight_level2[1] ^ weight_level2[2];
+        weight_level3[1] = ((weight_level2[0] & weight_level2[1]) | (weight_level2[0] & weight_level2[2])
+                         | (weight_level2[1] & weight_level2[2])) << 1;
+        weight_level3[2] = weight_level2[3];
+        sum_level4[0]    = sum_level3[0] ^ sum_level3[1] ^ sum_level3[2];
+        sum_level4[1]    = ((sum_level3[0] & sum_level3[1]) | (sum_level3[0] & sum_level3[2])
+                         | (sum_level3[1] & sum_level3[2])) << 1;
+        weight_level4[0] = weight_level3[0] ^ weight_level3[1] ^ weight_level3[2];
+        weight_level4[1] = ((weight_level3[0] & weight_level3[1]) | (weight_level3[0] & weight_level3[2])
+                         | (weight_level3[1] & weight_level3[2])) << 1;
     end
-
-    // STAGE 3 REGISTERS
-    logic [43:0] sum_rows_3    [4];
-    logic [28:0] weight_rows_3 [4];
-    logic        empty_3;
-
-    always_ff @(posedge clk) begin
-        if (!rst_q) begin
-            for (int i = 0; i < 4; i++) begin
-                sum_rows_3[i]    <= 44'd0;
-                weight_rows_3[i] <= 29'd0;
-            end
-            empty_3 <= 1'b1;
-        end else begin
-            for (int i = 0; i < 4; i++) begin
-                sum_rows_3[i]    <= sum_level2[i];
-                weight_rows_3[i] <= weight_level2[i];
-            end
-            empty_3 <= empty;
-        end
-    end
-
-    // CARRY-SAVE LEVELS 3 AND 4
-    logic [43:0] sum_level3    [2];
-    logic [28:0] weight_level3 [2];
-    logic [43:0] sum_level4    [2];
-    logic [28:0] weight_level4 [2];
-
-    assign sum_level3[0]    = sum_rows_3[0] ^ sum_rows_3[1] ^ sum_rows_3[2];
-    assign sum_level3[1]    = ((sum_rows_3[0] & sum_rows_3[1]) | (sum_rows_3[0] & sum_rows_3[2])
-                            | (sum_rows_3[1] & sum_rows_3[2])) << 1;
-    assign weight_level3[0] = weight_rows_3[0] ^ weight_rows_3[1] ^ weight_rows_3[2];
-    assign weight_level3[1] = ((weight_rows_3[0] & weight_rows_3[1]) | (weight_rows_3[0] & weight_rows_3[2])
-                            | (weight_rows_3[1] & weight_rows_3[2])) << 1;
-
-    assign sum_level4[0]    = sum_level3[0] ^ sum_level3[1] ^ sum_rows_3[3];
-    assign sum_level4[1]    = ((sum_level3[0] & sum_level3[1]) | (sum_level3[0] & sum_rows_3[3])
-                            | (sum_level3[1] & sum_rows_3[3])) << 1;
-    assign weight_level4[0] = weight_level3[0] ^ weight_level3[1] ^ weight_rows_3[3];
-    assign weight_level4[1] = ((weight_level3[0] & weight_level3[1]) | (weight_level3[0] & weight_rows_3[3])
-                            | (weight_level3[1] & weight_rows_3[3])) << 1;
-
-    // ROUNDED RESULT
-    logic [35:0] decayed_sum;
-    logic [19:0] decayed_weight;
-
-    assign decayed_sum    = empty_3 ? 36'd0 : 36'((sum_level4[0] + sum_level4[1]) >> 8);
-    assign decayed_weight = empty_3 ? 20'd0 : 20'((weight_level4[0] + weight_level4[1]) >> 8);
 
     // FORWARD MERGE
+    // A forwarded result enters as a single row aligned with the product, so the
+    // final addition passes it through unchanged.
     logic [35:0] forward_sum;
     logic [19:0] forward_weight;
-    logic        forward_empty;
     logic        forwarded;
+    logic        keep_product;
 
     always_comb begin
         forward_sum    = 36'd0;
         forward_weight = 20'd0;
         for (int i = 0; i < 4; i++) begin
-            forward_sum    = forward_sum | ({36{decay_forward[i]}} & history_sum[i]);
-            forward_weight = forward_weight | ({20{decay_forward[i]}} & history_weight[i]);
+            forward_sum    = forward_sum | ({36{merge_forward[i]}} & history_sum[i]);
+            forward_weight = forward_weight | ({20{merge_forward[i]}} & history_weight[i]);
         end
     end
 
-    assign forward_empty = |(decay_forward & history_empty);
-    assign forwarded     = |decay_forward;
+    assign forwarded    = |merge_forward;
+    assign keep_product = ~forwarded & ~merge_clear & ~empty_3;
+
+    // STAGE 4 REGISTERS
+    logic [43:0] sum_rows_4    [2];
+    logic [28:0] weight_rows_4 [2];
+    logic        empty_4;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
-            operand_sum    <= 36'd0;
-            operand_weight <= 20'd0;
-            operand_empty  <= 1'b1;
-        end else if (decay_clear) begin
-            operand_sum    <= 36'd0;
-            operand_weight <= 20'd0;
-            operand_empty  <= 1'b1;
-        end else if (forwarded) begin
-            operand_sum    <= forward_sum;
-            operand_weight <= forward_weight;
-            operand_empty  <= forward_empty;
+            sum_rows_4[0]    <= 44'd0;
+            sum_rows_4[1]    <= 44'd0;
+            weight_rows_4[0] <= 29'd0;
+            weight_rows_4[1] <= 29'd0;
+            empty_4          <= 1'b1;
         end else begin
-            operand_sum    <= decayed_sum;
-            operand_weight <= decayed_weight;
-            operand_empty  <= empty_3;
+            sum_rows_4[0]    <= ({44{keep_product}} & sum_level4[0]) | ({44{forwarded}} & {forward_sum, 8'd0});
+            sum_rows_4[1]    <= {44{keep_product}} & sum_level4[1];
+            weight_rows_4[0] <= ({29{keep_product}} & weight_level4[0]) | ({29{forwarded}} & {1'b0, forward_weight, 8'd0});
+            weight_rows_4[1] <= {29{keep_product}} & weight_level4[1];
+            empty_4          <= forwarded ? |(merge_forward & history_empty) : (merge_clear | empty_3);
+        end
+    end
+
+    // ROUNDED RESULT
+    // Carry-select: the upper part is formed for both carries out of the lower one.
+    logic [14:0] sum_low;           // carry and bits 21 to 8
+    logic [21:0] sum_high;
+    logic [21:0] sum_high_carry;
+    logic [6:0]  weight_low;        // carry and bits 13 to 8
+    logic [13:0] weight_high;
+    logic [13:0] weight_high_carry;
+
+    assign sum_low           = 15'(({1'b0, sum_rows_4[0][21:0]} + {1'b0, sum_rows_4[1][21:0]}) >> 8);
+    assign sum_high          = sum_rows_4[0][43:22] + sum_rows_4[1][43:22];
+    assign sum_high_carry    = sum_rows_4[0][43:22] + sum_rows_4[1][43:22] + 22'd1;
+    assign weight_low        = 7'(({1'b0, weight_rows_4[0][13:0]} + {1'b0, weight_rows_4[1][13:0]}) >> 8);
+    assign weight_high       = weight_rows_4[0][27:14] + weight_rows_4[1][27:14];
+    assign weight_high_carry = weight_rows_4[0][27:14] + weight_rows_4[1][27:14] + 14'd1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            decayed_sum    <= 36'd0;
+            decayed_weight <= 20'd0;
+            decayed_empty  <= 1'b1;
+        end else begin
+            decayed_sum    <= {sum_low[14] ? sum_high_carry : sum_high, sum_low[13:0]};
+            decayed_weight <= {weight_low[6] ? weight_high_carry : weight_high, weight_low[5:0]};
+            decayed_empty  <= empty_4;
         end
     end
 

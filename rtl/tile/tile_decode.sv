@@ -7,7 +7,8 @@ module tile_decode
     input  logic [2:0]               op,
     input  logic [UPD_DATA_BITS-1:0] data,
 
-    output logic                     is_update,
+    output logic                     is_point,      // owned corner, w not yet tested
+    output logic                     weight_zero,
     output logic                     is_read,
     output logic                     is_clear,
     output logic                     is_refresh,
@@ -59,14 +60,34 @@ module tile_decode
     assign corner_void   = (row_next & void_row) | (column_next & void_column);
 
     // WEIGHT ZERO TEST
-    // w = (w_range * a * b) >> 4 is zero exactly when the product is below 16.
-    logic [8:0]  share_product;
-    logic [16:0] weight_product;
-    logic        weight_zero;
+    // w = (w_range * a * b) >> 4 is zero exactly when the product is below 16, so
+    // with all three factors non-zero b must not exceed floor(15 / (a * w_range)).
+    // A table of that bound keeps the test off the multiplier.
+    function automatic logic [1023:0] product_limits();
+        for (int i = 0; i < 16; i++) begin
+            for (int j = 0; j < 16; j++) begin
+                if (i == 0 || j == 0)
+                    product_limits[(16 * i + j) * 4 +: 4] = 4'd15;
+                else
+                    product_limits[(16 * i + j) * 4 +: 4] = 4'(15 / (i * j));
+            end
+        end
+    endfunction
 
-    assign share_product  = {4'd0, row_share} * {4'd0, column_share};
-    assign weight_product = {9'd0, range_weight} * {8'd0, share_product};
-    assign weight_zero    = weight_product < 17'd16;
+    localparam logic [1023:0] PRODUCT_LIMIT = product_limits();
+
+    logic [3:0] column_limit;
+    logic       small_factors;
+    logic       zero_factor;
+
+    assign column_limit  = PRODUCT_LIMIT[{row_share[3:0], range_weight[3:0]} * 4 +: 4];
+    assign small_factors = ~row_share[4] & ~column_share[4] & (range_weight[7:4] == 4'd0);
+    assign zero_factor   = (row_share == 5'd0) | (column_share == 5'd0) | (range_weight == 8'd0);
+    assign weight_zero   = zero_factor | (small_factors & (column_share[3:0] <= column_limit));
+
+    logic [8:0] share_product;
+
+    assign share_product = {4'd0, row_share} * {4'd0, column_share};
 
     // OWNERSHIP
     logic own_row;
@@ -75,7 +96,7 @@ module tile_decode
     assign own_row  = ring_row[0] == tile_id[1];
     assign own_cell = own_row & (column[0] == tile_id[0]);
 
-    assign is_update  = valid & (op == OP_POINT) & ~corner_void & ~weight_zero;
+    assign is_point   = valid & (op == OP_POINT) & ~corner_void;
     assign is_read    = valid & (op == OP_READ) & own_cell;
     assign is_clear   = valid & (op == OP_CLEAR) & own_row;
     assign is_refresh = valid & (op == OP_REFRESH) & own_row;

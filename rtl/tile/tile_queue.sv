@@ -5,13 +5,13 @@ module tile_queue
     input  logic        clk,
     input  logic        rst_q,
 
-    input  logic        push,
-    input  logic [48:0] push_entry,
+    input  logic        arrive,
+    input  logic        bypass,         // the arriving entry issues at once and is not kept
+    input  logic [48:0] arrive_entry,
     input  logic        pop,            // only while head_valid
 
     output logic        head_valid,
-    output logic [48:0] head_entry,
-    output logic        empty_after     // nothing left behind the head once this cycle ends
+    output logic [48:0] head_entry
 );
 
     function automatic int bits_for(int value);
@@ -37,10 +37,10 @@ module tile_queue
     logic from_buffer;
     logic to_buffer;
 
+    // A bypass needs an empty queue, so it never competes with the buffer.
     assign head_free   = ~head_valid | pop;
     assign from_buffer = head_free & (count != '0);
-    assign to_buffer   = push & ~(head_free & (count == '0));
-    assign empty_after = head_free & (count == '0);
+    assign to_buffer   = arrive & ~(head_free & (count == '0));
 
     // HEAD
     always_ff @(posedge clk) begin
@@ -48,18 +48,20 @@ module tile_queue
             head_valid <= 1'b0;
             head_entry <= '0;
         end else if (head_free) begin
-            head_valid <= from_buffer | push;
-            head_entry <= from_buffer ? buffer[read_pointer] : push_entry;
+            head_valid <= from_buffer | (arrive & ~bypass);
+            head_entry <= from_buffer ? buffer[read_pointer] : arrive_entry;
         end
     end
 
     // BUFFER
+    // Credits keep the slot at the write pointer free, so every arrival is written
+    // there and only the pointer depends on where the entry really goes.
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             for (int i = 0; i < BUFFER_DEPTH; i++)
                 buffer[i] <= '0;
-        end else if (to_buffer) begin
-            buffer[write_pointer] <= push_entry;
+        end else if (arrive) begin
+            buffer[write_pointer] <= arrive_entry;
         end
     end
 

@@ -4,96 +4,183 @@ module tile_weight (
     input  logic               rst_q,
 
     input  logic               issue_update,
-    input  logic [8:0]         head_footprint,     // a * b
-    input  logic [7:0]         head_range,
-    input  logic [15:0]        head_height,
+    input  logic [8:0]         footprint,          // a * b of the issuing operation
+    input  logic [7:0]         range_weight,
+    input  logic [15:0]        height,
 
-    output logic [11:0]        weight,             // stage 4, zero unless an update
-    output logic signed [27:0] weighted_height     // stage 4
+    output logic [11:0]        weight,             // stage 5, zero unless an update
+    output logic signed [27:0] weighted_height     // stage 5
 );
 
     // STAGE 0
-    logic               update_0;
-    logic [8:0]         footprint_0;
-    logic [7:0]         range_0;
-    logic signed [15:0] height_0;
+    logic        update_0;
+    logic [8:0]  footprint_0;
+    logic [7:0]  range_0;
+    logic [15:0] height_0;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             update_0    <= 1'b0;
             footprint_0 <= 9'd0;
             range_0     <= 8'd0;
-            height_0    <= 16'sd0;
+            height_0    <= 16'd0;
         end else begin
             update_0    <= issue_update;
-            footprint_0 <= head_footprint;
-            range_0     <= head_range;
-            height_0    <= head_height;
+            footprint_0 <= footprint;
+            range_0     <= range_weight;
+            height_0    <= height;
         end
     end
 
-    // STAGE 1: w_range * a * b in two halves
-    logic [8:0]         weight_low_1;       // low half, already divided by 16
-    logic [10:0]        weight_high_1;
-    logic signed [15:0] height_1;
+    // STAGE 1: w_range * a * b in carry-save form
+    logic [16:0] range_row   [9];
+    logic [16:0] range_level1 [6];
+    logic [16:0] range_level2 [4];
+    logic [16:0] range_level3 [3];
+    logic [16:0] range_level4 [2];
+
+    always_comb begin
+        for (int j = 0; j < 9; j++)
+            range_row[j] = (update_0 & footprint_0[j]) ? {9'd0, range_0} << j : 17'd0;
+        for (int i = 0; i < 3; i++) begin
+            range_level1[2*i]   = range_row[3*i] ^ range_row[3*i+1] ^ range_row[3*i+2];
+            range_level1[2*i+1] = ((range_row[3*i] & range_row[3*i+1]) | (range_row[3*i] & range_row[3*i+2])
+                                | (range_row[3*i+1] & range_row[3*i+2])) << 1;
+        end
+        for (int i = 0; i < 2; i++) begin
+            range_level2[2*i]   = range_level1[3*i] ^ range_level1[3*i+1] ^ range_level1[3*i+2];
+            range_level2[2*i+1] = ((range_level1[3*i] & range_level1[3*i+1]) | (range_level1[3*i] & range_level1[3*i+2])
+                                | (range_level1[3*i+1] & range_level1[3*i+2])) << 1;
+        end
+        range_level3[0] = range_level2[0] ^ range_level2[1] ^ range_level2[2];
+        range_level3[1] = ((range_level2[0] & range_level2[1]) | (range_level2[0] & range_level2[2])
+                        | (range_level2[1] & range_level2[2])) << 1;
+        range_level3[2] = range_level2[3];
+        range_level4[0] = range_level3[0] ^ range_level3[1] ^ range_level3[2];
+        range_level4[1] = ((range_level3[0] & range_level3[1]) | (range_level3[0] & range_level3[2])
+                        | (range_level3[1] & range_level3[2])) << 1;
+    end
+
+    logic [16:0] range_rows_1 [2];
+    logic [15:0] height_1;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
-            weight_low_1  <= 9'd0;
-            weight_high_1 <= 11'd0;
-            height_1      <= 16'sd0;
+            range_rows_1[0] <= 17'd0;
+            range_rows_1[1] <= 17'd0;
+            height_1        <= 16'd0;
         end else begin
-            weight_low_1  <= update_0 ? 9'(({5'd0, range_0} * {8'd0, footprint_0[4:0]}) >> 4) : 9'd0;
-            weight_high_1 <= update_0 ? {3'd0, range_0} * {7'd0, footprint_0[8:5]} : 11'd0;
-            height_1      <= height_0;
+            range_rows_1[0] <= range_level4[0];
+            range_rows_1[1] <= range_level4[1];
+            height_1        <= height_0;
         end
     end
 
     // STAGE 2: w
-    // The high half is a multiple of 32, so only the low half loses bits to the shift.
-    logic [11:0]        weight_2;
-    logic signed [15:0] height_2;
+    logic [11:0] weight_2;
+    logic [15:0] height_2;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             weight_2 <= 12'd0;
-            height_2 <= 16'sd0;
+            height_2 <= 16'd0;
         end else begin
-            weight_2 <= {3'd0, weight_low_1} + {weight_high_1, 1'b0};
+            weight_2 <= 12'((range_rows_1[0] + range_rows_1[1]) >> 4);
             height_2 <= height_1;
         end
     end
 
-    // STAGE 3: w * h in two halves
-    logic signed [6:0]  weight_low_2;
-    logic signed [6:0]  weight_high_2;
-    logic signed [21:0] product_low_3;
-    logic signed [21:0] product_high_3;
-    logic [11:0]        weight_3;
+    // STAGE 3: w * h, twelve signed rows reduced to four
+    logic [27:0] height_wide;
+    logic [27:0] height_row    [12];
+    logic [27:0] height_level1 [8];
+    logic [27:0] height_level2 [6];
+    logic [27:0] height_level3 [4];
 
-    assign weight_low_2  = {1'b0, weight_2[5:0]};
-    assign weight_high_2 = {1'b0, weight_2[11:6]};
+    assign height_wide = {{12{height_2[15]}}, height_2};
 
-    always_ff @(posedge clk) begin
-        if (!rst_q) begin
-            product_low_3  <= 22'sd0;
-            product_high_3 <= 22'sd0;
-            weight_3       <= 12'd0;
-        end else begin
-            product_low_3  <= 22'(height_2) * 22'(weight_low_2);
-            product_high_3 <= 22'(height_2) * 22'(weight_high_2);
-            weight_3       <= weight_2;
+    always_comb begin
+        for (int j = 0; j < 12; j++)
+            height_row[j] = weight_2[j] ? height_wide << j : 28'd0;
+        for (int i = 0; i < 4; i++) begin
+            height_level1[2*i]   = height_row[3*i] ^ height_row[3*i+1] ^ height_row[3*i+2];
+            height_level1[2*i+1] = ((height_row[3*i] & height_row[3*i+1]) | (height_row[3*i] & height_row[3*i+2])
+                                 | (height_row[3*i+1] & height_row[3*i+2])) << 1;
+        end
+        for (int i = 0; i < 2; i++) begin
+            height_level2[2*i]   = height_level1[3*i] ^ height_level1[3*i+1] ^ height_level1[3*i+2];
+            height_level2[2*i+1] = ((height_level1[3*i] & height_level1[3*i+1]) | (height_level1[3*i] & height_level1[3*i+2])
+                                 | (height_level1[3*i+1] & height_level1[3*i+2])) << 1;
+        end
+        height_level2[4] = height_level1[6];
+        height_level2[5] = height_level1[7];
+        for (int i = 0; i < 2; i++) begin
+            height_level3[2*i]   = height_level2[3*i] ^ height_level2[3*i+1] ^ height_level2[3*i+2];
+            height_level3[2*i+1] = ((height_level2[3*i] & height_level2[3*i+1]) | (height_level2[3*i] & height_level2[3*i+2])
+                                 | (height_level2[3*i+1] & height_level2[3*i+2])) << 1;
         end
     end
 
-    // STAGE 4: w * h
+    logic [27:0] height_rows_3 [4];
+    logic [11:0] weight_3;
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            for (int i = 0; i < 4; i++)
+                height_rows_3[i] <= 28'd0;
+            weight_3 <= 12'd0;
+        end else begin
+            for (int i = 0; i < 4; i++)
+                height_rows_3[i] <= height_level3[i];
+            weight_3 <= weight_2;
+        end
+    end
+
+    // STAGE 4: four rows to two
+    logic [27:0] height_level4 [3];
+    logic [27:0] height_level5 [2];
+
+    always_comb begin
+        height_level4[0] = height_rows_3[0] ^ height_rows_3[1] ^ height_rows_3[2];
+        height_level4[1] = ((height_rows_3[0] & height_rows_3[1]) | (height_rows_3[0] & height_rows_3[2])
+                         | (height_rows_3[1] & height_rows_3[2])) << 1;
+        height_level4[2] = height_rows_3[3];
+        height_level5[0] = height_level4[0] ^ height_level4[1] ^ height_level4[2];
+        height_level5[1] = ((height_level4[0] & height_level4[1]) | (height_level4[0] & height_level4[2])
+                         | (height_level4[1] & height_level4[2])) << 1;
+    end
+
+    logic [27:0] height_rows_4 [2];
+    logic [11:0] weight_4;
+
+    always_ff @(posedge clk) begin
+        if (!rst_q) begin
+            height_rows_4[0] <= 28'd0;
+            height_rows_4[1] <= 28'd0;
+            weight_4         <= 12'd0;
+        end else begin
+            height_rows_4[0] <= height_level5[0];
+            height_rows_4[1] <= height_level5[1];
+            weight_4         <= weight_3;
+        end
+    end
+
+    // STAGE 5: w * h, carry-select at bit 14
+    logic [14:0] product_low;
+    logic [13:0] product_high;
+    logic [13:0] product_high_carry;
+
+    assign product_low        = {1'b0, height_rows_4[0][13:0]} + {1'b0, height_rows_4[1][13:0]};
+    assign product_high       = height_rows_4[0][27:14] + height_rows_4[1][27:14];
+    assign product_high_carry = height_rows_4[0][27:14] + height_rows_4[1][27:14] + 14'd1;
+
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             weight          <= 12'd0;
             weighted_height <= 28'sd0;
         end else begin
-            weight          <= weight_3;
-            weighted_height <= 28'(product_low_3) + (28'(product_high_3) <<< 6);
+            weight          <= weight_4;
+            weighted_height <= {product_low[14] ? product_high_carry : product_high, product_low[13:0]};
         end
     end
 
