@@ -126,11 +126,10 @@ module tile_accumulate (
         end
     end
 
-    assign history_sum[0]    = result_sum;
-    assign history_weight[0] = result_weight;
-    assign history_empty[0]  = result_empty;
-
     always_comb begin
+        history_sum[0]    = result_sum;
+        history_weight[0] = result_weight;
+        history_empty[0]  = result_empty;
         for (int i = 1; i < 4; i++) begin
             history_sum[i]    = older_sum[i-1];
             history_weight[i] = older_weight[i-1];

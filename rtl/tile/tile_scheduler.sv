@@ -252,7 +252,7 @@ module tile_scheduler (
     // An update that finds the queue empty and is not held for its bank is written
     // 8 cycles after it enters the input register.
     latency_check: assert property (@(posedge clk) disable iff (!rst_q)
-        $past(bypass & arrive_point & ~arrive_zero, 7)
-        |-> (write_q && {stage_bank[6], stage_word[6]} == $past({arrive_bank, arrive_word}, 7)));
+        !$past(bypass & arrive_point & ~arrive_zero, 7)
+        || (write_q && {stage_bank[6], stage_word[6]} == $past({arrive_bank, arrive_word}, 7)));
 
 endmodule
