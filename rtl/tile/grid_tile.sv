@@ -158,7 +158,6 @@ module grid_tile
     logic [3:0] merge_forward;
     logic       chain;
     logic       previous;
-    logic       direct;
     logic       accumulate_update;
     logic       response_valid;
     logic [7:0] response_tag;
@@ -201,7 +200,6 @@ module grid_tile
         .merge_forward     (merge_forward),
         .chain             (chain),
         .previous          (previous),
-        .direct            (direct),
         .accumulate_update (accumulate_update),
         .response_valid    (response_valid),
         .response_tag      (response_tag)
@@ -402,7 +400,6 @@ module grid_tile
         .decayed_empty     (decayed_empty),
         .chain             (chain),
         .previous          (previous),
-        .direct            (direct),
         .accumulate_update (accumulate_update),
         .weight            (weight),
         .weighted_height   (weighted_height),

@@ -10,7 +10,6 @@ module tile_accumulate (
     input  logic               decayed_empty,
     input  logic               chain,              // operand is the last result
     input  logic               previous,           // operand is the result before it
-    input  logic               direct,             // operand is the decayed cell
     input  logic               accumulate_update,
     input  logic [11:0]        weight,             // zero unless an update
     input  logic signed [27:0] weighted_height,
@@ -39,53 +38,58 @@ module tile_accumulate (
     logic [7:0]  result_age;
     logic        result_empty;
 
-    // OPERAND
-    logic [35:0] current_sum;
-    logic [19:0] current_weight;
-    logic        current_empty;
-
-    assign current_sum    = ({36{chain}} & result_sum) | ({36{previous}} & older_sum[0])
-                          | ({36{direct}} & decayed_sum);
-    assign current_weight = ({20{chain}} & result_weight) | ({20{previous}} & older_weight[0])
-                          | ({20{direct}} & decayed_weight);
-    assign current_empty  = (chain & result_empty) | (previous & older_empty[0])
-                          | (direct & decayed_empty);
-    assign refresh_empty  = current_empty;
-
     // UPDATE
-    // Both the plain and the halved sums are formed at once, and the carry out of
-    // W + w picks one. The sums are carry-select, split at bit 18, to keep the loop
-    // short.
-    logic [20:0] weight_total;
-    logic [19:0] weight_halved;
+    // Halve when W + w would pass its maximum, then add w*h and w. Both the plain
+    // and the halved sums are formed, and the carry out of W + w picks one. The sums
+    // are carry-select, split at bit 18.
+    function automatic logic [55:0] apply_update(
+        input logic [35:0] sum,
+        input logic [19:0] weight_in,
+        input logic [11:0] weight_add,
+        input logic [35:0] height_term
+    );
+        logic [20:0] weight_total;
+        logic [19:0] weight_halved;
+        logic [35:0] sum_shifted;
+        logic [18:0] total_low;
+        logic [17:0] total_high;
+        logic [17:0] total_high_carry;
+        logic [18:0] halved_low;
+        logic [17:0] halved_high;
+        logic [17:0] halved_high_carry;
+
+        weight_total      = {1'b0, weight_in} + {9'd0, weight_add};
+        weight_halved     = {1'b0, weight_in[19:1]} + {8'd0, weight_add};
+        sum_shifted       = {sum[35], sum[35:1]};
+        total_low         = {1'b0, sum[17:0]} + {1'b0, height_term[17:0]};
+        total_high        = sum[35:18] + height_term[35:18];
+        total_high_carry  = sum[35:18] + height_term[35:18] + 18'd1;
+        halved_low        = {1'b0, sum_shifted[17:0]} + {1'b0, height_term[17:0]};
+        halved_high       = sum_shifted[35:18] + height_term[35:18];
+        halved_high_carry = sum_shifted[35:18] + height_term[35:18] + 18'd1;
+
+        if (weight_total[20])
+            apply_update = {weight_halved, halved_low[18] ? halved_high_carry : halved_high, halved_low[17:0]};
+        else
+            apply_update = {weight_total[19:0], total_low[18] ? total_high_carry : total_high, total_low[17:0]};
+    endfunction
+
+    // OPERANDS
+    // The last result feeds its own adders, so the loop sees no operand mux.
+    logic [35:0] other_sum;
+    logic [19:0] other_weight;
+    logic        other_empty;
     logic [35:0] height_term;
-    logic [35:0] sum_halved_operand;
-    logic        halve;
+    logic [55:0] chained;
+    logic [55:0] unchained;
 
-    assign weight_total       = {1'b0, current_weight} + {9'd0, weight};
-    assign weight_halved      = {1'b0, current_weight[19:1]} + {8'd0, weight};
-    assign height_term        = 36'(weighted_height);
-    assign sum_halved_operand = {current_sum[35], current_sum[35:1]};
-    assign halve              = weight_total[20];
-
-    logic [18:0] total_low;
-    logic [17:0] total_high;
-    logic [17:0] total_high_carry;
-    logic [18:0] halved_low;
-    logic [17:0] halved_high;
-    logic [17:0] halved_high_carry;
-    logic [35:0] sum_total;
-    logic [35:0] sum_halved;
-
-    assign total_low         = {1'b0, current_sum[17:0]} + {1'b0, height_term[17:0]};
-    assign total_high        = current_sum[35:18] + height_term[35:18];
-    assign total_high_carry  = current_sum[35:18] + height_term[35:18] + 18'd1;
-    assign halved_low        = {1'b0, sum_halved_operand[17:0]} + {1'b0, height_term[17:0]};
-    assign halved_high       = sum_halved_operand[35:18] + height_term[35:18];
-    assign halved_high_carry = sum_halved_operand[35:18] + height_term[35:18] + 18'd1;
-
-    assign sum_total  = {total_low[18] ? total_high_carry : total_high, total_low[17:0]};
-    assign sum_halved = {halved_low[18] ? halved_high_carry : halved_high, halved_low[17:0]};
+    assign other_sum     = previous ? older_sum[0] : decayed_sum;
+    assign other_weight  = previous ? older_weight[0] : decayed_weight;
+    assign other_empty   = previous ? older_empty[0] : decayed_empty;
+    assign refresh_empty = chain ? result_empty : other_empty;
+    assign height_term   = 36'(weighted_height);
+    assign chained       = apply_update(result_sum, result_weight, weight, height_term);
+    assign unchained     = apply_update(other_sum, other_weight, weight, height_term);
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
@@ -94,10 +98,9 @@ module tile_accumulate (
             result_age    <= 8'd0;
             result_empty  <= 1'b1;
         end else begin
-            result_sum    <= halve ? sum_halved : sum_total;
-            result_weight <= halve ? weight_halved : weight_total[19:0];
-            result_age    <= accumulate_update ? frame : 8'd0;
-            result_empty  <= current_empty & ~accumulate_update;
+            {result_weight, result_sum} <= chain ? chained : unchained;
+            result_age                  <= accumulate_update ? frame : 8'd0;
+            result_empty                <= refresh_empty & ~accumulate_update;
         end
     end
 

@@ -46,7 +46,6 @@ module tile_scheduler (
     output logic [3:0]  merge_forward,      // stage 3, one-hot history slot 0 to 3
     output logic        chain,              // stage 5, operand is the last result
     output logic        previous,           // stage 5, operand is the result before it
-    output logic        direct,             // stage 5, operand is the decayed cell
     output logic        accumulate_update,  // stage 5
     output logic        response_valid,     // stage 6
     output logic [7:0]  response_tag
@@ -228,13 +227,10 @@ module tile_scheduler (
 
     // DATAPATH CONTROL
     always_ff @(posedge clk) begin
-        if (!rst_q) begin
+        if (!rst_q)
             data_select <= 8'd0;
-            direct      <= 1'b1;
-        end else begin
+        else
             data_select <= 8'd1 << stage_bank[1];
-            direct      <= stage_forward[4][1:0] == 2'd0;
-        end
     end
 
     assign merge_clear       = stage_clear[3];
