@@ -20,7 +20,7 @@ module tile_decay
     // STAGE 5
     output logic [35:0] decayed_sum,
     output logic [19:0] decayed_weight,
-    output logic        decayed_empty
+    output logic        decayed_empty       // by the REFRESH rule, W = 0 or aged out
 );
 
     // k[d] = round(256 * 2^(-d/8))
@@ -91,33 +91,39 @@ module tile_decay
             stored = stored | ({64{data_select[b]}} & bank_data[b]);
     end
 
-    // FACTOR AND EMPTY TEST
-    // Empty by age, by W = 0, or because W * k[d] rounds to zero, all without the product.
+    // FACTOR AND EMPTY TESTS
+    // A cell is empty by the REFRESH rule when W = 0 or it has aged out. It decays
+    // to nothing also when W * k[d] rounds to zero, which is found without the product.
     logic [7:0] distance;
     logic [2:0] limit;
     logic       empty;
+    logic       vanished;
 
     assign distance = frame - stored[63:56];
     assign limit    = zero_limit(distance[4:0]);
-    assign empty    = (distance >= 8'(AGE_LIMIT)) | ((stored[55:39] == 17'd0) & (stored[38:36] <= limit));
+    assign empty    = (distance >= 8'(AGE_LIMIT)) | (stored[55:36] == 20'd0);
+    assign vanished = (distance >= 8'(AGE_LIMIT)) | ((stored[55:39] == 17'd0) & (stored[38:36] <= limit));
 
     // STAGE 3 REGISTERS
     logic [35:0] sum_3;
     logic [19:0] weight_3;
     logic [8:0]  factor_3;
     logic        empty_3;
+    logic        vanished_3;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
-            sum_3    <= 36'd0;
-            weight_3 <= 20'd0;
-            factor_3 <= 9'd0;
-            empty_3  <= 1'b1;
+            sum_3      <= 36'd0;
+            weight_3   <= 20'd0;
+            factor_3   <= 9'd0;
+            empty_3    <= 1'b1;
+            vanished_3 <= 1'b1;
         end else begin
-            sum_3    <= stored[35:0];
-            weight_3 <= stored[55:36];
-            factor_3 <= decay_factor(distance[4:0]);
-            empty_3  <= empty;
+            sum_3      <= stored[35:0];
+            weight_3   <= stored[55:36];
+            factor_3   <= decay_factor(distance[4:0]);
+            empty_3    <= empty;
+            vanished_3 <= vanished;
         end
     end
 
@@ -204,7 +210,7 @@ module tile_decay
     end
 
     assign forwarded    = |merge_forward;
-    assign keep_product = ~forwarded & ~merge_clear & ~empty_3;
+    assign keep_product = ~forwarded & ~merge_clear & ~vanished_3;
 
     // STAGE 4 REGISTERS
     logic [43:0] sum_rows_4    [2];
