@@ -80,7 +80,7 @@ module tile_queue
         end
     end
 
-    // Credits bound the occupancy, so a push never finds the buffer full.
+    // Credits bound the occupancy, so an arrival never finds the buffer full.
     overflow_check: assert property (@(posedge clk) disable iff (!rst_q)
         !(to_buffer && !from_buffer && count == COUNT_BITS'(BUFFER_DEPTH)));
 
