@@ -317,6 +317,13 @@ module elevation_accumulator
         .bist_fail  (snapshot_bist_fail)
     );
 
+    property snapshot_port_shared;
+        @(posedge core_clk) disable iff (!core_reset_n)
+        !(snapshot_write && snapshot_read);
+    endproperty
+
+    assert property (snapshot_port_shared);
+
     profile_stream u_profile_stream (
         .clk          (core_clk),
         .rst_n        (core_reset_n),

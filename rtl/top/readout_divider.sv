@@ -1,4 +1,4 @@
-// Shared radix-4 divider that turns one cell's sum and weight into height and variance.
+// Shared radix-2 divider that turns one cell's sum and weight into height and variance.
 module readout_divider (
     input  logic        clk,
     input  logic        rst_n,
@@ -16,6 +16,7 @@ module readout_divider (
 
     typedef enum logic [2:0] {
         DIV_IDLE,
+        DIV_NEGATE,
         DIV_HEIGHT_CHECK,
         DIV_HEIGHT_STEP,
         DIV_VARIANCE_LOAD,
@@ -26,51 +27,45 @@ module readout_divider (
 
     div_state_t  state;
     logic [19:0] divisor;
-    logic [21:0] divisor_triple;
-    logic [19:0] remainder;
+    logic [19:0] remainder;     // upper dividend bits before the steps
     logic [15:0] dividend;      // low bits still to be shifted in
     logic [15:0] quotient;
-    logic [2:0]  step;
+    logic [3:0]  step;
     logic        negative;
     logic        overflow;      // quotient is 65536 or more
     logic        empty;
 
-    // START
-    logic [35:0] magnitude;
+    // MAGNITUDE OF THE SUM
+    // The 36-bit negation is split at bit 16 and the upper increment is selected, to keep
+    // the carry chain short.
+    logic        low_zero;
+    logic [15:0] negated_low;
+    logic [19:0] negated_high;
 
-    assign magnitude = sum[35] ? (~sum + 36'd1) : sum;
+    assign low_zero     = dividend == '0;
+    assign negated_low  = ~dividend + 16'd1;
+    assign negated_high = low_zero ? (~remainder + 20'd1) : ~remainder;
 
-    // RADIX-4 STEP
-    logic [21:0] partial;
-    // The remainder stays below the divisor, so a difference that does not borrow fits 20 bits.
+    // RADIX-2 STEP
+    // Carry select at bit 10 halves the subtractor's carry chain.
+    // The remainder stays below the divisor, so it fits 20 bits after either choice.
     // verilator lint_off UNUSEDSIGNAL
-    logic [22:0] minus_one;
-    logic [22:0] minus_two;
-    logic [22:0] minus_three;
+    logic [20:0] partial;
+    logic [21:0] difference;
     // verilator lint_on UNUSEDSIGNAL
-    logic [1:0]  digit;
+    logic [10:0] low_difference;
+    logic [11:0] high_difference;
+    logic [11:0] high_borrowed;
+    logic        digit;
     logic [19:0] next_remainder;
 
-    assign partial     = {remainder, dividend[15:14]};
-    assign minus_one   = {1'b0, partial} - {3'b000, divisor};
-    assign minus_two   = {1'b0, partial} - {2'b00, divisor, 1'b0};
-    assign minus_three = {1'b0, partial} - {1'b0, divisor_triple};
-
-    always_comb begin
-        if (!minus_three[22]) begin
-            digit          = 2'd3;
-            next_remainder = minus_three[19:0];
-        end else if (!minus_two[22]) begin
-            digit          = 2'd2;
-            next_remainder = minus_two[19:0];
-        end else if (!minus_one[22]) begin
-            digit          = 2'd1;
-            next_remainder = minus_one[19:0];
-        end else begin
-            digit          = 2'd0;
-            next_remainder = partial[19:0];
-        end
-    end
+    assign partial         = {remainder, dividend[15]};
+    assign low_difference  = {1'b0, partial[9:0]} - {1'b0, divisor[9:0]};
+    assign high_difference = {1'b0, partial[20:10]} - {2'b00, divisor[19:10]};
+    assign high_borrowed   = {1'b0, partial[20:10]} + ~{2'b00, divisor[19:10]};
+    assign difference      = low_difference[10] ? {high_borrowed, low_difference[9:0]} : {high_difference, low_difference[9:0]};
+    assign digit           = !difference[21];
+    assign next_remainder  = digit ? difference[19:0] : partial[19:0];
 
     // RESULTS
     logic [14:0] height_magnitude;
@@ -80,38 +75,44 @@ module readout_divider (
     // SEQUENCE
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            state          <= DIV_IDLE;
-            divisor        <= '0;
-            divisor_triple <= '0;
-            remainder      <= '0;
-            dividend       <= '0;
-            quotient       <= '0;
-            step           <= '0;
-            negative       <= 1'b0;
-            overflow       <= 1'b0;
-            empty          <= 1'b0;
-            done           <= 1'b0;
-            height         <= '0;
-            variance       <= '0;
+            state     <= DIV_IDLE;
+            divisor   <= '0;
+            remainder <= '0;
+            dividend  <= '0;
+            quotient  <= '0;
+            step      <= '0;
+            negative  <= 1'b0;
+            overflow  <= 1'b0;
+            empty     <= 1'b0;
+            done      <= 1'b0;
+            height    <= '0;
+            variance  <= '0;
         end else begin
             done <= 1'b0;
             case (state)
                 DIV_IDLE: begin
                     if (start) begin
-                        divisor        <= weight;
-                        divisor_triple <= {2'b00, weight} + {1'b0, weight, 1'b0};
-                        negative       <= sum[35];
-                        remainder      <= magnitude[35:16];
-                        dividend       <= magnitude[15:0];
-                        empty          <= weight == '0;
+                        divisor   <= weight;
+                        negative  <= sum[35];
+                        remainder <= sum[35:16];
+                        dividend  <= sum[15:0];
+                        empty     <= weight == '0;
                         if (weight == '0) begin
                             height   <= 16'h8000;
                             variance <= 16'hFFFF;
                             state    <= DIV_FINISH;
                         end else begin
-                            state <= DIV_HEIGHT_CHECK;
+                            state <= DIV_NEGATE;
                         end
                     end
+                end
+
+                DIV_NEGATE: begin
+                    if (negative) begin
+                        remainder <= negated_high;
+                        dividend  <= negated_low;
+                    end
+                    state <= DIV_HEIGHT_CHECK;
                 end
 
                 DIV_HEIGHT_CHECK: begin
@@ -122,10 +123,10 @@ module readout_divider (
 
                 DIV_HEIGHT_STEP: begin
                     remainder <= next_remainder;
-                    dividend  <= {dividend[13:0], 2'b00};
-                    quotient  <= {quotient[13:0], digit};
-                    step      <= step + 3'd1;
-                    if (step == 3'd7) begin
+                    dividend  <= {dividend[14:0], 1'b0};
+                    quotient  <= {quotient[14:0], digit};
+                    step      <= step + 4'd1;
+                    if (step == 4'd15) begin
                         state <= DIV_VARIANCE_LOAD;
                     end
                 end
@@ -145,10 +146,10 @@ module readout_divider (
 
                 DIV_VARIANCE_STEP: begin
                     remainder <= next_remainder;
-                    dividend  <= {dividend[13:0], 2'b00};
-                    quotient  <= {quotient[13:0], digit};
-                    step      <= step + 3'd1;
-                    if (step == 3'd7) begin
+                    dividend  <= {dividend[14:0], 1'b0};
+                    quotient  <= {quotient[14:0], digit};
+                    step      <= step + 4'd1;
+                    if (step == 4'd15) begin
                         state <= DIV_FINISH;
                     end
                 end
