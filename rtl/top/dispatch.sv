@@ -39,13 +39,13 @@ module dispatch
     localparam int ENTRY_BITS = UPD_DATA_BITS + 2;
 
     logic [POINT_CREDITS-1:0][ENTRY_BITS-1:0] buffer;
-    logic [BUFFER_BITS-1:0]         write_pointer;
-    logic [BUFFER_BITS-1:0]         read_pointer;
-    logic [BUFFER_BITS:0]           buffer_count;
-    logic                           pop;
-    logic [ENTRY_BITS-1:0]          head;
-    logic                           head_valid;
-    logic [1:0]                     head_kind;
+    logic [BUFFER_BITS-1:0]                   write_pointer;
+    logic [BUFFER_BITS-1:0]                   read_pointer;
+    logic [BUFFER_BITS:0]                     buffer_count;
+    logic                                     pop;
+    logic [ENTRY_BITS-1:0]                    head;
+    logic                                     head_valid;
+    logic [1:0]                               head_kind;
 
     assign head       = buffer[read_pointer];
     assign head_valid = buffer_count != '0;
@@ -142,12 +142,13 @@ module dispatch
     logic        seq_op_valid;
     logic [2:0]  seq_op;
     logic [6:0]  seq_row;
-    logic [UPD_DATA_BITS-1:0] seq_data;
     logic        pop_start;
     logic        pop_end;
     logic        send_seq;
     logic        send_read;
     logic        send_point;
+
+    logic [UPD_DATA_BITS-1:0] seq_data;
 
     assign seq_busy     = seq_state != SEQ_IDLE;
     assign seq_op_valid = (seq_state == SEQ_FRAME) || (seq_state == SEQ_CLEAR) || (seq_state == SEQ_REFRESH);
@@ -193,6 +194,7 @@ module dispatch
 
     // SOURCE SELECT
     // Frame operations first, then the readout's READs, then the buffer head.
+    // A word of the undefined kind 3 is dropped.
     assign send_seq   = seq_op_valid && all_credits;
     assign send_read  = !seq_busy && reading && read_valid && all_credits;
     assign send_point = !seq_busy && !reading && head_valid && head_kind == PT_POINT && all_credits;
