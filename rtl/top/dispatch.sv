@@ -249,7 +249,11 @@ module dispatch
                         column_pair  <= '0;
                         row_base_old <= row_base_new;
                         base_valid   <= 1'b1;
-                        seq_state    <= (clear_rows != '0) ? SEQ_CLEAR : SEQ_REFRESH;
+                        if (clear_rows != '0) begin
+                            seq_state <= SEQ_CLEAR;
+                        end else begin
+                            seq_state <= SEQ_REFRESH;
+                        end
                     end
                 end
 
@@ -333,36 +337,21 @@ module dispatch
     assign head_clears     = !head_valid || (buffer_count == (BUFFER_BITS + 1)'(1) && send_point);
     assign point_into_idle = pt_valid && pt_data[63:62] == PT_POINT && head_clears && !seq_busy && !reading;
 
-    property point_reaches_tiles;
-        @(posedge clk) disable iff (!rst_n)
-        ($past(point_into_idle, 3) && $past(all_credits, 2)) |-> (upd_valid && upd_op == OP_POINT);
-    endproperty
-
-    assert property (point_reaches_tiles);
+    point_reach_check: assert property (@(posedge clk) disable iff (!rst_n)
+        !($past(point_into_idle, 3) && $past(all_credits, 2)) || (upd_valid && upd_op == OP_POINT));
 
     // A credit pulse at a tile port is counted three cycles later and usable from then on.
     for (genvar t = 0; t < 4; t++) begin : g_credit_check
-        property credit_returns;
-            @(posedge clk) disable iff (!rst_n)
-            $past(upd_credit[t], 3) |-> (credit_count[t] == $past(credit_count[t]) - CREDIT_BITS'($past(send)) + 1'b1);
-        endproperty
-
-        assert property (credit_returns);
+        credit_return_check: assert property (@(posedge clk) disable iff (!rst_n)
+            !$past(upd_credit[t], 3)
+            || (credit_count[t] == $past(credit_count[t]) - CREDIT_BITS'($past(send)) + 1'b1));
     end
 
-    property credits_bounded;
-        @(posedge clk) disable iff (!rst_n)
+    credit_bound_check: assert property (@(posedge clk) disable iff (!rst_n)
         (credit_count[0] <= CREDIT_FULL) && (credit_count[1] <= CREDIT_FULL)
-            && (credit_count[2] <= CREDIT_FULL) && (credit_count[3] <= CREDIT_FULL);
-    endproperty
+        && (credit_count[2] <= CREDIT_FULL) && (credit_count[3] <= CREDIT_FULL));
 
-    assert property (credits_bounded);
-
-    property buffer_never_overflows;
-        @(posedge clk) disable iff (!rst_n)
-        pt_valid |-> (buffer_count < (BUFFER_BITS + 1)'(POINT_CREDITS)) || pop;
-    endproperty
-
-    assert property (buffer_never_overflows);
+    buffer_room_check: assert property (@(posedge clk) disable iff (!rst_n)
+        !pt_valid || (buffer_count < (BUFFER_BITS + 1)'(POINT_CREDITS)) || pop);
 
 endmodule

@@ -317,12 +317,8 @@ module elevation_accumulator
         .bist_fail  (snapshot_bist_fail)
     );
 
-    property snapshot_port_shared;
-        @(posedge core_clk) disable iff (!core_reset_n)
-        !(snapshot_write && snapshot_read);
-    endproperty
-
-    assert property (snapshot_port_shared);
+    snapshot_port_check: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        !(snapshot_write && snapshot_read));
 
     profile_stream u_profile_stream (
         .clk          (core_clk),

@@ -177,11 +177,7 @@ module readout
 
     assign busy = active;
 
-    property one_response_at_a_time;
-        @(posedge clk) disable iff (!rst_n)
-        $onehot0(capture_valid) && !(merged_valid && (response_full || !outstanding));
-    endproperty
-
-    assert property (one_response_at_a_time);
+    response_check: assert property (@(posedge clk) disable iff (!rst_n)
+        $onehot0(capture_valid) && !(merged_valid && (response_full || !outstanding)));
 
 endmodule
