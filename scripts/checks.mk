@@ -1,0 +1,98 @@
+# Project checks for the targets that signoff does not measure. Each script
+# prints one PASS or FAIL line and fails on a missing input. No rule names a
+# build file as a prerequisite, so a check never starts the flow.
+
+CHECK_PYTHON ?= python3
+CHECK_WORK   ?= build/checks
+CHECK_LEVELS ?= grid_tile front_end elevation_accumulator
+
+# netlist or database the checks read in each level's build folder (synth.v, placed.odb, final.odb)
+CHECK_FROM ?= synth.v
+
+# partitions join the top for block-wide figures
+check_inputs = build/$(1)/$(CHECK_FROM) $(if $(filter elevation_accumulator,$(1)),build/front_end/$(CHECK_FROM) build/grid_tile/$(CHECK_FROM))
+check_macros = $(if $(filter grid_tile,$(1)),8,$(if $(filter front_end,$(1)),2,35))
+scan_inputs  = build/$(1)/placed.odb $(if $(filter elevation_accumulator,$(1)),build/front_end/placed.odb build/grid_tile/placed.odb)
+
+.PHONY: checks check-mbist check-slvt check-scan check-reset-x check-cases
+checks: check-mbist check-slvt check-scan check-reset-x
+
+check-mbist: $(addprefix check-mbist-,$(CHECK_LEVELS))
+check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+
+# MBIST MUX RULE AND SLVT SHARE
+define check_level_rules
+.PHONY: check-mbist-$(1) check-slvt-$(1) check-scan-$(1) check-reset-x-$(1)
+check-mbist-$(1):
+	$(CHECK_PYTHON) scripts/check_mbist_structure.py $(call check_inputs,$(1)) \
+	  --macros $(call check_macros,$(1)) --work $(CHECK_WORK)/mbist_$(1)
+
+check-slvt-$(1):
+	$(CHECK_PYTHON) scripts/check_slvt_share.py $(call check_inputs,$(1)) --work $(CHECK_WORK)/slvt_$(1)
+
+check-scan-$(1):
+	$(CHECK_PYTHON) scripts/check_scan_shift.py $(call scan_inputs,$(1)) \
+	  --chains build/$(1)/scan_chains.txt --work $(CHECK_WORK)/scan_$(1)
+
+check-reset-x-$(1):
+	$(CHECK_PYTHON) scripts/check_reset_x.py --netlist $(call check_inputs,$(1)) --work $(CHECK_WORK)/reset_x_$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
+
+# FOUR-STATE RESET
+# The RTL run is short. A partition's netlist runs inside the RTL top, and the
+# top's target takes all three levels' netlists.
+check-reset-x:
+	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECK_WORK)/reset_x
+
+# BAD INPUTS
+# Each target passes only when its check fails on the bad input for the
+# reason given, and the clean variant of a generated input passes.
+define expect_failure
+	@echo "check-cases: $(strip $(2))"
+	@if $(1) > $(CHECK_WORK)/cases/$(3).log 2>&1; then \
+	  cat $(CHECK_WORK)/cases/$(3).log; echo "FAIL $(3): the check passed a bad input"; exit 1; fi
+	@for reason in $(4); do \
+	  grep -q -- "$$reason" $(CHECK_WORK)/cases/$(3).log || \
+	  { cat $(CHECK_WORK)/cases/$(3).log; echo "FAIL $(3): no '$$reason' in the report"; exit 1; }; done
+	@echo "PASS $(3), bad input caught: $$(grep '^FAIL' $(CHECK_WORK)/cases/$(3).log)"
+endef
+
+.PHONY: case-mbist case-slvt case-reset-x case-scan
+check-cases: case-mbist case-slvt case-reset-x case-scan
+
+$(CHECK_WORK)/cases:
+	mkdir -p $@
+
+case-mbist: | $(CHECK_WORK)/cases
+	$(CHECK_PYTHON) tests/cases/mbist_collar.py > $(CHECK_WORK)/cases/mbist_clean.v
+	$(CHECK_PYTHON) scripts/check_mbist_structure.py $(CHECK_WORK)/cases/mbist_clean.v --macros 1
+	$(CHECK_PYTHON) tests/cases/mbist_collar.py --fault double_mux --fault gated_read --fault port_driven \
+	  > $(CHECK_WORK)/cases/mbist_faults.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_mbist_structure.py $(CHECK_WORK)/cases/mbist_faults.v --macros 1,\
+	  second mux AND-gated read data and a port-driven pin,mbist_faults,\
+	  "addr_in\[0\] has a second level" "rd_out\[0\] reaches" "we_in is driven by input port")
+
+case-slvt: | $(CHECK_WORK)/cases
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_slvt_share.py tests/cases/slvt_heavy.v,\
+	  four SLVT cells in ten,slvt_heavy,"40.0% SLVT")
+
+case-reset-x: | $(CHECK_WORK)/cases
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_reset_x.py --sources tests/cases/reset_x_unreset_top.sv \
+	  --top-ports-only --work $(CHECK_WORK)/cases/reset_x,\
+	  unreset profile valid and open AHB response,reset_x_unreset_top,"prof_tvalid is x" "ahb_hresp is z")
+
+case-scan: | $(CHECK_WORK)/cases
+	$(CHECK_PYTHON) tests/cases/scan_chains.py > $(CHECK_WORK)/cases/scan_clean.v
+	$(CHECK_PYTHON) scripts/check_scan_shift.py $(CHECK_WORK)/cases/scan_clean.v --work $(CHECK_WORK)/cases/scan_clean
+	$(CHECK_PYTHON) tests/cases/scan_chains.py --fault long > $(CHECK_WORK)/cases/scan_long.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_scan_shift.py $(CHECK_WORK)/cases/scan_long.v \
+	  --work $(CHECK_WORK)/cases/scan_long,chain of 301 flops,scan_long,"holds 301 flops")
+	$(CHECK_PYTHON) tests/cases/scan_chains.py --fault stuck_enable > $(CHECK_WORK)/cases/scan_stuck_enable.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_scan_shift.py $(CHECK_WORK)/cases/scan_stuck_enable.v \
+	  --work $(CHECK_WORK)/cases/scan_stuck_enable,flop with SE tied low,scan_stuck_enable,"scan_in\[1\]: bits are lost")
+	$(CHECK_PYTHON) tests/cases/scan_chains.py --fault falling_edge > $(CHECK_WORK)/cases/scan_falling_edge.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_scan_shift.py $(CHECK_WORK)/cases/scan_falling_edge.v \
+	  --work $(CHECK_WORK)/cases/scan_falling_edge,falling-edge flop in a chain,scan_falling_edge,\
+	  "scan_in\[2\]: bits come out after 24 cycles")
