@@ -80,12 +80,9 @@ module snapshot_memory (
     );
 
     // READ DATA REGISTER
+    // No reset here: a reset term would put a gate between rd_out and its first register.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            read_data <= '0;
-        end else begin
-            read_data <= macro_read_data;
-        end
+        read_data <= macro_read_data;
     end
 
     // COMPARE
