@@ -1,0 +1,148 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export FLOW_HOME
+
+BUILD      := $(CURDIR)/build
+PARTITIONS := grid_tile front_end
+TOP        := elevation_accumulator
+LEVELS     := $(PARTITIONS) $(TOP)
+STAGES     := synth floorplan pdn place
+
+# The platform overwrites DONT_USE_CELLS, so ours goes on ORFS's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(2)
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+objects = $(BUILD)/$(1)/orfs/objects/asap7/$(1)/base
+
+.PHONY: all help $(STAGES) abstracts check early images FORCE
+all: place
+
+help:
+	@echo "make LEVEL-STAGE    LEVEL: $(LEVELS)"
+	@echo "                    STAGE: $(STAGES) (each runs the stages before it)"
+	@echo "make STAGE          that stage at every level"
+	@echo "make LEVEL-check    floorplan and scan targets on the placed design"
+	@echo "make LEVEL-early    signoff --early on the placed design"
+	@echo "make LEVEL-image    placement picture in runs/"
+
+$(STAGES): %: $(addsuffix -%,$(LEVELS))
+check: $(addsuffix -check,$(LEVELS))
+early: $(addsuffix -early,$(LEVELS))
+images: $(addsuffix -image,$(LEVELS))
+abstracts: $(addsuffix -abstract,$(PARTITIONS))
+
+# STAGE HASHES
+# A stage runs again only when the hash of what it reads changes: its ORFS
+# variables, the project files that they name, and the stage before it.
+# Synthesis reads neither the constraints nor the partitions' views, which
+# give only ports to the top's synthesis.
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-early $(1)-image
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/pdn.odb
+$(1)-place: $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/place_timing.rpt
+
+$(BUILD)/$(1)/vars.sh: FORCE
+	@mkdir -p $$(@D)
+	@$$(call orfs,$(1),vars) > /dev/null
+	@cmp -s $(call objects,$(1))/vars.sh $$@ || cp $(call objects,$(1))/vars.sh $$@
+
+$(BUILD)/$(1)/synth.hash: $(BUILD)/$(1)/vars.sh $(2) FORCE
+	@flow/lib/stage_hash.sh synth $$< $(CURDIR) -x $(CURDIR)/constraints/$(1)_func.sdc \
+	  $(foreach view,$(2) $(2:.lef=_slow.lib) $(2:.lef=_fast.lib),-x $(view)) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/synth.v $(2) FORCE
+	@flow/lib/stage_hash.sh floorplan $$< $(CURDIR) $(BUILD)/$(1)/synth.v constraints/$(1)_func.sdc flow/lib/scan.tcl flow/lib/macros.tcl > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/floorplan.odb FORCE
+	@flow/lib/stage_hash.sh floorplan $$< $(CURDIR) $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/pdn.odb FORCE
+	@flow/lib/stage_hash.sh place $$< $(CURDIR) $(BUILD)/$(1)/pdn.odb flow/lib/scan.tcl flow/lib/macros.tcl > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+# SYNTHESIS
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	$$(call orfs,$(1),clean_synth)
+	$$(call orfs,$(1),synth)
+	cp $(call results,$(1))/1_2_yosys.v $$@
+	cp $(call reports,$(1))/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
+
+# FLOORPLAN
+# Every floorplan starts from the committed constraints, which synthesis does
+# not read.
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.hash
+	cp constraints/$(1)_func.sdc $(call results,$(1))/1_synth.sdc
+	$$(call orfs,$(1),do-2_1_floorplan)
+	$$(call orfs,$(1),do-2_2_floorplan_macro)
+	$$(call orfs,$(1),do-2_3_floorplan_tapcell)
+	cp $(call results,$(1))/2_3_floorplan_tapcell.odb $$@
+
+# POWER GRID
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
+	$$(call orfs,$(1),do-2_4_floorplan_pdn)
+	$$(call orfs,$(1),do-2_floorplan)
+	$$(call orfs,$(1),do-2_floorplan.sdc)
+	cp $(call results,$(1))/2_floorplan.odb $$@
+
+# GLOBAL PLACEMENT
+# Scan chains are stitched after global placement, then the design is repaired
+# and legalized.
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.hash
+	$$(call orfs,$(1),do-3_1_place_gp_skip_io)
+	$$(call orfs,$(1),do-3_2_place_iop)
+	$$(call orfs,$(1),do-3_3_place_gp)
+	$$(call orfs,$(1),do-3_4_place_resized)
+	$$(call orfs,$(1),do-3_5_place_dp)
+	$$(call orfs,$(1),do-3_place)
+	$$(call orfs,$(1),do-3_place.sdc)
+	cp $(call results,$(1))/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+	cp $(call results,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc
+	cp $(call results,$(1))/3_place.odb $$@
+
+# Worst paths at the slow corner, hold at both, and the cell mix
+$(BUILD)/$(1)/place_timing.rpt: $(BUILD)/$(1)/placed.odb flow/lib/report_place.tcl
+	set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && \
+	  REPORT=$$@ openroad -no_splash -exit $(CURDIR)/flow/lib/report_place.tcl > $(BUILD)/$(1)/place_timing.log
+
+# CHECKS AND PICTURES
+$(1)-check: $(BUILD)/$(1)/placed.odb
+	LEVEL=$(1) ODB=$$< VARS=$(BUILD)/$(1)/vars.sh openroad -no_splash -exit scripts/check_floorplan.tcl
+
+$(1)-early: $(BUILD)/$(1)/placed.odb
+	signoff run signoff/$(1).toml --early $$<
+
+$(1)-image: runs/$(1)_place.png
+runs/$(1)_place.png: $(BUILD)/$(1)/placed.odb flow/lib/save_image.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$$< IMAGE=$(CURDIR)/$$@ openroad -no_splash -gui flow/lib/save_image.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
+$(eval $(call level_rules,$(TOP),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)))
+
+# PARTITION VIEWS FOR THE TOP
+# The top places each partition by the LEF and times it by the Liberty that
+# ORFS abstracts from the partition's placed database.
+define abstract_rules
+.PHONY: $(1)-abstract
+$(1)-abstract: $(BUILD)/$(1)/$(1).lef
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/placed.odb
+	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_place)
+	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/
+	cp $(call results,$(1))/$(1).lef $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+FORCE:

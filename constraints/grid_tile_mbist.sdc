@@ -1,0 +1,35 @@
+# CLOCKS
+create_clock -name core_clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MODE
+# Scan is off and every BIST mux passes the March operation from the collar registers.
+set_case_analysis 0 [get_ports scan_en]
+# The mux selects come from the collars' test_select_q registers. Kit flops drive QN only, so QN = 0 holds the select high.
+set_case_analysis 0 [get_pins -hierarchical *test_select_q*/QN]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The banks have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# dispatch, readout, MBIST and chains, register to register across the top
+set tile_inputs [get_ports {rst_n tile_id* upd_valid upd_op* upd_data* bist_en bist_valid bist_write bist_data bist_addr* bist_clear scan_in*}]
+set tile_outputs [get_ports {upd_credit rsp_* bist_fail* scan_out*}]
+set_input_delay {*}$core -max 668 $tile_inputs
+set_input_delay {*}$core -min 0 $tile_inputs
+set_output_delay {*}$core -max 668 $tile_outputs
+set_output_delay {*}$core -min 0 $tile_outputs

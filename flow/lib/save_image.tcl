@@ -1,0 +1,10 @@
+# PLACEMENT PICTURE
+# Cells, macros and pins without the supply grid
+read_db $::env(ODB)
+set die [[ord::get_db_block] getDieArea]
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -width 900 -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] $::env(IMAGE)
+exit

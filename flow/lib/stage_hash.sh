@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Usage: stage_hash.sh STAGE VARS_SH PROJECT_DIR [-x IGNORED]... [FILE...]
+# Hash of what one ORFS stage reads: the variables of that stage, the content of
+# every project file that they name except the ignored ones, and the files given.
+set -euo pipefail
+stage=$1
+vars=$2
+project=$3
+shift 3
+ignored=" "
+while [ "${1:-}" = "-x" ]; do
+  ignored="$ignored$2 "
+  shift 2
+done
+
+others=$("$FLOW_HOME/scripts/non_stage_variables.py" "$stage" | paste -sd'|')
+settings=$(grep -vE "^export (${others}|FLOW_HOME)=" "$vars" | sort)
+
+{
+  echo "$settings"
+  for token in $(echo "$settings" | sed -e 's/^export [A-Za-z0-9_]*=//' -e 's/"//g'); do
+    case $token in
+      "$project"/*)
+        if [ -f "$token" ] && [[ $ignored != *" $token "* ]]; then sha256sum "$token"; fi ;;
+    esac
+  done
+  if [ $# -gt 0 ]; then sha256sum "$@"; fi
+} | sha256sum | cut -d' ' -f1
