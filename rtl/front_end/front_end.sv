@@ -152,12 +152,9 @@ module front_end
     // SLOT PIPELINE
     logic        counter_pixel;
     logic        counter_header;
-    logic        rotation_header_valid;
-    logic [2:0]  rotation_header_index;
-    logic [31:0] rotation_header_data;
-    logic        translation_header_valid;
-    logic [2:0]  translation_header_index;
-    logic [31:0] translation_header_data;
+    logic        pose_header_valid;
+    logic [2:0]  pose_header_index;
+    logic [31:0] pose_header_data;
     logic        grid_word_valid;
     logic [1:0]  grid_word_kind;
     logic        grid_header_valid;
@@ -175,12 +172,9 @@ module front_end
         .in_header_data           (slot_header_data),
         .counter_pixel            (counter_pixel),
         .counter_header           (counter_header),
-        .rotation_header_valid    (rotation_header_valid),
-        .rotation_header_index    (rotation_header_index),
-        .rotation_header_data     (rotation_header_data),
-        .translation_header_valid (translation_header_valid),
-        .translation_header_index (translation_header_index),
-        .translation_header_data  (translation_header_data),
+        .pose_header_valid        (pose_header_valid),
+        .pose_header_index        (pose_header_index),
+        .pose_header_data         (pose_header_data),
         .grid_word_valid          (grid_word_valid),
         .grid_word_kind           (grid_word_kind),
         .grid_header_valid        (grid_header_valid),
@@ -280,25 +274,22 @@ module front_end
     );
 
     // POSE
-    logic signed [31:0] point_x;
-    logic signed [31:0] point_y;
-    logic signed [31:0] point_z;
+    logic signed [32:0] point_x;
+    logic signed [32:0] point_y;
+    logic signed [32:0] point_z;
 
     pose_transform u_pose (
-        .clk                      (clk),
-        .rst_n                    (reset_n),
-        .x                        (camera_x),
-        .y                        (camera_y),
-        .z                        (camera_z),
-        .rotation_header_valid    (rotation_header_valid),
-        .rotation_header_index    (rotation_header_index),
-        .rotation_header_data     (rotation_header_data),
-        .translation_header_valid (translation_header_valid),
-        .translation_header_index (translation_header_index),
-        .translation_header_data  (translation_header_data),
-        .point_x                  (point_x),
-        .point_y                  (point_y),
-        .point_z                  (point_z)
+        .clk          (clk),
+        .rst_n        (reset_n),
+        .x            (camera_x),
+        .y            (camera_y),
+        .z            (camera_z),
+        .header_valid (pose_header_valid),
+        .header_index (pose_header_index),
+        .header_data  (pose_header_data),
+        .point_x      (point_x),
+        .point_y      (point_y),
+        .point_z      (point_z)
     );
 
     // GRID MAPPING

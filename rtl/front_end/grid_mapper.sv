@@ -6,10 +6,10 @@ module grid_mapper
     input  logic               rst_n,
 
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic signed [31:0] point_x,         // stage 15
-    input  logic signed [31:0] point_y,
+    input  logic signed [32:0] point_x,         // stage 14, 33 bits, not clamped
+    input  logic signed [32:0] point_y,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic signed [31:0] point_z,
+    input  logic signed [32:0] point_z,
     input  logic        [7:0]  weight,
     input  logic               word_valid,
     input  logic        [1:0]  word_kind,
@@ -17,7 +17,7 @@ module grid_mapper
     input  logic        [2:0]  header_index,
     input  logic        [15:0] header_high,
 
-    output logic               write_valid,     // stage 16, FIFO write register
+    output logic               write_valid,     // stage 15, FIFO write register
     output logic        [63:0] write_word
 );
 
@@ -40,16 +40,16 @@ module grid_mapper
     logic [6:0]  ring_row;
     logic [15:0] height;
 
-    assign in_window = (point_x[31:15] == 17'd0) && (point_y[31:14] == 18'd0);
+    assign in_window = (point_x[32:15] == 18'd0) && (point_y[32:14] == 19'd0);
     assign row       = point_x[14:8];
     assign column    = point_y[13:8];
     assign ring_row  = row + row_base[6:0];
 
     always_comb begin
-        if ((point_z[31:15] == 17'h00000) || (point_z[31:15] == 17'h1ffff)) begin
+        if ((point_z[32:15] == 18'h00000) || (point_z[32:15] == 18'h3ffff)) begin
             height = point_z[15:0];
         end else begin
-            height = point_z[31] ? 16'h8000 : 16'h7fff;
+            height = point_z[32] ? 16'h8000 : 16'h7fff;
         end
     end
 

@@ -5,7 +5,7 @@ module point_fifo
     input  logic       clk,
     input  logic       rst_n,
 
-    input  logic       write_valid,         // stage 16 register, written at the next edge
+    input  logic       write_valid,         // stage 15 register, written at the next edge
     input  logic       bist_en,
     input  logic       pt_credit,
 

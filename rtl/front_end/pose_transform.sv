@@ -6,24 +6,91 @@ module pose_transform (
     input  logic signed [23:0] x,                   // stage 12
     input  logic signed [23:0] y,
     input  logic        [23:0] z,
-    input  logic               rotation_header_valid,
-    input  logic        [2:0]  rotation_header_index,
-    input  logic        [31:0] rotation_header_data,
+    input  logic               header_valid,
+    input  logic        [2:0]  header_index,
+    input  logic        [31:0] header_data,
 
-    input  logic               translation_header_valid,    // stage 14
-    input  logic        [2:0]  translation_header_index,
-    input  logic        [31:0] translation_header_data,
-
-    output logic signed [31:0] point_x,             // stage 15
-    output logic signed [31:0] point_y,
-    output logic signed [31:0] point_z
+    output logic signed [32:0] point_x,             // stage 14, before the clamp to 32 bits
+    output logic signed [32:0] point_y,
+    output logic signed [32:0] point_z
 );
 
+    // Each row P_k = r_k0*X + r_k1*Y + r_k2*Z + t_k*2^14 is summed as 24 radix-4 Booth
+    // rows, a translation row and a constant row. Stage 13 reduces them to four, and
+    // stage 14 to two and adds those.
+    localparam int WIDTH    = 47;
+    localparam int DIGITS   = 8;
+    localparam int ROW_BITS = 26;
+    localparam int ROWS     = 3 * DIGITS + 2;
+    localparam int SPLIT    = 5;         // carry-save levels in stage 13
+    localparam int KEPT     = 4;         // rows left after them
+
+    // Each Booth row carries its sign as an inverted top bit; this constant removes the
+    // 2^(25+2i) that the inversion adds, for three products.
+    function automatic logic [WIDTH-1:0] sign_correction();
+        logic [WIDTH-1:0] total;
+        total = '0;
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            total = total - 3 * (WIDTH'(1) << (ROW_BITS - 1 + 2 * digit));
+        end
+        return total;
+    endfunction
+
+    localparam logic [WIDTH-1:0] SIGN_CORRECTION = sign_correction();
+
     // POSE REGISTERS
-    // Each field changes as its header beat passes the stage that reads it, so every
-    // pixel sees the pose of its own frame.
+    // A field changes as its header beat passes stage 12, so every pixel sees the pose of
+    // its own frame. The top digit of a negative r_kj is negative, and the count of such
+    // entries in a row is kept beside the pose for the +1s that have no free slot.
     logic signed [15:0] rotation [3][3];
     logic signed [31:0] translation [3];
+    logic [1:0]         negative_entries [3];
+
+    logic signed [15:0] next_rotation [3][3];
+    logic signed [31:0] next_translation [3];
+    logic [1:0]         next_negative_entries [3];
+
+    always_comb begin
+        next_rotation    = rotation;
+        next_translation = translation;
+        if (header_valid) begin
+            case (header_index)
+                3'd0: begin
+                    next_rotation[0][0] = header_data[15:0];
+                    next_rotation[0][1] = header_data[31:16];
+                end
+                3'd1: begin
+                    next_rotation[0][2] = header_data[15:0];
+                    next_rotation[1][0] = header_data[31:16];
+                end
+                3'd2: begin
+                    next_rotation[1][1] = header_data[15:0];
+                    next_rotation[1][2] = header_data[31:16];
+                end
+                3'd3: begin
+                    next_rotation[2][0] = header_data[15:0];
+                    next_rotation[2][1] = header_data[31:16];
+                end
+                3'd4: begin
+                    next_rotation[2][2] = header_data[15:0];
+                end
+                3'd5: begin
+                    next_translation[0] = header_data;
+                end
+                3'd6: begin
+                    next_translation[1] = header_data;
+                end
+                default: begin
+                    next_translation[2] = header_data;
+                end
+            endcase
+        end
+        for (int row = 0; row < 3; row++) begin
+            next_negative_entries[row] = {1'b0, next_rotation[row][0][15]}
+                                       + {1'b0, next_rotation[row][1][15]}
+                                       + {1'b0, next_rotation[row][2][15]};
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -31,121 +98,139 @@ module pose_transform (
                 for (int column = 0; column < 3; column++) begin
                     rotation[row][column] <= '0;
                 end
+                translation[row]      <= '0;
+                negative_entries[row] <= 2'd0;
             end
-        end else if (rotation_header_valid) begin
-            case (rotation_header_index)
-                3'd0: begin
-                    rotation[0][0] <= rotation_header_data[15:0];
-                    rotation[0][1] <= rotation_header_data[31:16];
-                end
-                3'd1: begin
-                    rotation[0][2] <= rotation_header_data[15:0];
-                    rotation[1][0] <= rotation_header_data[31:16];
-                end
-                3'd2: begin
-                    rotation[1][1] <= rotation_header_data[15:0];
-                    rotation[1][2] <= rotation_header_data[31:16];
-                end
-                3'd3: begin
-                    rotation[2][0] <= rotation_header_data[15:0];
-                    rotation[2][1] <= rotation_header_data[31:16];
-                end
-                3'd4: begin
-                    rotation[2][2] <= rotation_header_data[15:0];
-                end
-                default: begin
-                end
-            endcase
+        end else begin
+            rotation         <= next_rotation;
+            translation      <= next_translation;
+            negative_entries <= next_negative_entries;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            for (int row = 0; row < 3; row++) begin
-                translation[row] <= '0;
-            end
-        end else if (translation_header_valid) begin
-            case (translation_header_index)
-                3'd5: translation[0] <= translation_header_data;
-                3'd6: translation[1] <= translation_header_data;
-                3'd7: translation[2] <= translation_header_data;
-                default: begin
-                end
-            endcase
-        end
-    end
-
-    // PARTIAL PRODUCTS
-    // Each rotation entry is split into an unsigned low byte and a signed high byte.
+    // BOOTH ROWS
+    // The +1 of a negative digit goes into the free bits below the next digit's row, and
+    // for the top digit into the constant row, whose bits below 25 are free.
     logic signed [24:0] operand [3];
-    logic signed [32:0] low_part  [3][3];   // stage 13
-    logic signed [31:0] high_part [3][3];
+    logic [WIDTH-1:0]   rows [3][ROWS];
+    logic [2:0]         window;
 
     assign operand[0] = {x[23], x};
     assign operand[1] = {y[23], y};
     assign operand[2] = {1'b0, z};
 
+    always_comb begin
+        for (int row = 0; row < 3; row++) begin
+            for (int column = 0; column < 3; column++) begin
+                for (int digit = 0; digit < DIGITS; digit++) begin
+                    window = booth_window(rotation[row][column], digit);
+                    rows[row][DIGITS * column + digit] = WIDTH'(booth_row(window, operand[column])) << (2 * digit);
+                    if (digit != 0) begin
+                        rows[row][DIGITS * column + digit][2 * digit - 2] = rotation[row][column][2 * digit - 1];
+                    end
+                end
+            end
+            rows[row][ROWS - 2] = {translation[row][31], translation[row], 14'd0};
+            rows[row][ROWS - 1] = SIGN_CORRECTION | {31'd0, negative_entries[row], 14'd0};
+        end
+    end
+
+    function automatic logic [2:0] booth_window(input logic [15:0] entry, input int digit);
+        logic [16:0] extended;
+        extended = {entry, 1'b0};
+        return extended[2 * digit +: 3];
+    endfunction
+
+    // Row of one digit, with its sign bit inverted.
+    function automatic logic [ROW_BITS-1:0] booth_row(input logic [2:0] bits, input logic signed [24:0] value);
+        logic                negative;
+        logic                single;
+        logic                double;
+        logic [ROW_BITS-1:0] selected;
+        logic [ROW_BITS-1:0] pattern;
+        negative = bits[2];
+        single   = bits[1] ^ bits[0];
+        double   = (bits == 3'b100) || (bits == 3'b011);
+        selected = ({ROW_BITS{single}} & {value[24], value}) | ({ROW_BITS{double}} & {value, 1'b0});
+        pattern  = selected ^ {ROW_BITS{negative}};
+        return {~pattern[ROW_BITS-1], pattern[ROW_BITS-2:0]};
+    endfunction
+
+    // CARRY-SAVE TREE
+    function automatic int rows_at(input int level);
+        int count;
+        count = ROWS;
+        for (int step = 0; step < level; step++) begin
+            count = 2 * (count / 3) + count % 3;
+        end
+        return count;
+    endfunction
+
+    logic [WIDTH-1:0] tree [3][SPLIT + 1][ROWS];
+    logic [WIDTH-1:0] partial [3][KEPT];    // stage 13
+
+    always_comb begin
+        for (int row = 0; row < 3; row++) begin
+            for (int level = 0; level <= SPLIT; level++) begin
+                for (int index = 0; index < ROWS; index++) begin
+                    tree[row][level][index] = '0;
+                end
+            end
+            tree[row][0] = rows[row];
+            for (int level = 0; level < SPLIT; level++) begin
+                for (int group = 0; group < rows_at(level) / 3; group++) begin
+                    tree[row][level + 1][2 * group] = add_sum(tree[row][level][3 * group],
+                                                              tree[row][level][3 * group + 1],
+                                                              tree[row][level][3 * group + 2]);
+                    tree[row][level + 1][2 * group + 1] = add_carry(tree[row][level][3 * group],
+                                                                    tree[row][level][3 * group + 1],
+                                                                    tree[row][level][3 * group + 2]);
+                end
+                for (int spare = 0; spare < rows_at(level) % 3; spare++) begin
+                    tree[row][level + 1][2 * (rows_at(level) / 3) + spare] = tree[row][level][3 * (rows_at(level) / 3) + spare];
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int row = 0; row < 3; row++) begin
-                for (int column = 0; column < 3; column++) begin
-                    low_part[row][column]  <= '0;
-                    high_part[row][column] <= '0;
+                for (int index = 0; index < KEPT; index++) begin
+                    partial[row][index] <= '0;
                 end
             end
         end else begin
             for (int row = 0; row < 3; row++) begin
-                for (int column = 0; column < 3; column++) begin
-                    low_part[row][column]  <= multiply_low(rotation[row][column][7:0], operand[column]);
-                    high_part[row][column] <= multiply_high(rotation[row][column][15:8], operand[column]);
+                for (int index = 0; index < KEPT; index++) begin
+                    partial[row][index] <= tree[row][SPLIT][index];
                 end
             end
         end
     end
 
-    function automatic logic signed [32:0] multiply_low(input logic [7:0] entry, input logic signed [24:0] value);
-        logic signed [8:0] factor;
-        factor = {1'b0, entry};
-        return factor * value;
-    endfunction
-
-    function automatic logic signed [31:0] multiply_high(input logic signed [7:0] entry, input logic signed [24:0] value);
-        return entry * value;
-    endfunction
-
-    // ROW SUMS
-    logic signed [41:0] row_sum [3];
-    logic signed [27:0] rotated [3];        // stage 14
-
-    always_comb begin
-        for (int row = 0; row < 3; row++) begin
-            row_sum[row] = 42'(low_part[row][0]) + 42'(low_part[row][1]) + 42'(low_part[row][2])
-                         + (42'(high_part[row][0]) <<< 8) + (42'(high_part[row][1]) <<< 8) + (42'(high_part[row][2]) <<< 8);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            for (int row = 0; row < 3; row++) begin
-                rotated[row] <= '0;
-            end
-        end else begin
-            for (int row = 0; row < 3; row++) begin
-                rotated[row] <= row_sum[row][41:14];
-            end
-        end
-    end
-
-    // TRANSLATION AND CLAMP
-    logic signed [32:0] translated [3];
+    // SUM
+    // Two more carry-save levels, then P_k is bits 46:14 of the sum. The clamp to 32 bits
+    // changes neither the window test nor the height clamp, so the grid mapper applies both
+    // to the 33-bit value.
+    logic [WIDTH-1:0]   middle_sum [3];
+    logic [WIDTH-1:0]   middle_carry [3];
+    logic [WIDTH-1:0]   last_sum [3];
+    logic [WIDTH-1:0]   last_carry [3];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [WIDTH-1:0]   total [3];
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [32:0] point [3];
 
     always_comb begin
         for (int row = 0; row < 3; row++) begin
-            translated[row] = 33'(rotated[row]) + 33'(translation[row]);
+            middle_sum[row]   = add_sum(partial[row][0], partial[row][1], partial[row][2]);
+            middle_carry[row] = add_carry(partial[row][0], partial[row][1], partial[row][2]);
+            last_sum[row]     = add_sum(middle_sum[row], middle_carry[row], partial[row][3]);
+            last_carry[row]   = add_carry(middle_sum[row], middle_carry[row], partial[row][3]);
+            total[row]        = last_sum[row] + last_carry[row];
         end
     end
-
-    logic signed [31:0] point [3];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -154,14 +239,18 @@ module pose_transform (
             end
         end else begin
             for (int row = 0; row < 3; row++) begin
-                if (translated[row][32] == translated[row][31]) begin
-                    point[row] <= translated[row][31:0];
-                end else begin
-                    point[row] <= translated[row][32] ? 32'sh80000000 : 32'sh7fffffff;
-                end
+                point[row] <= total[row][WIDTH-1:14];
             end
         end
     end
+
+    function automatic logic [WIDTH-1:0] add_sum(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
+        return a ^ b ^ c;
+    endfunction
+
+    function automatic logic [WIDTH-1:0] add_carry(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
+        return ((a & b) | (a & c) | (b & c)) << 1;
+    endfunction
 
     assign point_x = point[0];
     assign point_y = point[1];

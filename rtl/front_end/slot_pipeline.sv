@@ -1,4 +1,4 @@
-// Carries each slot's word kind and header beat alongside the arithmetic, stages 3 to 15.
+// Carries each slot's word kind and header beat alongside the arithmetic, stages 3 to 14.
 module slot_pipeline (
     input  logic        clk,
     input  logic        rst_n,
@@ -13,26 +13,22 @@ module slot_pipeline (
     output logic        counter_pixel,      // stage 9
     output logic        counter_header,
 
-    output logic        rotation_header_valid,  // stage 12
-    output logic [2:0]  rotation_header_index,
-    output logic [31:0] rotation_header_data,
+    output logic        pose_header_valid,  // stage 12
+    output logic [2:0]  pose_header_index,
+    output logic [31:0] pose_header_data,
 
-    output logic        translation_header_valid,   // stage 14
-    output logic [2:0]  translation_header_index,
-    output logic [31:0] translation_header_data,
-
-    output logic        grid_word_valid,    // stage 15
+    output logic        grid_word_valid,    // stage 14
     output logic [1:0]  grid_word_kind,
     output logic        grid_header_valid,
     output logic [2:0]  grid_header_index,
     output logic [15:0] grid_header_high,
 
-    output logic [3:0]  words,              // stages 2 to 15
+    output logic [3:0]  words,              // stages 2 to 14
     output logic        occupied
 );
 
     localparam int FIRST = 3;
-    localparam int LAST  = 15;
+    localparam int LAST  = 14;
     localparam int PIXEL_LAST = 9;
 
     logic [LAST:FIRST]       word_valid;
@@ -77,19 +73,15 @@ module slot_pipeline (
     assign counter_pixel  = pixel[9];
     assign counter_header = header_valid[9];
 
-    assign rotation_header_valid = header_valid[12];
-    assign rotation_header_index = header_index[12];
-    assign rotation_header_data  = header_data[12];
+    assign pose_header_valid = header_valid[12];
+    assign pose_header_index = header_index[12];
+    assign pose_header_data  = header_data[12];
 
-    assign translation_header_valid = header_valid[14];
-    assign translation_header_index = header_index[14];
-    assign translation_header_data  = header_data[14];
-
-    assign grid_word_valid   = word_valid[15];
-    assign grid_word_kind    = word_kind[15];
-    assign grid_header_valid = header_valid[15];
-    assign grid_header_index = header_index[15];
-    assign grid_header_high  = header_data[15][31:16];
+    assign grid_word_valid   = word_valid[14];
+    assign grid_word_kind    = word_kind[14];
+    assign grid_header_valid = header_valid[14];
+    assign grid_header_index = header_index[14];
+    assign grid_header_high  = header_data[14][31:16];
 
     // OCCUPANCY
     always_comb begin
