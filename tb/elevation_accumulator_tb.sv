@@ -1,0 +1,1839 @@
+`timescale 1ns/1ps
+
+module elevation_accumulator_tb;
+
+    import elevation_model::*;
+
+    // REGISTER MAP
+    localparam logic [11:0] ADDR_ID        = 12'h000;
+    localparam logic [11:0] ADDR_CONTROL   = 12'h004;
+    localparam logic [11:0] ADDR_STATUS    = 12'h008;
+    localparam logic [11:0] ADDR_FAIL0     = 12'h00C;
+    localparam logic [11:0] ADDR_FAIL1     = 12'h010;
+    localparam logic [11:0] ADDR_CYCLES    = 12'h014;
+    localparam logic [11:0] ADDR_CALIB     = 12'h020;    // first of eight calibration registers
+    localparam logic [11:0] ADDR_WIDTH     = 12'h02C;
+    localparam logic [11:0] ADDR_REF_VAR   = 12'h038;
+    localparam logic [11:0] ADDR_TRACKS    = 12'h03C;
+
+    localparam logic [31:0] ID_VALUE       = 32'h4541_4343;
+    localparam logic [31:0] CFG_APPLY      = 32'h1;
+    localparam logic [31:0] MBIST_START    = 32'h2;
+
+    localparam int CORE_READY     = 0;
+    localparam int CFG_PENDING    = 1;
+    localparam int MBIST_PENDING  = 2;
+    localparam int MBIST_BUSY     = 3;
+    localparam int MBIST_DONE     = 4;
+    localparam int MBIST_ABORTED  = 5;
+    localparam int MBIST_FAIL_ANY = 6;
+
+    // focal-baseline, baseline, principal, width, gain, min disparity, reference variance, tracks
+    localparam logic [31:0] REG_RESET [8] = '{
+        32'h000B_4000, 32'h0000_3000, 32'h021C_03C0, 32'h0000_0780,
+        32'h0000_0100, 32'h0000_0010, 32'h0001_0000, 32'h0000_2818
+    };
+    localparam logic [31:0] REG_MASK [8] = '{
+        32'h00FF_FFFF, 32'h0000_FFFF, 32'h0FFF_0FFF, 32'h0000_0FFF,
+        32'h0000_0FFF, 32'h0000_FFFF, 32'h00FF_FFFF, 32'h0000_3F3F
+    };
+
+    localparam int MARCH_OPERATIONS = 2560;     // 10 operations over 256 words
+    localparam int MBIST_LIMIT      = 12000;
+
+    typedef struct packed {
+        logic [31:0] data;
+        logic        user;
+        logic        last;
+    } beat_t;
+
+    typedef struct packed {
+        logic        active;
+        logic        write;
+        logic [11:0] addr;
+        logic [31:0] wdata;
+        logic [2:0]  size;
+    } ahb_op_t;
+
+    typedef logic [31:0] register_set_t [8];
+
+    // PORTS
+    logic        core_clk;
+    logic        fabric_clk;
+    logic        core_rst_n;
+    logic        fabric_rst_n;
+    logic        disp_tvalid;
+    logic        disp_tready;
+    logic [31:0] disp_tdata;
+    logic        disp_tuser;
+    logic        disp_tlast;
+    logic        prof_tvalid;
+    logic        prof_tready;
+    logic [63:0] prof_tdata;
+    logic        prof_tlast;
+    logic        ahb_hsel;
+    logic [11:0] ahb_haddr;
+    logic [1:0]  ahb_htrans;
+    logic        ahb_hwrite;
+    logic [2:0]  ahb_hsize;
+    logic [31:0] ahb_hwdata;
+    logic        ahb_hready;
+    logic        ahb_hreadyout;
+    logic [31:0] ahb_hrdata;
+    logic        ahb_hresp;
+    logic        scan_en;
+    logic        scan_mode;
+    logic [87:0] scan_in;
+    logic [87:0] scan_out;
+
+    assign ahb_hready = ahb_hreadyout;
+
+    elevation_accumulator dut (
+        .core_clk      (core_clk),
+        .fabric_clk    (fabric_clk),
+        .core_rst_n    (core_rst_n),
+        .fabric_rst_n  (fabric_rst_n),
+        .disp_tvalid   (disp_tvalid),
+        .disp_tready   (disp_tready),
+        .disp_tdata    (disp_tdata),
+        .disp_tuser    (disp_tuser),
+        .disp_tlast    (disp_tlast),
+        .prof_tvalid   (prof_tvalid),
+        .prof_tready   (prof_tready),
+        .prof_tdata    (prof_tdata),
+        .prof_tlast    (prof_tlast),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hresp     (ahb_hresp),
+        .scan_en       (scan_en),
+        .scan_mode     (scan_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+    // RUN STATE
+    string           test_name;
+    int              seed;
+    int              error_count;
+    longint          core_cycle;
+    longint          fabric_cycle;
+    longint          watchdog_cycles;
+    longint unsigned scene_state;
+    longint unsigned timing_state;
+    bit              clocks_enabled;
+    real             core_period_ns;
+    real             core_high_ns;
+    real             core_low_ns;
+    real             fabric_start_ns;
+    realtime         last_fabric_toggle;
+
+    // REFERENCE MODEL CANDIDATES
+    // More than one candidate stands only where the document allows either outcome.
+    accumulator_model models[$];
+    register_set_t    shadow;
+    bit               transfer_in_flight;
+    calibration_t     transfer_old;
+
+    // DISPARITY DRIVER
+    beat_t  disp_queue[$];
+    bit     disp_enable;
+    int     disp_gap_percent;
+    bit     disp_taken;
+    longint beats_accepted;
+    longint pixels_accepted;
+    longint frame_pixels_accepted;
+    bit     window_open;
+    longint window_cycles;
+    longint window_pixels;
+
+    // PROFILE SINK
+    int     prof_ready_percent;
+    bit     prof_stall;
+    bit     prof_paused;
+    bit     prof_waiting;
+    logic [63:0] prof_held_data;
+    logic   prof_held_last;
+    int     prof_beat_index;
+    longint profiles_received;
+    longint beats_received;
+    longint nonempty_entries;
+
+    // RESET WINDOWS (core cycles in which the ports must stay closed)
+    longint quiet_from;
+    longint quiet_until;
+    bit     fabric_checks;
+    bit     core_in_reset;
+
+    // AHB MASTER
+    ahb_op_t ahb_address_op;
+
+    // PINS DRIVEN BY THE SEQUENCES
+    // The simulator settles the design's combinational logic only after writes made
+    // by module processes (seen in Verilator 5.046), so the sequences hand their pin
+    // values to one.
+    event        pins_changed;
+    ahb_op_t     ahb_bus_op;
+    logic [31:0] ahb_bus_wdata;
+    logic        core_reset_pin;
+    logic        fabric_reset_pin;
+    bit          present_request;
+
+    // SCENE
+    real    scene_focal;
+    real    scene_baseline;
+    real    scene_height;
+    real    scene_pitch;
+    int     scene_width;
+    int     scene_lines;
+    real    scene_cx;
+    real    scene_cy;
+    real    scene_near;
+    real    scene_noise;
+    int     scene_hole_percent;
+    real    bump_x[$];
+    real    bump_y[$];
+    real    bump_radius[$];
+    real    bump_height[$];
+    register_set_t scene_registers;
+
+    // CHECKS AND MESSAGES
+    function automatic void error(string message);
+        error_count++;
+        $display("ERROR core cycle %0d, %0.3f ns: %s", core_cycle, $realtime, message);
+        if (error_count >= 20) begin
+            $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+            $finish;
+        end
+    endfunction
+
+    function automatic void check(bit condition, string message);
+        if (!condition)
+            error(message);
+    endfunction
+
+    // RANDOM NUMBERS
+    // A private generator keeps every run the same whatever seeds $urandom.
+    function automatic int unsigned next_random(inout longint unsigned state);
+        state = state ^ (state << 13);
+        state = state ^ (state >> 7);
+        state = state ^ (state << 17);
+        return state[47:16];
+    endfunction
+
+    function automatic int scene_range(int lo, int hi);
+        return lo + int'(next_random(scene_state) % (hi - lo + 1));
+    endfunction
+
+    function automatic real scene_real(real lo, real hi);
+        return lo + (hi - lo) * real'(next_random(scene_state) % 1000000) / 1000000.0;
+    endfunction
+
+    function automatic int timing_range(int lo, int hi);
+        return lo + int'(next_random(timing_state) % (hi - lo + 1));
+    endfunction
+
+    function automatic bit timing_roll(int percent);
+        return int'(next_random(timing_state) % 100) < percent;
+    endfunction
+
+    // CLOCKS
+    initial begin
+        core_clk = 1'b0;
+        wait (clocks_enabled);
+        forever begin
+            #(core_low_ns) core_clk = 1'b1;
+            #(core_high_ns) core_clk = 1'b0;
+        end
+    end
+
+    initial begin
+        fabric_clk = 1'b0;
+        wait (clocks_enabled);
+        #(fabric_start_ns);
+        forever begin
+            fabric_clk = 1'b1;
+            last_fabric_toggle = $realtime;
+            #1.25;
+            fabric_clk = 1'b0;
+            last_fabric_toggle = $realtime;
+            #1.25;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        core_cycle <= core_cycle + 1;
+        if (watchdog_cycles > 0 && core_cycle > watchdog_cycles) begin
+            $display("ERROR watchdog: %s still running after %0d core cycles", test_name, core_cycle);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+    always @(posedge fabric_clk)
+        fabric_cycle <= fabric_cycle + 1;
+
+    // MODEL FAN-OUT
+    function automatic void models_request_config(calibration_t next);
+        foreach (models[i])
+            models[i].request_config(next);
+    endfunction
+
+    function automatic void models_request_mbist();
+        foreach (models[i])
+            models[i].request_mbist();
+    endfunction
+
+    function automatic int expected_beats();
+        if (models.size() == 0)
+            return 0;
+        return models[0].expected.size();
+    endfunction
+
+    function automatic calibration_t calibration_of(register_set_t r);
+        return calibration_from_registers(r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[7]);
+    endfunction
+
+    // DISPARITY DRIVER
+    function automatic beat_t make_beat(logic [31:0] data, logic user, logic last);
+        beat_t beat;
+        beat.data = data;
+        beat.user = user;
+        beat.last = last;
+        return beat;
+    endfunction
+
+    function automatic void present(beat_t beat);
+        disp_tvalid = 1'b1;
+        disp_tdata  = beat.data;
+        disp_tuser  = beat.user;
+        disp_tlast  = beat.last;
+    endfunction
+
+    function automatic void accept(beat_t beat);
+        beats_accepted++;
+        foreach (models[i])
+            models[i].accept_beat(beat.data, beat.user, beat.last);
+        if (beat.user) begin
+            frame_pixels_accepted = 0;
+            window_open = 0;
+        end else begin
+            pixels_accepted++;
+            frame_pixels_accepted++;
+            if (window_open)
+                window_pixels++;
+            if (beat.last)
+                window_open = 0;
+        end
+    endfunction
+
+    // Beats are presented at the falling edge, so a transfer at the next rising
+    // edge is known here from the registered disp_tready.
+    always @(negedge core_clk) begin
+        if (disp_taken) begin
+            if (disp_queue.size() > 0)
+                void'(disp_queue.pop_front());
+            disp_taken  = 1'b0;
+            disp_tvalid = 1'b0;
+        end
+        if (!disp_enable) begin
+            disp_tvalid = 1'b0;
+        end else if (!disp_tvalid && disp_queue.size() > 0 && !timing_roll(disp_gap_percent)) begin
+            present(disp_queue[0]);
+        end
+        if (disp_tvalid && !disp_tuser && !window_open) begin
+            window_open = 1'b1;
+        end
+        if (window_open)
+            window_cycles++;
+        if (disp_tvalid && disp_tready === 1'b1 && disp_queue.size() > 0) begin
+            disp_taken = 1'b1;
+            accept(disp_queue[0]);
+        end
+    end
+
+    // PROFILE SINK
+    function automatic string entry_text(logic [31:0] entry);
+        return $sformatf("h=%0d v=%0d", $signed(entry[31:16]), entry[15:0]);
+    endfunction
+
+    function automatic void profile_beat(logic [63:0] data, logic last);
+        bit     matched[$];
+        int     survivors;
+        logic [63:0] want;
+        beats_received++;
+        check(last === (prof_beat_index == 127),
+              $sformatf("prof_tlast %0b on beat %0d", last, prof_beat_index));
+        survivors = 0;
+        foreach (models[i]) begin
+            bit ok;
+            ok = models[i].expected.size() > 0 && models[i].expected[0] === data;
+            matched.push_back(ok);
+            if (ok)
+                survivors++;
+        end
+        if (survivors == 0) begin
+            if (models.size() == 0 || models[0].expected.size() == 0) begin
+                error($sformatf("unexpected profile beat %0d: %016h", prof_beat_index, data));
+            end else begin
+                want = models[0].expected[0];
+                error($sformatf("profile frame %0d row %0d: track0 %s want %s, track1 %s want %s (%0d candidates)",
+                                models[0].expected_frame[0], prof_beat_index,
+                                entry_text(data[31:0]), entry_text(want[31:0]),
+                                entry_text(data[63:32]), entry_text(want[63:32]), models.size()));
+            end
+        end else begin
+            for (int i = models.size() - 1; i >= 0; i--)
+                if (!matched[i])
+                    models.delete(i);
+        end
+        foreach (models[i]) begin
+            if (models[i].expected.size() > 0) begin
+                void'(models[i].expected.pop_front());
+                void'(models[i].expected_frame.pop_front());
+            end
+        end
+        if (data[31:0] != 32'h8000_FFFF)
+            nonempty_entries++;
+        if (data[63:32] != 32'h8000_FFFF)
+            nonempty_entries++;
+        prof_beat_index = (prof_beat_index + 1) % 128;
+        if (prof_beat_index == 0)
+            profiles_received++;
+    endfunction
+
+    // tready is decided at the falling edge; a beat counts when prof_tvalid is
+    // also high, since both are then stable up to the next rising edge.
+    always @(negedge core_clk) begin
+        logic ready;
+        if (prof_waiting && !prof_paused) begin
+            check(prof_tvalid === 1'b1, "prof_tvalid fell before its beat was taken");
+            check(prof_tdata === prof_held_data && prof_tlast === prof_held_last,
+                  "prof_tdata changed while prof_tready was low");
+        end
+        ready = !prof_stall && (prof_ready_percent >= 100 || timing_roll(prof_ready_percent));
+        prof_tready = ready;
+        prof_waiting = 1'b0;
+        if (!prof_paused && prof_tvalid === 1'b1) begin
+            if (ready)
+                profile_beat(prof_tdata, prof_tlast);
+            else begin
+                prof_waiting   = 1'b1;
+                prof_held_data = prof_tdata;
+                prof_held_last = prof_tlast;
+            end
+        end
+    end
+
+    always @(pins_changed) begin
+        ahb_hsel     = ahb_bus_op.active;
+        ahb_htrans   = ahb_bus_op.active ? 2'b10 : 2'b00;
+        ahb_haddr    = ahb_bus_op.active ? ahb_bus_op.addr : 12'h0;
+        ahb_hwrite   = ahb_bus_op.active && ahb_bus_op.write;
+        ahb_hsize    = ahb_bus_op.size;
+        ahb_hwdata   = ahb_bus_wdata;
+        core_rst_n   = core_reset_pin;
+        fabric_rst_n = fabric_reset_pin;
+        if (present_request && disp_queue.size() > 0)
+            present(disp_queue[0]);
+        present_request = 1'b0;
+    end
+
+    // PORTS CLOSED IN RESET
+    always @(negedge core_clk) begin
+        if (core_cycle >= quiet_from && core_cycle <= quiet_until) begin
+            check(disp_tready === 1'b0, "disp_tready high while the core is in reset or initializing");
+            check(prof_tvalid === 1'b0, "prof_tvalid high while the core is in reset or initializing");
+        end
+        if (core_cycle == quiet_from)
+            prof_paused = 1'b0;
+    end
+
+    always @(negedge fabric_clk) begin
+        if (fabric_checks) begin
+            check(ahb_hreadyout === 1'b1, "ahb_hreadyout low on a zero-wait-state slave");
+            check(ahb_hresp === 1'b0, "ahb_hresp not OKAY");
+        end
+    end
+
+    // SEQUENCES
+    // The tasks live in a class so that each is compiled once instead of being
+    // inlined at every call, which kept the C++ build at minutes.
+    class bench_sequences;
+
+        // AHB-LITE MASTER
+        function ahb_op_t ahb_idle();
+            ahb_op_t op;
+            op = '0;
+            op.size = 3'b010;
+            return op;
+        endfunction
+
+        function ahb_op_t ahb_make(bit write, logic [11:0] addr, logic [31:0] wdata,
+                                             logic [2:0] size = 3'b010);
+            ahb_op_t op;
+            op.active = 1'b1;
+            op.write  = write;
+            op.addr   = addr;
+            op.wdata  = wdata;
+            op.size   = size;
+            return op;
+        endfunction
+
+        function void ahb_drive_address(ahb_op_t op);
+            ahb_address_op = op;
+            ahb_bus_op = op;
+            -> pins_changed;
+        endfunction
+
+        // One fabric cycle: finishes the data phase of the transfer whose address was
+        // taken at the last rising edge and puts the next address on the bus.
+        task ahb_cycle(input ahb_op_t next, output logic [31:0] rdata);
+            ahb_op_t data_op;
+            @(negedge fabric_clk);
+            data_op = ahb_address_op;
+            rdata = ahb_hrdata;
+            ahb_bus_wdata = (data_op.active && data_op.write) ? data_op.wdata : 32'h0;
+            if (data_op.active && data_op.write)
+                note_register_write(data_op.addr, data_op.wdata);
+            ahb_drive_address(next);
+        endtask
+
+        function void note_register_write(logic [11:0] addr, logic [31:0] data);
+            int index;
+            if (!fabric_rst_n)
+                return;
+            if (addr[11:2] >= ADDR_CALIB[11:2] && addr[11:2] < ADDR_CALIB[11:2] + 8) begin
+                index = int'(addr[11:2] - ADDR_CALIB[11:2]);
+                shadow[index] = data & REG_MASK[index];
+            end
+        endfunction
+
+        task ahb_write(logic [11:0] addr, logic [31:0] data, logic [2:0] size = 3'b010);
+            logic [31:0] unused;
+            ahb_cycle(ahb_make(1'b1, addr, data, size), unused);
+            ahb_cycle(ahb_idle(), unused);
+        endtask
+
+        task ahb_read(logic [11:0] addr, output logic [31:0] data);
+            logic [31:0] unused;
+            ahb_cycle(ahb_make(1'b0, addr, 32'h0), unused);
+            ahb_cycle(ahb_idle(), data);
+        endtask
+
+        task read_expect(logic [11:0] addr, logic [31:0] want, string what);
+            logic [31:0] data;
+            ahb_read(addr, data);
+            check(data === want, $sformatf("%s at 0x%03h reads %08h, want %08h", what, addr, data, want));
+        endtask
+
+        task read_status(output logic [31:0] status);
+            ahb_read(ADDR_STATUS, status);
+        endtask
+
+        // Polls STATUS until (STATUS & mask) == value.
+        task wait_status(logic [31:0] mask, logic [31:0] value, int timeout_fabric, string what);
+            logic [31:0] status;
+            int          waited;
+            waited = 0;
+            forever begin
+                read_status(status);
+                if ((status & mask) == value)
+                    break;
+                waited += 2;
+                if (waited > timeout_fabric) begin
+                    error($sformatf("timeout waiting for %s, STATUS %08h", what, status));
+                    break;
+                end
+            end
+        endtask
+
+        task wait_core_ready();
+            wait_status(32'h3, 32'h1, 20000, "CORE_READY with no transfer pending");
+        endtask
+
+        task write_registers(register_set_t values);
+            for (int i = 0; i < 8; i++)
+                ahb_write(ADDR_CALIB + 12'(4 * i), values[i]);
+        endtask
+
+        // New calibration, applied at the next frame boundary. With wait_done the
+        // transfer is finished before the caller offers another header.
+        task configure(register_set_t values, bit wait_done);
+            write_registers(values);
+            ahb_write(ADDR_CONTROL, CFG_APPLY);
+            models_request_config(calibration_of(shadow));
+            if (wait_done)
+                wait_status(32'h2, 32'h0, 20000, "configuration transfer");
+        endtask
+
+        // RESETS
+        function void close_core_ports(longint until_cycle);
+            disp_enable = 1'b0;
+            disp_queue.delete();
+            disp_taken = 1'b0;
+            window_open = 1'b0;
+            prof_paused = 1'b1;
+            prof_waiting = 1'b0;
+            prof_beat_index = 0;
+            quiet_from = core_cycle + 6;
+            quiet_until = until_cycle;
+        endfunction
+
+        function void core_reset_models(calibration_t calibration);
+            while (models.size() > 1)
+                void'(models.pop_back());
+            models[0].core_reset(calibration);
+            transfer_in_flight = 1'b0;
+        endfunction
+
+        // Keeps the reset edges clear of both clocks' rising edges.
+        task settle_between_edges();
+            @(negedge core_clk);
+            #(real'(timing_range(60, 380)) / 1000.0);
+            if ($realtime - last_fabric_toggle < 0.03 || $realtime - last_fabric_toggle > 1.22)
+                #0.06;
+        endtask
+
+        // Asserts the chosen resets together, each for exactly its minimum length.
+        // first_beats is offered from the first core cycle after the core reset ends,
+        // and fabric_access (1 write, 2 read ID, 3 read STATUS) is placed in the first
+        // fabric cycle after the fabric reset ends (STATUS after the core reset ends).
+        task reset_pulse(bit core, bit fabric, beat_t first_beats[$], int fabric_access);
+            realtime core_length;
+            core_length = 16.0 * core_period_ns;
+            if (core_length < 10.0)
+                core_length = 10.0;
+            settle_between_edges();
+            if (fabric) begin
+                fabric_reset_pin = 1'b0;
+                -> pins_changed;
+                if (transfer_in_flight) begin
+                    accumulator_model alternative[$];
+                    foreach (models[i]) begin
+                        accumulator_model copy;
+                        copy = models[i].duplicate($sformatf("%s/old", models[i].name));
+                        copy.config_waiting = 1'b0;
+                        copy.calibration    = transfer_old;
+                        alternative.push_back(copy);
+                    end
+                    foreach (alternative[i])
+                        models.push_back(alternative[i]);
+                    transfer_in_flight = 1'b0;
+                end
+                shadow = REG_RESET;
+            end
+            if (core) begin
+                core_reset_pin = 1'b0;
+                -> pins_changed;
+                core_in_reset = 1'b1;
+                close_core_ports(64'h7FFF_FFFF_FFFF_FFFF);
+                core_reset_models(calibration_of(shadow));
+                foreach (first_beats[i])
+                    disp_queue.push_back(first_beats[i]);
+            end
+            fork
+                begin
+                    if (core) begin
+                        #(core_length);
+                        core_reset_pin = 1'b1;
+                        core_in_reset = 1'b0;
+                        quiet_until = core_cycle + 256;
+                        disp_enable = 1'b1;
+                        present_request = core_clk == 1'b0;
+                        -> pins_changed;
+                        if (fabric_access == 3)
+                            first_cycle_access(3);
+                    end
+                end
+                begin
+                    if (fabric) begin
+                        #10.0;
+                        fabric_reset_pin = 1'b1;
+                        -> pins_changed;
+                        if (fabric_access == 1 || fabric_access == 2)
+                            first_cycle_access(fabric_access);
+                    end
+                end
+            join
+        endtask
+
+        // An access whose address phase is taken at the first rising edge after now.
+        task first_cycle_access(int kind);
+            ahb_op_t     op;
+            logic [31:0] data;
+            case (kind)
+                1: op = ahb_make(1'b1, ADDR_WIDTH, 32'h0000_0123);
+                2: op = ahb_make(1'b0, ADDR_ID, 32'h0);
+                default: op = ahb_make(1'b0, ADDR_STATUS, 32'h0);
+            endcase
+            if (fabric_clk == 1'b0) begin
+                ahb_drive_address(op);
+                ahb_cycle(ahb_idle(), data);
+            end else begin
+                ahb_cycle(op, data);
+                ahb_cycle(ahb_idle(), data);
+            end
+            case (kind)
+                1: ;
+                2: check(data === 32'h0, $sformatf("ID read in the first cycle after fabric reset gives %08h, want 0", data));
+                default: begin
+                    check(data[CORE_READY] === 1'b0, "CORE_READY set in the first cycle after core reset");
+                    check(data[MBIST_BUSY] === 1'b0 && data[MBIST_DONE] === 1'b0,
+                          $sformatf("MBIST busy or done after core reset, STATUS %08h", data));
+                end
+            endcase
+            if (kind == 1) begin
+                repeat (4) @(negedge fabric_clk);
+                read_expect(ADDR_WIDTH, REG_RESET[3], "IMAGE_WIDTH after a write in the first cycle after fabric reset");
+            end
+        endtask
+
+        // SCENE
+        function real ground_height(real x, real y);
+            real h;
+            real xw;
+            h = 0.0;
+            xw = x - 1024.0 * $floor(x / 1024.0);
+            foreach (bump_x[i]) begin
+                real dx;
+                real dy;
+                real r2;
+                dx = xw - bump_x[i];
+                dy = y - bump_y[i];
+                r2 = (dx * dx + dy * dy) / (bump_radius[i] * bump_radius[i]);
+                if (r2 < 1.0)
+                    h += bump_height[i] * (1.0 - r2);
+            end
+            return h;
+        endfunction
+
+        function void make_bumps();
+            bump_x.delete();
+            bump_y.delete();
+            bump_radius.delete();
+            bump_height.delete();
+            for (real x = 5.0; x < 1024.0; x += scene_real(6.0, 20.0)) begin
+                bump_x.push_back(x);
+                bump_y.push_back(scene_real(14.0, 50.0));
+                bump_radius.push_back(scene_real(2.0, 7.0));
+                bump_height.push_back(scene_real(-0.6, 2.0));
+            end
+        endfunction
+
+        function longint q14(real value);
+            return longint'($rtoi(value * 16384.0 + (value >= 0.0 ? 0.5 : -0.5)));
+        endfunction
+
+        function longint round_real(real value);
+            return longint'($rtoi(value + (value >= 0.0 ? 0.5 : -0.5)));
+        endfunction
+
+        // Camera at world x position xv, window near edge at row_base (unwrapped).
+        task road_frame(input real xv, input real yaw, input real lateral, input longint row_base,
+                                  output pose_t pose, ref int pixels[$]);
+            real rotation[3][3];
+            real cp;
+            real sp;
+            real cyaw;
+            real syaw;
+            cp = $cos(scene_pitch);
+            sp = $sin(scene_pitch);
+            cyaw = $cos(yaw);
+            syaw = $sin(yaw);
+            rotation[0][0] = -syaw;
+            rotation[0][1] = -cyaw * sp;
+            rotation[0][2] = cyaw * cp;
+            rotation[1][0] = cyaw;
+            rotation[1][1] = -syaw * sp;
+            rotation[1][2] = syaw * cp;
+            rotation[2][0] = 0.0;
+            rotation[2][1] = -cp;
+            rotation[2][2] = -sp;
+            pose = '{default: 0};
+            for (int k = 0; k < 3; k++)
+                for (int j = 0; j < 3; j++)
+                    pose.rotation[k][j] = q14(rotation[k][j]);
+            pose.row_base       = row_base & 16'hFFFF;
+            pose.translation[0] = round_real((xv - real'(row_base)) * 256.0);
+            pose.translation[1] = round_real(lateral * 256.0);
+            pose.translation[2] = round_real(scene_height * 256.0);
+
+            pixels.delete();
+            for (int v = 0; v < scene_lines; v++) begin
+                for (int u = 0; u < scene_width; u++) begin
+                    real ray[3];
+                    real direction[3];
+                    real depth;
+                    int  d;
+                    ray[0] = (real'(u) - scene_cx) / scene_focal;
+                    ray[1] = (real'(v) - scene_cy) / scene_focal;
+                    ray[2] = 1.0;
+                    for (int k = 0; k < 3; k++)
+                        direction[k] = rotation[k][0] * ray[0] + rotation[k][1] * ray[1] + rotation[k][2] * ray[2];
+                    d = scene_range(0, 12);
+                    if (direction[2] < -0.002) begin
+                        depth = scene_height / -direction[2];
+                        for (int n = 0; n < 3; n++)
+                            depth = (scene_height - ground_height(xv + depth * direction[0], lateral + depth * direction[1]))
+                                  / -direction[2];
+                        if (depth > 0.5 && depth < 400.0)
+                            d = int'(round_real(16.0 * scene_focal * scene_baseline / depth + scene_real(-scene_noise, scene_noise)));
+                    end
+                    if (scene_range(0, 99) < scene_hole_percent)
+                        d = 0;
+                    if (d < 0)
+                        d = 0;
+                    if (d > 65535)
+                        d = 65535;
+                    pixels.push_back(d);
+                end
+            end
+        endtask
+
+        function void use_road_scene();
+            scene_focal        = 144.0;
+            scene_baseline     = 4.0;
+            scene_height       = 8.0;
+            scene_pitch        = 10.96 * 3.14159265358979 / 180.0;
+            scene_width        = 64;
+            scene_lines        = 40;
+            scene_cx           = 32.0;
+            scene_cy           = 20.0;
+            scene_near         = 16.0;
+            scene_noise        = 1.5;
+            scene_hole_percent = 2;
+            // element by element, since Verilator 5.046 loses calls inside an assignment pattern
+            scene_registers[0] = 32'(round_real(scene_focal * scene_baseline * 256.0));
+            scene_registers[1] = 32'(round_real(scene_baseline * 4096.0));
+            scene_registers[2] = {16'd20, 16'd32};
+            scene_registers[3] = 32'd64;
+            scene_registers[4] = 32'h0000_0800;
+            scene_registers[5] = 32'h0000_0030;
+            scene_registers[6] = 32'h0010_0000;
+            scene_registers[7] = {16'h0, 8'd40, 8'd24};
+        endfunction
+
+        // FRAMES
+        function void push_header(pose_t pose, int beats = 8);
+            logic [31:0] words[10];
+            words[0] = {16'(pose.rotation[0][1]), 16'(pose.rotation[0][0])};
+            words[1] = {16'(pose.rotation[1][0]), 16'(pose.rotation[0][2])};
+            words[2] = {16'(pose.rotation[1][2]), 16'(pose.rotation[1][1])};
+            words[3] = {16'(pose.rotation[2][1]), 16'(pose.rotation[2][0])};
+            words[4] = {16'(pose.row_base), 16'(pose.rotation[2][2])};
+            words[5] = 32'(pose.translation[0]);
+            words[6] = 32'(pose.translation[1]);
+            words[7] = 32'(pose.translation[2]);
+            words[8] = next_random(scene_state);
+            words[9] = next_random(scene_state);
+            for (int i = 0; i < beats; i++)
+                disp_queue.push_back(make_beat(words[i], 1'b1, 1'b0));
+        endfunction
+
+        function void push_pixels(int pixels[$], bit with_last = 1'b1);
+            foreach (pixels[i]) begin
+                logic [31:0] data;
+                data = {16'(next_random(scene_state)), 16'(pixels[i])};
+                disp_queue.push_back(make_beat(data, 1'b0, with_last && i == pixels.size() - 1));
+            end
+        endfunction
+
+        function void push_frame(pose_t pose, int pixels[$]);
+            push_header(pose);
+            push_pixels(pixels);
+        endfunction
+
+        task wait_input_drained();
+            longint limit;
+            limit = core_cycle + 400000;
+            while (disp_queue.size() > 0 && core_cycle < limit)
+                @(negedge core_clk);
+            check(disp_queue.size() == 0, $sformatf("disparity input stalled with %0d beats left", disp_queue.size()));
+        endtask
+
+        task wait_profiles_drained();
+            longint limit;
+            limit = core_cycle + 400000;
+            while (expected_beats() > 0 && core_cycle < limit)
+                @(negedge core_clk);
+            check(expected_beats() == 0, $sformatf("%0d profile beats never arrived", expected_beats()));
+        endtask
+
+        task wait_quiet();
+            wait_input_drained();
+            wait_profiles_drained();
+        endtask
+
+        // A frame that leaves the grid alone (one invalid pixel).
+        task empty_frame(longint row_base);
+            pose_t pose;
+            int    pixels[$];
+            pose = '{default: 0};
+            pose.row_base = row_base & 16'hFFFF;
+            pixels = '{0};
+            push_frame(pose, pixels);
+        endtask
+
+        // Every pixel lands on one point: rotation zero apart from the height row.
+        function pose_t fixed_pose(int row, int col, int fx, int fy, longint h, longint row_base);
+            pose_t pose;
+            pose = '{default: 0};
+            pose.row_base       = row_base & 16'hFFFF;
+            pose.translation[0] = row * 256 + fx * 16 + 7;
+            pose.translation[1] = col * 256 + fy * 16 + 7;
+            pose.translation[2] = h;
+            return pose;
+        endfunction
+
+        // Disparity that puts a pixel of a pose with P_x = Z + t_x into the given row, or -1.
+        function int disparity_for_row(calibration_t calibration, pose_t pose, int row);
+            point_t pt;
+            int     lo;
+            int     hi;
+            lo = 16;
+            hi = 65535;
+            while (hi - lo > 1) begin
+                int     mid;
+                longint z;
+                int     s;
+                longint inv;
+                mid = (lo + hi) / 2;
+                inv = reciprocal(mid, s);
+                z = clamp((calibration.focal_baseline * inv) >>> (38 - s), 0, (64'sd1 << 24) - 1);
+                if (z + pose.translation[0] >= longint'(row) * 256 + 128)
+                    lo = mid;
+                else
+                    hi = mid;
+            end
+            for (int d = lo - 40; d < lo + 40; d++) begin
+                if (d >= 16 && pixel_to_point(calibration, pose, 0, 0, d, pt)
+                    && ((pt.ring_row - int'(pose.row_base)) & 127) == row)
+                    return d;
+            end
+            return -1;
+        endfunction
+
+        // MBIST
+        // Starts a run and reads STATUS in every fabric cycle until done; returns the
+        // core cycles from the start write to the read that shows done.
+        task mbist_polled(bit write_start_again, output longint cycles);
+            logic [31:0] status;
+            logic [31:0] unused;
+            longint      start_cycle;
+            bit          seen_busy;
+            bit          first;
+            int          reads;
+            seen_busy = 1'b0;
+            first = 1'b1;
+            reads = 0;
+            cycles = 0;
+            ahb_cycle(ahb_make(1'b1, ADDR_CONTROL, MBIST_START), unused);
+            ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), unused);
+            start_cycle = core_cycle;
+            forever begin
+                ahb_op_t next;
+                next = ahb_make(1'b0, ADDR_STATUS, 32'h0);
+                if (write_start_again && seen_busy && reads == 200)
+                    next = ahb_make(1'b1, ADDR_CONTROL, MBIST_START);
+                ahb_cycle(next, status);
+                if (write_start_again && seen_busy && reads == 201) begin
+                    reads++;
+                    continue;
+                end
+                reads++;
+                if (first) begin
+                    check(status[MBIST_DONE] === 1'b0, $sformatf("MBIST_DONE set by the read right after a start, STATUS %08h", status));
+                    check(status[MBIST_ABORTED] === 1'b0, "MBIST_ABORTED not cleared by a start");
+                    check(status[MBIST_PENDING] === 1'b1 || status[MBIST_BUSY] === 1'b1,
+                          $sformatf("neither MBIST_PENDING nor MBIST_BUSY right after a start, STATUS %08h", status));
+                    first = 1'b0;
+                end
+                if (status[MBIST_BUSY])
+                    seen_busy = 1'b1;
+                if (status[MBIST_DONE]) begin
+                    cycles = core_cycle - start_cycle;
+                    check(seen_busy, "MBIST_DONE without MBIST_BUSY seen before it");
+                    check(cycles >= MARCH_OPERATIONS, $sformatf("MBIST_DONE after only %0d core cycles", cycles));
+                    check(status[MBIST_BUSY] === 1'b0 && status[MBIST_PENDING] === 1'b0,
+                          $sformatf("MBIST_DONE with busy or pending, STATUS %08h", status));
+                    check(status[MBIST_FAIL_ANY] === 1'b0, "MBIST_FAIL_ANY on fault-free macros");
+                    break;
+                end
+                if (core_cycle - start_cycle > 20 * MBIST_LIMIT) begin
+                    error($sformatf("MBIST never finished, STATUS %08h", status));
+                    break;
+                end
+            end
+            ahb_cycle(ahb_idle(), unused);
+        endtask
+
+        task check_mbist_result(longint measured);
+            logic [31:0] value;
+            read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0");
+            read_expect(ADDR_FAIL1, 32'h0, "MBIST_FAIL1");
+            ahb_read(ADDR_CYCLES, value);
+            check(value[31:16] == 16'h0, "MBIST_CYCLES bits above 15 set");
+            check(value >= MARCH_OPERATIONS && value <= measured && value <= MBIST_LIMIT,
+                  $sformatf("MBIST_CYCLES %0d outside %0d to %0d", value, MARCH_OPERATIONS, measured));
+        endtask
+
+        // RUN START
+        task power_up();
+            prof_paused = 1'b1;
+            quiet_from = 6;
+            quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+            core_in_reset = 1'b1;
+
+            // both resets from the first clock edges, each at its minimum length
+            fork
+                begin
+                    repeat (16) @(posedge core_clk);
+                    @(negedge core_clk);
+                    core_reset_pin = 1'b1;
+                    -> pins_changed;
+                    core_in_reset = 1'b0;
+                    quiet_until = core_cycle + 256;
+                end
+                begin
+                    repeat (4) @(posedge fabric_clk);
+                    @(negedge fabric_clk);
+                    fabric_reset_pin = 1'b1;
+                    -> pins_changed;
+                    repeat (3) @(posedge fabric_clk);
+                    fabric_checks = 1'b1;
+                end
+            join
+            shadow = REG_RESET;
+            models.delete();
+            begin
+                accumulator_model first;
+                first = new("model");
+                models.push_back(first);
+            end
+            models[0].core_reset(calibration_of(shadow));
+            disp_enable = 1'b1;
+            wait_core_ready();
+        endtask
+
+        task finish_run();
+            wait_quiet();
+            repeat (50) @(negedge core_clk);
+            check(models.size() == 1, $sformatf("%0d model candidates left undecided", models.size()));
+            if (models.size() > 0)
+                check(models[0].unspecified_beats == 0, "the bench offered pixels outside a frame");
+            $display("INFO %s: %0d frames, %0d profiles, %0d beats, %0d pixels, %0d points, %0d cell updates, %0d halvings, %0d non-empty entries, %0d core cycles",
+                     test_name, models.size() > 0 ? models[0].frames_ended : 0, profiles_received, beats_accepted,
+                     pixels_accepted, models.size() > 0 ? models[0].points : 0, models.size() > 0 ? models[0].updates : 0,
+                     models.size() > 0 ? models[0].halvings : 0, nonempty_entries, core_cycle);
+            if (error_count == 0)
+                $display("BENCH PASS");
+            else
+                $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+            $finish;
+        endtask
+
+        // ROAD TRAFFIC
+        real    vehicle_x;
+        longint vehicle_row_base;
+
+        // Queues the next road frame, the vehicle moving on by about 1.3 cells.
+        task next_road_frame(real step = 1.3);
+            pose_t pose;
+            int    pixels[$];
+            vehicle_x = vehicle_x + step + scene_real(-0.3, 0.3);
+            vehicle_row_base = longint'($floor(vehicle_x + scene_near));
+            road_frame(vehicle_x, scene_real(-0.02, 0.02), 32.0 + scene_real(-1.5, 1.5), vehicle_row_base, pose, pixels);
+            push_frame(pose, pixels);
+        endtask
+
+        task start_road(real x);
+            use_road_scene();
+            make_bumps();
+            vehicle_x = x;
+            configure(scene_registers, 1'b1);
+        endtask
+
+        // TESTS
+        task test_workload();
+            longint cycles_before;
+            longint pixels_before;
+            real    rate;
+            start_road(100.0);
+            cycles_before = window_cycles;
+            pixels_before = window_pixels;
+            for (int frame = 0; frame < 8; frame++) begin
+                next_road_frame();
+                wait_input_drained();
+                // the next frame's pixels are offered once the readout has finished
+                wait_profiles_drained();
+            end
+            rate = real'(window_pixels - pixels_before) / real'(window_cycles - cycles_before);
+            $display("FIGURE points_per_cycle %0.3f", rate);
+            $display("INFO workload: %0d pixel beats in %0d cycles", window_pixels - pixels_before, window_cycles - cycles_before);
+        endtask
+
+        task test_mbist();
+            longint cycles;
+            longint second;
+            logic [31:0] status;
+            start_road(200.0);
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
+
+            // first run, between frames
+            mbist_polled(1'b0, cycles);
+            models_request_mbist();
+            $display("FIGURE mbist_cycles %0d", cycles);
+            check(cycles <= MBIST_LIMIT, $sformatf("MBIST took %0d core cycles", cycles));
+            check_mbist_result(cycles);
+
+            // second run straight after, with a start written again while it runs
+            mbist_polled(1'b1, second);
+            check_mbist_result(second);
+            repeat (1500) begin
+                read_status(status);
+                check(status[MBIST_DONE] === 1'b1 && status[MBIST_BUSY] === 1'b0 && status[MBIST_PENDING] === 1'b0,
+                      $sformatf("a start written during a run was not ignored, STATUS %08h", status));
+            end
+            wait_core_ready();
+
+            // the grid is empty after MBIST, and the seed table is refilled
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
+
+            // MBIST start and a configuration change in mid-frame wait for the boundary
+            begin
+                register_set_t changed;
+                changed = scene_registers;
+                changed[0] = scene_registers[0] + 32'h1800;
+                changed[6] = 32'h0020_0000;
+                changed[7] = {16'h0, 8'd38, 8'd26};
+                next_road_frame();
+                wait (frame_pixels_accepted > 600);
+                ahb_write(ADDR_CONTROL, MBIST_START);
+                read_status(status);
+                check(status[MBIST_PENDING] === 1'b1, $sformatf("MBIST_PENDING not set in mid-frame, STATUS %08h", status));
+                for (int i = 0; i < 3; i++)
+                    read_expect(ADDR_FAIL0 + 12'(4 * i), 32'h0, "MBIST result register before done");
+                models_request_mbist();
+                configure(changed, 1'b0);
+                scene_registers = changed;
+                next_road_frame();
+                wait_status(32'h1 << MBIST_DONE, 32'h1 << MBIST_DONE, 40000, "MBIST_DONE after a mid-frame start");
+                read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0");
+                read_expect(ADDR_FAIL1, 32'h0, "MBIST_FAIL1");
+                wait_status(32'h2, 32'h0, 20000, "configuration transfer");
+                next_road_frame();
+                wait_quiet();
+            end
+        endtask
+
+        task test_random_start();
+            logic [31:0] status;
+            start_road(300.0);
+
+            // whatever the banks held at power-up, the grid starts empty
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
+
+            // a core reset cuts an MBIST run short
+            ahb_write(ADDR_CONTROL, MBIST_START);
+            wait_status(32'h1 << MBIST_BUSY, 32'h1 << MBIST_BUSY, 20000, "MBIST_BUSY");
+            repeat (timing_range(100, 1800)) @(negedge core_clk);
+            begin
+                beat_t none[$];
+                reset_pulse(1'b1, 1'b0, none, 3);
+            end
+            wait_core_ready();
+            read_status(status);
+            check(status[MBIST_ABORTED] === 1'b1, $sformatf("MBIST_ABORTED not set by a core reset during a run, STATUS %08h", status));
+            check(status[MBIST_BUSY] === 1'b0 && status[MBIST_DONE] === 1'b0 && status[MBIST_PENDING] === 1'b0,
+                  $sformatf("MBIST state after an aborted run, STATUS %08h", status));
+            read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0 after an aborted run");
+            read_expect(ADDR_FAIL1, 32'h0, "MBIST_FAIL1 after an aborted run");
+            read_expect(ADDR_CYCLES, 32'h0, "MBIST_CYCLES after an aborted run");
+
+            // the March patterns left in the banks never show in a profile
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
+
+            // a start clears ABORTED, and a core reset after done sets it again
+            begin
+                longint cycles;
+                mbist_polled(1'b0, cycles);
+                models_request_mbist();
+                check_mbist_result(cycles);
+            end
+            wait_core_ready();
+            next_road_frame();
+            wait_quiet();
+            begin
+                beat_t none[$];
+                reset_pulse(1'b1, 1'b0, none, 3);
+            end
+            wait_core_ready();
+            read_status(status);
+            check(status[MBIST_ABORTED] === 1'b1 && status[MBIST_DONE] === 1'b0,
+                  $sformatf("core reset after a finished run, STATUS %08h", status));
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
+        endtask
+
+        // Core reset alone at several points of the traffic.
+        task test_reset_core();
+            start_road(400.0);
+            for (int phase = 0; phase < 6; phase++) begin
+                beat_t  first[$];
+                pose_t  pose;
+                int     pixels[$];
+                next_road_frame();
+                case (phase)
+                    0: wait (frame_pixels_accepted > 900);                  // pixels streaming
+                    1: begin                                                // readout
+                        wait_input_drained();
+                        repeat (timing_range(5, 300)) @(negedge core_clk);
+                    end
+                    2: begin                                                // profile stalled mid-stream
+                        prof_stall = 1'b1;
+                        wait_input_drained();
+                        repeat (2000) @(negedge core_clk);
+                        prof_stall = 1'b0;
+                        wait (prof_beat_index > 40);
+                    end
+                    3: begin                                                // row clears of a big scroll
+                        wait_quiet();
+                        vehicle_x += 300.0;
+                        next_road_frame();
+                        wait (frame_pixels_accepted > 0);
+                        repeat (timing_range(20, 2000)) @(negedge core_clk);
+                    end
+                    4: begin                                                // grid clear after a reset
+                        wait_quiet();
+                        begin
+                            beat_t none[$];
+                            reset_pulse(1'b1, 1'b0, none, 3);
+                        end
+                        repeat (timing_range(20, 200)) @(negedge core_clk);
+                    end
+                    default: wait (frame_pixels_accepted > 100);
+                endcase
+
+                // the next frame is offered from the first cycle after the reset ends
+                vehicle_x += 1.3;
+                vehicle_row_base = longint'($floor(vehicle_x + scene_near));
+                road_frame(vehicle_x, 0.0, 32.0, vehicle_row_base, pose, pixels);
+                begin
+                    beat_t waiting[$];
+                    waiting = disp_queue;
+                    disp_queue.delete();
+                    push_frame(pose, pixels);
+                    first = disp_queue;
+                    disp_queue = waiting;
+                end
+                reset_pulse(1'b1, 1'b0, first, 3);
+                wait_core_ready();
+                wait_quiet();
+                next_road_frame();
+                wait_quiet();
+            end
+        endtask
+
+        // Fabric reset alone: frames go on undisturbed, registers return to reset.
+        task test_reset_fabric();
+            logic [31:0] status;
+            start_road(500.0);
+            for (int phase = 0; phase < 4; phase++) begin
+                beat_t none[$];
+                next_road_frame();
+                next_road_frame();
+                wait (frame_pixels_accepted > 300 + 400 * phase);
+                reset_pulse(1'b0, 1'b1, none, phase % 2 == 0 ? 1 : 2);
+                for (int i = 0; i < 8; i++)
+                    read_expect(ADDR_CALIB + 12'(4 * i), REG_RESET[i], "calibration register after fabric reset");
+                read_status(status);
+                check(status[6:1] === 6'h0, $sformatf("STATUS after fabric reset %08h", status));
+                wait_status(32'h1, 32'h1, 2000, "CORE_READY after fabric reset");
+                // restore the fabric copy without a transfer; the core keeps its own
+                write_registers(scene_registers);
+                wait_quiet();
+            end
+            next_road_frame();
+            wait_quiet();
+        endtask
+
+        // Both resets together, at their minimum lengths, in mid-traffic.
+        task test_reset_both();
+            start_road(600.0);
+            for (int phase = 0; phase < 3; phase++) begin
+                beat_t none[$];
+                pose_t pose;
+                int    pixels[$];
+                next_road_frame();
+                if (phase == 1)
+                    wait_input_drained();
+                else
+                    wait (frame_pixels_accepted > 200 + 700 * phase);
+                reset_pulse(1'b1, 1'b1, none, 2);
+                wait_core_ready();
+
+                // the core took the reset values of every register
+                pose = fixed_pose(20, 24, 3, 5, 777, 0);
+                pose.rotation[2][2] = 16384;
+                pixels = '{4000, 5000, 6000, 7000, 8000, 9000, 10000, 300};
+                push_frame(pose, pixels);
+                wait_quiet();
+                configure(scene_registers, 1'b1);
+                next_road_frame();
+                wait_quiet();
+            end
+        endtask
+
+        // Resets in every fabric cycle of a configuration transfer.
+        task test_reset_transfer();
+            register_set_t first_set;
+            register_set_t second_set;
+            logic [31:0]   status;
+            logic [31:0]   unused;
+            int            length;
+
+            start_road(700.0);
+            first_set = scene_registers;
+            second_set = scene_registers;
+            second_set[0] = 32'h0003_1000;
+            second_set[1] = 32'h0000_5000;
+            second_set[2] = {16'd19, 16'd30};
+            second_set[4] = 32'h0000_0A00;
+            second_set[5] = 32'h0000_0020;
+            second_set[6] = 32'h0007_0000;
+            second_set[7] = {16'h0, 8'd41, 8'd24};
+
+            // length of an undisturbed transfer, in fabric cycles
+            write_registers(second_set);
+            ahb_cycle(ahb_make(1'b1, ADDR_CONTROL, CFG_APPLY), unused);
+            length = 0;
+            forever begin
+                ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), status);
+                if (length > 0 && status[CFG_PENDING] === 1'b0)
+                    break;
+                length++;
+                if (length > 500) begin
+                    error("configuration transfer never finished");
+                    break;
+                end
+            end
+            ahb_cycle(ahb_idle(), unused);
+            models_request_config(calibration_of(second_set));
+            $display("INFO configuration transfer takes %0d fabric cycles", length);
+
+            for (int kind = 0; kind < 3; kind++) begin
+                for (int offset = 0; offset <= length + 1; offset++) begin
+                    register_set_t held_set;
+                    register_set_t next_set;
+                    beat_t         none[$];
+                    pose_t         pose;
+                    int            pixels[$];
+                    held_set = (offset % 2 == 0) ? second_set : first_set;
+                    next_set = (offset % 2 == 0) ? first_set : second_set;
+
+                    // the core holds held_set, the fabric copy is next_set
+                    configure(held_set, 1'b1);
+                    write_registers(next_set);
+                    transfer_old = calibration_of(held_set);
+                    ahb_write(ADDR_CONTROL, CFG_APPLY);
+                    models_request_config(calibration_of(next_set));
+                    transfer_in_flight = 1'b1;
+                    repeat (offset) @(negedge fabric_clk);
+                    reset_pulse(kind != 1, kind != 0, none, 0);
+                    transfer_in_flight = 1'b0;
+                    wait_core_ready();
+
+                    // one frame tells the outcome: heights follow FOCAL_BASELINE, variance REF_VARIANCE
+                    pose = fixed_pose(10 + offset, 24, 3, 5, 100, 0);
+                    pose.rotation[2][2] = 16384;
+                    pixels = '{4000, 5000, 6000, 7000, 3000, 2500, 2000, 9000};
+                    push_frame(pose, pixels);
+                    wait_quiet();
+                    if (kind != 0)
+                        write_registers(first_set);
+                end
+            end
+            configure(first_set, 1'b1);
+            next_road_frame();
+            wait_quiet();
+        endtask
+
+        // 64 points into one cell, then the weight held near its maximum.
+        task test_same_cell();
+            longint cycles_before;
+            longint pixels_before;
+            pose_t  pose;
+            int     pixels[$];
+            start_road(800.0);
+            next_road_frame();
+            wait_quiet();
+
+            for (int run = 0; run < 3; run++) begin
+                pose = fixed_pose(30 + run, 24 + run * 16 - (run == 2 ? 16 : 0), 5 + run, 9 - run, 300 + 100 * run, vehicle_row_base);
+                pose.rotation[2][0] = 3000;
+                pose.rotation[2][2] = 2000;
+                pixels.delete();
+                for (int i = 0; i < 64; i++)
+                    pixels.push_back(scene_range(200, 4000));
+                cycles_before = window_cycles;
+                pixels_before = window_pixels;
+                push_frame(pose, pixels);
+                wait_input_drained();
+                $display("INFO same_cell run %0d: 64 points in %0d cycles (%0.3f points per cycle)", run,
+                         window_cycles - cycles_before,
+                         real'(window_pixels - pixels_before) / real'(window_cycles - cycles_before));
+                wait_quiet();
+            end
+
+            // the halving rule, applied per update
+            for (int run = 0; run < 4; run++) begin
+                pose = fixed_pose(40, run < 2 ? 24 : 40, run == 3 ? 8 : 0, run == 3 ? 8 : 0, -2000 + 1000 * run, vehicle_row_base);
+                pose.rotation[2][0] = 6000;
+                pose.rotation[2][1] = -4000;
+                pose.rotation[2][2] = 16000;
+                pixels.delete();
+                for (int i = 0; i < 1100; i++)
+                    pixels.push_back(scene_range(1100, 9000));
+                cycles_before = window_cycles;
+                pixels_before = window_pixels;
+                push_frame(pose, pixels);
+                wait_input_drained();
+                $display("INFO same_cell heavy run %0d: %0d points in %0d cycles", run,
+                         window_pixels - pixels_before, window_cycles - cycles_before);
+                wait_quiet();
+            end
+            check(models[0].halvings > 0, "the heavy runs never reached the weight limit");
+            next_road_frame();
+            wait_quiet();
+        endtask
+
+        // Row clears for signed scroll distances, across the 16-bit wrap of the row base.
+        task test_scroll();
+            int     steps[$];
+            pose_t  pose;
+            int     pixels[$];
+            longint base;
+            steps = '{0, 1, -1, 127, -127, 128, -128, 129, -129, 3, -2};
+            use_road_scene();
+            make_bumps();
+            configure(scene_registers, 1'b1);
+            base = 65536 - 60;
+            vehicle_x = real'(base) - scene_near + 0.4;
+            foreach (steps[i]) begin
+                // fill the window, then scroll with an empty frame
+                road_frame(vehicle_x, 0.01, 32.0, base, pose, pixels);
+                push_frame(pose, pixels);
+                base = base + steps[i];
+                vehicle_x = vehicle_x + real'(steps[i]);
+                empty_frame(base);
+                wait_quiet();
+            end
+        endtask
+
+        // Points on all four edges, with the tracks on columns 0 and 63.
+        task test_edges();
+            register_set_t registers;
+            calibration_t  calibration;
+            pose_t         pose;
+            int            pixels[$];
+            int            rows[$];
+            longint        base;
+            use_road_scene();
+            make_bumps();
+            registers = scene_registers;
+            // a large focal-baseline product gives fine depth steps, so every row is reachable
+            registers[0] = 32'h00FF_FFFF;
+            registers[7] = {16'h0, 8'd63, 8'd0};
+            configure(registers, 1'b1);
+            calibration = calibration_of(registers);
+            base = 65536 - 70;
+
+            for (int pass = 0; pass < 4; pass++) begin
+                int col;
+                int fy;
+                col = (pass == 0) ? 63 : (pass == 1) ? 0 : (pass == 2) ? 62 : 1;
+                fy  = (pass == 2) ? 15 : 8;
+                pose = '{default: 0};
+                pose.row_base       = base & 16'hFFFF;
+                pose.rotation[0][2] = 16384;
+                pose.translation[0] = -4000 + pass * 37;
+                pose.translation[1] = col * 256 + fy * 16 + 3;
+                pose.translation[2] = 200 + 50 * pass;
+                rows = '{0, 1, 2, 64, 125, 126, 127, 127, 0};
+                pixels.delete();
+                foreach (rows[i]) begin
+                    int d;
+                    d = disparity_for_row(calibration, pose, rows[i]);
+                    if (d < 0)
+                        error($sformatf("no disparity reaches row %0d", rows[i]));
+                    else
+                        for (int n = 0; n < 3; n++)
+                            pixels.push_back(d + n * 4 * (i % 2 ? 1 : -1));
+                end
+                // pixels just beyond the near and far edges are dropped
+                pixels.push_back(disparity_for_row(calibration, pose, 0) + 400);
+                pixels.push_back(16);
+                push_frame(pose, pixels);
+                wait_quiet();
+            end
+
+            // corner points, and points beyond the side edges
+            for (int pass = 0; pass < 4; pass++) begin
+                int row;
+                int col;
+                row = (pass < 2) ? 127 : 0;
+                col = (pass % 2) ? 63 : 0;
+                pose = fixed_pose(row, col, 9, 11, -300, base);
+                pixels = '{900, 1500, 2500, 3100};
+                push_frame(pose, pixels);
+                pose = fixed_pose(row, col, 9, 11, -300, base);
+                pose.translation[1] = (pass % 2) ? 64 * 256 : -1;
+                pose.translation[0] = (pass < 2) ? 128 * 256 : -1;
+                push_frame(pose, pixels);
+                wait_quiet();
+            end
+            base = base + 5;
+            empty_frame(base);
+            wait_quiet();
+        endtask
+
+        // A cell left unobserved across its refresh, and a cell decayed to zero weight.
+        task test_aging();
+            pose_t pose;
+            int    pixels[$];
+            start_road(900.0);
+            next_road_frame();
+            wait_quiet();
+
+            // light cell: w = 3 at height 400 (w_range 1, a = 16, b = 3)
+            pose = fixed_pose(5, 24, 0, 13, 400, vehicle_row_base);
+            pixels = '{100};
+            push_frame(pose, pixels);
+            wait_quiet();
+
+            for (int frame = 0; frame < 42; frame++) begin
+                if (frame == 23) begin
+                    // 24 frames on, the light cell reads empty; w = 2 at 400 must read 400
+                    pose = fixed_pose(5, 24, 0, 14, 400, vehicle_row_base);
+                    pixels = '{100};
+                    push_frame(pose, pixels);
+                end else if (frame == 10) begin
+                    // a second light cell, whose scaled weight reaches zero within 9 frames
+                    pose = fixed_pose(7, 40, 0, 15, -900, vehicle_row_base);
+                    pixels = '{100};
+                    push_frame(pose, pixels);
+                end else if (frame == 20) begin
+                    pose = fixed_pose(7, 40, 0, 15, 500, vehicle_row_base);
+                    pixels = '{100};
+                    push_frame(pose, pixels);
+                end else begin
+                    empty_frame(vehicle_row_base);
+                end
+                wait_quiet();
+            end
+        endtask
+
+        // Stream rules, registers, back-pressure and configuration changes.
+        task test_stream();
+            logic [31:0]   value;
+            pose_t         pose;
+            pose_t         previous;
+            int            pixels[$];
+            register_set_t corner;
+            logic [11:0]   unmapped[6];
+
+            // registers
+            unmapped = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'hFFC};
+            read_expect(ADDR_ID, ID_VALUE, "ID");
+            read_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+            read_expect(ADDR_STATUS, 32'h1, "STATUS after reset");
+            read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0");
+            read_expect(ADDR_FAIL1, 32'h0, "MBIST_FAIL1");
+            read_expect(ADDR_CYCLES, 32'h0, "MBIST_CYCLES");
+            for (int i = 0; i < 8; i++)
+                read_expect(ADDR_CALIB + 12'(4 * i), REG_RESET[i], "calibration register reset value");
+            foreach (REG_MASK[i]) begin
+                ahb_write(ADDR_CALIB + 12'(4 * i), 32'hFFFF_FFFF);
+                read_expect(ADDR_CALIB + 12'(4 * i), REG_MASK[i], "calibration register width");
+            end
+            write_registers(REG_RESET);
+            ahb_write(ADDR_ID, 32'h0);
+            read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+            ahb_write(ADDR_STATUS, 32'hFF);
+            ahb_write(ADDR_FAIL0, 32'hFFFF_FFFF);
+            read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0 after a write");
+            read_expect(ADDR_STATUS, 32'h1, "STATUS after writes");
+            foreach (unmapped[i]) begin
+                ahb_write(unmapped[i], 32'hA5A5_5A5A);
+                read_expect(unmapped[i], 32'h0, "unmapped address");
+            end
+            // a byte access at an unaligned address is a word access
+            ahb_write(ADDR_WIDTH + 12'h2, 32'h1234_5678, 3'b000);
+            read_expect(ADDR_WIDTH, 32'h678, "IMAGE_WIDTH after a byte write");
+            read_expect(ADDR_WIDTH + 12'h1, 32'h678, "IMAGE_WIDTH through an unaligned address");
+            // a read straight after a write sees the new value
+            begin
+                logic [31:0] unused;
+                ahb_cycle(ahb_make(1'b1, ADDR_REF_VAR, 32'h0012_3456), unused);
+                ahb_cycle(ahb_make(1'b0, ADDR_REF_VAR, 32'h0), unused);
+                ahb_cycle(ahb_idle(), value);
+                check(value === 32'h0012_3456, $sformatf("read after write gives %08h", value));
+            end
+            write_registers(REG_RESET);
+
+            // pixels before the first header are taken and dropped
+            use_road_scene();
+            make_bumps();
+            configure(scene_registers, 1'b1);
+            pixels.delete();
+            for (int i = 0; i < 40; i++)
+                pixels.push_back(scene_range(100, 300));
+            push_pixels(pixels, 1'b0);
+            wait_input_drained();
+
+            // gaps and random back-pressure
+            vehicle_x = 1000.0;
+            disp_gap_percent = 30;
+            prof_ready_percent = 55;
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
+            disp_gap_percent = 5;
+
+            // a ten-beat header; the ninth and tenth are ignored
+            vehicle_x += 1.3;
+            vehicle_row_base = longint'($floor(vehicle_x + scene_near));
+            road_frame(vehicle_x, 0.01, 32.0, vehicle_row_base, previous, pixels);
+            push_header(previous, 10);
+            push_pixels(pixels);
+
+            // a short header keeps the previous translation
+            vehicle_x += 1.3;
+            vehicle_row_base = longint'($floor(vehicle_x + scene_near));
+            road_frame(vehicle_x, -0.01, 32.0, vehicle_row_base, pose, pixels);
+            push_header(pose, 5);
+            push_pixels(pixels);
+
+            // a frame ended by the next header instead of tlast
+            next_road_frame();
+            void'(disp_queue.pop_back());
+            disp_queue.push_back(make_beat(32'h100, 1'b0, 1'b0));
+            next_road_frame();
+            wait_quiet();
+            prof_ready_percent = 100;
+
+            // profile back-pressure held for a whole frame
+            next_road_frame();
+            wait (frame_pixels_accepted > 2000);
+            prof_stall = 1'b1;
+            next_road_frame();
+            next_road_frame();
+            repeat (9000) @(negedge core_clk);
+            prof_stall = 1'b0;
+            wait_quiet();
+
+            // configuration change in mid-frame, a write after it, and a second apply
+            begin
+                register_set_t changed;
+                changed = scene_registers;
+                changed[0] = 32'h0002_6000;
+                changed[2] = {16'd22, 16'd31};
+                changed[4] = 32'h0000_0C00;
+                changed[5] = 32'h0000_0008;
+                changed[6] = 32'h0000_8000;
+                changed[7] = {16'h0, 8'd39, 8'd25};
+                next_road_frame();
+                wait (frame_pixels_accepted > 500);
+                configure(changed, 1'b0);
+                read_status(value);
+                check(value[CFG_PENDING] === 1'b1, $sformatf("CFG_PENDING not set in mid-frame, STATUS %08h", value));
+                ahb_write(ADDR_REF_VAR, 32'h0000_4000);
+                models_request_config(calibration_of(changed));
+                next_road_frame();
+                wait_input_drained();
+                wait_profiles_drained();
+
+                // MIN_DISPARITY below 16 leaves 16 as the limit
+                pose = fixed_pose(30, 25, 4, 6, 250, vehicle_row_base);
+                pixels = '{7, 8, 9, 12, 15, 16, 20, 300};
+                push_frame(pose, pixels);
+                wait_quiet();
+
+                changed[6] = 32'h0000_4000;
+                changed[5] = 32'h0000_0050;
+                next_road_frame();
+                wait (frame_pixels_accepted > 500);
+                write_registers(changed);
+                ahb_write(ADDR_CONTROL, CFG_APPLY);
+                ahb_write(ADDR_REF_VAR, 32'h0003_0000);
+                ahb_write(ADDR_CONTROL, CFG_APPLY);
+                changed[6] = 32'h0003_0000;
+                models_request_config(calibration_of(changed));
+                wait_input_drained();
+                wait_status(32'h2, 32'h0, 20000, "two configuration transfers");
+                repeat (100) @(negedge fabric_clk);
+                wait_status(32'h2, 32'h0, 20000, "two configuration transfers");
+                pose = fixed_pose(31, 25, 4, 6, -250, vehicle_row_base);
+                pixels = '{60, 79, 80, 100, 16, 2000};
+                push_frame(pose, pixels);
+                next_road_frame();
+                wait_quiet();
+                scene_registers = changed;
+            end
+
+            // arithmetic limits: Z, X, Y, P and height clamps, variance clamp
+            corner = '{32'h00FF_FFFF, 32'h0000_FFFF, 32'h0FFF_0FFF, 32'd64, 32'h0000_0FFF,
+                       32'h0000_0010, 32'h00FF_FFFF, {16'h0, 8'd40, 8'd20}};
+            configure(corner, 1'b1);
+            pose = '{default: 0};
+            pose.row_base       = 16'h0;
+            pose.rotation[0][2] = 16384;
+            pose.rotation[2][2] = 16384;
+            pose.translation[0] = -(64'sd1 << 24) + 1 + 40 * 256 + 8;
+            pose.translation[1] = 20 * 256 + 8;
+            pose.translation[2] = (64'sd1 << 31) - 101;
+            pixels = '{16, 16, 17, 20, 16, 40};
+            push_frame(pose, pixels);
+            pose = '{default: 0};
+            pose.row_base       = 16'h0;
+            pose.rotation[0][1] = -16384;
+            pose.rotation[1][0] = -16384;
+            pose.translation[0] = -(64'sd1 << 23) + 41 * 256 + 8;
+            pose.translation[1] = -(64'sd1 << 23) + 40 * 256 + 8;
+            pose.translation[2] = -5000;
+            pixels = '{16, 16, 20, 40, 160, 600};
+            push_frame(pose, pixels);
+            pose = fixed_pose(42, 20, 0, 0, 0, 0);
+            pose.rotation[2][2] = -16384;
+            pose.translation[2] = -(64'sd1 << 31) + 100;
+            pixels = '{16, 16, 16};
+            push_frame(pose, pixels);
+            wait_quiet();
+
+            configure(scene_registers, 1'b1);
+            next_road_frame();
+            wait_quiet();
+        endtask
+
+    endclass
+
+    bench_sequences sequences;
+
+    // MAIN
+    initial begin
+        error_count = 0;
+        core_cycle = 0;
+        fabric_cycle = 0;
+        clocks_enabled = 1'b0;
+        core_reset_pin = 1'b0;
+        fabric_reset_pin = 1'b0;
+        present_request = 1'b0;
+        ahb_bus_op = '0;
+        ahb_bus_op.size = 3'b010;
+        ahb_bus_wdata = 32'h0;
+        core_rst_n = 1'b0;
+        fabric_rst_n = 1'b0;
+        disp_tvalid = 1'b0;
+        disp_tdata = 32'h0;
+        disp_tuser = 1'b0;
+        disp_tlast = 1'b0;
+        prof_tready = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_haddr = 12'h0;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'b010;
+        ahb_hwdata = 32'h0;
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = '0;
+        disp_enable = 1'b0;
+        disp_gap_percent = 0;
+        disp_taken = 1'b0;
+        beats_accepted = 0;
+        pixels_accepted = 0;
+        frame_pixels_accepted = 0;
+        window_open = 1'b0;
+        window_cycles = 0;
+        window_pixels = 0;
+        prof_ready_percent = 100;
+        prof_stall = 1'b0;
+        prof_paused = 1'b1;
+        prof_waiting = 1'b0;
+        prof_held_data = 64'h0;
+        prof_held_last = 1'b0;
+        prof_beat_index = 0;
+        profiles_received = 0;
+        beats_received = 0;
+        nonempty_entries = 0;
+        quiet_from = 64'h7FFF_FFFF_FFFF_FFFF;
+        quiet_until = 0;
+        fabric_checks = 1'b0;
+        core_in_reset = 1'b1;
+        transfer_in_flight = 1'b0;
+        transfer_old = '{default: 0};
+        last_fabric_toggle = 0.0;
+        ahb_address_op = '0;
+
+        test_name = "workload";
+        void'($value$plusargs("test=%s", test_name));
+        seed = 1;
+        void'($value$plusargs("seed=%d", seed));
+        core_period_ns = 0.943;
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        scene_state  = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+        timing_state = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 20);
+        foreach (test_name[i])
+            scene_state = scene_state ^ (longint'(test_name[i]) << (8 * (i % 7)));
+        void'(next_random(scene_state));
+        timing_state = timing_state ^ scene_state;
+        begin
+            int period_ps;
+            int high_ps;
+            period_ps = int'($rtoi(core_period_ns * 1000.0 + 0.5));
+            high_ps = period_ps / 2;
+            core_high_ns = real'(high_ps) / 1000.0;
+            core_low_ns = real'(period_ps - high_ps) / 1000.0;
+        end
+        fabric_start_ns = real'(timing_range(10, 2490)) / 1000.0;
+        watchdog_cycles = 1_000_000;
+        $display("INFO test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+
+        sequences = new;
+        clocks_enabled = 1'b1;
+        sequences.power_up();
+        case (test_name)
+            "workload":       sequences.test_workload();
+            "mbist":          sequences.test_mbist();
+            "random_start":   sequences.test_random_start();
+            "reset_core":     sequences.test_reset_core();
+            "reset_fabric":   sequences.test_reset_fabric();
+            "reset_both":     sequences.test_reset_both();
+            "reset_transfer": sequences.test_reset_transfer();
+            "same_cell":      sequences.test_same_cell();
+            "scroll":         sequences.test_scroll();
+            "edges":          sequences.test_edges();
+            "aging":          sequences.test_aging();
+            "stream":         sequences.test_stream();
+            default:          error($sformatf("unknown test %s", test_name));
+        endcase
+        sequences.finish_run();
+    end
+
+endmodule
