@@ -112,7 +112,9 @@ from the first clock edges, at their minimum lengths, and ends with
    * - ``reset_fabric``
      - Fabric reset alone at its minimum length in mid-frame: frames go on
        undisturbed, every register returns to its reset value, and a write or
-       an ID read in the first fabric cycle after the reset is ignored.
+       an ID read in the first fabric cycle after the reset is ignored. A last
+       fabric reset is followed by an MBIST run and frames, which must still
+       use the core's own calibration.
      - 
    * - ``reset_both``
      - Both resets together at their minimum lengths in mid-traffic; the core
@@ -122,12 +124,15 @@ from the first clock edges, at their minimum lengths, and ends with
    * - ``reset_transfer``
      - The length of a configuration transfer is measured, then a core reset, a
        fabric reset and both together are asserted in each fabric cycle of a
-       transfer. The next frame shows which set the core holds: the new one
-       after a core reset, the old or the new one (never a mix) after a fabric
-       reset, the reset values after both.
+       transfer, and once more after it has finished. A short road frame (four
+       image lines, so that every calibration field shows) tells which set the
+       core holds: the new one after a core reset or a finished transfer, the
+       old or the new one (never a mix) after a fabric reset in flight, the
+       reset values after both.
      - 
    * - ``same_cell``
-     - Three frames of 64 points into one cell (result and rate printed), then
+     - Three frames of 64 points into one cell, each of which must be taken
+       at 0.7 points per cycle or better (91 cycles), then
        four frames of 1,100 points at full weight into one cell, so that W is
        halved many times, each time per update.
      - R1, S1, S2
@@ -160,6 +165,8 @@ from the first clock edges, at their minimum lengths, and ends with
 The plusargs entries for sign-off are ``+test=NAME`` for each run above, with
 ``+verilator+rand+reset+2 +verilator+seed+5`` added to ``random_start`` and the
 four reset runs so that the RTL starts from random flop and memory contents.
+Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
+zero, before the reset has reached the partition's reset register.
 
 Running
 -------
@@ -216,17 +223,18 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 16
      - pass
    * - ``reset_fabric``
-     - 107,392
-     - 9
+     - 132,374
+     - 11
      - pass
    * - ``reset_both``
      - 68,280
      - 7
      - pass
    * - ``reset_transfer``
-     - 254,463
-     - 40
-     - pass, transfer of 11 fabric cycles
+     - 289,636
+     - 43
+     - pass, transfer of 11 fabric cycles; old set kept up to 1 cycle after
+       CFG_APPLY, new set from 2
    * - ``same_cell``
      - 80,554
      - 9

@@ -388,10 +388,14 @@ module elevation_accumulator_tb;
                                 entry_text(data[31:0]), entry_text(want[31:0]),
                                 entry_text(data[63:32]), entry_text(want[63:32]), models.size()));
             end
-        end else begin
+        end else if (survivors < models.size()) begin
             for (int i = models.size() - 1; i >= 0; i--)
                 if (!matched[i])
                     models.delete(i);
+            if (models.size() == 1) begin
+                $display("INFO core cycle %0d: the profile decides for %s", core_cycle, models[0].name);
+                models[0].name = "model";
+            end
         end
         foreach (models[i]) begin
             if (models[i].expected.size() > 0) begin
@@ -618,7 +622,8 @@ module elevation_accumulator_tb;
                     accumulator_model alternative[$];
                     foreach (models[i]) begin
                         accumulator_model copy;
-                        copy = models[i].duplicate($sformatf("%s/old", models[i].name));
+                        models[i].name = "the set transferred";
+                        copy = models[i].duplicate("the set held before the transfer");
                         copy.config_waiting = 1'b0;
                         copy.calibration    = transfer_old;
                         alternative.push_back(copy);
@@ -1271,6 +1276,21 @@ module elevation_accumulator_tb;
             end
             next_road_frame();
             wait_quiet();
+
+            // the core keeps its calibration through a fabric reset and a later MBIST run
+            begin
+                beat_t  none[$];
+                longint cycles;
+                reset_pulse(1'b0, 1'b1, none, 0);
+                wait_status(32'h1, 32'h1, 2000, "CORE_READY after fabric reset");
+                mbist_polled(1'b0, cycles);
+                models_request_mbist();
+                check_mbist_result(cycles);
+                wait_core_ready();
+                next_road_frame();
+                next_road_frame();
+                wait_quiet();
+            end
         endtask
 
         // Both resets together, at their minimum lengths, in mid-traffic.
@@ -1314,6 +1334,7 @@ module elevation_accumulator_tb;
             second_set[0] = 32'h0003_1000;
             second_set[1] = 32'h0000_5000;
             second_set[2] = {16'd19, 16'd30};
+            second_set[3] = 32'd60;
             second_set[4] = 32'h0000_0A00;
             second_set[5] = 32'h0000_0020;
             second_set[6] = 32'h0007_0000;
@@ -1338,7 +1359,7 @@ module elevation_accumulator_tb;
             $display("INFO configuration transfer takes %0d fabric cycles", length);
 
             for (int kind = 0; kind < 3; kind++) begin
-                for (int offset = 0; offset <= length + 1; offset++) begin
+                for (int offset = 0; offset <= length + 2; offset++) begin
                     register_set_t held_set;
                     register_set_t next_set;
                     beat_t         none[$];
@@ -1353,16 +1374,24 @@ module elevation_accumulator_tb;
                     transfer_old = calibration_of(held_set);
                     ahb_write(ADDR_CONTROL, CFG_APPLY);
                     models_request_config(calibration_of(next_set));
-                    transfer_in_flight = 1'b1;
-                    repeat (offset) @(negedge fabric_clk);
+                    if (offset > length + 1) begin
+                        // the transfer has finished, so the core must keep the new set
+                        wait_status(32'h2, 32'h0, 20000, "configuration transfer");
+                        repeat (20) @(negedge fabric_clk);
+                    end else begin
+                        transfer_in_flight = 1'b1;
+                        repeat (offset) @(negedge fabric_clk);
+                    end
+                    $display("INFO reset kind %0d, %0d fabric cycles after CFG_APPLY", kind, offset);
                     reset_pulse(kind != 1, kind != 0, none, 0);
                     transfer_in_flight = 1'b0;
                     wait_core_ready();
 
-                    // one frame tells the outcome: heights follow FOCAL_BASELINE, variance REF_VARIANCE
-                    pose = fixed_pose(10 + offset, 24, 3, 5, 100, 0);
-                    pose.rotation[2][2] = 16384;
-                    pixels = '{4000, 5000, 6000, 7000, 3000, 2500, 2000, 9000};
+                    // one short road frame tells the outcome, since every field changes its profile
+                    vehicle_x += 1.3;
+                    vehicle_row_base = longint'($floor(vehicle_x + scene_near));
+                    road_frame(vehicle_x, 0.0, 32.0, vehicle_row_base, pose, pixels);
+                    pixels = pixels[0:4 * 64 - 1];
                     push_frame(pose, pixels);
                     wait_quiet();
                     if (kind != 0)
@@ -1398,6 +1427,8 @@ module elevation_accumulator_tb;
                 $display("INFO same_cell run %0d: 64 points in %0d cycles (%0.3f points per cycle)", run,
                          window_cycles - cycles_before,
                          real'(window_pixels - pixels_before) / real'(window_cycles - cycles_before));
+                check(window_cycles - cycles_before <= 91,
+                      $sformatf("64 points into one cell took %0d cycles, below 0.7 points per cycle", window_cycles - cycles_before));
                 wait_quiet();
             end
 
