@@ -41,7 +41,7 @@ without races. It contains:
   while ``prof_tready`` is low,
 * a pipelined AHB-Lite master, able to read STATUS in every fabric cycle,
 * monitors for the reset windows (``disp_tready`` and ``prof_tvalid`` low from
-  the fifth core cycle of a reset to 256 cycles after it ends) and for the
+  the sixth core cycle of a reset to 256 cycles after it ends) and for the
   zero-wait-state slave (``ahb_hreadyout`` high and ``ahb_hresp`` OKAY in every
   fabric cycle),
 * a road-scene generator: a camera 8 cells above a ground plane with bumps,

@@ -468,7 +468,7 @@ module elevation_accumulator_tb;
 
     // SEQUENCES
     // The tasks live in a class so that each is compiled once instead of being
-    // inlined at every call, which kept the C++ build at minutes.
+    // inlined at every call, which took minutes to compile.
     class bench_sequences;
 
         // AHB-LITE MASTER
