@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=random_start",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

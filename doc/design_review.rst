@@ -42,7 +42,7 @@ specification (doc/interface.rst) before the RTL was written.
      - After every core reset all 35 macros are written to zero before any
        point is accepted, the seed table is refilled and a configuration
        transfer is requested. ``disp_tready`` stays low until all three end.
-     - bench runs ``random_start`` and ``reset_mbist``
+     - bench run ``random_start`` (random memory contents, core reset in mid-MBIST)
    * - R4
      - An unsigned scroll reads a step back by one row (pose noise at a stop)
        as a huge advance and clears the grid every other frame.
@@ -56,7 +56,7 @@ specification (doc/interface.rst) before the RTL was written.
      - medium
      - Writing start clears done at once. Done is set only by the synchronized
        completion event of that run, and the fail bits read zero unless done.
-     - bench run ``mbist_repeat`` (back-to-back runs, STATUS polled every
+     - bench run ``mbist`` (back-to-back runs, STATUS polled every
        fabric cycle)
    * - R6
      - Footprint corners beyond window row 127 or column 63 wrap into the
@@ -93,7 +93,7 @@ specification (doc/interface.rst) before the RTL was written.
      - high
      - No merging in the queue. Every update is applied alone, in order,
        with its own halving decision.
-     - bench run ``saturate`` (W near its maximum, repeated updates under
+     - bench run ``same_cell`` (W near its maximum, repeated updates under
        contention)
    * - S2
      - An update that skipped its read had no write slot of its own, so its
@@ -108,7 +108,7 @@ specification (doc/interface.rst) before the RTL was written.
      - high
      - Requests are taken only at a frame boundary, and ``disp_tready`` is held
        low from the next ``disp_tlast`` until the request is done.
-     - bench run ``mid_frame_requests``
+     - bench run ``mbist`` and ``stream``
    * - S4
      - A core reset alone cleared the fail flops but left the fabric copy of
        done set, which reads as a pass; a reset during a run left done low
@@ -117,7 +117,7 @@ specification (doc/interface.rst) before the RTL was written.
      - A core reset clears the fabric copies of done and busy and sets
        MBIST_ABORTED, which the next start clears. Fail bits read zero unless
        done is set.
-     - bench run ``reset_mbist``
+     - bench run ``random_start``
    * - S5
      - Readout responses could come back out of order across banks, and the
        response carried no tag.

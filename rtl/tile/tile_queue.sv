@@ -80,8 +80,16 @@ module tile_queue
         end
     end
 
+    // A random start state is not a reset one, so the checks wait for the first reset.
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_q)
+            checks_armed <= 1'b1;
+    end
+
     // Credits bound the occupancy, so an arrival never finds the buffer full.
-    overflow_check: assert property (@(posedge clk) disable iff (!rst_q)
+    overflow_check: assert property (@(posedge clk) disable iff (!rst_q || !checks_armed)
         !(to_buffer && !from_buffer && count == COUNT_BITS'(BUFFER_DEPTH)));
 
 endmodule

@@ -241,13 +241,21 @@ module tile_scheduler (
     assign response_valid    = stage_read[6];
     assign response_tag      = stage_tag[6];
 
+    // A random start state is not a reset one, so the checks wait for the first reset.
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_q)
+            checks_armed <= 1'b1;
+    end
+
     // CHECKS
-    slot_check: assert property (@(posedge clk) disable iff (!rst_q)
+    slot_check: assert property (@(posedge clk) disable iff (!rst_q || !checks_armed)
         (read_access & write_access) == 8'd0);
 
     // An update that finds the queue empty and is not held for its bank is written
     // 8 cycles after it enters the input register.
-    latency_check: assert property (@(posedge clk) disable iff (!rst_q)
+    latency_check: assert property (@(posedge clk) disable iff (!rst_q || !checks_armed)
         !$past(bypass & arrive_point & ~arrive_zero, 7)
         || (write_q && {stage_bank[6], stage_word[6]} == $past({arrive_bank, arrive_word}, 7)));
 

@@ -337,21 +337,29 @@ module dispatch
     assign head_clears     = !head_valid || (buffer_count == (BUFFER_BITS + 1)'(1) && send_point);
     assign point_into_idle = pt_valid && pt_data[63:62] == PT_POINT && head_clears && !seq_busy && !reading;
 
-    point_reach_check: assert property (@(posedge clk) disable iff (!rst_n)
+    // A random start state is not a reset one, so the checks wait for the first reset.
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
+    point_reach_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !($past(point_into_idle, 3) && $past(all_credits, 2)) || (upd_valid && upd_op == OP_POINT));
 
     // A credit pulse at a tile port is counted three cycles later and usable from then on.
     for (genvar t = 0; t < 4; t++) begin : g_credit_check
-        credit_return_check: assert property (@(posedge clk) disable iff (!rst_n)
+        credit_return_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
             !$past(upd_credit[t], 3)
             || (credit_count[t] == $past(credit_count[t]) - CREDIT_BITS'($past(send)) + 1'b1));
     end
 
-    credit_bound_check: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_bound_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         (credit_count[0] <= CREDIT_FULL) && (credit_count[1] <= CREDIT_FULL)
         && (credit_count[2] <= CREDIT_FULL) && (credit_count[3] <= CREDIT_FULL));
 
-    buffer_room_check: assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_room_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !pt_valid || (buffer_count < (BUFFER_BITS + 1)'(POINT_CREDITS)) || pop);
 
 endmodule

@@ -317,7 +317,15 @@ module elevation_accumulator
         .bist_fail  (snapshot_bist_fail)
     );
 
-    snapshot_port_check: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    // A random start state is not a reset one, so the checks wait for the first reset.
+    logic checks_armed = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!core_reset_n)
+            checks_armed <= 1'b1;
+    end
+
+    snapshot_port_check: assert property (@(posedge core_clk) disable iff (!core_reset_n || !checks_armed)
         !(snapshot_write && snapshot_read));
 
     profile_stream u_profile_stream (

@@ -177,7 +177,15 @@ module readout
 
     assign busy = active;
 
-    response_check: assert property (@(posedge clk) disable iff (!rst_n)
+    // A random start state is not a reset one, so the checks wait for the first reset.
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            checks_armed <= 1'b1;
+    end
+
+    response_check: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         $onehot0(capture_valid) && !(merged_valid && (response_full || !outstanding)));
 
 endmodule
