@@ -14,6 +14,14 @@ model = ["sim/macros/fakeram7_64x28.v"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/front_end_func.sdc"]

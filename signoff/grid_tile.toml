@@ -10,6 +10,18 @@ gds = "build/grid_tile/final.gds"
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
 
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grid_tile_func.sdc"]
