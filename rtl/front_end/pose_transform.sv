@@ -51,8 +51,12 @@ module pose_transform (
     logic [1:0]         next_negative_entries [3];
 
     always_comb begin
-        next_rotation    = rotation;
-        next_translation = translation;
+        for (int row = 0; row < 3; row++) begin
+            for (int column = 0; column < 3; column++) begin
+                next_rotation[row][column] = rotation[row][column];
+            end
+            next_translation[row] = translation[row];
+        end
         if (header_valid) begin
             case (header_index)
                 3'd0: begin
@@ -102,9 +106,13 @@ module pose_transform (
                 negative_entries[row] <= 2'd0;
             end
         end else begin
-            rotation         <= next_rotation;
-            translation      <= next_translation;
-            negative_entries <= next_negative_entries;
+            for (int row = 0; row < 3; row++) begin
+                for (int column = 0; column < 3; column++) begin
+                    rotation[row][column] <= next_rotation[row][column];
+                end
+                translation[row]      <= next_translation[row];
+                negative_entries[row] <= next_negative_entries[row];
+            end
         end
     end
 
@@ -176,7 +184,9 @@ module pose_transform (
                     tree[row][level][index] = '0;
                 end
             end
-            tree[row][0] = rows[row];
+            for (int index = 0; index < ROWS; index++) begin
+                tree[row][0][index] = rows[row][index];
+            end
             for (int level = 0; level < SPLIT; level++) begin
                 for (int group = 0; group < rows_at(level) / 3; group++) begin
                     tree[row][level + 1][2 * group] = add_sum(tree[row][level][3 * group],

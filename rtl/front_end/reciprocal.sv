@@ -112,7 +112,9 @@ module reciprocal (
                 product_tree[level][index] = '0;
             end
         end
-        product_tree[0] = product_rows;
+        for (int index = 0; index < PRODUCT_ROWS; index++) begin
+            product_tree[0][index] = product_rows[index];
+        end
         for (int level = 0; level < PRODUCT_LEVELS; level++) begin
             for (int group = 0; group < rows_at(PRODUCT_ROWS, level) / 3; group++) begin
                 product_tree[level + 1][2 * group] = PRODUCT_WIDTH'(add_sum(product_tree[level][3 * group],
@@ -203,7 +205,9 @@ module reciprocal (
                 refine_tree[level][index] = '0;
             end
         end
-        refine_tree[0] = refine_rows;
+        for (int index = 0; index < REFINE_ROWS; index++) begin
+            refine_tree[0][index] = refine_rows[index];
+        end
         for (int level = 0; level < REFINE_LEVELS; level++) begin
             for (int group = 0; group < rows_at(REFINE_ROWS, level) / 3; group++) begin
                 refine_tree[level + 1][2 * group] = REFINE_WIDTH'(add_sum(refine_tree[level][3 * group],
