@@ -473,16 +473,16 @@ MBIST map
      - Macros
      - Partition
    * - 8N to 8N+7
-     - ``u_tileN/u_bank0`` to ``u_bank7`` (``fakeram_256x64``)
+     - ``u_tileN/u_bank0/u_ram`` to ``u_tileN/u_bank7/u_ram`` (``fakeram_256x64``)
      - ``grid_tile`` copy N
    * - 32
-     - ``u_front_end/u_seed_table`` (``fakeram7_64x28``)
+     - ``u_front_end/u_seed_ram/u_seed_table`` (``fakeram7_64x28``)
      - ``front_end``
    * - 33
-     - ``u_front_end/u_point_fifo`` (``fakeregfile_128x64``)
+     - ``u_front_end/u_fifo_ram/u_point_fifo`` (``fakeregfile_128x64``)
      - ``front_end``
    * - 34
-     - ``u_snapshot`` (``fakeram7_256x32``)
+     - ``u_snapshot_memory/u_snapshot`` (``fakeram7_256x32``)
      - top
 
 March C- elements, each over word addresses 0..255: up w0; up r0 w1; up r1 w0;

@@ -314,7 +314,7 @@ module front_end
 
     // POINT FIFO
     logic [6:0] write_address;
-    logic       read_enable;
+    logic       read_request;
     logic [6:0] read_address;
 
     point_fifo u_fifo (
@@ -324,7 +324,7 @@ module front_end
         .bist_en       (test_enable),
         .pt_credit     (pt_credit),
         .write_address (write_address),
-        .read_enable   (read_enable),
+        .read_request  (read_request),
         .read_address  (read_address),
         .pt_valid      (pt_valid),
         .words         (fifo_words),
@@ -337,7 +337,7 @@ module front_end
         .func_write_enable  (write_valid),
         .func_write_address (write_address),
         .func_write_data    (write_word),
-        .func_read_enable   (read_enable),
+        .func_read_enable   (read_request),
         .func_read_address  (read_address),
         .read_data          (pt_data),
         .bist_en            (test_enable),

@@ -10,7 +10,7 @@ module point_fifo
     input  logic       pt_credit,
 
     output logic [6:0] write_address,
-    output logic       read_enable,
+    output logic       read_request,        // to the macro's functional side, ungated
     output logic [6:0] read_address,
     output logic       pt_valid,
 
@@ -24,11 +24,15 @@ module point_fifo
     logic [2:0] credits;
     logic [7:0] count;              // words held in the macro
     logic       read_pending;
+    logic       read_enable;          // request taken, counters move
 
     // READ ISSUE
     // The read enable goes to the macro pin without a register, so the word reaches
     // pt_data one cycle after it is issued and the credit loop stays short.
-    assign read_enable = (count != 8'd0) && ((credits != 3'd0) || credit_returned) && !bist_en;
+    // The macro pin takes the ungated request, since the BIST mux already selects the collar
+    // while bist_en is high, and a second gate there would be a second level of test logic.
+    assign read_request = (count != 8'd0) && ((credits != 3'd0) || credit_returned);
+    assign read_enable  = read_request && !bist_en;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
