@@ -134,7 +134,9 @@ from the first clock edges, at their minimum lengths, and ends with
      - Three frames of 64 points into one cell, each of which must be taken
        at 0.7 points per cycle or better (91 cycles), then
        four frames of 1,100 points at full weight into one cell, so that W is
-       halved many times, each time per update.
+       halved many times, each time per update. Then three pairs of frames
+       whose two members must take exactly as many cycles at the disparity
+       port (see `Bank timing`_).
      - R1, S1, S2
    * - ``scroll``
      - A filled window scrolled by 0, +1, -1, +127, -127, +128, -128, +129,
@@ -155,7 +157,8 @@ from the first clock edges, at their minimum lengths, and ends with
      - Register reset values, widths, read-only and unmapped addresses, word
        access through a byte size and an unaligned address, read after write.
        Pixels before the first header, input gaps and random back-pressure, a
-       ten-beat header, a short header, a frame ended by a header, profile
+       ten-beat header, a short header, a three-beat header ended by a
+       dropped pixel (still one frame and one profile), a frame ended by a header, profile
        back-pressure held across a whole frame, a configuration change in
        mid-frame with a register write after it, two applies in one transfer,
        MIN_DISPARITY below and above 16, and the clamps of X, Y, P, height and
@@ -167,6 +170,53 @@ The plusargs entries for sign-off are ``+test=NAME`` for each run above, with
 four reset runs so that the RTL starts from random flop and memory contents.
 Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
 zero, before the reset has reached the partition's reset register.
+
+Bank timing
+-----------
+
+A bank is single-port, so the number of cycles a tile needs depends on which
+banks its operations use, and that can only be seen at the disparity port when
+a tile holds the dispatch back. The exact cycle count of a frame is not
+specified, so the bench compares two frames instead. When two frames give
+every tile the same sequence of banks, the same pattern of repeated cells and
+the same weights, a tile built to the specification cannot tell them apart,
+and the frames must take exactly as many cycles from the first pixel beat to
+the last. A tile that maps a cell to the wrong bank, or waits for a bank it
+does not use, makes one frame of the pair slower.
+
+Every frame of a pair starts with 32 points into one cell, which read the bank
+once. Any wait against the frame's refresh writes is made up there, while the
+tile is faster than its input, so both frames enter their second part in the
+same state. All points lie in one column, and each pixel's disparity is found
+from the model so that its point lands in a chosen row (``fx`` kept in 4 to 12
+unless stated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pair
+     - Frames
+   * - Moved footprint
+     - 256 points alternating between rows 16m+1 and 16m+5 (m = 0..7) of
+       column 40. The second frame moves every point 4 rows up and 4 columns
+       left, which adds 2 to ``tr`` and takes 2 from ``tc`` in every tile, so
+       each update keeps its bank. A bank number that ignores ``tr[1]`` puts
+       every point of the first frame into one bank of tile 3.
+   * - Forwarding from a backlog
+     - 64 points over eight cells of one bank (rows 16m+1), which hold every
+       tile to half a point per cycle and leave a full queue, then 192 points
+       into one cell, which read nothing after the first. The second frame
+       replaces the 192 by points that walk across all eight banks (rows
+       2k+1), with the backlog's bank last in each group of eight. Neither
+       run can meet a bank write.
+   * - Weightless corner
+     - 24 points into one bank (rows 16m+4), then groups of three such points
+       and one point in row 16m+3 at ``fx`` = 0, whose corner in the
+       even-row tiles has no weight. That corner lies in the bank of the
+       three updates in the first frame and 4 banks on in the second. The
+       shared bank keeps the tiles below the input rate, so every weightless
+       corner meets a queue that is not empty.
 
 Running
 -------
@@ -236,9 +286,10 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - pass, transfer of 11 fabric cycles; old set kept up to 1 cycle after
        CFG_APPLY, new set from 2
    * - ``same_cell``
-     - 80,554
-     - 9
-     - pass, 64 points in 64 cycles
+     - 135,409
+     - 16
+     - pass, 64 points in 64 cycles; bank timing pairs 288 and 288, 300
+       and 300, 348 and 348 cycles
    * - ``scroll``
      - 205,565
      - 22
@@ -252,17 +303,29 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 44
      - pass
    * - ``stream``
-     - 210,281
-     - 17
+     - 222,481
+     - 20
      - pass
 
-The twelve runs take about 23 s of Verilator time together on this machine.
+The twelve runs simulate 1.86 million core cycles. Run one after another they
+took 30.5 s of Verilator time together on this machine while it carried a load
+average near 7, and the bank timing pairs and the three-beat header frame added
+4% to the core cycles.
 Changing the model in a few places confirmed that the runs see each review
 case: dropping the halving fails ``same_cell``, keeping S when the scaled W is
 zero or restamping the age at refresh fails ``aging``, an unsigned scroll fails
 ``scroll``, ignoring the void flags fails ``edges``, dropping the 16 floor of
 MIN_DISPARITY or the -32767 height clamp fails ``stream``, and rounding the
 decay down or the height toward minus infinity fails ``workload``.
+
+The bank timing pairs and the three-beat header were checked in the same way on
+copies of the RTL. A bank number of tile 3 with ``tr[1]`` held at 1 fails the
+moved footprint pair (348 cycles against 288). A scheduler in tile 2 that never
+forwards at the queue head fails the forwarding pair (342 against 300). One in
+tile 0 that makes every operation at the queue head wait for its bank fails
+the weightless corner pair (374 against 348). A receiver that marks an END
+pending when a pixel ends a short header fails ``stream`` with an extra
+profile.
 
 Limits
 ------
@@ -275,6 +338,15 @@ Limits
   fall outside the grid with or without the clamp.
 * Refresh is observable only after an age difference of 256 frames, which no
   run reaches, so a refresh that did nothing would pass.
+* The point link from the front end to the dispatch passes at most 4 words in
+  5 cycles (4 credits and a five-cycle return), so a long run of points leaves
+  the point FIFO full and the input at 0.8 points per cycle. A tile that loses
+  time but still keeps above that rate is not seen at the ports, which is why
+  the bank timing pairs hold the tiles below it. A tile that waits one cycle
+  for a forwarded update arriving at an empty queue is such a case.
+* Timing that the document leaves open is not checked: the fill level of the
+  point FIFO at which ``disp_tready`` falls, and whether CFG_PENDING clears when
+  the acknowledge rises or when it falls again.
 * Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are held
   at zero.
 * A fabric reset during an MBIST run is not defined by the document and is not

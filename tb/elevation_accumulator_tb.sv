@@ -56,6 +56,7 @@ module elevation_accumulator_tb;
     } ahb_op_t;
 
     typedef logic [31:0] register_set_t [8];
+    typedef int          int_queue_t [$];
 
     // PORTS
     logic        core_clk;
@@ -898,10 +899,15 @@ module elevation_accumulator_tb;
         endfunction
 
         // Disparity that puts a pixel of a pose with P_x = Z + t_x into the given row, or -1.
-        function int disparity_for_row(calibration_t calibration, pose_t pose, int row);
+        // With centred set, one whose fx lies in 4..12 is preferred, so both footprint rows
+        // carry weight. A fraction of 0 or more asks for exactly that fx.
+        function int disparity_for_row(calibration_t calibration, pose_t pose, int row, bit centred = 1'b0,
+                                       int fraction = -1);
             point_t pt;
             int     lo;
             int     hi;
+            int     found;
+            found = -1;
             lo = 16;
             hi = 65535;
             while (hi - lo > 1) begin
@@ -912,17 +918,24 @@ module elevation_accumulator_tb;
                 mid = (lo + hi) / 2;
                 inv = reciprocal(mid, s);
                 z = clamp((calibration.focal_baseline * inv) >>> (38 - s), 0, (64'sd1 << 24) - 1);
-                if (z + pose.translation[0] >= longint'(row) * 256 + 128)
+                if (z + pose.translation[0] >= longint'(row) * 256 + (fraction >= 0 ? 16 * fraction + 8 : 128))
                     lo = mid;
                 else
                     hi = mid;
             end
             for (int d = lo - 40; d < lo + 40; d++) begin
                 if (d >= 16 && pixel_to_point(calibration, pose, 0, 0, d, pt)
-                    && ((pt.ring_row - int'(pose.row_base)) & 127) == row)
-                    return d;
+                    && ((pt.ring_row - int'(pose.row_base)) & 127) == row) begin
+                    if (fraction >= 0) begin
+                        if (pt.fx == fraction)
+                            return d;
+                    end else if (!centred || (pt.fx >= 4 && pt.fx <= 12))
+                        return d;
+                    if (found < 0 && fraction < 0)
+                        found = d;
+                end
             end
-            return -1;
+            return found;
         endfunction
 
         // MBIST
@@ -1450,7 +1463,133 @@ module elevation_accumulator_tb;
                 wait_quiet();
             end
             check(models[0].halvings > 0, "the heavy runs never reached the weight limit");
+
+            // bank timing
+            begin
+                register_set_t registers;
+                calibration_t  calibration;
+                longint        base;
+                longint        cycles[4];
+                pose_t         pose;
+                pose_t         shifted;
+                int            rows[$];
+                int            pixels[$];
+
+                // a large focal-baseline product gives fine depth steps, so every row is reachable
+                registers = scene_registers;
+                registers[0] = 32'h00FF_FFFF;
+                configure(registers, 1'b1);
+                calibration = calibration_of(registers);
+                base = (vehicle_row_base + 127) & ~64'd127;
+                empty_frame(base);
+                wait_quiet();
+
+                pose = '{default: 0};
+                pose.row_base       = base & 16'hFFFF;
+                pose.rotation[0][2] = 16384;
+                pose.rotation[2][2] = 2000;
+                pose.translation[0] = -32 * 256;
+                pose.translation[1] = 40 * 256 + 8 * 16 + 3;
+                pose.translation[2] = -1000;
+
+                // Rows 16m+1 and 16m+5 alternate, after a short run into row 60. Moving every
+                // point 4 rows up and 4 columns left adds 2 to tr and takes 2 from tc in every
+                // tile, so each operation keeps its bank and both frames must take exactly as
+                // many cycles. A bank that ignored tr[1] would put all of one frame into one bank.
+                rows.delete();
+                repeat (32)
+                    rows.push_back(60);
+                for (int n = 0; n < 256; n++)
+                    rows.push_back(16 * ((n / 2) % 8) + 1 + 4 * (n % 2));
+                pixels = row_disparities(calibration, pose, rows);
+                shifted = pose;
+                shifted.translation[0] = pose.translation[0] + 4 * 256;
+                shifted.translation[1] = pose.translation[1] - 4 * 256;
+                timed_frame(pose, pixels, cycles[0]);
+                timed_frame(shifted, pixels, cycles[1]);
+                check(cycles[1] == cycles[0],
+                      $sformatf("%0d points took %0d cycles, and the same points moved to other cells of the same banks %0d",
+                                pixels.size(), cycles[0], cycles[1]));
+
+                // A backlog of eight cells in one bank, then either 192 points into one cell,
+                // which read nothing after the first, or 192 points walking across all eight
+                // banks. Neither can meet a bank write, so both drain the backlog alike.
+                pose.translation[1] = 24 * 256 + 8 * 16 + 3;
+                rows.delete();
+                repeat (32)
+                    rows.push_back(60);
+                for (int n = 0; n < 64; n++)
+                    rows.push_back(16 * (n % 8) + 1);
+                repeat (192)
+                    rows.push_back(60);
+                pixels = row_disparities(calibration, pose, rows);
+                timed_frame(pose, pixels, cycles[2]);
+                for (int n = 0; n < 192; n++)
+                    rows[96 + n] = 2 * ((n % 56) + 1) + 1;
+                pixels = row_disparities(calibration, pose, rows);
+                timed_frame(pose, pixels, cycles[3]);
+                check(cycles[2] == cycles[3],
+                      $sformatf("a run into one cell behind a backlog took %0d cycles, a run across the banks %0d",
+                                cycles[2], cycles[3]));
+
+                // Three points whose even-row corners share one bank, then one at an odd row
+                // with fx = 0, whose even-row corner has no weight. That corner lies in the
+                // same bank in the first frame and 4 banks on in the second. It touches no
+                // bank, so both frames must take exactly as many cycles. The shared bank holds
+                // the tiles below the input rate, so the weightless corners always meet a backlog.
+                rows.delete();
+                repeat (32)
+                    rows.push_back(60);
+                for (int n = 0; n < 24; n++)
+                    rows.push_back(16 * (n % 8) + 4);
+                for (int n = 0; n < 264; n++)
+                    rows.push_back(n % 4 == 3 ? -(16 * ((n / 4) % 8) + 3) : 16 * ((3 * (n / 4) + n % 4) % 8) + 4);
+                pixels = row_disparities(calibration, pose, rows);
+                timed_frame(pose, pixels, cycles[0]);
+                foreach (rows[i])
+                    if (rows[i] < 0)
+                        rows[i] = rows[i] - 8;
+                pixels = row_disparities(calibration, pose, rows);
+                timed_frame(pose, pixels, cycles[1]);
+                check(cycles[0] == cycles[1],
+                      $sformatf("points with a weightless corner took %0d cycles, and with that corner in another bank %0d",
+                                cycles[0], cycles[1]));
+                configure(scene_registers, 1'b1);
+            end
+
             next_road_frame();
+            wait_quiet();
+        endtask
+
+        // One disparity for each listed window row, with both footprint rows weighted. A row
+        // given as a negative number -r asks for row r with fx = 0, which leaves the tiles of
+        // the other row parity no weight.
+        function int_queue_t row_disparities(calibration_t calibration, pose_t pose, int rows[$]);
+            int_queue_t pixels;
+            int         known[int];
+            foreach (rows[i]) begin
+                int d;
+                if (!known.exists(rows[i]))
+                    known[rows[i]] = (rows[i] < 0) ? disparity_for_row(calibration, pose, -rows[i], 1'b0, 0)
+                                                   : disparity_for_row(calibration, pose, rows[i], 1'b1);
+                d = known[rows[i]];
+                if (d < 0)
+                    error($sformatf("no disparity reaches row %0d%s", rows[i] < 0 ? -rows[i] : rows[i],
+                                    rows[i] < 0 ? " at fx = 0" : ""));
+                else
+                    pixels.push_back(d);
+            end
+            return pixels;
+        endfunction
+
+        // Cycles from a frame's first pixel beat to its last at the disparity port.
+        task timed_frame(pose_t pose, int pixels[$], output longint cycles);
+            longint cycles_before;
+            cycles_before = window_cycles;
+            push_frame(pose, pixels);
+            wait_input_drained();
+            cycles = window_cycles - cycles_before;
+            $display("INFO %0d points in %0d cycles", pixels.size(), cycles);
             wait_quiet();
         endtask
 
@@ -1659,6 +1798,13 @@ module elevation_accumulator_tb;
             vehicle_row_base = longint'($floor(vehicle_x + scene_near));
             road_frame(vehicle_x, -0.01, 32.0, vehicle_row_base, pose, pixels);
             push_header(pose, 5);
+            push_pixels(pixels);
+
+            // a three-beat header ended by a dropped pixel still makes one frame
+            vehicle_x += 1.3;
+            road_frame(vehicle_x, 0.015, 32.0, vehicle_row_base, pose, pixels);
+            pixels[0] = 0;
+            push_header(pose, 3);
             push_pixels(pixels);
 
             // a frame ended by the next header instead of tlast
