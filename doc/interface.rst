@@ -183,7 +183,7 @@ Point word (``pt_data[63:0]``, front end to dispatch)
      - after the point of the frame's last pixel (or at its place, when dropped)
 
 Unused payload bits are zero. ``pt_valid`` marks a word. Flow control is by
-credit: the front end starts with 4 credits after reset, spends one on each word,
+credit: the front end starts with 8 credits after reset, spends one on each word,
 and gets one back for every ``pt_credit`` pulse.
 
 Grid, tiles and the cell word

@@ -3,7 +3,7 @@ package elevation_pkg;
 
     // SIZING
     localparam int UPDATE_QUEUE_DEPTH = 16;     // tile queue entries, 8 to 32
-    localparam int POINT_CREDITS      = 4;      // dispatch input buffer, front end side
+    localparam int POINT_CREDITS      = 8;      // dispatch input buffer, front end side
 
     // SCAN CHAINS PER LEVEL
     localparam int TOP_SCAN_CHAINS  = 8;

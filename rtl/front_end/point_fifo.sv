@@ -18,10 +18,11 @@ module point_fifo
     output logic       empty
 );
 
-    localparam logic [2:0] CREDITS = 3'(POINT_CREDITS);
+    localparam int CREDIT_BITS = $clog2(POINT_CREDITS + 1);
+    localparam logic [CREDIT_BITS-1:0] CREDITS = CREDIT_BITS'(POINT_CREDITS);
 
     logic       credit_returned;
-    logic [2:0] credits;
+    logic [CREDIT_BITS-1:0] credits;
     logic [7:0] count;              // words held in the macro
     logic       read_pending;
     logic       read_enable;          // request taken, counters move
@@ -31,7 +32,7 @@ module point_fifo
     // pt_data one cycle after it is issued and the credit loop stays short.
     // The macro pin takes the ungated request, since the BIST mux already selects the collar
     // while bist_en is high, and a second gate there would be a second level of test logic.
-    assign read_request = (count != 8'd0) && ((credits != 3'd0) || credit_returned);
+    assign read_request = (count != 8'd0) && ((credits != '0) || credit_returned);
     assign read_enable  = read_request && !bist_en;
 
     always_ff @(posedge clk) begin
@@ -45,7 +46,7 @@ module point_fifo
             pt_valid        <= 1'b0;
         end else begin
             credit_returned <= pt_credit;
-            credits         <= credits + {2'd0, credit_returned} - {2'd0, read_enable};
+            credits         <= credits + CREDIT_BITS'(credit_returned) - CREDIT_BITS'(read_enable);
             count           <= count + {7'd0, write_valid} - {7'd0, read_enable};
             read_pending    <= read_enable;
             pt_valid        <= read_pending;
