@@ -146,3 +146,4 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 FORCE:
+include flow/backend.mk

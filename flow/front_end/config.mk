@@ -27,3 +27,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export SCAN_PIN_EDGE          = east
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
+
+# CLOCK TREE
+export PRE_CTS_TCL  = $(FLOW_LIB)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl

@@ -1,0 +1,85 @@
+# CLOCK TREE, ROUTING AND VIEWS OF THE PARTITIONS
+# Each stage runs again only when the hash of what it reads changes, as in the
+# stages before it. The placed database counts by its content only, so that
+# these stages never start a new placement: run LEVEL-place for that. The clock
+# step reads the functional constraints again after the tree is built, from
+# CLOCK_SDC.
+
+logs = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
+
+stage_report = set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && \
+  STAGE_ODB=$(2) STAGE_SDC=$(3) PARASITICS=$(4) SPEF=$(call results,$(1))/6_final.spef REPORT=$(5) \
+  openroad -no_splash -exit $(CURDIR)/flow/lib/report_stage.tcl > $(5:.rpt=.log)
+
+.PHONY: cts grt route final views
+cts grt route final views: %: $(addsuffix -%,$(PARTITIONS))
+
+define backend_rules
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-route-image
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-grt: $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/routed.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+$(1)-views: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/vars.sh FORCE
+	@flow/lib/stage_hash.sh cts $$< $(CURDIR) $(BUILD)/$(1)/placed.odb constraints/$(1)_func.sdc > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/cts.odb FORCE
+	@flow/lib/stage_hash.sh grt $$< $(CURDIR) $(BUILD)/$(1)/cts.odb > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/grt.odb FORCE
+	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/grt.odb > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/routed.odb FORCE
+	@flow/lib/stage_hash.sh final $$< $(CURDIR) $(BUILD)/$(1)/routed.odb > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+# CLOCK TREE
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
+	$$(call orfs,$(1),do-4_1_cts do-4_cts CLOCK_SDC=$(CURDIR)/constraints/$(1)_func.sdc)
+	cp $(call results,$(1))/4_cts.odb $$@
+	$$(call stage_report,$(1),4_cts.odb,4_cts.sdc,placement,$(BUILD)/$(1)/cts_timing.rpt)
+
+# GLOBAL ROUTE
+# Congestion and timing are judged here, before detailed routing.
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.hash
+	$$(call orfs,$(1),do-5_1_grt)
+	cp $(call results,$(1))/5_1_grt.odb $$@
+	$$(call stage_report,$(1),5_1_grt.odb,5_1_grt.sdc,global_routing,$(BUILD)/$(1)/grt_timing.rpt)
+	sed -n '/Final congestion report/,/^Total /p' $(call logs,$(1))/5_1_grt.log >> $(BUILD)/$(1)/grt_timing.rpt
+
+# DETAILED ROUTE AND FILLER CELLS
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.hash
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(call results,$(1))/5_route.odb $$@
+
+# FINAL DATABASE AND GDS
+# The final report extracts parasitics, and the GDS is streamed from its DEF.
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$$(call orfs,$(1),do-gds)
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call results,$(1))/6_final.odb $$@
+	$$(call stage_report,$(1),6_final.odb,6_final.sdc,spef,$(BUILD)/$(1)/final_timing.rpt)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+
+# VIEWS FOR THE TOP
+# One session a corner, so that each Liberty view keeps its own clock to output.
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
+	mkdir -p $$(@D)
+	for corner in slow fast typical; do \
+	  (set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && VIEW_CORNER=$$$$corner VIEW_DIR=$$(@D) \
+	    FINAL_ODB=$$< openroad -no_splash -exit $(CURDIR)/flow/lib/views.tcl) > $$(@D)/$$$$corner.log; \
+	done
+
+# ROUTED PICTURE
+$(1)-route-image: runs/$(1)_route.png
+runs/$(1)_route.png: $(BUILD)/$(1)/final.odb flow/lib/save_image.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$$< IMAGE=$(CURDIR)/$$@ openroad -no_splash -gui flow/lib/save_image.tcl
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
