@@ -22,6 +22,24 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.v"]
 
+# PORT BUDGETS
+# Derived in the partition budgets note: 668 ps for a partition side of a core-clock path,
+# 5.5 ns for the chains in shift, 380 ps for the disparity pins that reach the die's edge.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.668]
+output_ns = [0.0, 0.668]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grid_tile_func.sdc"]
