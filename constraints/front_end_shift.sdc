@@ -31,7 +31,7 @@ set_output_delay {*}$core -max 380 [get_ports disp_tready]
 set_output_delay {*}$core -min 0 [get_ports disp_tready]
 
 # point words, configuration and MBIST, as in the functional modes
-set hub_inputs [get_ports {rst_n pt_credit cfg_* bist_en bist_valid bist_write bist_data bist_addr* bist_clear}]
+set hub_inputs [get_ports {rst_n pt_credit cfg_focal_baseline* cfg_baseline* cfg_cx* cfg_cy* cfg_image_width* cfg_weight_gain* cfg_min_disparity* cfg_hold cfg_seed_fill bist_en bist_valid bist_write bist_data bist_addr* bist_clear}]
 set hub_outputs [get_ports {pt_valid pt_data* cfg_held cfg_seed_busy bist_fail*}]
 set_input_delay {*}$core -max 668 $hub_inputs
 set_input_delay {*}$core -min 0 $hub_inputs
