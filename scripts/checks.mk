@@ -59,8 +59,8 @@ define expect_failure
 	@echo "PASS $(3), bad input caught: $$(grep '^FAIL' $(CHECK_WORK)/cases/$(3).log)"
 endef
 
-.PHONY: case-mbist case-slvt case-reset-x case-scan
-check-cases: case-mbist case-slvt case-reset-x case-scan
+.PHONY: case-mbist case-slvt case-reset-x case-scan case-floorplan
+check-cases: case-mbist case-slvt case-reset-x case-scan case-floorplan
 
 $(CHECK_WORK)/cases:
 	mkdir -p $@
@@ -96,3 +96,10 @@ case-scan: | $(CHECK_WORK)/cases
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_scan_shift.py $(CHECK_WORK)/cases/scan_falling_edge.v \
 	  --work $(CHECK_WORK)/cases/scan_falling_edge,falling-edge flop in a chain,scan_falling_edge,\
 	  "scan_in\[2\]: bits come out after 24 cycles")
+
+# The tile's own placed database with settings that let signals climb to M7.
+case-floorplan: | $(CHECK_WORK)/cases
+	cat build/grid_tile/vars.sh tests/cases/grid_tile_signals_on_m7.vars > $(CHECK_WORK)/cases/grid_tile_m7.vars
+	$(call expect_failure,env LEVEL=grid_tile ODB=build/grid_tile/placed.odb VARS=$(CHECK_WORK)/cases/grid_tile_m7.vars \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl,\
+	  signal routing up to M7 in a partition,floorplan_m7,"MAX_ROUTING_LAYER is M7")
