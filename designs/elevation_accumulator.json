@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=mbist +macro_fault=u_point_fifo +macro_fault_bit=55",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_core",
       "+test=reset_fabric",

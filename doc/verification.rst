@@ -35,7 +35,8 @@ registered outputs there, so a transfer at the next rising edge is known
 without races. It contains:
 
 * a disparity driver with optional gaps, which feeds each accepted beat to the
-  model candidates,
+  model candidates and puts noise on ``disp_tdata``, ``disp_tuser`` and
+  ``disp_tlast`` in every cycle in which ``disp_tvalid`` is low,
 * a profile sink with random or held back-pressure, which checks every beat
   against the model and checks that ``prof_tdata`` and ``prof_tvalid`` hold
   while ``prof_tready`` is low,
@@ -89,9 +90,11 @@ from the first clock edges, at their minimum lengths, and ends with
        from each frame's first pixel beat to its last. Every profile checked.
      - R1, R2, S5
    * - ``mbist``
-     - Two back-to-back MBIST runs with STATUS read in every fabric cycle from
-       the start write: done never reads 1 before busy has been seen and 2,560
-       cycles have passed, fail bits and MBIST_CYCLES checked, ``FIGURE
+     - Two back-to-back MBIST runs with a fault planted in the point FIFO
+       macro and STATUS read in every fabric cycle from the start write: done
+       never reads 1 before busy has been seen and 2,560 cycles have passed,
+       MBIST_FAIL_ANY reads 0 until done and 1 with it, exactly fail bit 33 is
+       set in MBIST_FAIL0 and MBIST_FAIL1, MBIST_CYCLES checked, ``FIGURE
        mbist_cycles`` printed. A start written during a run is ignored. After
        MBIST the grid is empty and the seed table works. An MBIST start and a
        configuration change written together in mid-frame wait for the frame
@@ -146,7 +149,8 @@ from the first clock edges, at their minimum lengths, and ends with
    * - ``edges``
      - Tracks on columns 0 and 63. Points in rows 0, 1, 2, 64, 125, 126 and 127
        of columns 63, 0, 62 and 1, corner points, and points just beyond every
-       edge, which are dropped.
+       edge, which are dropped. Then the front-end cases of `Front-end
+       frames`_.
      - R6
    * - ``aging``
      - A filled window left unobserved for 42 frames across its refresh rows,
@@ -167,9 +171,52 @@ from the first clock edges, at their minimum lengths, and ends with
 
 The plusargs entries for sign-off are ``+test=NAME`` for each run above, with
 ``+verilator+rand+reset+2 +verilator+seed+5`` added to ``random_start`` and the
-four reset runs so that the RTL starts from random flop and memory contents.
+four reset runs so that the RTL starts from random flop and memory contents,
+and ``+macro_fault=u_point_fifo +macro_fault_bit=55`` added to ``mbist``.
 Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
 zero, before the reset has reached the partition's reset register.
+
+Front-end frames
+----------------
+
+The end of ``edges`` holds frames that make the front-end arithmetic and the
+header rules show at the profile:
+
+* One pixel in each of rows 16 to 127 of column 0, at FOCAL_BASELINE
+  0xFFFFFF, with ``r02 = 16384``, ``r22 = -16384`` and ``t_z = 30000``. The
+  height of each cell is then ``t_z - Z`` to the unit, so every bit of the
+  reciprocal and of the correction for a negative rotation entry shows.
+* Calibration with runs of ones in FOCAL_BASELINE (focal length 143.7 pixels,
+  baseline 3.93 cells) and in BASELINE, and IMAGE_WIDTH 62, so that bit 1 of
+  the width decides where each line wraps.
+* Two road frames whose nine rotation entries get random offsets of up to
+  63, so the low Booth digits of the rotation take every value.
+* A frame of 496 disparities spaced evenly in logarithm over 16 to 65535 with
+  ``r02 = 16416`` (digit pattern 100 in bits 5 to 3), ``r22 = -16384`` and
+  small entries ``r20`` and ``r21``.
+* An eight-beat header and three pixels offered at one beat a cycle to an
+  idle port. The point FIFO is empty and no request waits, so
+  ``disp_tready`` must stay high throughout.
+* A four-beat header followed at once by a road frame, then six frames of a
+  four-beat header and one or two pixels back to back, and a five-beat header
+  ended by a frame of a single pixel carrying ``disp_tlast``.
+
+Planted macro fault
+-------------------
+
+Each macro model in ``sim/macros`` can plant one stuck-at-0 data bit. It is off
+unless ``+macro_fault=TEXT`` names part of the instance path (``%m``), and
+``+macro_fault_bit=N`` selects the bit (0 by default). Reads of that instance
+then return the bit as 0. The bench maps the text to the fail bit of the MBIST
+map (``u_point_fifo``, ``u_seed_table``, ``u_snapshot`` or ``u_tileN.u_bankM``)
+and expects exactly that bit after every MBIST run.
+
+The ``mbist`` run plants bit 55 of the point FIFO. Bits 47 to 61 of every point
+word are zero, so the fault cannot change a profile, while March C- reads ones
+from every word and must flag fail bit 33. Because the fault stays for the
+whole simulation, the second of the back-to-back runs fails as well. The
+hazard of finding R5 then shows as a STATUS read with MBIST_DONE and no
+MBIST_FAIL_ANY, which the polling loop reports.
 
 Bank timing
 -----------
@@ -257,60 +304,59 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - Frames
      - Result
    * - ``workload``
-     - 97,010
+     - 92,866
      - 8
-     - pass, points_per_cycle 0.849
+     - pass, points_per_cycle 1.000
    * - ``mbist``
-     - 96,205
+     - 92,488
      - 7
-     - pass, mbist_cycles 2,619
+     - pass, mbist_cycles 2,620, fail bit 33 in both runs
    * - ``random_start``
-     - 84,833
+     - 81,384
      - 7
      - pass
    * - ``reset_core``
-     - 182,414
+     - 174,456
      - 16
      - pass
    * - ``reset_fabric``
-     - 132,374
+     - 126,772
      - 11
      - pass
    * - ``reset_both``
-     - 68,280
+     - 66,431
      - 7
      - pass
    * - ``reset_transfer``
-     - 289,636
+     - 288,551
      - 43
      - pass, transfer of 11 fabric cycles; old set kept up to 1 cycle after
        CFG_APPLY, new set from 2
    * - ``same_cell``
-     - 135,409
+     - 133,100
      - 16
      - pass, 64 points in 64 cycles; bank timing pairs 288 and 288, 300
        and 300, 348 and 348 cycles
    * - ``scroll``
-     - 205,565
+     - 199,816
      - 22
      - pass
    * - ``edges``
-     - 65,048
-     - 13
+     - 192,526
+     - 26
      - pass
    * - ``aging``
-     - 284,572
+     - 284,051
      - 44
      - pass
    * - ``stream``
-     - 222,481
+     - 216,247
      - 20
      - pass
 
-The twelve runs simulate 1.86 million core cycles. Run one after another they
-took 30.5 s of Verilator time together on this machine while it carried a load
-average near 7, and the bank timing pairs and the three-beat header frame added
-4% to the core cycles.
+The twelve runs simulate 1.95 million core cycles and took 25.5 s of
+Verilator CPU time together on this machine. The front-end frames at the end
+of ``edges`` added 127,000 core cycles.
 Changing the model in a few places confirmed that the runs see each review
 case: dropping the halving fails ``same_cell``, keeping S when the scaled W is
 zero or restamping the age at refresh fails ``aging``, an unsigned scroll fails
@@ -327,11 +373,20 @@ the weightless corner pair (374 against 348). A receiver that marks an END
 pending when a pixel ends a short header fails ``stream`` with an extra
 profile.
 
+The front-end frames and the planted fault were checked on copies of the RTL
+too. Each of these fails ``edges`` and passes unchanged: IMAGE_WIDTH bit 1
+held at 0, the negative-entry correction of the pose rows held at 0, a Booth
+digit of -2 in rotation bits 5 to 3 (first or third column) taken as 0, an
+eight-beat header that lowers ``disp_tready`` while the port is idle, and a
+beat queue that files ``disp_tlast`` in the wrong entry when a beat reaches
+an empty queue (the last also fails ``stream``). A point FIFO collar that never
+reads fails ``mbist``.
+
 Limits
 ------
 
-* A fault in a macro cannot be planted without reaching into the design, so no
-  run sees a failing MBIST; the fail-bit path is only checked to read zero.
+* A planted fault sets only bit 33, so the other 34 fail bits are only checked
+  to read zero.
 * The upper clamp of Z is unreachable: the refined reciprocal never exceeds
   2^42 / m, so Z never exceeds FOCAL_BASELINE. Its lower clamp and the
   clamp of P for x and y cannot be seen at the ports either, since such points
@@ -347,6 +402,15 @@ Limits
 * Timing that the document leaves open is not checked: the fill level of the
   point FIFO at which ``disp_tready`` falls, and whether CFG_PENDING clears when
   the acknowledge rises or when it falls again.
+* Some changes at the front end are not visible at the ports. A one-cycle fall
+  of ``disp_tready`` when a pixel ends a four-beat header is not required by
+  *Interface and behaviour*, so a receiver that keeps it high cannot be told
+  apart. Extra reads of the point FIFO while MBIST runs have no effect on any
+  result. Flops of the front-end pipelines that reload in every cycle (the
+  header delay line, the lateral carry of the triangulation, the pose
+  products) and the compare valid bits of the FIFO collar behave the same
+  with any reset value, since their valid bits are reset and every start of
+  MBIST clears the fail flops.
 * Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are held
   at zero.
 * A fabric reset during an MBIST run is not defined by the document and is not

@@ -128,6 +128,7 @@ module elevation_accumulator_tb;
     longint          watchdog_cycles;
     longint unsigned scene_state;
     longint unsigned timing_state;
+    longint unsigned noise_state;
     bit              clocks_enabled;
     real             core_period_ns;
     real             core_high_ns;
@@ -153,6 +154,8 @@ module elevation_accumulator_tb;
     bit     window_open;
     longint window_cycles;
     longint window_pixels;
+    logic [34:0] planted_fail;  // fail bits that a planted macro fault must set
+    bit     stall_free;     // set while the port has no reason to lower disp_tready
 
     // PROFILE SINK
     int     prof_ready_percent;
@@ -348,11 +351,21 @@ module elevation_accumulator_tb;
         end else if (!disp_tvalid && disp_queue.size() > 0 && !timing_roll(disp_gap_percent)) begin
             present(disp_queue[0]);
         end
+        // payload pins carry noise whenever disp_tvalid is low
+        if (!disp_tvalid) begin
+            logic [31:0] noise;
+            noise = next_random(noise_state);
+            disp_tdata = noise;
+            disp_tuser = noise[7];
+            disp_tlast = noise[13];
+        end
         if (disp_tvalid && !disp_tuser && !window_open) begin
             window_open = 1'b1;
         end
         if (window_open)
             window_cycles++;
+        if (stall_free && disp_tvalid && disp_tready !== 1'b1)
+            error("disp_tready low with the point FIFO empty and no request waiting");
         if (disp_tvalid && disp_tready === 1'b1 && disp_queue.size() > 0) begin
             disp_taken = 1'b1;
             accept(disp_queue[0]);
@@ -975,13 +988,17 @@ module elevation_accumulator_tb;
                 end
                 if (status[MBIST_BUSY])
                     seen_busy = 1'b1;
+                if (!status[MBIST_DONE])
+                    check(status[MBIST_FAIL_ANY] === 1'b0,
+                          $sformatf("MBIST_FAIL_ANY shown before the run is done, STATUS %08h", status));
                 if (status[MBIST_DONE]) begin
                     cycles = core_cycle - start_cycle;
                     check(seen_busy, "MBIST_DONE without MBIST_BUSY seen before it");
                     check(cycles >= MARCH_OPERATIONS, $sformatf("MBIST_DONE after only %0d core cycles", cycles));
                     check(status[MBIST_BUSY] === 1'b0 && status[MBIST_PENDING] === 1'b0,
                           $sformatf("MBIST_DONE with busy or pending, STATUS %08h", status));
-                    check(status[MBIST_FAIL_ANY] === 1'b0, "MBIST_FAIL_ANY on fault-free macros");
+                    check(status[MBIST_FAIL_ANY] === (planted_fail != 0),
+                          $sformatf("MBIST_FAIL_ANY %0b with planted fail bits %09h", status[MBIST_FAIL_ANY], planted_fail));
                     break;
                 end
                 if (core_cycle - start_cycle > 20 * MBIST_LIMIT) begin
@@ -994,16 +1011,34 @@ module elevation_accumulator_tb;
 
         task check_mbist_result(longint measured);
             logic [31:0] value;
-            read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0");
-            read_expect(ADDR_FAIL1, 32'h0, "MBIST_FAIL1");
+            read_expect(ADDR_FAIL0, planted_fail[31:0], "MBIST_FAIL0");
+            read_expect(ADDR_FAIL1, {29'h0, planted_fail[34:32]}, "MBIST_FAIL1");
             ahb_read(ADDR_CYCLES, value);
             check(value[31:16] == 16'h0, "MBIST_CYCLES bits above 15 set");
             check(value >= MARCH_OPERATIONS && value <= measured && value <= MBIST_LIMIT,
                   $sformatf("MBIST_CYCLES %0d outside %0d to %0d", value, MARCH_OPERATIONS, measured));
         endtask
 
+        // Fail bit of the macro that +macro_fault names, after the MBIST map.
+        function logic [34:0] planted_fail_bits();
+            string text;
+            if (!$value$plusargs("macro_fault=%s", text))
+                return 35'h0;
+            if (text == "u_seed_table")
+                return 35'h1 << 32;
+            if (text == "u_point_fifo")
+                return 35'h1 << 33;
+            if (text == "u_snapshot")
+                return 35'h1 << 34;
+            if (text.len() == 15 && text.substr(0, 5) == "u_tile" && text.substr(7, 13) == ".u_bank")
+                return 35'h1 << (8 * (text.getc(6) - "0") + (text.getc(14) - "0"));
+            error($sformatf("+macro_fault=%s names no macro of the MBIST map", text));
+            return 35'h0;
+        endfunction
+
         // RUN START
         task power_up();
+            planted_fail = planted_fail_bits();
             prof_paused = 1'b1;
             quiet_from = 6;
             quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1147,8 +1182,8 @@ module elevation_accumulator_tb;
                 scene_registers = changed;
                 next_road_frame();
                 wait_status(32'h1 << MBIST_DONE, 32'h1 << MBIST_DONE, 40000, "MBIST_DONE after a mid-frame start");
-                read_expect(ADDR_FAIL0, 32'h0, "MBIST_FAIL0");
-                read_expect(ADDR_FAIL1, 32'h0, "MBIST_FAIL1");
+                read_expect(ADDR_FAIL0, planted_fail[31:0], "MBIST_FAIL0");
+                read_expect(ADDR_FAIL1, {29'h0, planted_fail[34:32]}, "MBIST_FAIL1");
                 wait_status(32'h2, 32'h0, 20000, "configuration transfer");
                 next_road_frame();
                 wait_quiet();
@@ -1681,6 +1716,107 @@ module elevation_accumulator_tb;
             base = base + 5;
             empty_frame(base);
             wait_quiet();
+
+            // One pixel a row, with depth carried exactly into the height, so that every
+            // bit of the reciprocal of a large disparity shows.
+            pose = '{default: 0};
+            pose.row_base       = base & 16'hFFFF;
+            pose.rotation[0][2] = 16384;
+            pose.rotation[2][2] = -16384;
+            pose.translation[1] = 120;
+            pose.translation[2] = 30000;
+            pixels.delete();
+            for (int row = 16; row < 128; row++) begin
+                int d;
+                d = disparity_for_row(calibration, pose, row, 1'b0, row % 16);
+                if (d < 0)
+                    d = disparity_for_row(calibration, pose, row);
+                if (d >= 16)
+                    pixels.push_back(d);
+            end
+            push_frame(pose, pixels);
+            wait_quiet();
+
+            front_end_probes();
+        endtask
+
+        // Calibration words with runs of ones, lines of 62 pixels, a pose with varied
+        // rotation bits and depth carried into the height, and short headers at full rate.
+        task front_end_probes();
+            pose_t  pose;
+            int     pixels[$];
+            longint base;
+            use_road_scene();
+            make_bumps();
+            scene_focal    = 143.7;
+            scene_baseline = 3.93;
+            scene_width    = 62;
+            scene_cx       = 31.0;
+            scene_registers[0] = 32'(round_real(scene_focal * scene_baseline * 256.0));
+            scene_registers[1] = 32'(round_real(scene_baseline * 4096.0));
+            scene_registers[2] = {16'd20, 16'd31};
+            scene_registers[3] = 32'd62;
+            configure(scene_registers, 1'b1);
+            disp_gap_percent = 0;
+
+            // road frames whose rotation entries carry jittered low bits
+            vehicle_x = 500.0;
+            for (int frame = 0; frame < 2; frame++) begin
+                vehicle_x += 1.3;
+                vehicle_row_base = longint'($floor(vehicle_x + scene_near));
+                road_frame(vehicle_x, 0.01, 32.0, vehicle_row_base, pose, pixels);
+                for (int k = 0; k < 3; k++)
+                    for (int j = 0; j < 3; j++)
+                        pose.rotation[k][j] += scene_range(-63, 63);
+                push_frame(pose, pixels);
+                wait_quiet();
+            end
+
+            // depth into both row and height, disparities over the whole 16-bit range
+            base = vehicle_row_base;
+            pose = '{default: 0};
+            pose.row_base       = base & 16'hFFFF;
+            pose.rotation[0][2] = 16384 + 32;
+            pose.rotation[2][0] = -2020;
+            pose.rotation[2][1] = 1316;
+            pose.rotation[2][2] = -16384;
+            pose.translation[1] = 24 * 256 + 120;
+            pose.translation[2] = 12000;
+            pixels.delete();
+            for (int k = 0; k < 496; k++)
+                pixels.push_back(int'(round_real(16.0 * $pow(4095.9, real'(k) / 495.0))));
+            push_frame(pose, pixels);
+            wait_quiet();
+
+            // a four-beat header followed at once by pixels
+            vehicle_x += 1.3;
+            road_frame(vehicle_x, -0.01, 32.0, vehicle_row_base, pose, pixels);
+            push_header(pose, 4);
+            push_pixels(pixels);
+            wait_quiet();
+
+            // frames of four-beat headers and one or two pixels, back to back
+            for (int frame = 0; frame < 6; frame++) begin
+                pose = fixed_pose(44 + frame, 24, 6, 8, 100 * frame - 240, base);
+                push_header(pose, 4);
+                push_pixels(frame % 2 ? '{500} : '{600, 800});
+            end
+            wait_quiet();
+
+            // a five-beat header ended by a frame of one pixel
+            // With the pipeline empty and no request waiting, a whole header and a
+            // short frame are taken at one beat a cycle.
+            pose = fixed_pose(40, 24, 5, 7, 321, base);
+            stall_free = 1'b1;
+            push_header(pose, 8);
+            push_pixels('{400, 500, 600});
+            wait_input_drained();
+            stall_free = 1'b0;
+            wait_quiet();
+            pose.rotation[2][2] = 8192;
+            push_header(pose, 5);
+            push_pixels('{700});
+            wait_quiet();
         endtask
 
         // A cell left unobserved across its refresh, and a cell decayed to zero weight.
@@ -1949,6 +2085,7 @@ module elevation_accumulator_tb;
         window_open = 1'b0;
         window_cycles = 0;
         window_pixels = 0;
+        stall_free = 1'b0;
         prof_ready_percent = 100;
         prof_stall = 1'b0;
         prof_paused = 1'b1;
@@ -1980,6 +2117,7 @@ module elevation_accumulator_tb;
             scene_state = scene_state ^ (longint'(test_name[i]) << (8 * (i % 7)));
         void'(next_random(scene_state));
         timing_state = timing_state ^ scene_state;
+        noise_state  = timing_state ^ 64'h5851_F42D_4C95_7F2D;
         begin
             int period_ps;
             int high_ps;
