@@ -70,7 +70,7 @@ $(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/floorplan.odb FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/pdn.odb FORCE
-	@flow/lib/stage_hash.sh place $$< $(CURDIR) $(BUILD)/$(1)/pdn.odb flow/lib/scan.tcl flow/lib/macros.tcl > $$@.new
+	@flow/lib/stage_hash.sh place $$< $(CURDIR) $(BUILD)/$(1)/pdn.odb flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/scan_stitch.tcl flow/lib/pins.tcl > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 # SYNTHESIS
@@ -98,11 +98,13 @@ $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.hash
 	cp $(call results,$(1))/2_floorplan.odb $$@
 
 # GLOBAL PLACEMENT
-# Scan chains are stitched after global placement, then the design is repaired
-# and legalized.
+# Scan chains are stitched after the first global placement, then the pins are
+# placed and the design placed again, repaired and legalized. The top places
+# its own pins in that first step, since place_pins does not take an L-shaped
+# die, so ORFS's pin step is skipped there.
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.hash
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io)
-	$$(call orfs,$(1),do-3_2_place_iop)
+	$(if $(filter $(TOP),$(1)),cp $(call results,$(1))/3_1_place_gp_skip_io.odb $(call results,$(1))/3_2_place_iop.odb,$$(call orfs,$(1),do-3_2_place_iop))
 	$$(call orfs,$(1),do-3_3_place_gp)
 	$$(call orfs,$(1),do-3_4_place_resized)
 	$$(call orfs,$(1),do-3_5_place_dp)
@@ -133,17 +135,21 @@ $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))
 $(eval $(call level_rules,$(TOP),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)))
 
 # PARTITION VIEWS FOR THE TOP
-# The top places each partition by the LEF and times it by the Liberty that
-# ORFS abstracts from the partition's placed database.
+# The top places each partition by the LEF and times it by the Liberty views
+# written from the partition's placed database, one session a corner. The
+# typical view serves only sign-off, which asks every macro for one.
 define abstract_rules
 .PHONY: $(1)-abstract
 $(1)-abstract: $(BUILD)/$(1)/$(1).lef
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/placed.odb
-	$$(call orfs,$(1),do-generate_abstract ABSTRACT_SOURCE=3_place)
-	cp $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib $(BUILD)/$(1)/
-	cp $(call results,$(1))/$(1).lef $$@
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/placed.odb flow/lib/abstract.tcl
+	for corner in fast typical slow; do \
+	  (set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && \
+	    TYPICAL_LIB_FILES="$$$$TC_NLDM_LIB_FILES $$$$ADDITIONAL_LIBS" CORNERS=$$$$corner VIEW_DIR=$(BUILD)/$(1) \
+	    openroad -no_splash -exit $(CURDIR)/flow/lib/abstract.tcl) > $(BUILD)/$(1)/abstract_$$$$corner.log; \
+	done
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 FORCE:
 include flow/backend.mk
+include scripts/checks.mk

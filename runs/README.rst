@@ -29,9 +29,10 @@ tile-b      grid_tile global route 16.8      0         39.7      13.9      0    
 =========== ========= ============ ========= ========= ========= ========= ======== ===== ==========
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
-were placed again from a changed netlist and floorplan, and tile-b was stopped
-at its clock tree for the same reason. Their figures stay here as a record of
-how the clock and routing stages behave on these partitions.
+were placed again from a changed netlist and floorplan. Their figures stay here
+as a record of how the clock and routing stages behave on these partitions.
+Runs tile-b and fe-b went on to detailed routing. Both were started twice, and
+the clock and global-route figures came out the same each time.
 
 Records
 -------

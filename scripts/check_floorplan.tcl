@@ -300,6 +300,24 @@ proc next_in_chain { net chain } {
   return ""
 }
 
+# Whether a net reaches a partition's pin, past buffers
+proc reaches_block { net } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      return 1
+    }
+    if { [regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] != "NULL" &&
+         [reaches_block [[$inst findITerm Y] getNet]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set on_chain [dict create]
 set chains 0
 set index 0
@@ -308,15 +326,7 @@ while { [set bterm [$block findBTerm "scan_in\[$index\]"]] != "NULL" } {
   set step [expr {$net == "NULL" ? "" : [next_in_chain $net $index]}]
   if { [lindex $step 0] ne "flop" } {
     # A port that feeds a partition carries that partition's chain.
-    set feeds_block 0
-    if { $net != "NULL" } {
-      foreach iterm [$net getITerms] {
-        if { [[[$iterm getInst] getMaster] isBlock] } {
-          set feeds_block 1
-        }
-      }
-    }
-    if { !$feeds_block } {
+    if { $net == "NULL" || ![reaches_block $net] } {
       fail "scan_in\[$index\] starts no chain"
     }
     incr index

@@ -13,7 +13,8 @@ export ABC_AREA           = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # TIMING CORNERS
-# Every OpenROAD step times slow and fast together; the macros have one typical view, read at both.
+# Every OpenROAD step times slow and fast together; the macros have one typical
+# view, read at both.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -30,6 +31,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 0
+export POST_DETAIL_PLACE_TCL  = $(FLOW_LIB)/place_repair.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

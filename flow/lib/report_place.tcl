@@ -34,10 +34,22 @@ puts $out [format "cells %d, flops %d, SLVT %.1f%%" $cells $flops [expr {100.0 *
 close $out
 
 report_design_area >> $report
-report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -format end >> $report
-report_checks -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 >> $report
-report_checks -scenes fast -path_delay min -group_path_count 3 -digits 1 >> $report
+
+set registers [all_registers -edge_triggered]
+proc section { report title } {
+  set out [open $report a]
+  puts $out "\n$title"
+  close $out
+}
+section $report "WORST ENDPOINTS"
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+section $report "REGISTER TO REGISTER"
+report_checks -scenes slow -path_delay max -from $registers -to $registers -group_path_count 3 \
+  -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+section $report "INPUT PORTS TO REGISTERS"
 report_checks -scenes slow -path_delay max -from [all_inputs] -format end -group_path_count 3 >> $report
+section $report "REGISTERS TO OUTPUT PORTS"
+report_checks -scenes slow -path_delay max -to [all_outputs] -group_path_count 1 -digits 1 >> $report
 report_checks -scenes slow -path_delay max -to [all_outputs] -format end -group_path_count 3 >> $report
+section $report "HOLD AT FF, IDEAL CLOCKS"
+report_checks -scenes fast -path_delay min -group_path_count 3 -format end >> $report

@@ -24,5 +24,11 @@ settings=$(grep -vE "^export (${others}|FLOW_HOME)=" "$vars" | sort)
         if [ -f "$token" ] && [[ $ignored != *" $token "* ]]; then sha256sum "$token"; fi ;;
     esac
   done
-  if [ $# -gt 0 ]; then sha256sum "$@"; fi
+  # A netlist counts without its attributes, which carry RTL line numbers.
+  for file in "$@"; do
+    case $file in
+      *.v) sed -e 's/(\*[^*]*\*)//g' "$file" | sha256sum ;;
+      *) sha256sum "$file" ;;
+    esac
+  done
 } | sha256sum | cut -d' ' -f1

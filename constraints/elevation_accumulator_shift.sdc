@@ -1,0 +1,78 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 300 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_clock_uncertainty -setup 300 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# MODE
+# Every scan flop takes SI, and the reset pins drive the reset nets past their synchronizers.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The snapshot SRAM has a typical view only, so it takes 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# disparity stream from the matcher on the west edge
+set disparity_inputs [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
+set_input_delay {*}$core -max 330 $disparity_inputs
+set_input_delay {*}$core -min 0 $disparity_inputs
+set_output_delay {*}$core -max 330 [get_ports disp_tready]
+set_output_delay {*}$core -min 0 [get_ports disp_tready]
+
+# profile stream to the suspension interface across the die
+set profile_outputs [get_ports {prof_tvalid prof_tdata* prof_tlast}]
+set_input_delay {*}$core -max 520 [get_ports prof_tready]
+set_input_delay {*}$core -min 0 [get_ports prof_tready]
+set_output_delay {*}$core -max 520 $profile_outputs
+set_output_delay {*}$core -min 0 $profile_outputs
+
+# AHB-Lite slave
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$fabric -max 1100 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1100 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# scan chains; a chain of the fabric domain counts from fabric_clk
+set test_inputs [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$core -max 5000 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_input_delay {*}$fabric -max 5000 -add_delay $test_inputs
+set_input_delay {*}$fabric -min 0 -add_delay $test_inputs
+set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$fabric -max 5000 -add_delay [get_ports scan_out*]
+set_output_delay {*}$fabric -min 0 -add_delay [get_ports scan_out*]
+
+# RESETS
+# With scan_mode high the tester drives the reset nets through the pins, held steady while the chains shift, so the pins are bounded like the other test inputs.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# The tester changes the reset pins only between shifts, so they have no hold check.
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# CLOCK CROSSINGS
+# core_clk and fabric_clk come from separate tester channels, so they stay asynchronous while the chains shift, and no chain crosses between them. Single bits cross through two-flop synchronizers, and a configuration set or MBIST result is held stable until the handshake that carries it has passed its synchronizer, which takes two cycles of the receiving clock. The functional core period, 943 ps, still bounds every path from fabric to core.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# The same 943 ps bounds every path from core to fabric.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Crossing paths have no hold relation between the asynchronous clocks.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# As above, from core to fabric.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

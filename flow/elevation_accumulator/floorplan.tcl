@@ -1,0 +1,57 @@
+source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/macros.tcl
+
+set margin $::env(CORE_MARGIN)
+set channel $::env(CHANNEL_WIDTH)
+lassign $::env(TOP_NOTCH) notch_x notch_y
+set die [[ord::get_db_block] getDieArea]
+set height [ord::dbu_to_microns [$die yMax]]
+
+set tiles [macros_of grid_tile]
+set front_end [lindex [macros_of front_end] 0]
+set snapshot [lindex [macros_of fakeram7_256x32] 0]
+lassign [macro_size [lindex $tiles 0]] tile_width tile_height
+lassign [macro_size $front_end] front_width front_height
+lassign [macro_size $snapshot] snapshot_width snapshot_height
+
+# LONG LEG
+# Tiles 0 to 2 stand side by side above the south strip, one channel apart,
+# with their pins on the north edge toward the spine.
+set tile_y [expr {$margin + $::env(TOP_STRIP_HEIGHT)}]
+foreach tile [lrange $tiles 0 2] index {0 1 2} {
+  place_macro_at $tile [expr {$margin + $index * ($tile_width + $channel)}] $tile_y R0
+}
+
+# SHORT LEG
+# Above the spine the front end sits on the west edge by the disparity pins,
+# and tile 3 is mirrored (MX) at the tip so that its pins face the spine too.
+set short_y [expr {$tile_y + $tile_height + $channel}]
+place_macro_at $front_end $margin $short_y R0
+place_macro_at [lindex $tiles 3] [expr {$notch_x - $margin - $tile_width}] $short_y MX
+
+# HUB
+# The snapshot stands in the hub on the spine, its pins (west in R0) toward
+# the readout and the profile stream.
+set hub_left [expr {$margin + $front_width}]
+set hub_right [expr {$notch_x - $margin - $tile_width}]
+set snapshot_x [expr {($hub_left + $hub_right) / 2}]
+place_macro_at $snapshot $snapshot_x [expr {$short_y + $::env(MACRO_ROWS_HALO_Y)}] R0
+
+# SCAN FLOPS
+swap_scan_flops
+
+# SOUTH STRIP
+# The profile stream and the AHB-Lite slave keep their registers next to their
+# pins on the south edge, and reach the hub over the tiles on M7. They are held
+# to the strip under the tiles, which the placer would otherwise leave for the
+# hub.
+set block [ord::get_db_block]
+set strip [odb::dbRegion_create $block south_strip]
+$strip setRegionType INCLUSIVE
+odb::dbBox_create $strip [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin] \
+  [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die xMax]] - $margin}]] [ord::microns_to_dbu $tile_y]
+foreach inst [$block getInsts] {
+  if { [regexp {^(u_profile_stream|u_ahb_registers)\.} [$inst getName]] } {
+    $strip addInst $inst
+  }
+}
