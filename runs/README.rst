@@ -26,6 +26,8 @@ fe-b        front_end clock tree   12.9      0         38.2      14.8           
 fe-b        front_end global route 16.4      0         37.5      14.8      0              6,151
 tile-b      grid_tile clock tree   22.8      0         36.4      15.0                     8,143
 tile-b      grid_tile global route 16.8      0         39.7      13.9      0              8,150
+tile-b      grid_tile detailed (*)                                                  4
+fe-b        front_end detailed (*)                                                  1,803
 =========== ========= ============ ========= ========= ========= ========= ======== ===== ==========
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
@@ -33,6 +35,10 @@ were placed again from a changed netlist and floorplan. Their figures stay here
 as a record of how the clock and routing stages behave on these partitions.
 Runs tile-b and fe-b went on to detailed routing. Both were started twice, and
 the clock and global-route figures came out the same each time.
+
+(*) still running when this table was written: the marker count is the last
+iteration's (the 21st for the tile, the 2nd for the front end). The tile's four
+markers are abutted banks, see partition_routing.rst.
 
 Records
 -------
