@@ -24,10 +24,15 @@ set stacks [list \
   [list [expr {$middle + $back_gap / 2}] MY] \
   [list [expr {$right - $bank_width}] R0]]
 
+# The upper bank of a stack stands one halo above the lower one. Abutted, the
+# upper bank's rd_out[0] pin lies 48 nm from the lower bank's M4 obstruction,
+# a spacing fault inside the macros that the router cannot repair.
+set stack_gap $::env(MACRO_ROWS_HALO_Y)
+
 set index 0
 foreach bank $banks {
   lassign [lindex $stacks [expr {$index / 2}]] x orientation
-  place_macro_at $bank $x [expr {$bottom + ($index % 2) * $bank_height}] $orientation
+  place_macro_at $bank $x [expr {$bottom + ($index % 2) * ($bank_height + $stack_gap)}] $orientation
   incr index
 }
 
