@@ -224,9 +224,25 @@ if { $level eq "elevation_accumulator" } {
       set y_overlap [expr {min([$p yMax], [$q yMax]) - max([$p yMin], [$q yMin])}]
       if { $x_overlap > 0 } {
         set gap [um [expr {max([$q yMin] - [$p yMax], [$p yMin] - [$q yMax])}]]
+        set span [list [expr {max([$p xMin], [$q xMin])}] [expr {min([$p yMax], [$q yMax])}] \
+                       [expr {min([$p xMax], [$q xMax])}] [expr {max([$p yMin], [$q yMin])}]]
       } elseif { $y_overlap > 0 } {
         set gap [um [expr {max([$q xMin] - [$p xMax], [$p xMin] - [$q xMax])}]]
+        set span [list [expr {min([$p xMax], [$q xMax])}] [expr {max([$p yMin], [$q yMin])}] \
+                       [expr {max([$p xMin], [$q xMin])}] [expr {min([$p yMax], [$q yMax])}]]
       } else {
+        continue
+      }
+      # Only neighbours face each other: no other partition stands in the gap.
+      lassign $span x1 y1 x2 y2
+      set blocked 0
+      foreach c $partitions {
+        set r [$c getBBox]
+        if { $c != $a && $c != $b && [$r xMax] > $x1 && [$r xMin] < $x2 && [$r yMax] > $y1 && [$r yMin] < $y2 } {
+          set blocked 1
+        }
+      }
+      if { $blocked } {
         continue
       }
       puts [format "channel %s to %s %.2f um" [$a getName] [$b getName] $gap]

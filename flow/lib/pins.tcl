@@ -22,6 +22,9 @@ proc place_edge_pins { edge layer_name ports } {
   set wanted {}
   foreach port $ports {
     set bterm [$block findBTerm [get_name $port]]
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
     set sum 0.0
     set count 0
     set net [$bterm getNet]
