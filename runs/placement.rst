@@ -44,6 +44,6 @@ to that.
 
 Pictures: ``grid_tile_place.png``, ``front_end_place.png`` and
 ``elevation_accumulator_place.png`` (the top shows the partitions' outlines
-only). These placements were made on the RTL before the eight point credits
-and the front end's FIFO read-enable fix; both partitions and the top must be
-placed again from the current RTL.
+only). The figures come from the front end's synthesis of 18:47 and the top's
+of 18:56 (both after the eight point credits), and the tile's of 18:21; the
+tile is being placed again with a halo between the banks of a stack.
