@@ -78,18 +78,29 @@ like the other ports, because both ends are registers there too.
 Measured at placement
 ---------------------
 
-Port paths inside each partition after global placement, at SS with placement
-parasitics and ideal clocks (from ``make LEVEL-place``).
+Share used inside each partition after placement and setup repair, at SS with
+placement parasitics and ideal clocks (``build/LEVEL/place_timing.rpt`` from
+``make LEVEL-place``). The share used is 250 ps less the port path's slack.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Worst input side (ps, of 250)
-     - Worst output side (ps, of 250)
+     - Worst input side (ps of 250)
+     - Worst functional output (ps of 250)
+     - Worst chain output (ps of 250)
    * - ``grid_tile``
-     - to be measured
-     - to be measured
+     - 83 (``upd_data`` to its input register)
+     - 149 (``upd_credit``)
+     - 200 (``scan_out[13]``)
    * - ``front_end``
-     - to be measured
-     - to be measured
+     - 235 (``cfg_focal_baseline`` to its register)
+     - 186 (``cfg_seed_busy``)
+     - 201 (``scan_out[3]``)
+
+At the top, with the partitions timed by these views, every path into a
+partition's pin has at least 245 ps to spare and every path out of one at least
+19 ps (a tile's chain output to its die pin in the functional mode). The front
+end's configuration registers sit near the logic that reads them, so their
+input side is the tightest share. The configuration is quasi-static, but it is
+budgeted like any other port.
