@@ -84,3 +84,12 @@ run yet. Both runs go on under ``make grid_tile-final grid_tile-views`` and
 unchanged tile netlist that existed before the placement flow gained its setup
 repair step, so ``make grid_tile-final`` will build the tree again from the
 newer placement.
+
+Fix for the abutted banks
+-------------------------
+
+``flow/grid_tile/floorplan.tcl`` now stands the upper bank of each stack one
+halo (1.08 um) above the lower one. The floorplan stage was run again with it:
+the lower banks span y = 1.104 to 43.104 um and the upper ones start at
+44.16 um, so no bank's pin faces another bank's obstruction. The tile has not
+been routed again yet, so whether the four markers are gone is unchecked.
