@@ -128,7 +128,7 @@ $(1)-early: $(BUILD)/$(1)/placed.odb
 
 $(1)-image: runs/$(1)_place.png
 runs/$(1)_place.png: $(BUILD)/$(1)/placed.odb flow/lib/save_image.tcl
-	QT_QPA_PLATFORM=offscreen ODB=$$< IMAGE=$(CURDIR)/$$@ openroad -no_splash -gui flow/lib/save_image.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$$< IMAGE=$(CURDIR)/$$@ $(if $(filter $(TOP),$(1)),IMAGE_DENSITY=1) openroad -no_splash -gui flow/lib/save_image.tcl
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call level_rules,$(level))))

@@ -116,13 +116,33 @@ if { $level ne "elevation_accumulator" && abs($utilization - $utilization_target
     [expr {100 * $utilization_tolerance}] [expr {100 * $utilization_target}]]
 }
 
+# SUPPLY
+foreach name {VDD VSS} {
+  if { [catch {check_power_grid -net $name} connected] || !$connected } {
+    fail "$name has shapes or pins that its grid does not reach"
+  }
+}
+
 # MACROS
-# Every macro is fixed, and no cell comes within the keep-out around it.
+# Every macro is fixed, inside the die and clear of the others, and no cell
+# comes within the keep-out around it.
 set keep_x [ord::microns_to_dbu [lindex $keep_out 0]]
 set keep_y [ord::microns_to_dbu [lindex $keep_out 1]]
 foreach macro $macros {
   if { [$macro getPlacementStatus] ni {FIRM LOCKED COVER} } {
     fail "[$macro getName] is not fixed"
+  }
+  set box [$macro getBBox]
+  set die [$block getDieArea]
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    fail "[$macro getName] lies outside the die"
+  }
+  foreach other $macros {
+    set r [$other getBBox]
+    if { [$other getName] > [$macro getName] && [$box xMax] > [$r xMin] && [$box xMin] < [$r xMax] &&
+         [$box yMax] > [$r yMin] && [$box yMin] < [$r yMax] } {
+      fail "[$macro getName] overlaps [$other getName]"
+    }
   }
 }
 foreach inst [$block getInsts] {
@@ -364,6 +384,8 @@ while { [set bterm [$block findBTerm "scan_in\[$index\]"]] != "NULL" } {
   }
   if { [lindex $step 0] ne "end" } {
     fail "chain $index does not reach scan_out\[$index\]"
+  } elseif { [string match *stage1* [$flop getName]] } {
+    fail "chain $index ends on the synchronizer stage [$flop getName]"
   }
   puts "chain $index: $length flops"
   if { $length > $max_chain } {

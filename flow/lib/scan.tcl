@@ -252,8 +252,13 @@ proc stitch_scan_chains { edge max_length report } {
       set out_leg [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
       set back_leg [lsort -integer -decreasing -index 2 [lrange $members $half end]]
       set members [lmap entry [concat $out_leg $back_leg] {lindex $entry 0}]
-      if { [llength $members] > 1 && [string match *stage1* [[lindex $members end] getName]] } {
-        set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+      set last [llength $members]
+      while { $last > 0 && [string match *stage1* [[lindex $members [expr {$last - 1}]] getName]] } {
+        incr last -1
+      }
+      if { $last > 0 && $last < [llength $members] } {
+        set tail [lindex $members [expr {$last - 1}]]
+        set members [concat [lreplace $members [expr {$last - 1}] [expr {$last - 1}]] [list $tail]]
       }
 
       set chain [lindex $chains $next]
