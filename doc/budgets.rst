@@ -99,8 +99,8 @@ placement parasitics and ideal clocks (``build/LEVEL/place_timing.rpt`` from
      - 201 (``scan_out[3]``)
 
 At the top, with the partitions timed by these views, every path into a
-partition's pin has at least 245 ps to spare and every path out of one at least
-19 ps (a tile's chain output to its die pin in the functional mode). The front
+partition's pin has at least 244 ps to spare and every path out of one at least
+38 ps (a tile's chain output to its die pin in the functional mode). The front
 end's configuration registers sit near the logic that reads them, so their
 input side is the tightest share. The configuration is quasi-static, but it is
 budgeted like any other port.
