@@ -2,6 +2,11 @@ include = "signoff/elevation_accumulator.limits.toml"
 design = "designs/elevation_accumulator.json"
 patience = 4
 
+# Partition views: the placed ones by default; the routed ones by -D once they exist.
+[vars]
+fe_views = "build/front_end"
+tile_views = "build/grid_tile"
+
 [files]
 synth = "build/elevation_accumulator/synth.v"
 odb = "build/elevation_accumulator/final.odb"
@@ -25,15 +30,25 @@ model = ["sim/macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "front_end"
-lef = "build/front_end/views/front_end.lef"
+lef = "$fe_views/front_end.lef"
 gds = "build/front_end/final.gds"
-lib = { slow = "build/front_end/views/front_end_slow.lib", fast = "build/front_end/views/front_end_fast.lib", typical = "build/front_end/views/front_end_typical.lib" }
+lib = { slow = "$fe_views/front_end_slow.lib", fast = "$fe_views/front_end_fast.lib", typical = "$fe_views/front_end_typical.lib" }
 
 [[macro]]
 name = "grid_tile"
-lef = "build/grid_tile/views/grid_tile.lef"
+lef = "$tile_views/grid_tile.lef"
 gds = "build/grid_tile/final.gds"
-lib = { slow = "build/grid_tile/views/grid_tile_slow.lib", fast = "build/grid_tile/views/grid_tile_fast.lib", typical = "build/grid_tile/views/grid_tile_typical.lib" }
+lib = { slow = "$tile_views/grid_tile_slow.lib", fast = "$tile_views/grid_tile_fast.lib", typical = "$tile_views/grid_tile_typical.lib" }
+
+# The chains' budget in the functional modes, where their ends are registers
+# reached from the south pins like the disparity inputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
 
 [[mode]]
 name = "func"
