@@ -24,8 +24,9 @@ standard cells without taps; the front end's figures come from its placement
 of 18:55, after setup repair at placement was added.
 
 Hold at placement is before any hold repair; the clock stage repairs it (see
-the run table). The only failing setup endpoint in the partitions is a chain
-output in the functional mode, which carries the 250 ps partition share:
+the run table). Before setup repair was added at placement, the front end's
+only failing endpoint was a chain output in the functional mode, which carries
+the 250 ps partition share (placement of 17:49):
 
 ::
 

@@ -12,20 +12,21 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 global placement exist, and both partitions pass their clock tree and global
 route with timing met. Detailed routing, GDS and the whole `signoff` run are
 open at every level. The figures below come from the runs recorded in `runs/`
-on the tree of commit `caf221e` and the commits just before it.
+on the tree of the commits of this session up to the one that last changed this
+file; each record names the synthesis or placement it read.
 
 ## Targets
 
 | Target | Specification | Measured | Where it comes from |
 |---|---|---|---|
-| Core clock at SS, 943 ps | setup and hold met | placement: tile +49.7 ps, front end -28.2 ps, top +18.7 ps; global route: tile +16.8 ps, front end +16.4 ps (estimated parasitics) | `runs/README.rst` |
+| Core clock at SS, 943 ps | setup and hold met | placement: tile +49.7 ps, front end +14.9 ps, top +12.7 ps; global route: tile +16.8 ps, front end +16.4 ps (estimated parasitics) | `runs/placement.rst`, `runs/README.rst` |
 | Hold at FF | met | global route: tile +13.9 ps, front end +14.8 ps | `runs/README.rst` |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 (0.988 at queue depth 8) | bench run `workload`, `runs/queue_depth.rst` |
 | MBIST over 35 macros | at most 12,000 core cycles | 2,620 | bench run `mbist` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 15,529, 39,700, 9,549 placed (about 111,000 in all) | `build/*/place_timing.rpt`, `runs/queue_depth.rst` |
-| Utilization per partition | 53% | tile 52% at placement | `make grid_tile-check` |
-| SLVT share | at most 32% | tile 11.4%, front end 27.2%, top 4.6% at placement | `make check-slvt-LEVEL CHECK_FROM=placed.odb` |
-| Scan chain length | at most 300 flops | tile 160, front end 171 (16 chains each) | `make check-scan-LEVEL` |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 15,529, 43,466, 9,595 placed (about 115,000 in all) | `runs/placement.rst`, `runs/queue_depth.rst` |
+| Utilization per partition | 53% | tile 52%, front end 51% at placement | `runs/placement.rst` |
+| SLVT share | at most 32% | tile 11.4%, front end 18.0%, top 4.6% at placement | `make check-slvt-LEVEL CHECK_FROM=placed.odb` |
+| Scan chain length | at most 300 flops | tile 160, front end 171 (16 chains each; top checked by `make LEVEL-check`) | `make check-scan-LEVEL` |
 | One mux of test logic at each macro pin | held | tile: 592 pins, 512 read bits clean | `make check-mbist-grid_tile` |
 | Static IR drop | 1% partition, 2% top | not yet measured | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -50,6 +51,10 @@ Open, with their reasons in `signoff/pending`, `runs/` and
 - A fabric reset just after a configuration transfer was seen to return the
   core's calibration to its reset values in one bench run; no profile showed
   it, and it is not yet explained.
+- The top's routability: its placer marks 44.5% of its bins as overflowed,
+  because only M7 crosses the partitions. It has not been globally routed.
+- CI takes about 50 minutes, over its 20-minute aim, mostly the three levels'
+  mutant draws and the partitions' placement that the top's synthesis needs.
 
 ## Layout of the repository
 
