@@ -85,6 +85,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # RESETS
 # Each reset pin is asynchronous and meets its own two-flop synchronizer, so its path is bounded by one core period.
+# Flat timing found the synchronizers' first flops unconstrained, since the
+# pins had no input delay for the maximum delay to start from.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The synchronizer absorbs the pin's timing, so the pin has no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -83,6 +83,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # RESETS
 # With scan_mode high the tester drives the reset nets through the pins, held steady while the chains shift, so the pins are bounded like the other test inputs.
+# Flat timing found the synchronizers' first flops unconstrained, since the
+# pins had no input delay for the maximum delay to start from.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The tester changes the reset pins only between shifts, so they have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -32,7 +32,11 @@ set core [at_mean_arrival core_clk]
 
 # disparity stream, straight from the die's west pins
 set_input_delay {*}$core -max 380 [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
-set_input_delay {*}$core -min 0 [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
+# The top's tree reaches the front end's clock pin late enough that the
+# disparity inputs missed hold at FF by up to 40 ps there, and their hold
+# buffers could only sit in the spine, 30 um below the pins (run top-c: three
+# BUFx2 on each input). The front end keeps 60 ps of that hold itself.
+set_input_delay {*}$core -min -60 [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
 set_output_delay {*}$core -max 380 [get_ports disp_tready]
 set_output_delay {*}$core -min 0 [get_ports disp_tready]
 

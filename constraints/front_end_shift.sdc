@@ -26,7 +26,8 @@ set core [at_mean_arrival core_clk]
 
 # disparity stream, straight from the die's west pins
 set_input_delay {*}$core -max 380 [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
-set_input_delay {*}$core -min 0 [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
+# The front end keeps 60 ps of the disparity inputs' hold, as in the functional mode.
+set_input_delay {*}$core -min -60 [get_ports {disp_tvalid disp_tdata* disp_tuser disp_tlast}]
 set_output_delay {*}$core -max 380 [get_ports disp_tready]
 set_output_delay {*}$core -min 0 [get_ports disp_tready]
 

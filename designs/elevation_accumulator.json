@@ -8,6 +8,7 @@
     "rtl/front_end/front_end.sv",
     "rtl/front_end/grid_mapper.sv",
     "rtl/front_end/point_fifo.sv",
+    "rtl/front_end/bist_mux.sv",
     "rtl/front_end/point_fifo_ram.sv",
     "rtl/front_end/pose_transform.sv",
     "rtl/front_end/range_weight.sv",

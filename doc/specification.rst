@@ -257,9 +257,11 @@ input, at 53%. A 1.08 um margin surrounds each core and the top's core.
      - 96.606 x 125.010
 
 The long leg stacks the south strip, tiles 0 to 2 and the spine, and its core
-ends a margin below the notch line, which lies at 55% of the height. The
-highest south strip for which the spine still fits below that line is
-15.12 um, which gives a die height of 282.420 um. The short leg holds the front
+ends a margin below the notch line, which lies at 55% of the height. The spine
+is 11.88 um high, the most that the 12 um channel limit allows on the row
+grid, since it is the only east-west path between the hub and tiles 1 to 3.
+The highest south strip for which the spine still fits below that line is
+14.04 um, which gives a die height of 282.420 um. The short leg holds the front
 end, a hub of 30 um and tile 3, which is 255.774 um with margins, and it must
 be 60% of the width, so the die is 426.330 um wide. The notch starts at
 x = 255.798 um and y = 155.520 um (both rounded up to the site and row grid),
@@ -272,7 +274,7 @@ so it is 170.532 um wide (40.0%) and 126.900 um high (44.9%).
      - Lower left (um)
      - Orientation
    * - ``u_tile0``, ``u_tile1``, ``u_tile2``
-     - (1.104, 16.200), (138.912, 16.200), (276.720, 16.200)
+     - (1.104, 15.120), (138.912, 15.120), (276.720, 15.120)
      - R0
    * - ``u_front_end``
      - (1.080, 154.176)
@@ -281,12 +283,12 @@ so it is 170.532 um wide (40.0%) and 126.900 um high (44.9%).
      - (127.728, 154.170)
      - MX
    * - ``u_snapshot_memory/u_snapshot``
-     - (112.698, 155.280)
+     - (112.698, 238.176)
      - R0
 
-The channels between tiles 0, 1 and 2 and the spine are 10.8 um wide. The hub
-between the front end and tile 3 is 30.04 um wide and holds the snapshot SRAM
-with the readout, dispatch and MBIST logic. A 21.5 um strip east of tile 2
+The channels between tiles 0, 1 and 2 are 10.8 um wide and the spine 11.88 um.
+The hub between the front end and tile 3 is 30.04 um wide and holds the
+snapshot SRAM at its north end, with the readout, dispatch and MBIST logic. A 21.5 um strip east of tile 2
 lies on the die's edge, not between partitions. The macro placer snaps each
 partition to the site grid. The numbers are those of the top's floorplan step (``flow/elevation_accumulator/outline.tcl``, message
 FLW-0030) on the frozen RTL.
@@ -308,7 +310,17 @@ The RTL is frozen at commit 79be468, whose last change keeps one MBIST collar
 and compare per macro (the tile's first sign-off run found synthesis had merged
 the eight banks' collars into one set). The outline above and the 53%
 utilization are fixed with it. A later RTL change needs a reason from a report,
-a review or a failing test.
+a review or a failing test. The changes since the freeze are:
+
+============================ ==================================================
+Change                       Reason
+============================ ==================================================
+Point FIFO read-enable mux   The MBIST structure check failed on run fe-d's
+in a module of its own       final netlist and on the next synthesis, where
+(``bist_mux``, kept as a     synthesis merged the mux of ``ren_in`` into the
+hierarchy in synthesis)      FIFO's request logic (one OAI21 for both). A
+                             ``keep`` on the mux's nets did not stop it.
+============================ ==================================================
 
 Power and IR drop
 -----------------

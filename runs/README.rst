@@ -44,6 +44,9 @@ fe-d        front_end global route 0.7       0         39.5      14.9      0    
 fe-d        front_end final        1.7       0         37.8      9.3                0      6,154
 fe-d-eco1   front_end final        1.5       0         35.1      7.6                0
 fe-d-eco3   front_end final        -16.1     -40.7     36.3      8.0                0      6,175
+fe-e        front_end placement    -3.5      -7.3      -20.1     -46.9                     6,006
+fe-e        front_end clock tree   0.0       0         28.3      14.8                      6,207
+fe-e        front_end global route 0.5       0         40.0      15.0      0               6,244
 =========== ========= ============ ========= ========= ========= ========= ======== ====== ==========
 
 Top
@@ -64,6 +67,9 @@ top-c       placement        11.0      0         35.0      10.3
 top-c       clock tree       -0.1      -0.1      22.8      15.0
 top-c       global route                                             15,135 (15th)
 top-d       global route                                             14,006 (5th)
+top-e       placement        -1.6      -6.1      35.0      -10.3
+top-e       clock tree       1.0       0         28.2      15.0
+top-e       global route                                             65 (15th)
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
@@ -71,6 +77,11 @@ were placed again from a changed netlist and floorplan. Their figures stay here
 as a record of how the clock and routing stages behave on these partitions.
 Runs tile-b and fe-b went on to detailed routing. Both were started twice, and
 the clock and global-route figures came out the same each time.
+
+Run fe-e is the front end placed again with its fanout and slew limits, its
+macro clock leaves and a hold budget on the disparity inputs
+(``front_end_eco.rst``). Its placement hold figures are before the clock step's
+repair, which closes them.
 
 Runs tile-c to fe-d are this checkout's. The final rows use the parasitics
 extracted from the routed database, and their DRC column is the detailed

@@ -89,6 +89,57 @@ overflow. The crowding is therefore where the top's wires reach the
 partitions' pins and around the top's cells in the channels, not in the
 crossing over the partitions. Detailed routing was not started.
 
+Run top-e: M7 over the partitions
+---------------------------------
+
+Run top-d's resource table gave M7 only 386,763 tracks, about a fifth of what
+the die holds. Global routes of top-d's clock tree with one thing changed at a
+time (no congestion iterations, same layer settings) found the cause:
+
+============================================== =========== ===========
+Partition masters in the global router         M6 (orig.)  M7 (orig.)
+============================================== =========== ===========
+views as written (obstructions M1 to M6)       573,201     571,997
+partitions removed                             2,615,939   2,399,969
+removed, their obstructions as top blockages   530,309     2,399,969
+tile view without obstructions                 2,036,477   2,109,593
+tile view without its M6 obstruction           1,166,713   2,109,593
+tile view without its supply pins              573,201     571,997
+============================================== =========== ===========
+
+The global router takes a block whose obstructions end on M6 as closing M7
+above it, while the same rectangles as blockages of the top close only M1 to
+M6. Every wire from the south strip to the spine therefore ran over a tile on
+gcells of zero vertical capacity, which was most of top-d's overflow. The
+detailed router reads the shapes and is not affected.
+
+Fixes, all in run top-e:
+
+* ``route_open.tcl`` (the global-route stage's first hook) gives each partition a
+  master without obstructions, with a renamed copy of each corner's view for
+  the timer, and turns the partitions' obstructions into blockages of the top.
+  ``route_close.tcl`` puts the views back before the database is written, so
+  detailed routing and every later stage see the partitions' own views.
+* The congestion then sat where the hub's wires turn east into the spine.
+  Beside the hub 535 nets cross the spine, against about 490 tracks in
+  10.8 um. The spine is 11.88 um high now, the most within the 12 um channel
+  limit, and the south strip 14.04 um, so the die keeps its size.
+* The snapshot SRAM moved from the hub's south end, where it closed M2 to M4 at
+  that corner, to its north end.
+* The top's placement density went from 0.55 to 0.40, so that its logic
+  leaves the spine's M2 and M3 for the east-west wiring.
+* The top's global route gives M2 0.5, M3 0.3 and M4 to M7 0.1 of their tracks
+  away, in place of 0.25 on every layer, since above its own cells the top
+  carries long wires only.
+
+The first pass of top-e's global route came down to 94 overflows at the 5th
+iteration and 65 at the 15th, against thousands before. Every one of the 65 is
+on a disparity input between the die's west edge and the front end's pins,
+where the clock step had again put three hold buffers on each input (the front
+end's views were still those of run fe-d). The run was stopped there, since
+the front end now keeps that hold itself (run fe-e, a 60 ps budget on the
+disparity inputs).
+
 What stays open
 ---------------
 

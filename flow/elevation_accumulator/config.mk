@@ -32,11 +32,19 @@ export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/outline.tc
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/floorplan.tcl
 export PDN_TCL            = $(PROJECT_DIR)/flow/elevation_accumulator/pdn.tcl
 export CHANNEL_WIDTH      = 10.8
+# The spine is the only east-west path between the hub and tiles 1 to 3:
+# beside the hub 535 nets cross it, against about 490 tracks on M2, M4 and M6
+# in 10.8 um after the global router's adjustments. It takes the largest
+# height within the 12 um channel limit.
+export SPINE_WIDTH        = 11.88
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.55
+# The top's logic is a seventh of its free area. A low target spreads it out
+# of the spine, whose M2 and M3 its pin access would otherwise take from the
+# east-west wiring.
+export PLACE_DENSITY          = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/pins.tcl
 export SCAN_PIN_EDGE          = south
 export IO_PLACER_H            = M6
@@ -54,3 +62,7 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
 # CLOCK TREE
 export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/route_open.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/route_close.tcl

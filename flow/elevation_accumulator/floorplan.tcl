@@ -25,17 +25,20 @@ foreach tile [lrange $tiles 0 2] index {0 1 2} {
 # SHORT LEG
 # Above the spine the front end sits on the west edge by the disparity pins,
 # and tile 3 is mirrored (MX) at the tip so that its pins face the spine too.
-set short_y [expr {$tile_y + $tile_height + $channel}]
+set short_y [expr {$tile_y + $tile_height + $::env(SPINE_WIDTH)}]
 place_macro_at $front_end $margin $short_y R0
 place_macro_at [lindex $tiles 3] [expr {$notch_x - $margin - $tile_width}] $short_y MX
 
 # HUB
-# The snapshot stands in the hub on the spine, its pins (west in R0) toward
-# the readout and the profile stream.
+# The snapshot stands at the hub's north end, its pins (west in R0) toward
+# the readout. On the spine it closed M2 to M4 at the corner where every wire
+# from the hub turns east, the worst congestion of the top's global route.
 set hub_left [expr {$margin + $front_width}]
 set hub_right [expr {$notch_x - $margin - $tile_width}]
 set snapshot_x [expr {($hub_left + $hub_right) / 2}]
-place_macro_at $snapshot $snapshot_x [expr {$short_y + $::env(MACRO_ROWS_HALO_Y)}] R0
+set row_height 0.27
+set snapshot_y [expr {$margin + $row_height * floor(($height - 2 * $margin - $::env(MACRO_ROWS_HALO_Y) - $snapshot_height) / $row_height)}]
+place_macro_at $snapshot $snapshot_x $snapshot_y R0
 
 # SCAN FLOPS
 swap_scan_flops

@@ -49,8 +49,9 @@ set cell_area [expr {$cell_area + 5 * $macro_inputs * double([$hold_buffer getWi
 # Heights: the notch line is 55% of the height, and the long leg's core, which
 # ends a margin below it, must hold the south strip, the tile row and the
 # spine, since tile 2 has no other way west.
-set fixed [expr {2 * $margin + 2 * $tile_height + $channel}]
-set strip [expr {$row_height * floor((0.55 * $fixed - 2 * $margin - $tile_height - $channel) / 0.45 / $row_height)}]
+set spine $::env(SPINE_WIDTH)
+set fixed [expr {2 * $margin + 2 * $tile_height + $spine}]
+set strip [expr {$row_height * floor((0.55 * $fixed - 2 * $margin - $tile_height - $spine) / 0.45 / $row_height)}]
 set height [expr {$fixed + $strip}]
 set notch_y [expr {$row_height * ceil(0.55 * $height / $row_height)}]
 

@@ -27,10 +27,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export SCAN_PIN_EDGE          = east
 export IO_PLACER_H            = M4
 export IO_PLACER_V            = M5
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/flow/front_end/fanout.tcl
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/front_end/place_repair.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL  = $(FLOW_LIB)/clock_tree.tcl
-export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/front_end/clock.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/front_end/route_layers.tcl

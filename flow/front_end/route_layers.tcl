@@ -7,3 +7,5 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M6 0.15
+
+source $::env(PROJECT_DIR)/flow/front_end/fanout.tcl

@@ -57,8 +57,17 @@ module point_fifo_ram (
     assign macro_write_enable  = bist_en ? collar_write_enable : func_write_enable;
     assign macro_write_address = bist_en ? collar_address : func_write_address;
     assign macro_write_data    = bist_en ? {64{collar_data}} : func_write_data;
-    assign macro_read_enable   = bist_en ? collar_read_enable : func_read_enable;
     assign macro_read_address  = bist_en ? collar_address : func_read_address;
+
+    // Synthesis merged this mux into the FIFO's request logic (one OAI21 for
+    // both, with the request's terms copied in), so it stays a module of its
+    // own.
+    bist_mux u_read_enable_mux (
+        .select (bist_en),
+        .test   (collar_read_enable),
+        .func   (func_read_enable),
+        .out    (macro_read_enable)
+    );
 
     // Both paths write whole words, so the mask is tied high and needs no mux.
     fakeregfile_128x64 u_point_fifo (
