@@ -47,6 +47,7 @@ fe-d-eco3   front_end final        -16.1     -40.7     36.3      8.0            
 fe-e        front_end placement    -3.5      -7.3      -20.1     -46.9                     6,006
 fe-e        front_end clock tree   0.0       0         28.3      14.8                      6,207
 fe-e        front_end global route 0.5       0         40.0      15.0      0               6,244
+fe-e-eco4   front_end final        11.8      0         33.5      9.6                0      6,244
 =========== ========= ============ ========= ========= ========= ========= ======== ====== ==========
 
 Top
@@ -81,7 +82,8 @@ the clock and global-route figures came out the same each time.
 Run fe-e is the front end placed again with its fanout and slew limits, its
 macro clock leaves and a hold budget on the disparity inputs
 (``front_end_eco.rst``). Its placement hold figures are before the clock step's
-repair, which closes them.
+repair, which closes them. After version 4 of the ECO it signs off (SIGNOFF
+PASS, ``front_end_signoff.txt``).
 
 Runs tile-c to fe-d are this checkout's. The final rows use the parasitics
 extracted from the routed database, and their DRC column is the detailed

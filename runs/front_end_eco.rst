@@ -88,6 +88,59 @@ clock slew. Giving each macro its own leaf in the clock step is the better
 place for it, and was left for the next rebuild because it would also change
 the signed-off tile.
 
+Run fe-e: limits from placement, and ECO version 4
+--------------------------------------------------
+
+The front end was synthesized and placed again with these changes:
+
+* ``set_max_fanout 32`` and ``set_max_transition 250`` from the placement's
+  repair on (``flow/front_end/fanout.tcl``, read before the resize step, in the
+  placement and clock steps' repair and before global routing). The repair
+  split the multiplier nets while timing repair still had room: placement
+  ended at -3.5 ps, the clock step at 0.0 ps and global route at +0.5 ps.
+* The clock step gives each macro a BUFx24 leaf of its own
+  (``flow/front_end/clock.tcl``), which version 1 of the ECO had done after
+  routing.
+* The disparity inputs keep 60 ps of hold inside the front end (a minimum
+  input delay of -60 ps), so that the top needs no hold buffers on them
+  (``top_routing.rst``).
+* The point FIFO's read-enable mux is a module of its own (``bist_mux``), which
+  synthesis keeps. The MBIST structure check had failed on it in run fe-d and
+  again on a synthesis with ``keep`` on the mux's nets.
+
+Detailed routing ended with no marker. Version 4 of the ECO reads the routed
+wires' parasitics, extracted in a session of its own, and runs
+``repair_design``, setup repair and hold repair. Its first try extracted in
+the same session and lost the database's wires: the detailed router then
+stopped on a broken net (``checkConnectivity break, net cfg_cx[1]``) and, with
+a wider net list, reached 944,000 markers. From the SPEF it found setup met
+(+11.8 ps) and two hold endpoints, inserted one hold buffer and routed two
+nets again, with no marker left.
+
+Sign-off of run fe-e
+--------------------
+
+``signoff run signoff/front_end.toml --record``::
+
+    SIGNOFF FAIL front_end (not signed off): 25 passed; failed: slack, electrical
+    fail pending/*: nothing fails under the pending row front_end:slack: remove the row
+    fail pending/*: nothing fails under the pending row front_end:electrical: remove the row
+
+Setup is +12.8 ps at SS, hold +9.1 ps at FF, the slew limit is met at every
+corner, and the only failures were the two pending rows that nothing failed
+under any more. With them removed the run was repeated
+(``front_end_signoff.txt``).
+
+============================== ========= =========
+Sign-off                       fe-d ECO3 fe-e ECO4
+============================== ========= =========
+Setup at SS (ps)               -16.1     +12.8
+Hold at FF (ps)                +8.0      +9.1
+Pins over 320 ps               21        0
+Static IR drop                 0.61%     0.61%
+Cells placed                   44,921    45,680
+============================== ========= =========
+
 Sign-off of version 3
 ---------------------
 

@@ -1,18 +1,18 @@
 name,figure,value
 front_end,bench_mbist_cycles,2620
 front_end,bench_points_per_cycle,1
-front_end,cell_area_um2,5758.97
-front_end,core_area_um2,11602.7
-front_end,die_area_um2,12076.7
+front_end,cell_area_um2,5827.14
+front_end,core_area_um2,11609.3
+front_end,die_area_um2,12083.5
 front_end,excepted_endpoints,0
 front_end,exceptions,5
-front_end,hold_slack_ns,0.007951
+front_end,hold_slack_ns,0.009125
 front_end,period_ns,0.943
-front_end,power_mw,19.0395
-front_end,setup_slack_ns,-0.016126
-front_end,synth_cells,46158
+front_end,power_mw,19.23
+front_end,setup_slack_ns,0.012756
+front_end,synth_cells,46122
 front_end,timed_endpoints,17725
-front_end,wire_length_um,208563
+front_end,wire_length_um,201850
 grid_tile,bench_mbist_cycles,2620
 grid_tile,bench_points_per_cycle,1
 grid_tile,cell_area_um2,2572.23

@@ -1,96 +1,77 @@
+# EXTRACTED PARASITICS
+# Repair works on the routed wires, which gave the slew misses that placement
+# estimates did not show (run fe-d). Extraction rewrites the database's wires,
+# and the detailed router then lost most of them (444,000 guides, 944,000
+# markers), so it runs in a session of its own and this one reads its SPEF.
+set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_route_eco.spef
+exec openroad -no_splash -exit -threads 8 $::env(PROJECT_DIR)/flow/front_end/eco_extract.tcl \
+  > $::env(LOG_DIR)/5_4_eco_extract.log 2>@1
+
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
 
-# Pins and places before the edits, to find the nets to route again
+# Pins, cells and places of every net before the edits, to find the nets to
+# route again. A net counts by its connections, not by its cells, since a
+# removed buffer merges two nets into one that keeps only part of its wires
+# (the first run of this version stopped in detailed routing on such a net).
+proc net_signature { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set before [$net getName] [net_signature $net]
+  }
 }
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# MACRO CLOCK BUFFERS
-# The point FIFO's two clock pins (25 fF each) sat on one register leaf and
-# took its slew to 76 ps at TT, over the 60 ps limit. Each macro gets a leaf
-# buffer of its own, fed from the net that feeds its old leaf buffer, so it is
-# clocked at the same depth as the registers around it.
-set clock_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set index 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal] } {
-      lappend pins $iterm
-    }
-  }
-  if { [llength $pins] == 0 } {
-    continue
-  }
-  set leaf_driver [[[lindex $pins 0] getNet] getFirstOutput]
-  set feed [[[$leaf_driver getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_${index}]
-  set net [odb::dbNet_create $block clknet_macro_${index}]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "[$inst getName]: [llength $pins] clock pins on [$net getName], fed from [$feed getName]"
-  incr index
-}
-
-# FANOUT
-# Sign-off holds every pin to 320 ps. Nets of about a hundred loads spread over
-# the pose multipliers (net7056: 99 loads, 84 fF) reached 323 ps at FF with
-# extracted parasitics, and a larger driver only made it 334 ps, since the
-# wire's own resistance sets the far pins' slew. Every net of more than 64
-# loads is split into a buffered tree instead. Left to itself the split used
-# BUFx2 for 64 loads and lost 145 ps of setup, so the repair here works to
-# 250 ps of slew and timing is repaired after it.
-estimate_parasitics -placement
-set_max_fanout 64 [current_design]
-set_max_transition 250 [current_design]
+# SLEW, SETUP AND HOLD
+source $::env(PROJECT_DIR)/flow/front_end/fanout.tcl
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
 
 # PLACEMENT
 detailed_placement
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# Every net of a new, moved or resized cell loses its wires.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+# Every net whose connections, cells or their places changed loses its wires.
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] $net
-    }
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [net_signature $net] } {
+    continue
   }
-}
-dict for {name net} $changed {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
+  incr changed
 }
-utl::info FLW 50 "ECO: [dict size $changed] nets to route again."
+utl::info FLW 50 "ECO: $changed nets to route again."
 
 # ROUTING
 global_route -end_incremental -allow_congestion
