@@ -250,11 +250,11 @@ input, at 53%. A 1.08 um margin surrounds each core and the top's core.
      - 124.848 x 125.010
      - 127.008 x 127.170
    * - ``front_end``
-     - 5,709.7
+     - 5,715.0
      - 368.7
      - 65.6
-     - 94.446 x 122.850
-     - 96.606 x 125.010
+     - 94.500 x 122.850
+     - 96.660 x 125.010
 
 The long leg stacks the south strip, tiles 0 to 2 and the spine, and its core
 ends a margin below the notch line, which lies at 55% of the height. The spine
@@ -262,9 +262,9 @@ is 11.88 um high, the most that the 12 um channel limit allows on the row
 grid, since it is the only east-west path between the hub and tiles 1 to 3.
 The highest south strip for which the spine still fits below that line is
 14.04 um, which gives a die height of 282.420 um. The short leg holds the front
-end, a hub of 30 um and tile 3, which is 255.774 um with margins, and it must
-be 60% of the width, so the die is 426.330 um wide. The notch starts at
-x = 255.798 um and y = 155.520 um (both rounded up to the site and row grid),
+end, a hub of 30 um and tile 3, which is 255.828 um with margins, and it must
+be 60% of the width, so the die is 426.384 um wide. The notch starts at
+x = 255.852 um and y = 155.520 um (both rounded up to the site and row grid),
 so it is 170.532 um wide (40.0%) and 126.900 um high (44.9%).
 
 .. list-table::
@@ -280,10 +280,10 @@ so it is 170.532 um wide (40.0%) and 126.900 um high (44.9%).
      - (1.080, 154.176)
      - R0
    * - ``u_tile3``
-     - (127.728, 154.170)
+     - (127.776, 154.170)
      - MX
    * - ``u_snapshot_memory/u_snapshot``
-     - (112.698, 238.176)
+     - (112.752, 238.176)
      - R0
 
 The channels between tiles 0, 1 and 2 are 10.8 um wide and the spine 11.88 um.
@@ -319,7 +319,9 @@ Point FIFO read-enable mux   The MBIST structure check failed on run fe-d's
 in a module of its own       final netlist and on the next synthesis, where
 (``bist_mux``, kept as a     synthesis merged the mux of ``ren_in`` into the
 hierarchy in synthesis)      FIFO's request logic (one OAI21 for both). A
-                             ``keep`` on the mux's nets did not stop it.
+                             ``keep`` on the mux's nets did not stop it. The
+                             front end's core grew by one site, and the die
+                             by 0.054 um.
 ============================ ==================================================
 
 Power and IR drop

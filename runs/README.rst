@@ -70,7 +70,16 @@ top-c       global route                                             15,135 (15t
 top-d       global route                                             14,006 (5th)
 top-e       placement        -1.6      -6.1      35.0      -10.3
 top-e       clock tree       1.0       0         28.2      15.0
-top-e       global route                                             65 (15th)
+top-e       global route                                             191 (30th)
+top-f       placement        -29.3     -1,227.1  4.6       -3.2
+top-f       clock tree       -68.7     -3,827.3  17.2      15.0
+top-f       global route                                             0 (1st pass)
+top-g       placement        -2.7      -12.2     4.9       -3.0
+top-g       clock tree       -36.0     -1,607.3  27.3      14.9
+top-g       global route                                             13,919 (5th)
+top-h       placement        -4.9      -51.3     4.6       -3.2
+top-h       clock tree       -43.0     -2,131.6  17.6      14.9
+top-h       global route                                             0 (1st pass)
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions

@@ -140,6 +140,47 @@ end's views were still those of run fe-d). The run was stopped there, since
 the front end now keeps that hold itself (run fe-e, a 60 ps budget on the
 disparity inputs).
 
+Top-e's global route was then let run to its end on those views: the first
+pass stopped after 30 iterations with 191 overflows, every one on a disparity
+net in the west margin.
+
+Runs top-f to top-h: the front end's new views and the south strip
+------------------------------------------------------------------
+
+With run fe-e's views the clock step put no buffer on the disparity nets, and
+the first global-route pass of run top-f ended with no overflow. Setup at the
+clock step was -68.7 ps, on the profile stream's 64 output registers::
+
+    520.0 1056.9 ^ input external delay
+    151.3 1208.2 ^ prof_tready (in)
+     28.4 1236.6 v _10597_/Y (NOR2x1p5_ASAP7_75t_SL)
+     ...
+    -68.7   slack (VIOLATED)
+
+The decode of ``prof_tready`` sat in the spine at y = 146 um, so the pin's net
+ran up the channel between tiles 0 and 1 and back down to the registers beside
+the pin. The south strip, an inclusive region, had not held its members at
+all: the global placer ignores it, and the legalizer found no member in a
+wrong region. Three changes followed:
+
+* The floorplan adds to the strip the gates between the profile pins and the
+  profile registers (216 gates).
+* ``strip.tcl`` runs after global placement and moves every member that lies
+  outside the strip into it at the same x (37 of 289 in run top-h).
+* Run top-g also held the AHB-Lite registers to the strip. They hold the
+  configuration, which fans out over the whole die: placement added 1,709
+  repeaters on 706 nets, most of them in the channel between tiles 0 and 1,
+  and global routing had 13,919 overflows at its 5th iteration. Run top-h
+  leaves them free again.
+
+Top-h's first global-route pass ended with no overflow, but the clock step's
+-43.0 ps remained: the decode's net also reaches the hub, and the repair
+steps had built its buffer tree along that way, so the 64 enables hung on a
+buffer 95 um up in the channel (``place2163`` at y = 109 um). ``strip.tcl``
+now removes the buffers on the strip gates' nets and gives each net's loads
+outside the strip a buffer of their own beside the driver, before the resize
+step builds the local fanout.
+
 What stays open
 ---------------
 

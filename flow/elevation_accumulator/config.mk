@@ -46,6 +46,7 @@ export MAX_ROUTING_LAYER  = M7
 # east-west wiring.
 export PLACE_DENSITY          = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/strip.tcl
 export SCAN_PIN_EDGE          = south
 export IO_PLACER_H            = M6
 export IO_PLACER_V            = M7

@@ -44,17 +44,101 @@ place_macro_at $snapshot $snapshot_x $snapshot_y R0
 swap_scan_flops
 
 # SOUTH STRIP
-# The profile stream and the AHB-Lite slave keep their registers next to their
-# pins on the south edge, and reach the hub over the tiles on M7. They are held
-# to the strip under the tiles, which the placer would otherwise leave for the
-# hub.
+# The profile stream keeps its registers next to its pins on the south edge,
+# and reaches the hub over the tiles on M7. The AHB-Lite registers stay free:
+# they hold the configuration, which fans out over the whole die, and held to
+# the strip they took 1,700 repeaters into the channel between tiles 0 and 1,
+# where the global route overflowed (run top-f).
 set block [ord::get_db_block]
 set strip [odb::dbRegion_create $block south_strip]
 $strip setRegionType INCLUSIVE
 odb::dbBox_create $strip [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin] \
   [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$die xMax]] - $margin}]] [ord::microns_to_dbu $tile_y]
 foreach inst [$block getInsts] {
-  if { [regexp {^(u_profile_stream|u_ahb_registers)\.} [$inst getName]] } {
+  if { [regexp {^u_profile_stream\.} [$inst getName]] } {
     $strip addInst $inst
   }
 }
+
+# Gates between the strip's input pins and its registers join the strip: those
+# that a pin reaches through such gates and whose every load is in the strip
+# or a profile output. Left free, the decode of prof_tready sat in the
+# spine, and the pin's net ran 146 um up to it and back down to the 64 output
+# registers that it enables (-69 ps at the clock step).
+proc strip_pin { bterm } {
+  return [string match prof_* [$bterm getName]]
+}
+proc loads_in_strip { inst strip } {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { $load ne $iterm && [$load isInputSignal] } {
+        if { [[$load getInst] getRegion] ne $strip } {
+          return 0
+        }
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { ![strip_pin $bterm] } {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+# gates that feed only the strip, from the registers backwards
+set feeders {}
+set added 1
+while { $added > 0 } {
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$inst getRegion] ne "NULL" || [$master getType] ne "CORE" || [$master isSequential] } {
+      continue
+    }
+    if { [loads_in_strip $inst $strip] } {
+      $strip addInst $inst
+      dict set feeders [$inst getName] $inst
+      incr added
+    }
+  }
+}
+
+# of those, the ones that a strip pin reaches
+set reached {}
+set front {}
+foreach bterm [$block getBTerms] {
+  if { [strip_pin $bterm] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" } {
+    lappend front [$bterm getNet]
+  }
+}
+while { [llength $front] > 0 } {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if { [$iterm isInputSignal] && [dict exists $feeders $name] && ![dict exists $reached $name] } {
+        dict set reached $name 1
+        foreach out [[$iterm getInst] getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+dict for {name inst} $feeders {
+  if { ![dict exists $reached $name] } {
+    $strip removeInst $inst
+  }
+}
+utl::info FLW 31 "South strip: [dict size $reached] gates between its pins and registers joined it."
