@@ -597,6 +597,10 @@ finishes, which must time out, and a netlist that does not exist.
      - Icarus
      - fail bit 21 alone
      - 4.7 min
+   * - ``final.v`` of all three (runs top-i, fe-e, tile-d)
+     - Icarus
+     - pass
+     - not timed
    * - RTL top, ``synth.v`` of the partitions
      - Verilator
      - pass
@@ -607,7 +611,7 @@ finishes, which must time out, and a netlist that does not exist.
      - 9.8 min
 
 Every run read MBIST_DONE 2,621 core cycles after the start write, with
-MBIST_CYCLES at 2,602. No run has yet read the top's routed netlist.
+MBIST_CYCLES at 2,602.
 
 Flat timing
 -----------
@@ -636,3 +640,8 @@ rejects a tile SPEF that holds none of the tile's nets, and functional
 constraints with 600 ps more setup uncertainty and a pin that the top lacks.
 With ``FLAT_CASE_FROM=synth`` it runs on the synthesized netlists, so that it
 can run before any level is extracted.
+
+On the final netlists and SPEF of runs top-i, fe-e and tile-d, setup is met in
+every mode (6.6 ps at SS in the functional and MBIST modes), and hold misses at
+one endpoint in every mode, ``scan_in[4]`` to ``u_dispatch.credit_count[2]/SI``,
+by 7.8 ps at SS and 0.9 ps at FF (``runs/flat_timing.txt``).

@@ -53,9 +53,10 @@ fe-e-eco4   front_end final        11.8      0         33.5      9.6            
 Top
 ---
 
-The top's runs stopped at global route (``top_routing.rst``). Overflow is the
-router's total at the iteration named, and the area column is left empty, since
-the partitions count as macros.
+The top's runs up to top-h stopped at global route, and run top-i went to GDS
+(``top_routing.rst``). Overflow is the router's total at the iteration named,
+the final row gives the detailed router's markers in the overflow column, and
+the area column is left empty, since the partitions count as macros.
 
 =========== ================ ========= ========= ========= ========= ==================
 Run         Stage            WNS slow  TNS slow  Hold slow Hold fast Overflow
@@ -80,6 +81,10 @@ top-g       global route                                             13,919 (5th
 top-h       placement        -4.9      -51.3     4.6       -3.2
 top-h       clock tree       -43.0     -2,131.6  17.6      14.9
 top-h       global route                                             0 (1st pass)
+top-i       placement        1.9       0         4.6       -3.2
+top-i       clock tree       7.7       0         18.5      15.0
+top-i       global route     10.8      0         36.1      13.3      0
+top-i       final            25.1      0         13.6      1.5       55 markers (10th)
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions

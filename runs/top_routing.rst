@@ -1,9 +1,9 @@
-Global route of the top
-=======================
+Routing the top
+===============
 
-The top was taken through placement and its clock tree three times in this
-checkout and judged at global route each time. None reached detailed routing,
-so the top has no routed database, GDS or sign-off run yet.
+The top was judged at global route in runs top-a to top-h, each placed from a
+changed floorplan or flow, and run top-i was routed to GDS and signed off for
+a first figure on every check.
 
 Run top-a: no spine over tile 2
 -------------------------------
@@ -181,24 +181,50 @@ now removes the buffers on the strip gates' nets and gives each net's loads
 outside the strip a buffer of their own beside the driver, before the resize
 step builds the local fanout.
 
+Run top-i: routed to GDS
+------------------------
+
+With the strip's buffers rebuilt, run top-i met setup at every stage (placement
++1.9 ps, clock step +7.7 ps, global route +10.8 ps with no overflow). The
+detailed router fell from 4,312 markers to 60 in five iterations and then
+stood at 55 for three more, so the top's detailed route now stops after ten
+iterations (``DETAILED_ROUTE_END_ITERATION``). The final report needed a hook
+of its own (``final_report.tcl``): ORFS's clean-up of obstructions stopped on
+the notch's obstructions, which the database reserves (ODB-1111), and the
+drop analysis needs a resistance on M8 and M9.
+
+The 55 markers all lie at y = 142.3 to 142.5 um, the tiles' north edge, where
+the tiles' M5 pins meet the end of the top's M5 supply straps::
+
+    Metal Spacing M5 320.7840 142.3550 net:u_dispatch.upd_data\[8\] net:VSS
+    Metal Spacing M4 99.3010 142.2900 inst:u_tile0 net:rsp_sum\[19\]
+
+The whole sign-off run (``elevation_accumulator_signoff.txt``) and flat timing
+(``flat_timing.txt``) give the top's first figures for every check:
+
+* setup met in every mode, hold -4.0 ps at FF on ``scan_in[4]`` to
+  ``u_dispatch.credit_count[2]/SI`` (-7.8 ps at SS in flat timing),
+* 42 pins over the 320 ps slew limit at SS, worst 399 ps, and 2 clock pins of
+  the AHB registers at 169 ps at TT against 60 ps,
+* static IR drop 3.83% (VDD) and 3.61% (VSS) at tile 1, against 2%,
+* one short of ``u_snapshot_memory.macro_read_data[1]`` to VSS on M6 and V6
+  over tile 0's north-east corner,
+* no ``[[allow]]`` entries yet for the AHB slave's constant outputs and unread
+  inputs, and no ``[[crossing]]`` entries for the 199 core and fabric crossings.
+
+Bench, coverage, mutants, gate-level simulation, equivalence, LVS apart from
+the short, and the project's own checks on the final netlists pass
+(``elevation_accumulator_final_checks.txt``, gate-level MBIST in 2,621 core
+cycles).
+
 What stays open
 ---------------
 
-The disparity pins need somewhere to put their hold buffers beside the front
-end, or no hold buffers at all. Two ways are open and neither has been run:
-
-* rows between the die's west edge and the front end (a wider west margin in
-  the short leg), so that the buffers sit next to the pins,
-* a hold budget on the front end's ``disp_*`` inputs that the front end closes
-  inside, so that the top needs no buffers on these nets.
-
-The pins carry the rest of the overflow (run top-d). The partitions' pins sit
-on M4 and M5 at their edges, and the spine and channels must reach them there. At the cut between tiles 0 and 1,
-369 nets cross it, against about 670 horizontal tracks on M2, M4 and M6 in
-10.8 um. How much of the spine's capacity the top's own cells take for their
-pin access was not measured.
-
-Figures of run top-c: 9,364 cells (2,018 flops) placed, setup WNS 11.0 ps and
-hold 10.3 ps at FF with placement parasitics, and after its clock tree, built
-against the routed partitions' views, a setup WNS of -0.1 ps. Run top-b's tree
-gave -0.5 ps (``prof_tready`` to the profile registers in both).
+* The top's power grid must keep its M5 straps off the partitions' pin edges,
+  which should clear the 55 markers, and the short on M6 needs its net routed
+  again. Both need the top's grid and routing to run again.
+* The IR drop at the top is nearly twice its 2% share, worst at
+  (202.4, 78.1) um inside tile 1. Its cause has not been analysed yet.
+* The hold, slew and clock-slew misses are for an ECO on the routed top, as
+  the front end's.
+* The AHB and crossing entries in the top's sign-off configuration.

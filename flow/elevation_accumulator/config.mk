@@ -67,3 +67,12 @@ export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/route_open.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/route_close.tcl
+
+# DETAILED ROUTE
+# Run top-i's router fell from 4,312 markers to 60 in five iterations and then
+# stood at 55 for three more, at 3 to 8 minutes each. The route stops after
+# ten, and what is left is mended on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/final_report.tcl

@@ -6,35 +6,37 @@ two wheel tracks to the suspension controller. It is an ASAP7 block at 943 ps
 (1.06 GHz) at SS: a top level with one front-end partition and four copies of a
 grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
-<img src="runs/elevation_accumulator_place.png" width="420" alt="Top level placed on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
+<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-i) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-d). The
-front end is routed and patched by ECO, and its last whole sign-off run passes
-25 checks and misses setup by 16.1 ps and the FF slew limit at 20 pins
-(`runs/front_end_eco.rst`). The top is placed and has its clock tree, but its
-global route does not converge, so it has no routed database and its layout
-checks cannot run. The RTL is frozen (`doc/specification.rst`, RTL freeze).
-The figures below come from the runs recorded in `runs/` on the tree of the
-commits up to the one that last changed this file.
+**Status: not signed off.** The tile (run tile-d) and the front end (run fe-e)
+each sign off (SIGNOFF PASS). The top (run top-i) is routed to GDS for the first
+time and has a whole sign-off run, which fails: DRC and routing markers at the
+tiles' pin edges and one short to VSS, a static IR drop of 3.8% against 2%, one
+scan-input hold miss of 4 ps, 42 pins over the slew limit, and configuration
+entries for its AHB ports and clock crossings that are not written yet
+(`runs/top_routing.rst`, `runs/elevation_accumulator_signoff.txt`). The RTL is
+frozen, with one later change (`doc/specification.rst`, RTL freeze). The
+figures below come from the runs recorded in `runs/` on the tree of the commits
+up to the one that last changed this file.
 
 ## Targets
 
 | Target | Specification | Measured | Where it comes from |
 |---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps; front end -16.1 ps (6 endpoints, after ECO 3); top not routed | sign-off runs, `runs/signoff_tile.rst`, `runs/front_end_signoff.txt` |
-| Hold at FF | met | tile +6.6 ps; front end +8.0 ps | as above |
-| Slew at every pin | at most 320 ps | tile met; front end 20 pins over at FF (worst 335 ps) | as above |
-| Flat timing across both levels | met | not run on routed data: the top has no routed netlist or SPEF | `runs/top_routing.rst`, `doc/verification.rst` |
+| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top met (flow's final report +25.1 ps) | sign-off runs tile-d, fe-e, top-i |
+| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top -4.0 ps (one scan input) | as above |
+| Slew at every pin | at most 320 ps | tile and front end met; top 42 pins over at SS (worst 399 ps) | as above |
+| Flat timing across both levels | met | setup met; hold -7.8 ps at SS, -0.9 ps at FF on one scan input | `runs/flat_timing.txt` (run top-i) |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
-| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level with the partitions' final netlists and the top's clock-tree netlist | bench run `mbist`, `make check-mbist-gatesim`, `doc/verification.rst` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 16,149, 43,279, 9,364 placed (about 117,200 in all) | `runs/README.rst` |
-| Utilization per partition | 53% | tile 53%, front end 53% after routing | flow's final reports |
-| SLVT share | at most 32% | tile 7.8%, front end 9.4% (final netlists), top 4.6% (placement) | `runs/*_final_checks.txt` |
-| Scan chains | at most 300 flops | tile 167, front end 179, top 275 | `make check-scan-LEVEL`, top floorplan check |
-| One mux of test logic at each macro pin | held | tile held (592 pins); front end misses at one pin, `u_point_fifo/ren_in` | `runs/*_final_checks.txt` |
-| Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%; top not measured | `runs/signoff_tile.rst`, `runs/front_end_signoff.txt` |
-| Channels between partitions | at most 12 um | 10.8 um | top floorplan check |
-| DRC, LVS | clean | tile and front end clean (sign-off); top not routed | `runs/*_signoff.txt` |
+| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on all final netlists | `runs/elevation_accumulator_final_checks.txt` |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 10,792 after routing (126,796 in all) | SLVT check on the final netlists |
+| Utilization per partition | 53% | tile 53%, front end 54% after routing | flow's final reports |
+| SLVT share | at most 32% | tile 7.8%, front end 13.7%, whole design 9.7% | `runs/elevation_accumulator_final_checks.txt` |
+| Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
+| One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
+| Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 3.83% | sign-off runs |
+| Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
+| DRC, LVS | clean | tile and front end clean; top 55 router markers and one short | sign-off runs |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates.
@@ -42,28 +44,25 @@ power are estimates.
 ## What is closed and what is open
 
 Closed: the specification, the reference model and the self-checking
-testbench (twelve runs, all passing), mutants of all three levels (front end
-28 of 30), the RTL freeze and the outline, the tile from RTL to a signed-off
-GDS, the front end to a routed, patched GDS that passes every sign-off check
-but setup and slew, and gate-level MBIST on the partitions' final netlists.
+testbench, mutants of all three levels, the RTL freeze and the outline, the
+tile and the front end from RTL to signed-off GDS, the top to a routed GDS with
+a whole sign-off run, flat timing on extracted parasitics, and the project's
+own checks (MBIST structure and gate-level MBIST, scan shift, four-state reset,
+SLVT share) on the final netlists of every level.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
-- The top's routing. Its global route stops at 3,000 to 15,000 overflows in
-  the spine and beside the front end, where the disparity nets get hold
-  buffers that only fit in the spine (`runs/top_routing.rst`). Without a
-  routed top, the top's layout, timing, power and IR checks, flat timing,
-  hand-off views of the top and MBIST on the final top netlist cannot run.
-- The front end's last setup (-16.1 ps) and FF slew (20 pins) misses. The
-  high-fanout nets of the pose and reciprocal multipliers need splitting
-  before the clock tree, not by ECO (`runs/front_end_eco.rst`).
-- The front end's MBIST structure: the point FIFO's read enable reaches its
-  macro pin through a gate that merges the test mux with functional logic
-  (`runs/front_end_final_checks.txt`).
-- The clock step hangs macro clock pins on register leaves; the front end
-  meets the clock slew limit only through its ECO.
-- CI takes about 46 minutes (last run), over its 20-minute aim, mostly the three levels'
-  mutant draws and the partitions' placement that the top's synthesis needs.
+- The top's routing markers: the top's M5 supply straps end at the tiles'
+  north pin edges, where 55 markers remain, and one signal shorts to VSS on
+  M6. The top's power grid needs a keep-out along the partitions' pin edges.
+- The top's IR drop (3.8% against 2%, at tile 1).
+- One hold miss of 4 ps on `scan_in[4]` (7.8 ps in flat timing), 42 pins over
+  the slew limit and two clock pins over the clock slew limit at the top,
+  which an ECO on the routed top is to mend.
+- The top's sign-off configuration lacks `[[allow]]` entries for the AHB
+  slave's constant and unread ports and `[[crossing]]` entries for its 199
+  core and fabric crossings.
+- CI takes about 46 minutes (last run), over its 20-minute aim.
 
 ## Layout of the repository
 
