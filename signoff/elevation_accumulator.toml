@@ -69,6 +69,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# AHB-LITE SLAVE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "zero-wait-state slave whose response is always OKAY (interface, AHB-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[0]", "ahb_hsize[1]", "ahb_hsize[2]", "ahb_htrans[0]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a word access at ahb_haddr[11:2], a transfer is told by htrans[1] alone, and no register field lies in ahb_hwdata[31:28] (interface, AHB-Lite registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
