@@ -36,7 +36,7 @@ up to the one that last changed this file.
 | One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
 | Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 3.83% | sign-off runs |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS | clean | tile and front end clean; top 55 router markers and one short | sign-off runs |
+| DRC, LVS | clean | tile and front end clean; top 22 M5 spacing markers (55 router markers) at the tiles' pin edges and one short to VSS | sign-off runs |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates.
@@ -62,6 +62,11 @@ Open, with their figures in `signoff/pending` and `runs/`:
 - The top's sign-off configuration lacks `[[allow]]` entries for the AHB
   slave's constant and unread ports and `[[crossing]]` entries for its 199
   core and fabric crossings.
+- The tile's sign-off report predates the point FIFO's RTL change, which its
+  bench reads, so the top's levels check asks for the tile to be signed off
+  again.
+- In run top-i, 14 checks failed only because their pending rows had nothing
+  left under them. Those rows are gone, and the checks themselves passed.
 - CI takes about 46 minutes (last run), over its 20-minute aim.
 
 ## Layout of the repository
