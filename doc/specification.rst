@@ -261,9 +261,11 @@ ends a margin below the notch line, which lies at 55% of the height. The spine
 is 11.88 um high, the most that the 12 um channel limit allows on the row
 grid, since it is the only east-west path between the hub and tiles 1 to 3.
 The highest south strip for which the spine still fits below that line is
-14.04 um, which gives a die height of 282.420 um. The short leg holds the front
-end, a hub of 30 um and tile 3, which is 255.828 um with margins, and it must
-be 60% of the width, so the die is 426.384 um wide. The notch starts at
+14.04 um, which gives a die height of 282.420 um. The short leg holds a
+3.24 um column of rows west of the front end (for the disparity ports'
+buffers), the front end, a hub of 26.76 um and tile 3, which is 255.828 um with
+margins, and it must be 60% of the width, so the die is 426.384 um wide. The
+column and the hub share the hub's 30 um minimum. The notch starts at
 x = 255.852 um and y = 155.520 um (both rounded up to the site and row grid),
 so it is 170.532 um wide (40.0%) and 126.900 um high (44.9%).
 
@@ -277,17 +279,17 @@ so it is 170.532 um wide (40.0%) and 126.900 um high (44.9%).
      - (1.104, 15.120), (138.912, 15.120), (276.720, 15.120)
      - R0
    * - ``u_front_end``
-     - (1.080, 154.176)
+     - (4.320, 154.176)
      - R0
    * - ``u_tile3``
      - (127.776, 154.170)
      - MX
    * - ``u_snapshot_memory/u_snapshot``
-     - (112.752, 238.176)
+     - (114.372, 238.176)
      - R0
 
 The channels between tiles 0, 1 and 2 are 10.8 um wide and the spine 11.88 um.
-The hub between the front end and tile 3 is 30.04 um wide and holds the
+The hub between the front end and tile 3 is 26.80 um wide and holds the
 snapshot SRAM at its north end, with the readout, dispatch and MBIST logic. A 21.5 um strip east of tile 2
 lies on the die's edge, not between partitions. The macro placer snaps each
 partition to the site grid. The numbers are those of the top's floorplan step (``flow/elevation_accumulator/outline.tcl``, message
@@ -296,12 +298,25 @@ FLW-0030) on the frozen RTL.
 Supply bumps
 ------------
 
-The top is fed from flip-chip bumps over the whole die. Each rail has a 16 um
-pad on every other M9 strap of its net, 43.2 um apart along the strap, and the
-VSS rows sit half a pitch (21.6 um) from the VDD rows. That gives 48 VDD and 48
-VSS bumps on this outline. The sign-off configuration feeds the grid at points
-2 um apart along the 16 um of strap under each pad
-(``flow/elevation_accumulator/bumps.tcl`` writes them from the power grid).
+The top is fed from flip-chip bumps over the whole die, on a checkerboard:
+each rail has a 16 um pad every 43.2 um in x and y, the VDD pads centred at
+(21.6 + 43.2 i, 21.6 + 43.2 j) um and the VSS pads at (43.2 + 43.2 i,
+43.2 + 43.2 j) um, wherever a pad lies wholly on the die and off the notch. A
+pad joins every M9 strap of its net that runs under it. The sign-off
+configuration feeds each such strap at points 2 um apart along the 16 um that
+the pad covers (``flow/elevation_accumulator/bumps.tcl`` writes them from the
+power grid, and gives the number of bumps of each rail).
+
+Top power grid
+--------------
+
+* M1 and M2 rails, with M5 and M6 straps at a 5.4 um pitch, feed the top's own
+  cells. The M5 straps keep 0.5 um from the partitions, so that they end
+  about 1 um short of the partitions' pin edges.
+* M7 straps, 0.544 um wide, alternate between VDD and VSS every 2.7 um across
+  the whole die and meet the partitions' M6 supply pins.
+* M8 and M9 straps, 2 um wide (the widest that the rules allow), alternate
+  every 3.6 um; M9 holds the supply pins.
 
 RTL freeze
 ----------

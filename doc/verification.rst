@@ -501,6 +501,33 @@ and 107 change the reset value of pipeline flops that reload in every cycle,
 and 97 adds reads of the point FIFO during MBIST, both of which are listed
 under `Limits`_.
 
+Top-level mutant survivors
+--------------------------
+
+The whole sign-off runs of the top (runs top-i and top-j) drew the same
+mutants, 30 over all modules and 20 in control logic, and passed the mutant
+check (28 of 30 and 16 of 20 caught); six survive. What follows was read from
+each mutant's description and the RTL, and was not confirmed by a run of its
+own:
+
+* 12 (``slot_pipeline.sv``, ``header_index`` reset value 0 stuck at 0) changes
+  nothing.
+* 25 (``point_fifo.sv``, bit 1 of the FIFO's word count inverted) moves the
+  fill level at which ``disp_tready`` falls, which *Interface and behaviour*
+  leaves open (see `Limits`_).
+* 95 (``tile_scheduler.sv``, ``arrive_hold`` with ``~arrive_forwarded`` stuck
+  at 1) makes a tile wait one cycle for a forwarded update, which the ports
+  do not show (see `Limits`_).
+* 106 (``tile_scheduler.sv``, reset value of ``stage_update`` inverted) is a
+  flop that reloads in every cycle.
+* 98 (``ahb_registers.sv``, the transfer state machine never leaves
+  XFER_RELEASE) would block every configuration transfer after the first. It
+  survives because no test checks the effect of a second transfer after the
+  first has completed. This is a missing test, open.
+* 105 (``snapshot_memory.sv``, the reset of the snapshot collar's
+  ``test_enable`` inverted) survives although MBIST covers the snapshot SRAM;
+  why it is not seen has not been worked out. Open.
+
 Limits
 ------
 

@@ -53,8 +53,9 @@ fe-e-eco4   front_end final        11.8      0         33.5      9.6            
 Top
 ---
 
-The top's runs up to top-h stopped at global route, and run top-i went to GDS
-(``top_routing.rst``). Overflow is the router's total at the iteration named,
+The top's runs up to top-h stopped at global route, and runs top-i, top-j and
+top-k went to GDS (``top_routing.rst``). From top-j on, the final row is after
+the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
 the area column is left empty, since the partitions count as macros.
 
@@ -85,6 +86,16 @@ top-i       placement        1.9       0         4.6       -3.2
 top-i       clock tree       7.7       0         18.5      15.0
 top-i       global route     10.8      0         36.1      13.3      0
 top-i       final            25.1      0         13.6      1.5       55 markers (10th)
+top-j       placement        0.5       0         34.8      -1.7
+top-j       clock tree       0.5       0         35.5      24.8
+top-j       global route     -12.3     -33.5     42.5      25.0      0
+top-j       routed                                                   5 markers (10th)
+top-j       ECO 1, final     -628.1    -3,917.9  27.3      15.4      3 markers (64th)
+top-k       placement        -1.7      -12.0     40.5      -5.9
+top-k       clock tree       0.7       0         40.0      23.9
+top-k       global route     1.4       0         33.3      24.2      0
+top-k       routed                                                   2 markers (10th)
+top-k       ECO, final       10.5      0         48.0      15.4      1 marker (32nd)
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions

@@ -217,14 +217,88 @@ the short, and the project's own checks on the final netlists pass
 (``elevation_accumulator_final_checks.txt``, gate-level MBIST in 2,621 core
 cycles).
 
+Run top-j: the grid, port buffers, slew target and far clock sinks
+------------------------------------------------------------------
+
+Run top-j started again from the floorplan with these changes, each aimed at
+one of top-i's misses:
+
+* Power grid (``pdn.tcl``). The drop analysis draws each partition's current
+  at its M6 pins on the partition's centre line, and with M7 straps every
+  10.8 um that current ran up to 4.7 um along a tile's M6 pin strap (7.6 mV at
+  tile 0). M7 straps now alternate every 2.7 um, and M8 and M9 are 2 um wide
+  every 3.6 um (they carry no signals). The bumps stand on a checkerboard and
+  feed every M9 strap of their net under them (``bumps.tcl``). The core
+  grid's M5 straps keep 0.5 um from the partitions, so they end 1.06 um from
+  the tiles' pin edges.
+* Port buffers on every port that switches (``port_buffers.tcl``, after the
+  south strip's clean-up), the disparity ports' buffers in the rows north of
+  the front end.
+* A slew target of 250 ps for the repair steps from placement on
+  (``limits.tcl``), a leaf buffer of its own for a register more than 40 um
+  from its leaf driver (``clock.tcl``), and a hold margin of 25 ps.
+* An ECO stage on the routed database (``eco.tcl``): repair of slew, setup and
+  hold on extracted parasitics, and the nets of the router's leftover markers
+  routed again.
+
+Global routing had no overflow, and detailed routing ended its ten passes with
+5 markers, all shorts of three scan nets to tile 0's M6 obstruction at its
+east edge. A whole sign-off run on top-j after its first ECO (not recorded)
+then gave DRC and LVS clean, a static drop of 0.98% on VDD and 1.09% on VSS,
+the crossing, structure and clock checks passing, and the port buffers in
+place. Two things failed:
+
+* The ECO resized the disparity ports' buffers and routed their nets again
+  with the partitions closed to the global router, so they went round the
+  front end: setup missed by up to 631 ps at SS (``disp_tdata[20]``), with
+  slews up to 1.03 ns.
+* The three scan nets kept their old guides, since their connections had not
+  changed, and shorted again in all 64 passes.
+
+Run top-k: disparity buffers beside their ports, and an ECO with open partitions
+-------------------------------------------------------------------------------
+
+Run top-k starts from the floorplan again. The front end moves 3.24 um east,
+and the column of rows that this leaves on the west edge holds the disparity
+ports' buffers at each port's height; the hub gives up that width, so the die
+keeps its size. The ECO stage opens the partitions to the incremental global
+route as the global-route stage does (``route_open.tcl`` and
+``route_close.tcl``), and takes each marked net's driver off and back on, so
+that the net gets new guides.
+
+Placement closed at -1.7 ps, the clock step at +0.7 ps and global routing at
++1.4 ps with no overflow. Detailed routing ended its ten passes with 2 markers.
+The ECO found 41 slew misses and 18 setup misses on the extracted wires
+(worst -19.2 ps) and a hold miss of 16 ps, and mended them with 43 buffers and
+resized cells; it routed 152 nets again and its router ended with one M2
+short between ``net3912`` and ``net797`` at tile 3's south-west corner, the
+same over its last passes. The flow's final report gives setup +10.5 ps at SS
+and hold +15.4 ps at FF.
+
+The whole sign-off run on top-k (``elevation_accumulator_signoff.txt``, recorded)
+passes setup and hold in every mode and corner, IR drop, DRC, crossings,
+structure, port buffers, bench, coverage, mutants, gate-level simulation and
+equivalence. What fails:
+
+* the M2 short (routing and LVS),
+* 47 pins over the 320 ps slew limit at SS, the worst (472 ps) on ``net5963``,
+  driven by ``wire5969``, an HB1xp67 delay cell in the channel between tiles 0
+  and 1,
+* port skew at SS of 47.28 ps on ``u_dispatch.row_base_old[9]`` against a
+  limit of 47.15 ps.
+
+A further stage that routes the short's neighbourhood again with new guides
+was tried on top-k's ECO database: 84 nets with a pin within 3 um of the
+marker lost their wires, and its router's first pass over the die took
+14 minutes with 415 markers. It was stopped so that the sign-off run could
+start, and is not part of the flow.
+
 What stays open
 ---------------
 
-* The top's power grid must keep its M5 straps off the partitions' pin edges,
-  which should clear the 55 markers, and the short on M6 needs its net routed
-  again. Both need the top's grid and routing to run again.
-* The IR drop at the top is nearly twice its 2% share, worst at
-  (202.4, 78.1) um inside tile 1. Its cause has not been analysed yet.
-* The hold, slew and clock-slew misses are for an ECO on the routed top, as
-  the front end's.
-* The AHB and crossing entries in the top's sign-off configuration.
+* The M2 short at tile 3's south-west corner: the nets near it need routing
+  again, with new guides, on the routed database.
+* The slew misses. The worst driver is an HB1xp67 delay cell; whether the
+  ECO's hold repair put it there has not been checked. A slew repair after the
+  hold repair is the next thing to try.
+* The port skew miss of 0.13 ps on one dispatch register.

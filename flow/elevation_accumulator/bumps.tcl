@@ -1,14 +1,35 @@
 # SUPPLY BUMPS
 # Writes the bump feed points of the top's grid into the power table of the
-# sign-off configuration, between its BUMPS markers. Each rail has a 16 um pad
-# on every other M9 strap of its net, one bump pitch apart along the strap, and
-# the VSS rows sit half a pitch from the VDD rows. A pad feeds its strap at
-# points 2 um apart along the 16 um that it covers.
+# sign-off configuration, between its BUMPS markers. The bumps stand on a
+# checkerboard: each rail has a 16 um pad every 43.2 um in x and y, VDD pads
+# centred at (21.6 + 43.2 i, 21.6 + 43.2 j) um and VSS pads at
+# (43.2 + 43.2 i, 43.2 + 43.2 j) um, wherever a pad lies wholly on the die
+# and off the notch. A pad joins every M9 strap of its net that runs under
+# it, and feeds each such strap at points 2 um apart along the 16 um that it
+# covers, each point a 1.6 um square.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set pitch 43.2
 set pad 16.0
 set step 2.0
+set point 1.6
+
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+# The notch is the box that the database reserves on M9 beside the L.
+set notch ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$obstruction isSystemReserved] && [[$box getTechLayer] getName] eq "M9" } {
+    set notch $box
+  }
+}
+if { $notch eq "" } {
+  utl::error FLW 44 "No reserved M9 box marks the notch."
+}
+set notch_x [ord::dbu_to_microns [$notch xMin]]
+set notch_y [ord::dbu_to_microns [$notch yMin]]
 
 proc strap_boxes { block name } {
   set boxes {}
@@ -21,35 +42,44 @@ proc strap_boxes { block name } {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
-  return [lsort -real -index 0 $boxes]
+  return $boxes
 }
 
 set lines {}
 set bump_count {}
-foreach name {VDD VSS} row_offset [list [expr {$pitch / 2}] $pitch] {
+set half [expr {$pad / 2}]
+foreach name {VDD VSS} first [list [expr {$pitch / 2}] $pitch] {
+  set straps [strap_boxes $block $name]
   set points {}
   set bumps 0
-  foreach box [strap_boxes $block $name] index [lsearch -all [strap_boxes $block $name] *] {
-    if { $index % 2 } {
-      continue
-    }
-    lassign $box x_min y_min x_max y_max
-    set x [expr {($x_min + $x_max) / 2}]
-    for {set y_center $row_offset} {$y_center + $pad / 2 <= $y_max} {set y_center [expr {$y_center + $pitch}]} {
-      if { $y_center - $pad / 2 < $y_min } {
+  for {set cx $first} {$cx + $half <= $die_width + 1e-6} {set cx [expr {$cx + $pitch}]} {
+    for {set cy $first} {$cy + $half <= $die_height + 1e-6} {set cy [expr {$cy + $pitch}]} {
+      if { $cx + $half > $notch_x && $cy + $half > $notch_y } {
         continue
       }
-      incr bumps
-      for {set y [expr {$y_center - $pad / 2}]} {$y <= $y_center + $pad / 2 + 1e-6} {set y [expr {$y + $step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      set fed 0
+      foreach strap $straps {
+        lassign $strap x_min y_min x_max y_max
+        set x [expr {($x_min + $x_max) / 2}]
+        if { $x < $cx - $half || $x > $cx + $half } {
+          continue
+        }
+        for {set y [expr {$cy - $half}]} {$y <= $cy + $half + 1e-6} {set y [expr {$y + $step}]} {
+          if { $y - $point / 2 < $y_min || $y + $point / 2 > $y_max } {
+            continue
+          }
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          set fed 1
+        }
       }
+      incr bumps $fed
     }
   }
   if { $bumps == 0 } {
     utl::error FLW 41 "No bump fits on the $name straps."
   }
   lappend lines "sources.$name = \[\n  [join $points ",\n  "],\n\]"
-  lappend bump_count "$bumps $name"
+  lappend bump_count "$bumps $name ([llength $points] points)"
 }
 
 set path $::env(CONFIG)

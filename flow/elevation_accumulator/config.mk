@@ -32,6 +32,9 @@ export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/outline.tc
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/floorplan.tcl
 export PDN_TCL            = $(PROJECT_DIR)/flow/elevation_accumulator/pdn.tcl
 export CHANNEL_WIDTH      = 10.8
+# Rows west of the front end for the disparity ports' buffers: 1.74 um of
+# rows beside the macro halo of 1.5 um (port_buffers.tcl).
+export FRONT_END_WEST_GAP = 3.24
 # The spine is the only east-west path between the hub and tiles 1 to 3:
 # beside the hub 535 nets cross it, against about 490 tracks on M2, M4 and M6
 # in 10.8 um after the global router's adjustments. It takes the largest
@@ -47,14 +50,18 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY          = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/strip.tcl
+export TOP_PORT_BUFFERS_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/port_buffers.tcl
+export TOP_LIMITS_TCL        = $(PROJECT_DIR)/flow/elevation_accumulator/limits.tcl
+export PRE_RESIZE_TCL        = $(TOP_LIMITS_TCL)
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/place_repair.tcl
 export SCAN_PIN_EDGE          = south
 export IO_PLACER_H            = M6
 export IO_PLACER_V            = M7
-# The ports get no buffers of their own. The disparity pins sit on the west
+# The flow's own port buffering stays off: the disparity pins sit on the west
 # edge beside the front end's own pins, where there are no rows, so their
 # buffers landed in the spine and every disparity wire ran back up the 1 um
 # margin beside the front end (top-b: 733 vertical overflows over the front
-# end). Long port nets are still buffered by the repair steps.
+# end). port_buffers.tcl buffers the ports after global placement instead.
 export DONT_BUFFER_PORTS      = 1
 # The timing-driven placer can leave a repeater over a partition, up to 25 um
 # from the nearest row, beyond the legalizer's default reach.
@@ -62,7 +69,10 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
 
 # CLOCK TREE
 export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/clock_tree.tcl
-export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/elevation_accumulator/clock.tcl
+# Run top-i missed hold by 4 ps at FF on a scan input (sign-off's extracted
+# parasitics) with the flow's 15 ps on its estimate.
+export HOLD_SLACK_MARGIN = 25
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/elevation_accumulator/route_open.tcl

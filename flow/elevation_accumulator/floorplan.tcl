@@ -23,17 +23,19 @@ foreach tile [lrange $tiles 0 2] index {0 1 2} {
 }
 
 # SHORT LEG
-# Above the spine the front end sits on the west edge by the disparity pins,
-# and tile 3 is mirrored (MX) at the tip so that its pins face the spine too.
+# Above the spine the front end sits by the disparity pins on the west edge,
+# a column of rows (FRONT_END_WEST_GAP) away, and tile 3 is mirrored (MX) at
+# the tip so that its pins face the spine too.
 set short_y [expr {$tile_y + $tile_height + $::env(SPINE_WIDTH)}]
-place_macro_at $front_end $margin $short_y R0
+set front_x [expr {$margin + $::env(FRONT_END_WEST_GAP)}]
+place_macro_at $front_end $front_x $short_y R0
 place_macro_at [lindex $tiles 3] [expr {$notch_x - $margin - $tile_width}] $short_y MX
 
 # HUB
 # The snapshot stands at the hub's north end, its pins (west in R0) toward
 # the readout. On the spine it closed M2 to M4 at the corner where every wire
 # from the hub turns east, the worst congestion of the top's global route.
-set hub_left [expr {$margin + $front_width}]
+set hub_left [expr {$front_x + $front_width}]
 set hub_right [expr {$notch_x - $margin - $tile_width}]
 set snapshot_x [expr {($hub_left + $hub_right) / 2}]
 set row_height 0.27

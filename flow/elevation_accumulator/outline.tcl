@@ -57,9 +57,13 @@ set notch_y [expr {$row_height * ceil(0.55 * $height / $row_height)}]
 
 # Widths: half of the top's logic, at the partitions' utilization, goes into
 # the hub between the front end and tile 3.
-set hub_width [expr {max(30.0, 0.5 * $cell_area / $::env(PARTITION_UTILIZATION) / $tile_height)}]
+# A column of rows west of the front end (FRONT_END_WEST_GAP) holds the
+# disparity ports' buffers, between the ports and the front end's own pins. It
+# takes its width from the hub's 30 um minimum, so that the die keeps its size.
+set west_gap $::env(FRONT_END_WEST_GAP)
+set hub_width [expr {max(30.0 - $west_gap, 0.5 * $cell_area / $::env(PARTITION_UTILIZATION) / $tile_height)}]
 set long_leg [expr {2 * $margin + 3 * $tile_width + 2 * $channel}]
-set short_leg [expr {2 * $margin + $front_width + $hub_width + $tile_width}]
+set short_leg [expr {2 * $margin + $west_gap + $front_width + $hub_width + $tile_width}]
 set width [expr {$site_width * ceil(max($long_leg, $short_leg / 0.6) / $site_width)}]
 set notch_x [expr {$site_width * ceil(0.6 * $width / $site_width)}]
 
@@ -75,4 +79,4 @@ set ::env(TOP_STRIP_HEIGHT) $strip
 set ::env(TOP_NOTCH) [list $notch_x $notch_y]
 
 utl::info FLW 30 [format "Top cells %.1f um2. Die %.3f x %.3f um, notch at (%.3f, %.3f), south strip %.2f um, hub %.1f um wide." \
-  $cell_area $width $height $notch_x $notch_y $strip [expr {$notch_x - 2 * $margin - $front_width - $tile_width}]]
+  $cell_area $width $height $notch_x $notch_y $strip [expr {$notch_x - 2 * $margin - $west_gap - $front_width - $tile_width}]]

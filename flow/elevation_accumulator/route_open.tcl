@@ -34,7 +34,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   set file [open $open_lef w]
   puts -nonewline $file $text
   close $file
-  read_lef $open_lef
+  # A routed database keeps the open master from its global route, so the
+  # ECO stage finds it there.
+  if { [[ord::get_db] findMaster ${name}_open] eq "NULL" } {
+    read_lef $open_lef
+  }
   set open_master [[ord::get_db] findMaster ${name}_open]
 
   # The timer follows a master swap, so the open master takes a copy of each

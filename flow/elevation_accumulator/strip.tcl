@@ -77,3 +77,4 @@ foreach inst [$strip getRegionInsts] {
   }
 }
 utl::info FLW 33 "South strip: [dict size $removed] buffers removed, $split nets split at the strip's edge."
+source $::env(TOP_PORT_BUFFERS_TCL)
