@@ -628,6 +628,10 @@ finishes, which must time out, and a netlist that does not exist.
      - Icarus
      - pass
      - not timed
+   * - ``final.v`` of all three (runs top-k, fe-e, tile-d)
+     - Icarus
+     - pass
+     - not timed
    * - RTL top, ``synth.v`` of the partitions
      - Verilator
      - pass
@@ -668,7 +672,11 @@ constraints with 600 ps more setup uncertainty and a pin that the top lacks.
 With ``FLAT_CASE_FROM=synth`` it runs on the synthesized netlists, so that it
 can run before any level is extracted.
 
-On the final netlists and SPEF of runs top-i, fe-e and tile-d, setup is met in
-every mode (6.6 ps at SS in the functional and MBIST modes), and hold misses at
-one endpoint in every mode, ``scan_in[4]`` to ``u_dispatch.credit_count[2]/SI``,
-by 7.8 ps at SS and 0.9 ps at FF (``runs/flat_timing.txt``).
+On the final netlists and SPEF of runs top-i, fe-e and tile-d, setup was met
+in every mode (6.6 ps at SS in the functional and MBIST modes), and hold missed
+at one endpoint in every mode, ``scan_in[4]`` to
+``u_dispatch.credit_count[2]/SI``, by 7.8 ps at SS and 0.9 ps at FF. On those
+of runs top-k, fe-e and tile-d, hold is met in every mode (6.6 ps at FF), and
+setup misses by 3.1 ps at SS in the functional and MBIST modes at one
+endpoint, ``u_profile_stream.prof_tdata[49]`` to its output port through the
+port buffer that run top-k added (``runs/flat_timing.txt``).

@@ -290,8 +290,10 @@ equivalence. What fails:
 A further stage that routes the short's neighbourhood again with new guides
 was tried on top-k's ECO database: 84 nets with a pin within 3 um of the
 marker lost their wires, and its router's first pass over the die took
-14 minutes with 415 markers. It was stopped so that the sign-off run could
-start, and is not part of the flow.
+14 minutes with 415 markers. Its make stage was stopped so that the sign-off
+run could start, while its router ran on at low priority and reached no
+markers after six passes (35 minutes). Its database was not taken further,
+and the stage is not part of the flow yet.
 
 What stays open
 ---------------

@@ -15,7 +15,9 @@ drop (0.98% and 1.09% against 2%), DRC, clock crossings, port buffers, bench,
 coverage, mutants, gate-level simulation and equivalence pass. It fails on one
 M2 short between two signal nets (routing and LVS), 47 pins over the 320 ps
 slew limit at SS, and a port skew 0.13 ps over its limit on one register
-(`runs/top_routing.rst`, `runs/elevation_accumulator_signoff.txt`). The RTL is
+(`runs/top_routing.rst`, `runs/elevation_accumulator_signoff.txt`; that run
+also failed the checks whose pending rows had nothing left under them, rows
+removed since). The RTL is
 frozen, with one later change (`doc/specification.rst`, RTL freeze). The
 figures below come from the runs recorded in `runs/` on the tree of the commit
 that last changed this file.
@@ -24,8 +26,8 @@ that last changed this file.
 
 | Target | Specification | Measured | Where it comes from |
 |---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top met (flow's final report +10.5 ps) | sign-off runs tile-d, fe-e, top-k |
-| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top met (flow's final report +15.4 ps) | as above |
+| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +18.0 ps | sign-off runs tile-d, fe-e, top-k |
+| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +15.4 ps | as above |
 | Slew at every pin | at most 320 ps | tile and front end met; top 47 pins over at SS (worst 472 ps) | as above |
 | Flat timing across both levels | met | hold met; setup -3.1 ps at SS on one profile output (`prof_tdata[49]`) | `runs/flat_timing.txt` (run top-k) |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
@@ -37,7 +39,7 @@ that last changed this file.
 | One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
 | Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS | clean | tile and front end clean; top DRC clean, one M2 short between two signal nets | sign-off runs |
+| DRC, LVS | clean | tile and front end clean; top DRC clean on the deck's 250 sampled windows, one M2 short between two signal nets | sign-off runs |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates.
