@@ -439,7 +439,9 @@ Configuration transfer. Writing CFG_APPLY sets CFG_PENDING. The fabric side
 then latches all calibration registers into a transfer set and raises a
 request, which crosses to the core by a four-phase request-acknowledge
 handshake. The core takes the set only at a frame boundary (below) and
-acknowledges; CFG_PENDING clears when the acknowledge returns. Register writes
+acknowledges; CFG_PENDING clears when the handshake is back at rest, once the
+request has fallen on the acknowledge and the acknowledge's own fall has crossed
+back to the fabric side. Register writes
 during a transfer change the fabric copy only; a CFG_APPLY written while
 CFG_PENDING is set is remembered and starts one more transfer after the current
 one. After every core reset, once the macros hold zero and the seed table is

@@ -102,6 +102,13 @@ from the first clock edges, at their minimum lengths, and ends with
        configuration change written together in mid-frame wait for the frame
        boundary.
      - R5, S3
+   * - ``mbist_snapshot``
+     - One MBIST run with a fault planted in the snapshot SRAM (bit 7): done,
+       busy and MBIST_FAIL_ANY read as in ``mbist``, exactly fail bit 34 set,
+       MBIST_CYCLES checked. The road frame after it must show bit 7 at 0 in
+       both tracks' entries of every profile beat, which stream out of that
+       SRAM.
+     - R5
    * - ``random_start``
      - Traffic from random macro contents; a core reset at a random point of an
        MBIST run (ABORTED set, busy, done and results clear), then traffic; a
@@ -135,7 +142,10 @@ from the first clock edges, at their minimum lengths, and ends with
        old or the new one (never a mix) after a fabric reset in flight, the
        reset values after both. Four more fabric resets are each asserted in
        the fabric cycle after the STATUS read that first shows CFG_PENDING
-       low, and the core must keep the new set. Last, CFG_APPLY is written
+       low, and the core must keep the new set. The measured transfer must
+       last at least 10 fabric cycles, the shortest course of the whole
+       four-phase handshake: CFG_PENDING may not clear before the
+       acknowledge's fall has come back. Last, CFG_APPLY is written
        while a frame is held open without its last pixel, FOCAL_BASELINE is
        written after it, and a core reset meets the waiting transfer. A short
        frame must then show the set of CFG_APPLY, CFG_PENDING must stay low
@@ -180,7 +190,8 @@ from the first clock edges, at their minimum lengths, and ends with
 The plusargs entries for sign-off are ``+test=NAME`` for each run above, with
 ``+verilator+rand+reset+2 +verilator+seed+5`` added to ``random_start`` so that
 the RTL starts from random flop and memory contents, and
-``+macro_fault=u_point_fifo +macro_fault_bit=55`` added to ``mbist``.
+``+macro_fault=u_point_fifo +macro_fault_bit=55`` added to ``mbist`` and
+``+macro_fault=u_snapshot +macro_fault_bit=7`` to ``mbist_snapshot``.
 Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
 zero, before the reset has reached the partition's reset register.
 
@@ -235,7 +246,9 @@ unless ``+macro_fault=TEXT`` names part of the instance path (``%m``), and
 ``+macro_fault_bit=N`` selects the bit (0 by default). Reads of that instance
 then return the bit as 0. The bench maps the text to the fail bit of the MBIST
 map (``u_point_fifo``, ``u_seed_table``, ``u_snapshot`` or ``u_tileN.u_bankM``)
-and expects exactly that bit after every MBIST run.
+and expects exactly that bit after every MBIST run. A fault in the snapshot
+SRAM also reaches the profile, whose beats stream out of it, so the bench then
+expects the planted bit at 0 in both tracks' entries of every beat.
 
 The ``mbist`` run plants bit 55 of the point FIFO. Bits 47 to 61 of every point
 word are zero, so the fault cannot change a profile, while March C- reads ones
@@ -320,7 +333,7 @@ Notes on the simulator
 Results
 -------
 
-All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
+All thirteen runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +350,10 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 92,488
      - 7
      - pass, mbist_cycles 2,620, fail bit 33 in both runs
+   * - ``mbist_snapshot``
+     - 16,346
+     - 1
+     - pass, fail bit 34; bit 7 at 0 in every profile beat
    * - ``random_start``
      - 81,384
      - 7
@@ -384,7 +401,7 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 20
      - pass
 
-The twelve runs simulate 2.06 million core cycles. In the unmutated runs of
+The twelve runs other than ``mbist_snapshot`` simulate 2.06 million core cycles, and it adds 16,346. In the unmutated runs of
 the last ``signoff run signoff/front_end.toml --only mutants`` they took 15.7 s
 of Verilator CPU time together. The figure moves with the load on the machine
 (an earlier, busier check gave 24.3 s for nearly the same bench, and 23.2 s
@@ -520,13 +537,23 @@ own:
   do not show (see `Limits`_).
 * 106 (``tile_scheduler.sv``, reset value of ``stage_update`` inverted) is a
   flop that reloads in every cycle.
-* 98 (``ahb_registers.sv``, the transfer state machine never leaves
-  XFER_RELEASE) would block every configuration transfer after the first. It
-  survives because no test checks the effect of a second transfer after the
-  first has completed. This is a missing test, open.
+* 98 (``ahb_registers.sv``, the arm ``if (!acknowledge_sync)`` of
+  XFER_RELEASE never taken). The mutated netlist (Yosys's ``$pmux`` select of
+  that state held at 0) takes the default arm instead, so the state machine
+  goes back to XFER_IDLE one cycle after XFER_RELEASE without waiting for the
+  acknowledge to fall. XFER_IDLE itself waits for it before a new transfer,
+  so every transfer still completes; only CFG_PENDING clears three fabric
+  cycles early (8 instead of 11 after CFG_APPLY). ``reset_transfer`` now
+  holds the transfer to the handshake's shortest course of 10 fabric cycles,
+  and fails with this mutant (``+signoff_mutant=98`` on a bench built from
+  the mutant check's netlist).
 * 105 (``snapshot_memory.sv``, the reset of the snapshot collar's
-  ``test_enable`` inverted) survives although MBIST covers the snapshot SRAM;
-  why it is not seen has not been worked out. Open.
+  ``test_enable`` inverted). The collar then never enables the macro during
+  MBIST, reads nothing and never fails. The one MBIST run planted its fault
+  in the point FIFO, so the snapshot SRAM's fail bit was only checked to read
+  0. The new run ``mbist_snapshot`` plants a fault in the snapshot SRAM and
+  fails with this mutant (MBIST_FAIL_ANY 0, MBIST_FAIL1 0 against 4), on the
+  same mutant bench.
 
 Limits
 ------

@@ -14,6 +14,9 @@ stage_report = set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && \
 # A level with flow/LEVEL/eco.tcl goes through its ECO between routing and the
 # final stage.
 eco_or_routed = $(if $(wildcard flow/$(1)/eco.tcl),eco.odb,routed.odb)
+# A level with flow/LEVEL/eco_drc.tcl also routes again, after its ECO, the
+# nets of the markers that the ECO's router left.
+final_input = $(if $(wildcard flow/$(1)/eco_drc.tcl),eco_drc.odb,$(call eco_or_routed,$(1)))
 
 .PHONY: cts grt route final views
 cts grt route final: %: $(addsuffix -%,$(LEVELS))
@@ -44,8 +47,12 @@ $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/routed.odb FORCE
 	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/$(call eco_or_routed,$(1)) FORCE
-	@flow/lib/stage_hash.sh final $$< $(CURDIR) $(BUILD)/$(1)/$(call eco_or_routed,$(1)) > $$@.new
+$(BUILD)/$(1)/eco_drc.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/eco.odb FORCE
+	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/eco.odb flow/$(1)/eco_drc.tcl > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/$(call final_input,$(1)) FORCE
+	@flow/lib/stage_hash.sh final $$< $(CURDIR) $(BUILD)/$(1)/$(call final_input,$(1)) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 # CLOCK TREE
@@ -74,6 +81,14 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	cp $(BUILD)/$(1)/routed.odb $(call results,$(1))/5_route.odb
 	set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && ECO_OUTPUT=$(call results,$(1))/5_route.odb \
 	  openroad -no_splash -exit -threads $(ROUTE_CORES) $(CURDIR)/flow/$(1)/eco.tcl > $(call logs,$(1))/5_4_eco.log
+	cp $(call results,$(1))/5_route.odb $$@
+
+# ROUTER MARKERS LEFT BY THE ECO
+# Reads the ECO's database and its router's report, writes 5_route.odb again.
+$(BUILD)/$(1)/eco_drc.odb: $(BUILD)/$(1)/eco_drc.hash
+	cp $(BUILD)/$(1)/eco.odb $(call results,$(1))/5_route.odb
+	set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && ECO_OUTPUT=$(call results,$(1))/5_route.odb \
+	  openroad -no_splash -exit -threads $(ROUTE_CORES) $(CURDIR)/flow/$(1)/eco_drc.tcl > $(call logs,$(1))/5_5_eco_drc.log
 	cp $(call results,$(1))/5_route.odb $$@
 
 # FINAL DATABASE AND GDS

@@ -378,6 +378,20 @@ module elevation_accumulator_tb;
         return $sformatf("h=%0d v=%0d", $signed(entry[31:16]), entry[15:0]);
     endfunction
 
+    // A fault planted in the snapshot SRAM reads its bit as 0 in both tracks'
+    // entries of every profile beat, which stream out of that SRAM.
+    logic [63:0] snapshot_stuck;
+
+    initial begin
+        string text;
+        int    bit_index;
+        snapshot_stuck = 64'h0;
+        bit_index = 0;
+        void'($value$plusargs("macro_fault_bit=%d", bit_index));
+        if ($value$plusargs("macro_fault=%s", text) && text == "u_snapshot")
+            snapshot_stuck = (64'h1 << bit_index) | (64'h1 << (32 + bit_index));
+    end
+
     function automatic void profile_beat(logic [63:0] data, logic last);
         bit     matched[$];
         int     survivors;
@@ -388,7 +402,7 @@ module elevation_accumulator_tb;
         survivors = 0;
         foreach (models[i]) begin
             bit ok;
-            ok = models[i].expected.size() > 0 && models[i].expected[0] === data;
+            ok = models[i].expected.size() > 0 && (models[i].expected[0] & ~snapshot_stuck) === data;
             matched.push_back(ok);
             if (ok)
                 survivors++;
@@ -397,7 +411,7 @@ module elevation_accumulator_tb;
             if (models.size() == 0 || models[0].expected.size() == 0) begin
                 error($sformatf("unexpected profile beat %0d: %016h", prof_beat_index, data));
             end else begin
-                want = models[0].expected[0];
+                want = models[0].expected[0] & ~snapshot_stuck;
                 error($sformatf("profile frame %0d row %0d: track0 %s want %s, track1 %s want %s (%0d candidates)",
                                 models[0].expected_frame[0], prof_beat_index,
                                 entry_text(data[31:0]), entry_text(want[31:0]),
@@ -418,9 +432,9 @@ module elevation_accumulator_tb;
                 void'(models[i].expected_frame.pop_front());
             end
         end
-        if (data[31:0] != 32'h8000_FFFF)
+        if (data[31:0] != (32'h8000_FFFF & ~snapshot_stuck[31:0]))
             nonempty_entries++;
-        if (data[63:32] != 32'h8000_FFFF)
+        if (data[63:32] != (32'h8000_FFFF & ~snapshot_stuck[63:32]))
             nonempty_entries++;
         prof_beat_index = (prof_beat_index + 1) % 128;
         if (prof_beat_index == 0)
@@ -1191,6 +1205,21 @@ module elevation_accumulator_tb;
             end
         endtask
 
+        // MBIST with a fault planted in the snapshot SRAM (+macro_fault=u_snapshot):
+        // March C- must flag fail bit 34, and the road frame after it must show
+        // the stuck bit in both tracks' entries of every profile beat.
+        task test_mbist_snapshot();
+            longint cycles;
+            start_road(200.0);
+            mbist_polled(1'b0, cycles);
+            models_request_mbist();
+            check(cycles <= MBIST_LIMIT, $sformatf("MBIST took %0d core cycles", cycles));
+            check_mbist_result(cycles);
+            wait_core_ready();
+            next_road_frame();
+            wait_quiet();
+        endtask
+
         task test_random_start();
             logic [31:0] status;
             start_road(300.0);
@@ -1406,6 +1435,15 @@ module elevation_accumulator_tb;
             ahb_cycle(ahb_idle(), unused);
             models_request_config(calibration_of(second_set));
             $display("INFO configuration transfer takes %0d fabric cycles", length);
+            // CFG_PENDING stays set through the whole four-phase handshake,
+            // until the acknowledge's fall has come back (interface,
+            // configuration transfer). Its shortest course: the fabric side
+            // takes CFG_APPLY, raises the request, drops it on the
+            // acknowledge and goes idle on the acknowledge's fall (4 fabric
+            // cycles), both acknowledge edges cross two fabric flops (4), and
+            // both request edges cross into the core and come back as
+            // acknowledge edges, each in at least one fabric cycle (2).
+            check(length >= 10, $sformatf("CFG_PENDING cleared %0d fabric cycles after CFG_APPLY, before the handshake's shortest course of 10", length));
 
             for (int kind = 0; kind < 3; kind++) begin
                 for (int offset = 0; offset <= length + 2; offset++) begin
@@ -2321,6 +2359,7 @@ module elevation_accumulator_tb;
         case (test_name)
             "workload":       sequences.test_workload();
             "mbist":          sequences.test_mbist();
+            "mbist_snapshot": sequences.test_mbist_snapshot();
             "random_start":   sequences.test_random_start();
             "reset_core":     sequences.test_reset_core();
             "reset_fabric":   sequences.test_reset_fabric();

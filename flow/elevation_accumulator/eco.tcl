@@ -19,6 +19,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+# Placement estimates first, then the SPEF over them: a net that the repair
+# changes or creates is estimated again, where it would otherwise have no
+# wire at all. In run top-k, whose ECO read the SPEF alone, repair_design put
+# HB1xp67 cells on 41 of its 43 long-wire buffers, and their nets reached up
+# to 472 ps at SS at sign-off against 320 ps.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -96,11 +102,117 @@ foreach name [dict keys $marked] {
   $driver connect $net
 }
 
+# PORT REGISTERS' CLOCK ARRIVAL
+# Sign-off holds each register on a port path within 5% of the period of the
+# mean clock arrival of those registers (its clocks check). Run top-k's tree
+# left u_dispatch.row_base_old[9], the last flop of scan chain 3, 47.3 ps
+# after the mean at SS against 47.15 ps: its leaf driver clkbuf_leaf_108 ends
+# a 100 ps wire from its parent. A port register further than port_move of the
+# period from its clock's mean moves to the nearest leaf net of that clock,
+# within port_reach um, whose registers arrive within port_near of the mean.
+# This session's timer counts derates and a register set of its own, so its
+# figures differ from sign-off's: on run top-k's routed database it put
+# row_base_old[9] 32.7 ps (3.5%) after a mean of 516.9 ps, hence 3% here.
+set port_move 0.03
+set port_near 0.015
+set port_reach 40.0
+proc register_of { pin } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isSequential] } {
+    return ""
+  }
+  return [$inst getName]
+}
+# Port registers as sign-off counts them: the end of the worst path from
+# each input, the start of the worst path to each output.
+set port_registers {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -from [all_inputs -no_clocks]] {
+  set pin [$end pin]
+  if { ![$pin is_top_level_port] } {
+    set name [register_of $pin]
+    if { $name ne "" } { dict set port_registers $name 1 }
+  }
+}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -to [all_outputs]] {
+  set pin [get_property $end startpoint]
+  if { ![$pin is_top_level_port] } {
+    set name [register_of $pin]
+    if { $name ne "" } { dict set port_registers $name 1 }
+  }
+}
+set moved 0
+foreach clock [all_clocks] {
+  set period [get_property $clock period]
+  set ports {}
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } { continue }
+    set arrival [get_property $pin arrival_max_rise]
+    set net [$iterm getNet]
+    dict lappend leaves [$net getName] $arrival
+    if { [dict exists $port_registers [$inst getName]] } {
+      dict set ports [$inst getName] [list $iterm $arrival]
+    }
+  }
+  if { [dict size $ports] == 0 } { continue }
+  set sum 0.0
+  dict for {name entry} $ports { set sum [expr {$sum + [lindex $entry 1]}] }
+  set mean [expr {$sum / [dict size $ports]}]
+  utl::info FLW 53 [format "ECO: %d port registers of %s, mean clock arrival %.1f ps." \
+    [dict size $ports] [get_name $clock] $mean]
+  dict for {name entry} $ports {
+    lassign $entry iterm arrival
+    if { abs($arrival - $mean) <= $port_move * $period } { continue }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance $port_reach
+    dict for {leaf arrivals} $leaves {
+      set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      if { abs($leaf_arrival - $mean) > $port_near * $period } { continue }
+      set net [$block findNet $leaf]
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } { continue }
+      lassign [$driver getAvgXY] found dx dy
+      set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+      if { $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+        set best_arrival $leaf_arrival
+      }
+    }
+    if { $best eq "" } {
+      utl::warn FLW 54 [format "ECO: port register %s at %.1f ps has no leaf within %.0f um near the mean." \
+        $name $arrival $port_reach]
+      continue
+    }
+    set old [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    utl::info FLW 55 [format "ECO: port register %s moved from %s (%.1f ps) to %s (%.1f ps, %.1f um)." \
+      $name $old $arrival [$best getName] $best_arrival $best_distance]
+  }
+}
+utl::info FLW 56 "ECO: $moved port registers on another leaf."
+
 # SLEW, SETUP AND HOLD
+# The SDC holds scan_mode by case analysis in every mode, and repair_design
+# takes a constant net as needing no repair; sign-off still judges its slew
+# (run top-k: 335 ps at SS on scan_mode, which has four loads 120 um and more
+# from its pin). It is repaired with the case analysis lifted.
+# The setup margin of 30 ps covers the flat timing's later launch on the
+# profile outputs: run top-k met setup at sign-off by 18.0 ps on
+# prof_tdata[49], which missed by 3.1 ps in the flat timing.
 source $::env(TOP_LIMITS_TCL)
+unset_case_analysis [get_ports scan_mode]
 repair_design
-repair_timing -setup -setup_margin 5
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 10
+report_check_types -max_slew -violators
 
 # PLACEMENT
 detailed_placement
