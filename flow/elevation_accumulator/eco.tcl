@@ -19,19 +19,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-# Placement estimates first, then the SPEF over them: a net that the repair
-# changes or creates is estimated again, where it would otherwise have no
-# wire at all. In run top-k, whose ECO read the SPEF alone, repair_design put
-# HB1xp67 cells on 41 of its 43 long-wire buffers, and their nets reached up
-# to 472 ps at SS at sign-off against 320 ps.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
 
 # OPEN PARTITIONS
 # As in the global route stage (route_open.tcl), the partitions take masters
@@ -101,6 +89,15 @@ foreach name [dict keys $marked] {
   $driver disconnect
   $driver connect $net
 }
+
+# PARASITICS
+# The SPEF first, for the port registers' clock arrival below.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
 
 # PORT REGISTERS' CLOCK ARRIVAL
 # Sign-off holds each register on a port path within 5% of the period of the
@@ -197,6 +194,19 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 56 "ECO: $moved port registers on another leaf."
+
+# Placement estimates, then the SPEF over them: a net that the repair changes
+# or creates is estimated again, where it would otherwise have no wire at
+# all. In run top-k, whose ECO read the SPEF alone, repair_design put HB1xp67
+# cells on 41 of its 43 long-wire buffers, and their nets reached up to 472 ps
+# at SS at sign-off against 320 ps. The estimates come after every edit made
+# on the database directly (the partitions' master swap, the marked nets'
+# drivers, the port registers' clock pins): an estimate made before such an
+# edit stops repair_design (EST-0104, inconsistent parasitics state).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 
 # SLEW, SETUP AND HOLD
 # The SDC holds scan_mode by case analysis in every mode, and repair_design
