@@ -72,8 +72,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist +macro_fault=u_point_fifo +macro_fault_bit=55",
-      "+test=mbist_snapshot +macro_fault=u_snapshot +macro_fault_bit=7",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5 +macro_fault=u_snapshot +macro_fault_bit=7",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

@@ -102,13 +102,6 @@ from the first clock edges, at their minimum lengths, and ends with
        configuration change written together in mid-frame wait for the frame
        boundary.
      - R5, S3
-   * - ``mbist_snapshot``
-     - One MBIST run with a fault planted in the snapshot SRAM (bit 7): done,
-       busy and MBIST_FAIL_ANY read as in ``mbist``, exactly fail bit 34 set,
-       MBIST_CYCLES checked. The road frame after it must show bit 7 at 0 in
-       both tracks' entries of every profile beat, which stream out of that
-       SRAM.
-     - R5
    * - ``random_start``
      - Traffic from random macro contents; a core reset at a random point of an
        MBIST run (ABORTED set, busy, done and results clear), then traffic; a
@@ -191,7 +184,11 @@ The plusargs entries for sign-off are ``+test=NAME`` for each run above, with
 ``+verilator+rand+reset+2 +verilator+seed+5`` added to ``random_start`` so that
 the RTL starts from random flop and memory contents, and
 ``+macro_fault=u_point_fifo +macro_fault_bit=55`` added to ``mbist`` and
-``+macro_fault=u_snapshot +macro_fault_bit=7`` to ``mbist_snapshot``.
+``+macro_fault=u_snapshot +macro_fault_bit=7`` to ``random_start``, whose
+finished MBIST run must then flag fail bit 34 and whose profiles must show
+bit 7 at 0 in both tracks' entries. The design check allows at most twelve
+runs, so the snapshot fault joins an existing run rather than a run of its
+own.
 Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
 zero, before the reset has reached the partition's reset register.
 
@@ -333,7 +330,7 @@ Notes on the simulator
 Results
 -------
 
-All thirteen runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
+All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +347,6 @@ All thirteen runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 92,488
      - 7
      - pass, mbist_cycles 2,620, fail bit 33 in both runs
-   * - ``mbist_snapshot``
-     - 16,346
-     - 1
-     - pass, fail bit 34; bit 7 at 0 in every profile beat
    * - ``random_start``
      - 81,384
      - 7
@@ -401,7 +394,7 @@ All thirteen runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 20
      - pass
 
-The twelve runs other than ``mbist_snapshot`` simulate 2.06 million core cycles, and it adds 16,346. In the unmutated runs of
+The twelve runs simulate 2.06 million core cycles. In the unmutated runs of
 the last ``signoff run signoff/front_end.toml --only mutants`` they took 15.7 s
 of Verilator CPU time together. The figure moves with the load on the machine
 (an earlier, busier check gave 24.3 s for nearly the same bench, and 23.2 s
@@ -551,9 +544,11 @@ own:
   ``test_enable`` inverted). The collar then never enables the macro during
   MBIST, reads nothing and never fails. The one MBIST run planted its fault
   in the point FIFO, so the snapshot SRAM's fail bit was only checked to read
-  0. The new run ``mbist_snapshot`` plants a fault in the snapshot SRAM and
-  fails with this mutant (MBIST_FAIL_ANY 0, MBIST_FAIL1 0 against 4), on the
-  same mutant bench.
+  0. ``random_start`` now plants a fault in the snapshot SRAM and fails with
+  this mutant at its finished MBIST run (MBIST_FAIL_ANY 0, MBIST_FAIL1 0
+  against 4), on the same mutant bench. The price is that bit 7 of each
+  track's entry is only checked to read 0 in that run's profiles; every
+  other run checks it against the model.
 
 Limits
 ------

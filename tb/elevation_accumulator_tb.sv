@@ -1205,21 +1205,6 @@ module elevation_accumulator_tb;
             end
         endtask
 
-        // MBIST with a fault planted in the snapshot SRAM (+macro_fault=u_snapshot):
-        // March C- must flag fail bit 34, and the road frame after it must show
-        // the stuck bit in both tracks' entries of every profile beat.
-        task test_mbist_snapshot();
-            longint cycles;
-            start_road(200.0);
-            mbist_polled(1'b0, cycles);
-            models_request_mbist();
-            check(cycles <= MBIST_LIMIT, $sformatf("MBIST took %0d core cycles", cycles));
-            check_mbist_result(cycles);
-            wait_core_ready();
-            next_road_frame();
-            wait_quiet();
-        endtask
-
         task test_random_start();
             logic [31:0] status;
             start_road(300.0);
@@ -2359,7 +2344,6 @@ module elevation_accumulator_tb;
         case (test_name)
             "workload":       sequences.test_workload();
             "mbist":          sequences.test_mbist();
-            "mbist_snapshot": sequences.test_mbist_snapshot();
             "random_start":   sequences.test_random_start();
             "reset_core":     sequences.test_reset_core();
             "reset_fabric":   sequences.test_reset_fabric();
