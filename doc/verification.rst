@@ -106,7 +106,10 @@ from the first clock edges, at their minimum lengths, and ends with
      - Traffic from random macro contents; a core reset at a random point of an
        MBIST run (ABORTED set, busy, done and results clear), then traffic; a
        new start clears ABORTED; a core reset after a finished run sets it.
-     - R3, S4
+       A fault planted in the snapshot SRAM (bit 7) must set exactly fail bit
+       34 in the finished run and read 0 in both tracks' entries of every
+       profile beat.
+     - R3, R5, S4
    * - ``reset_core``
      - Core reset alone at its minimum length while pixels stream, during the
        readout, with a profile half streamed, during the row clears of a large
