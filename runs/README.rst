@@ -53,8 +53,11 @@ fe-e-eco4   front_end final        11.8      0         33.5      9.6            
 Top
 ---
 
-The top's runs up to top-h stopped at global route, and runs top-i, top-j and
-top-k went to GDS (``top_routing.rst``). From top-j on, the final row is after
+The top's runs up to top-h stopped at global route, and runs top-i, top-j,
+top-k and top-l went to GDS (``top_routing.rst``). Run top-l is top-k's routed
+database taken through the revised ECO and the marker stage that follows it;
+its final row is the flow's report after both (the marker stage left 4 of the
+ECO's 5 markers). From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
 the area column is left empty, since the partitions count as macros.
@@ -96,6 +99,7 @@ top-k       clock tree       0.7       0         40.0      23.9
 top-k       global route     1.4       0         33.3      24.2      0
 top-k       routed                                                   2 markers (10th)
 top-k       ECO, final       10.5      0         48.0      15.4      1 marker (32nd)
+top-l       ECO, final       24.5      0         48.6      1.1       5 markers (32nd)
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions

@@ -295,12 +295,55 @@ run could start, while its router ran on at low priority and reached no
 markers after six passes (35 minutes). Its database was not taken further,
 and the stage is not part of the flow yet.
 
+Run top-l: ECO with estimated new nets, port registers and the marker stage
+---------------------------------------------------------------------------
+
+Run top-l takes top-k's routed database through a revised ECO and through the
+marker stage (``eco_drc.tcl``) after it. The ECO:
+
+* estimates parasitics from placement under the SPEF, so that the nets that
+  it creates or changes have wires (top-k's ECO read the SPEF alone, and
+  repair_design took HB1xp67 cells for 41 of its 43 long-wire buffers),
+  after every edit made on the database directly, since an estimate made
+  before the partitions' master swap stops repair_design (EST-0104);
+* moves port registers further than 3% of the period from their clock's mean
+  arrival to a nearer leaf whose registers arrive within 1.5% of it (five
+  registers, among them ``u_dispatch.row_base_old[9]``, from 549.6 to
+  512.0 ps against a mean of 516.9 ps in its own timer);
+* repairs ``scan_mode`` with its case analysis lifted, since repair_design
+  takes a constant net as needing nothing, and sign-off judged its slew
+  (335 ps in top-k);
+* repairs setup with a 30 ps margin, for the flat timing's later launch on the
+  profile outputs.
+
+It inserted 47 buffers on 42 nets, resized 10 cells, added 5 hold buffers
+and routed 217 nets again. Its router ended with 5 M6 shorts on three top
+nets 0.3 to 1.5 um inside tile 3's west edge and tile 0's east edge: a scan
+enable net and two of the new repair nets take M7 over a tile's edge and land
+on M6 inside it. The marker stage routed the marker nets again three ways:
+
+1. with new guides over the open partitions and the nets near the markers:
+   the same 5 shorts after 32 passes;
+2. with the partitions' whole boxes blocked on M1 to M6 for the global route:
+   the same 5 shorts;
+3. with, in addition, each marker inside a partition blocked on its layer
+   within 2 um for the detailed route: ``net826`` cleared, 4 markers left on
+   ``net5956`` and ``net5999`` (one of them a short to VSS).
+
+The whole sign-off run on top-l with the third version
+(``elevation_accumulator_signoff.txt``, recorded) passes 27 checks: setup
+(+23.1 ps at SS) and hold (+1.1 ps at FF) in every mode and corner, slew (worst
+272 ps at SS against 320 ps), port skew (43.6 ps against 47.15 ps), IR drop,
+crossings, bench, coverage, mutants, gate-level simulation and equivalence
+among them. Routing and LVS stay open on the 4 markers and the one short;
+DRC fails on the same M6 shapes (``M6 may not bend``). The flat timing
+(``flat_timing.txt``) meets setup (+4.1 ps) and hold (+1.1 ps) in every mode,
+and the project's checks on the final netlists all pass
+(``elevation_accumulator_final_checks.txt``).
+
 What stays open
 ---------------
 
-* The M2 short at tile 3's south-west corner: the nets near it need routing
-  again, with new guides, on the routed database.
-* The slew misses. The worst driver is an HB1xp67 delay cell; whether the
-  ECO's hold repair put it there has not been checked. A slew repair after the
-  hold repair is the next thing to try.
-* The port skew miss of 0.13 ps on one dispatch register.
+* The M6 markers of ``net5956`` and ``net5999`` just inside tiles 3 and 0
+  (routing, LVS and DRC). Both nets cross from the hub or a channel to the
+  spine, and the routers take M7 over the tile's edge for it.

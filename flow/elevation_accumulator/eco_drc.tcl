@@ -11,17 +11,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# Markers: their nets and boxes
+# Markers: their nets and boxes (marker_text, since route_open.tcl sets text)
 set report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 if { ![file exists $report] } {
   utl::error FLW 80 "$report is missing."
 }
 set file [open $report]
-set text [read $file]
+set marker_text [read $file]
 close $file
 set targets {}
 set boxes {}
-foreach {all srcs} [regexp -all -inline {srcs:([^\n]*)} $text] {
+foreach {all srcs} [regexp -all -inline {srcs:([^\n]*)} $marker_text] {
   foreach name [regexp -all -inline {net:(\S+)} $srcs] {
     if { ![string match net:* $name] } {
       set name [string map {\\ {}} $name]
@@ -31,7 +31,7 @@ foreach {all srcs} [regexp -all -inline {srcs:([^\n]*)} $text] {
     }
   }
 }
-foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker_text] {
   lappend boxes [list [expr {$x1 - $window}] [expr {$y1 - $window}] [expr {$x2 + $window}] [expr {$y2 + $window}]]
 }
 utl::info FLW 81 "[llength $boxes] markers left by the ECO's router, [dict size $targets] nets named in them."
@@ -136,7 +136,7 @@ source $::env(PROJECT_DIR)/flow/elevation_accumulator/route_close.tcl
 # blockage of the top on its layer, over the part of the partition within
 # 2 um of it, for the detailed route only.
 set ::marker_blockages {}
-foreach {all x1 y1 x2 y2 layer_name} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+foreach {all x1 y1 x2 y2 layer_name} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker_text] {
   set layer [$tech findLayer $layer_name]
   set cx [ord::microns_to_dbu [expr {($x1 + $x2) / 2.0}]]
   set cy [ord::microns_to_dbu [expr {($y1 + $y2) / 2.0}]]
