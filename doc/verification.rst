@@ -519,9 +519,11 @@ Top-level mutant survivors
 
 The whole sign-off runs of the top (runs top-i and top-j) drew the same
 mutants, 30 over all modules and 20 in control logic, and passed the mutant
-check (28 of 30 and 16 of 20 caught); six survive. What follows was read from
-each mutant's description and the RTL, and was not confirmed by a run of its
-own:
+check (28 of 30 and 16 of 20 caught); six survived. The whole sign-off run
+of top-l, on the bench with the two tests below, drew the same mutants and
+caught 98 and 105 too; four survive (12, 25, 95, 106). What follows for those
+four was read from each mutant's description and the RTL, and was not
+confirmed by a run of its own:
 
 * 12 (``slot_pipeline.sv``, ``header_index`` reset value 0 stuck at 0) changes
   nothing.
