@@ -256,7 +256,7 @@ place. Two things failed:
   changed, and shorted again in all 64 passes.
 
 Run top-k: disparity buffers beside their ports, and an ECO with open partitions
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 Run top-k starts from the floorplan again. The front end moves 3.24 um east,
 and the column of rows that this leaves on the west edge holds the disparity
