@@ -330,6 +330,17 @@ on M6 inside it. The marker stage routed the marker nets again three ways:
    within 2 um for the detailed route: ``net826`` cleared, 4 markers left on
    ``net5956`` and ``net5999`` (one of them a short to VSS).
 
+A fourth version, tried after the sign-off run and not kept in the flow, took
+up only the three marker nets and gave them guides with the partitions closed
+to the global router (M7 over them closed too), with the detailed-route
+blockages of the third: its router ended with the same markers, shape for
+shape. The guides are therefore not what leads the detailed router into the
+tiles. The likely cause, not yet checked on the tracks themselves, is that
+where the two nets turn from the hub or the channel east of tile 0 towards
+the spine the detailed router finds no free M7 track outside the tile near
+enough; a cure would change the nets' ends (the repair buffers' places) or
+the M7 tracks along the tiles' edges, which needs the ECO to run again.
+
 The whole sign-off run on top-l with the third version
 (``elevation_accumulator_signoff.txt``, recorded) passes 27 checks: setup
 (+23.1 ps at SS) and hold (+1.1 ps at FF) in every mode and corner, slew (worst
@@ -346,4 +357,8 @@ What stays open
 
 * The M6 markers of ``net5956`` and ``net5999`` just inside tiles 3 and 0
   (routing, LVS and DRC). Both nets cross from the hub or a channel to the
-  spine, and the routers take M7 over the tile's edge for it.
+  spine, and the routers take M7 over the tile's edge for it. Four versions
+  of the marker stage left them; the next step is in the ECO itself: place
+  the long-wire buffers that drive them (``wire5962``, ``wire6005``) away
+  from the tiles' edges, or keep M7 along those edges free of the top's
+  straps.
