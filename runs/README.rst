@@ -57,7 +57,9 @@ The top's runs up to top-h stopped at global route, and runs top-i, top-j,
 top-k and top-l went to GDS (``top_routing.rst``). Run top-l is top-k's routed
 database taken through the revised ECO and the marker stage that follows it;
 its final row is the flow's report after both (the marker stage left 4 of the
-ECO's 5 markers). From top-j on, the final row is after
+ECO's 5 markers). ``make handoff`` then wrote the hand-off views of tile-d,
+fe-e and top-l (GDS, LEF, Liberty for three corners, netlist, SPEF and the
+SDC of every mode) to ``build/handoff``. From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
 the area column is left empty, since the partitions count as macros.
