@@ -66,8 +66,9 @@ Open, with their figures in `signoff/pending` and `runs/`:
   `random_start`.
 - The locked limits plan twice the requirements' cell estimates for each
   level (`signoff/pending`, `lock_cells`); the lock is kept as given.
-- CI took 29 minutes in its last local run, on a loaded machine, over its
-  20-minute aim.
+- CI took 34 minutes in its last local run (commit d88d773, passed), over its
+  20-minute aim; the flow steps set that length, with the mutant checks in the
+  background.
 
 ## Layout of the repository
 
