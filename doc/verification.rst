@@ -519,9 +519,9 @@ Top-level mutant survivors
 
 The whole sign-off runs of the top (runs top-i and top-j) drew the same
 mutants, 30 over all modules and 20 in control logic, and passed the mutant
-check (28 of 30 and 16 of 20 caught); six survived. The whole sign-off run
-of top-l, on the bench with the two tests below, drew the same mutants and
-caught 98 and 105 too; four survive (12, 25, 95, 106). What follows for those
+check (28 of 30 and 16 of 20 caught); six survived. The whole sign-off runs
+of top-l and top-m, on the bench with the two tests below, drew the same
+mutants and caught 98 and 105 too; four survive (12, 25, 95, 106). What follows for those
 four was read from each mutant's description and the RTL, and was not
 confirmed by a run of its own:
 

@@ -53,11 +53,13 @@ fe-e-eco4   front_end final        11.8      0         33.5      9.6            
 Top
 ---
 
-The top's runs up to top-h stopped at global route, and runs top-i, top-j,
-top-k and top-l went to GDS (``top_routing.rst``). Run top-l is top-k's routed
-database taken through the revised ECO and the marker stage that follows it;
-its final row is the flow's report after both (the marker stage left 4 of the
-ECO's 5 markers). ``make handoff`` then wrote the hand-off views of tile-d,
+The top's runs up to top-h stopped at global route, and runs top-i to top-m
+went to GDS (``top_routing.rst``). Run top-l is top-k's routed database taken
+through the revised ECO and the marker stage that follows it; its final row is
+the flow's report after both (the marker stage left 4 of the ECO's 5 markers).
+Run top-m takes top-l's ECO database unchanged through the fifth version of
+the marker stage, which gives the marker nets guides of their own; its router
+ended with no marker. ``make handoff`` wrote the hand-off views of tile-d,
 fe-e and top-l (GDS, LEF, Liberty for three corners, netlist, SPEF and the
 SDC of every mode) to ``build/handoff``. From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
@@ -102,6 +104,8 @@ top-k       global route     1.4       0         33.3      24.2      0
 top-k       routed                                                   2 markers (10th)
 top-k       ECO, final       10.5      0         48.0      15.4      1 marker (32nd)
 top-l       ECO, final       24.5      0         48.6      1.1       5 markers (32nd)
+top-m       marker stage 5,  25.0      0         48.6      1.1       0 markers (5th)
+            final
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
@@ -134,7 +138,8 @@ Records
   read again after the tree.
 * partition_routing.rst: global and detailed routing, the final databases and
   their sign-off.
-* top_routing.rst: the top's outline fix and its four global routes.
+* top_routing.rst: the top's outline fix, its global routes, the ECO and marker
+  stages, and the SIGNOFF PASS of run top-m.
 * front_end_eco.rst: the front end's sign-off misses and the ECO that
   answers them.
 * signoff_tile.rst: the tile's two whole sign-off runs, the merged MBIST

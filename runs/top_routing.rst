@@ -3,7 +3,8 @@ Routing the top
 
 The top was judged at global route in runs top-a to top-h, each placed from a
 changed floorplan or flow, and run top-i was routed to GDS and signed off for
-a first figure on every check.
+a first figure on every check. Runs top-j to top-m closed its misses one by
+one, and run top-m signs off (SIGNOFF PASS).
 
 Run top-a: no spine over tile 2
 -------------------------------
@@ -352,13 +353,68 @@ DRC fails on the same M6 shapes (``M6 may not bend``). The flat timing
 and the project's checks on the final netlists all pass
 (``elevation_accumulator_final_checks.txt``).
 
+Run top-m: guides of their own for the marker nets
+--------------------------------------------------
+
+Reading the databases showed why the four versions drew the same shapes: the
+guides that the marker stage's database held for ``net5956`` and ``net5999``
+were the ECO's, gcell for gcell, after every version. In a fresh session the
+incremental global route took up none of the marker nets (it writes no line
+to the log), and a full global route in such a session reports
+``Routed nets: 0`` as long as the nets keep their wires. The ECO's guides
+explain the shapes:
+
+* ``net5956`` (from ``wire5962`` in the hub to ``_12652_`` in the spine) had
+  an M7 guide in the gcell column from 128.82 to 129.39 um, over tile 3. The
+  partitions' views leave a strip of 1.08 um inside each side edge without
+  obstructions, for their pins. The router reached the column from the hub on
+  M6 through that strip, and its M6 jog at y = 175.50 um lay on tile 3's M6
+  VSS pin and 0.47 um into the obstruction.
+* ``net5999`` (the ``scan_mode`` repair net from ``wire6005`` in the channel
+  between tiles 0 and 1) had an M5 guide in the column from 126.54 to
+  127.11 um, over tile 0's east strip, and the end of an M6 jog reached 3 nm
+  into the obstruction.
+
+The hub's M7 between its straps at 122.3 and 124.5 um was free from y = 150
+to 176 um. The ECO's own incremental route, with the partitions open, is what
+puts guides into the strips; it is left as it is, since a change there runs
+the ECO again.
+
+The fifth version of the marker stage (``eco_drc.tcl``), run on top-l's ECO
+database unchanged, gives the marker nets new guides from a session of its
+own. That session removes the nets' wires, opens the partitions as the
+global-route stage does, closes each partition's box, grown by 0.6 um, on M1
+to M6, closes M7 in a band from 0.6 um outside to 2.28 um inside each side
+edge, and runs a full global route, which routes the three nets (198 um). The
+stage's own session replaces the nets' guides with these, removes their wires
+and runs the detailed router. The new guides take ``net5956`` down the hub on
+M5 at x = 126 um and east along the spine on M6 at y = 149.6 um, and
+``net5999`` up the channel on M5 at x = 130.8 um. Whether that global route
+counts the other nets' wires as used tracks was not checked; the guides may
+therefore ignore congestion, which the detailed router then has to resolve.
+
+The detailed router routes the whole die again from the guides: its first
+pass took 15.5 minutes and left 65 markers, and its 5th pass left none
+(30 minutes at 8 threads, ``5_5_eco_drc.log``). The flow's final report gives
+setup +25.0 ps at SS and hold +1.1 ps at FF, and a static drop of 0.87% (VDD)
+and 0.89% (VSS).
+
+The whole sign-off run on top-m (``elevation_accumulator_signoff.txt``,
+recorded) ends in SIGNOFF PASS with 29 checks passed: routing (no short, open
+or rule violation), LVS (no short or open among 13,669 nets) and DRC (258
+rules, no marker) among them, setup +23.1 ps at SS and hold +1.1 ps at FF,
+slew at most 272 ps at SS, port skew 43.6 ps against 47.15 ps and a static
+drop of 0.98% (VDD) and 1.09% (VSS) against 2%. The flat timing
+(``flat_timing.txt``) meets setup (+4.2 ps) and hold (+1.1 ps) in every mode,
+and the project's checks on the final netlists all pass
+(``elevation_accumulator_final_checks.txt``).
+
 What stays open
 ---------------
 
-* The M6 markers of ``net5956`` and ``net5999`` just inside tiles 3 and 0
-  (routing, LVS and DRC). Both nets cross from the hub or a channel to the
-  spine, and the routers take M7 over the tile's edge for it. Four versions
-  of the marker stage left them; the next step is in the ECO itself: place
-  the long-wire buffers that drive them (``wire5962``, ``wire6005``) away
-  from the tiles' edges, or keep M7 along those edges free of the top's
-  straps.
+* Hold at FF is met by 1.1 ps, on ``u_dispatch.upd_data[39]``, a port
+  register that the ECO moved to a later clock leaf (sign-off and flat
+  timing).
+* The ECO's incremental global route still lays guides over the partitions'
+  edge strips; the marker stage mends what the router then leaves, but the
+  stage runs the detailed router over the whole die again (30 minutes).

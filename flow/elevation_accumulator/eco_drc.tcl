@@ -1,17 +1,103 @@
-# ROUTER MARKERS LEFT AFTER THE ECO
-# Run top-k's ECO ended its detailed route with one M2 short between two nets
-# at tile 3's south-west corner, unchanged over its last passes. This stage
-# takes the ECO's routed database, routes again the nets of every marker that
-# the ECO's router left (5_route_drc_eco.rpt) and the nets with a pin within
-# WINDOW um of one, with new guides, and writes the database back. It changes
-# no cell.
-set window 3.0
+# ROUTER MARKERS LEFT BY THE ECO
+# The ECO's router can leave markers that its last passes no longer change.
+# This stage takes the ECO's routed database, gives the nets named in those
+# markers new global-route guides that keep clear of the partitions' edges,
+# routes those nets again and writes the database back. It changes no cell.
+#
+# Why new guides, and why from a session of their own: run top-l's ECO left
+# five M6 shorts 0.3 to 1.5 um inside the west edge of tile 3 and the east
+# edge of tile 0. The partitions' views leave a strip of 1.08 um inside each
+# side edge without obstructions (for their pins), and the ECO's incremental
+# global route, with the partitions open, gave net5956 an M7 guide in the
+# gcell column 128.82 to 129.39 um over tile 3's strip and net5999 an M5 guide
+# over tile 0's: every way down to M7 or M5 there needs an M6 jog into the
+# strip, against the partition's obstruction or its M6 supply pin. Four
+# versions of this stage (runs top-k and top-l) took an incremental global
+# route in a fresh session, with the partitions open, with their boxes
+# blocked, or closed; the guides that the databases hold afterwards are the
+# ECO's own, gcell for gcell, so the router drew the same shapes every time.
+#
+# Here a session of its own (this script with ECO_DRC_GUIDES set) runs a full
+# global route over the ECO's database with the partitions opened as in the
+# global-route stage (route_open.tcl), their boxes grown by edge_margin closed
+# on M1 to M6, and M7 closed over a band from edge_margin outside to edge_band
+# inside each side edge, and writes the guides of the marker nets to a file.
+# Only those guides are taken: every other net keeps its wires and guides.
+# This session then replaces the marker nets' guides, removes their wires and
+# runs the detailed router.
+set edge_margin 0.6
+set edge_band 2.28
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# Markers: their nets and boxes (marker_text, since route_open.tcl sets text)
+proc on_partition { net } {
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { [info exists ::env(ECO_DRC_GUIDES)] } {
+  # GUIDE SESSION
+  set targets $::env(ECO_DRC_NETS)
+  source $::env(PROJECT_DIR)/flow/elevation_accumulator/route_open.tcl
+  set reach 0
+  foreach name $targets {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 82 "Marker net $name is not in the database."
+    }
+    # The global router leaves a net with wires alone (no guides made).
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    if { [on_partition $net] } {
+      utl::warn FLW 84 "Marker net $name reaches a partition pin: the partitions' boxes stay open on M1 to M6."
+      set reach 1
+    }
+  }
+  set margin [ord::microns_to_dbu $edge_margin]
+  set band [ord::microns_to_dbu $edge_band]
+  set die [$block getDieArea]
+  foreach {inst master} $::open_partitions {
+    set box [$inst getBBox]
+    set x1 [expr {max([$die xMin], [$box xMin] - $margin)}]
+    set y1 [expr {max([$die yMin], [$box yMin] - $margin)}]
+    set x2 [expr {min([$die xMax], [$box xMax] + $margin)}]
+    set y2 [expr {min([$die yMax], [$box yMax] + $margin)}]
+    if { !$reach } {
+      foreach name {M1 M2 M3 M4 M5 M6} {
+        lappend ::partition_blockages [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2]
+      }
+    }
+    set m7 [$tech findLayer M7]
+    lappend ::partition_blockages [odb::dbObstruction_create $block $m7 $x1 $y1 [expr {[$box xMin] + $band}] $y2]
+    lappend ::partition_blockages [odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $band}] $y1 $x2 $y2]
+  }
+  utl::info FLW 87 "Guide session: [llength $::partition_blockages] blockages, nets $targets."
+  global_route -allow_congestion -verbose
+  set file [open $::env(ECO_DRC_GUIDES) w]
+  foreach name $targets {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set line [list $name [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$guide isConnectedToTerm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      puts $file $line
+      utl::info FLW 88 "Guide: $line"
+    }
+  }
+  close $file
+  exit
+}
+
+# Markers: their nets (marker_text, since route_open.tcl sets text)
 set report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
 if { ![file exists $report] } {
   utl::error FLW 80 "$report is missing."
@@ -20,8 +106,9 @@ set file [open $report]
 set marker_text [read $file]
 close $file
 set targets {}
-set boxes {}
+set count 0
 foreach {all srcs} [regexp -all -inline {srcs:([^\n]*)} $marker_text] {
+  incr count
   foreach name [regexp -all -inline {net:(\S+)} $srcs] {
     if { ![string match net:* $name] } {
       set name [string map {\\ {}} $name]
@@ -31,138 +118,54 @@ foreach {all srcs} [regexp -all -inline {srcs:([^\n]*)} $marker_text] {
     }
   }
 }
-foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker_text] {
-  lappend boxes [list [expr {$x1 - $window}] [expr {$y1 - $window}] [expr {$x2 + $window}] [expr {$y2 + $window}]]
-}
-utl::info FLW 81 "[llength $boxes] markers left by the ECO's router, [dict size $targets] nets named in them."
-if { [llength $boxes] == 0 } {
+set targets [lsort [dict keys $targets]]
+utl::info FLW 81 "$count markers left by the ECO's router, [llength $targets] nets named in them: $targets"
+if { $count == 0 } {
   write_db $::env(ECO_OUTPUT)
   return
 }
-
-# Nets with a pin near a marker, except those that reach a partition's pin,
-# whose guides must enter the partition (see the blockages below).
-proc on_partition { net } {
-  foreach iterm [$net getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      return 1
-    }
-  }
-  return 0
-}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    if { $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 && ![[$inst getMaster] isBlock] } {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && ![$net isSpecial] && ![on_partition $net] } {
-          dict set targets [$net getName] 1
-        }
-      }
-    }
-  }
+if { [llength $targets] == 0 } {
+  utl::error FLW 89 "The ECO's router left markers on no signal net; this stage cannot route them again."
 }
 
-# New guides: the partitions open to the global router as in its own stage,
-# and each target net's driver taken off and put back, so that the
-# incremental route takes it up again.
-source $::env(PROJECT_DIR)/flow/elevation_accumulator/route_open.tcl
-
-# Run top-l's ECO left five M6 shorts 0.3 to 1.5 um inside the west edge of
-# tile 3 and the east edge of tile 0, on three top nets that reach no
-# partition pin (the scan enable tree, two slew repair nets), and this stage
-# kept them through 32 passes: the partitions' obstructions, as blockages of
-# the top, leave the global router capacity in the gcells that they only
-# partly cover, so the new guides still ran along the partitions' edges.
-# For the incremental global route the partitions' whole boxes are blocked on
-# M1 to M6 (M7 stays open above them); route_close.tcl removes these
-# blockages with the others before the detailed route.
-# A marker net that reaches a partition's pin needs a guide into it, and then
-# the boxes stay open.
-set tech [ord::get_db_tech]
-set reaching {}
-foreach name [dict keys $targets] {
+# NEW GUIDES
+set guide_file $::env(RESULTS_DIR)/5_5_eco_drc_guides.txt
+file delete $guide_file
+exec env ECO_DRC_GUIDES=$guide_file ECO_DRC_NETS=$targets \
+  openroad -no_splash -exit -threads [sta::thread_count] $::env(PROJECT_DIR)/flow/elevation_accumulator/eco_drc.tcl \
+  > $::env(LOG_DIR)/5_5_eco_drc_guides.log 2>@1
+if { ![file exists $guide_file] } {
+  utl::error FLW 90 "The guide session wrote no guides (5_5_eco_drc_guides.log)."
+}
+set file [open $guide_file]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+set guides {}
+foreach line $lines {
+  dict lappend guides [lindex $line 0] [lrange $line 1 end]
+}
+foreach name $targets {
+  if { ![dict exists $guides $name] } {
+    utl::error FLW 91 "The guide session gave $name no guides."
+  }
   set net [$block findNet $name]
-  if { $net ne "NULL" && [on_partition $net] } {
-    lappend reaching $name
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
   }
-}
-if { [llength $reaching] > 0 } {
-  utl::warn FLW 84 "Marker nets reach partition pins ($reaching): the partitions' boxes stay open."
-}
-set closed_partitions {}
-if { [llength $reaching] == 0 } {
-  set closed_partitions [$block getInsts]
-}
-foreach inst $closed_partitions {
-  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni {grid_tile_open front_end_open} } {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach name {M1 M2 M3 M4 M5 M6} {
-    lappend ::partition_blockages [odb::dbObstruction_create $block [$tech findLayer $name] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-global_route -start_incremental -allow_congestion
-set count 0
-foreach name [dict keys $targets] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    utl::error FLW 82 "Marker net $name is not in the database."
+  foreach entry [dict get $guides $name] {
+    lassign $entry layer via_layer term x1 y1 x2 y2
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+    $guide setIsConnectedToTerm $term
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
-  set driver [$net getFirstOutput]
-  if { $driver ne "NULL" } {
-    $driver disconnect
-    $driver connect $net
-  }
-  incr count
-}
-utl::info FLW 83 "$count nets to route again: [lsort [dict keys $targets]]"
-global_route -end_incremental -allow_congestion
-source $::env(PROJECT_DIR)/flow/elevation_accumulator/route_close.tcl
-
-# The detailed router still took the same M6 shapes inside the partitions'
-# edges with the guides of the boxed global route (32 passes, five shorts):
-# the guides' gcells straddle the edges. A marker inside a partition gets a
-# blockage of the top on its layer, over the part of the partition within
-# 2 um of it, for the detailed route only.
-set ::marker_blockages {}
-foreach {all x1 y1 x2 y2 layer_name} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker_text] {
-  set layer [$tech findLayer $layer_name]
-  set cx [ord::microns_to_dbu [expr {($x1 + $x2) / 2.0}]]
-  set cy [ord::microns_to_dbu [expr {($y1 + $y2) / 2.0}]]
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    set box [$inst getBBox]
-    if { $cx <= [$box xMin] || $cx >= [$box xMax] || $cy <= [$box yMin] || $cy >= [$box yMax] } {
-      continue
-    }
-    set bx1 [expr {max([$box xMin], [ord::microns_to_dbu [expr {$x1 - 2.0}]])}]
-    set by1 [expr {max([$box yMin], [ord::microns_to_dbu [expr {$y1 - 2.0}]])}]
-    set bx2 [expr {min([$box xMax], [ord::microns_to_dbu [expr {$x2 + 2.0}]])}]
-    set by2 [expr {min([$box yMax], [ord::microns_to_dbu [expr {$y2 + 2.0}]])}]
-    lappend ::marker_blockages [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
-    utl::info FLW 85 [format "Marker at (%.3f, %.3f) on %s inside %s: blocked from (%.3f, %.3f) to (%.3f, %.3f)." \
-      [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $layer_name [$inst getName] \
-      [ord::dbu_to_microns $bx1] [ord::dbu_to_microns $by1] [ord::dbu_to_microns $bx2] [ord::dbu_to_microns $by2]]
-  }
+  utl::info FLW 83 "$name: [llength [dict get $guides $name]] new guides, wire removed."
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_drc.rpt -droute_end_iter 32 -verbose 1
-foreach blockage $::marker_blockages {
-  odb::dbObstruction_destroy $blockage
-}
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)

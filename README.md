@@ -6,29 +6,25 @@ two wheel tracks to the suspension controller. It is an ASAP7 block at 943 ps
 (1.06 GHz) at SS: a top level with one front-end partition and four copies of a
 grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
-<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-l) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
+<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-m) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: not signed off.** The tile (run tile-d) and the front end (run fe-e)
-each sign off (SIGNOFF PASS), on the current bench. The top (run top-l) has a
-whole sign-off run in which 26 checks pass: setup and hold in every mode and
-corner, slew, clock and port skew, static IR drop (0.98% and 1.09% against
-2%), clock crossings, port buffers, bench, coverage, mutants, gate-level
-simulation and equivalence among them. It fails on four M6 markers of two top
-nets just inside tiles 3 and 0, one of them a short to VSS (routing and LVS
-open, DRC failed on the same jog; `runs/top_routing.rst`,
-`runs/elevation_accumulator_signoff.txt`). Flat timing across both levels
-meets setup and hold in every mode. The RTL is frozen, with one later change
-(`doc/specification.rst`, RTL freeze). The figures below come from the runs
-recorded in `runs/` on the tree of the commit that last changed this file.
+**Status: signed off.** Every level has a whole `signoff` run that ends in
+SIGNOFF PASS on the current bench: the tile (run tile-d), the front end (run
+fe-e) and the top (run top-m, 29 checks pass; `runs/elevation_accumulator_signoff.txt`).
+Flat timing across both levels meets setup and hold in every mode, and the
+project's own checks pass on the final netlists. The RTL is frozen, with one
+later change (`doc/specification.rst`, RTL freeze). The figures below come
+from the runs recorded in `runs/` on the tree of the commit that last changed
+this file.
 
 ## Targets
 
 | Target | Specification | Measured | Where it comes from |
 |---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +23.1 ps | sign-off runs tile-d, fe-e, top-l |
+| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +23.1 ps | sign-off runs tile-d, fe-e, top-m |
 | Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +1.1 ps | as above |
 | Slew at every pin | at most 320 ps | met on every level; top worst 272 ps at SS | as above |
-| Flat timing across both levels | met | met: setup +4.1 ps at SS, hold +1.1 ps at FF | `runs/flat_timing.txt` (run top-l) |
+| Flat timing across both levels | met | met: setup +4.2 ps at SS, hold +1.1 ps at FF | `runs/flat_timing.txt` (run top-m) |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
 | MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on all final netlists | `runs/elevation_accumulator_final_checks.txt` |
 | Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,128 after routing (129,132 in all) | SLVT check on the final netlists |
@@ -37,8 +33,9 @@ recorded in `runs/` on the tree of the commit that last changed this file.
 | Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
 | One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
 | Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
+| Port clock skew at the top | at most 5% of the period (47.15 ps) | 43.6 ps at SS (core clock) | sign-off run top-m |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS | clean | tile and front end clean; top: one short (`net5956` to VSS) and two M6 jog markers of the same net inside tile 3 | sign-off runs |
+| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,669 nets) | sign-off runs tile-d, fe-e, top-m |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates.
@@ -46,21 +43,24 @@ power are estimates.
 ## What is closed and what is open
 
 Closed: the specification, the reference model and the self-checking
-testbench, mutants of all three levels, the RTL freeze and the outline, the
-tile and the front end from RTL to signed-off GDS, the top to a routed GDS with
-a whole sign-off run, flat timing on extracted parasitics, and the project's
-own checks (MBIST structure and gate-level MBIST, scan shift, four-state reset,
-SLVT share) on the final netlists of every level.
+testbench, mutants of all three levels, the RTL freeze and the outline, every
+level from RTL to signed-off GDS (SIGNOFF PASS on the tile, the front end and
+the top), flat timing on extracted parasitics, the hand-off views, and the
+project's own checks (MBIST structure and gate-level MBIST, scan shift,
+four-state reset, SLVT share) on the final netlists of every level.
+
+The top's last router markers (four M6 shapes of two nets just inside tiles 3
+and 0 in run top-l) were closed in run top-m by the marker stage's fifth
+version, which gives the marker nets global-route guides that keep clear of
+the partitions' edges (`runs/top_routing.rst`).
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
-- Four M6 markers at the top on `net5956` and `net5999`, 0.3 to 1.5 um inside
-  tile 3's west edge and tile 0's east edge, one a short of `net5956` to VSS
-  (routing, LVS, DRC). Both nets cross from the hub or a channel to the spine,
-  and the routers take M7 over the tile edge and land on M6 inside it; three
-  versions of the marker stage are recorded in `runs/top_routing.rst`.
 - Hold at FF at the top is met by 1.1 ps only (sign-off and flat timing), on
   a port register that the ECO moved to a later clock leaf.
+- The ECO's own incremental global route, with the partitions open, can still
+  lay guides over a partition's edge strip; the marker stage cleans up after
+  it, and the ECO itself is unchanged.
 - The top mutant survivors 12, 25, 95 and 106 are listed with their reasons in
   `doc/verification.rst`; 98 and 105 are now caught by `reset_transfer` and
   `random_start`.
