@@ -59,9 +59,9 @@ through the revised ECO and the marker stage that follows it; its final row is
 the flow's report after both (the marker stage left 4 of the ECO's 5 markers).
 Run top-m takes top-l's ECO database unchanged through the fifth version of
 the marker stage, which gives the marker nets guides of their own; its router
-ended with no marker. ``make handoff`` wrote the hand-off views of tile-d,
-fe-e and top-l (GDS, LEF, Liberty for three corners, netlist, SPEF and the
-SDC of every mode) to ``build/handoff``. From top-j on, the final row is after
+ended with no marker, and it signs off (SIGNOFF PASS). ``make handoff`` then
+wrote the hand-off views of tile-d, fe-e and top-m (GDS, LEF, Liberty for
+three corners, netlist, SPEF and the SDC of every mode) to ``build/handoff``. From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
 the area column is left empty, since the partitions count as macros.
