@@ -54,6 +54,12 @@ and 0 in run top-l) were closed in run top-m by the marker stage's fifth
 version, which gives the marker nets global-route guides that keep clear of
 the partitions' edges (`runs/top_routing.rst`).
 
+CI (`bash .ci/run`) now runs the front end's synthesis, early checks and
+placement beside the tile's placement, and the top's early checks beside the
+bad-input cases: a run from a clean clone of commit fed31bc with this
+`.ci/run` passed 14 steps in 963 s (16 minutes, 20-minute aim), against
+2,018 s for the previous arrangement at commit d88d773.
+
 Open, with their figures in `signoff/pending` and `runs/`:
 
 - Hold at FF at the top is met by 1.1 ps only (sign-off and flat timing), on
@@ -66,9 +72,6 @@ Open, with their figures in `signoff/pending` and `runs/`:
   `random_start`.
 - The locked limits plan twice the requirements' cell estimates for each
   level (`signoff/pending`, `lock_cells`); the lock is kept as given.
-- CI took 34 minutes in its last local run (commit d88d773, passed), over its
-  20-minute aim; the flow steps set that length, with the mutant checks in the
-  background.
 
 ## Layout of the repository
 
