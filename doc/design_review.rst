@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. Each finding below came with a
-failing case, was checked against the plan, and changed it. A second reading of
-the plan and the requirements raised the S cases, which were settled in the
-specification (doc/interface.rst) before the RTL was written.
+Each finding of the plan's design review, listed below, came with a failing
+case, was checked against the plan before design work, and changed it. A
+second reading of the plan and the requirements raised the S cases, which were
+settled in the specification (doc/interface.rst) before the RTL was written.
 
 .. list-table::
    :header-rows: 1
