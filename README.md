@@ -56,9 +56,10 @@ the partitions' edges (`runs/top_routing.rst`).
 
 CI (`bash .ci/run`) now runs the front end's synthesis, early checks and
 placement beside the tile's placement, and the top's early checks beside the
-bad-input cases: a run from a clean clone of commit fed31bc with this
-`.ci/run` passed 14 steps in 963 s (16 minutes, 20-minute aim), against
-2,018 s for the previous arrangement at commit d88d773.
+bad-input cases, and it checks coverage on every level. A run of this
+`.ci/run` from a clean clone (commit 568b46e with this file in place) passed
+14 steps in 890 s (15 minutes, against a 20-minute aim), against 2,018 s for
+the previous arrangement without coverage at commit d88d773.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
@@ -100,7 +101,7 @@ Icarus Verilog, KLayout, Python 3 and GNU make. Sign-off is the machine's
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, testbench and mutants on every level, the tile's flow through global placement with its floorplan, MBIST, SLVT and scan checks, every check's bad input, and `signoff --early` on every level |
+| `bash .ci/run` | the test command: lock, design, testbench, coverage and mutants on every level, the tile's flow through global placement with its floorplan, MBIST, SLVT and scan checks, every check's bad input, and `signoff --early` on every level |
 | `make place` | every level through global placement |
 | `make LEVEL-route`, `make LEVEL-final` | clock tree, routing, ECO on the routed database (where `flow/LEVEL/eco.tcl` exists: the front end and the top) and final database |
 | `make -k signoff` | every level to GDS, `signoff` on each, and the project's checks on the final netlists |
