@@ -1,30 +1,14 @@
 # ROUTER MARKERS LEFT BY THE ECO
-# The ECO's router can leave markers that its last passes no longer change.
-# This stage takes the ECO's routed database, gives the nets named in those
-# markers new global-route guides that keep clear of the partitions' edges,
-# routes those nets again and writes the database back. It changes no cell.
-#
-# Why new guides, and why from a session of their own: run top-l's ECO left
-# five M6 shorts 0.3 to 1.5 um inside the west edge of tile 3 and the east
-# edge of tile 0. The partitions' views leave a strip of 1.08 um inside each
-# side edge without obstructions (for their pins), and the ECO's incremental
-# global route, with the partitions open, gave net5956 an M7 guide in the
-# gcell column 128.82 to 129.39 um over tile 3's strip and net5999 an M5 guide
-# over tile 0's: every way down to M7 or M5 there needs an M6 jog into the
-# strip, against the partition's obstruction or its M6 supply pin. Four
-# versions of this stage (runs top-k and top-l) took an incremental global
-# route in a fresh session, with the partitions open, with their boxes
-# blocked, or closed; the guides that the databases hold afterwards are the
-# ECO's own, gcell for gcell, so the router drew the same shapes every time.
-#
-# Here a session of its own (this script with ECO_DRC_GUIDES set) runs a full
-# global route over the ECO's database with the partitions opened as in the
-# global-route stage (route_open.tcl), their boxes grown by edge_margin closed
-# on M1 to M6, and M7 closed over a band from edge_margin outside to edge_band
-# inside each side edge, and writes the guides of the marker nets to a file.
-# Only those guides are taken: every other net keeps its wires and guides.
-# This session then replaces the marker nets' guides, removes their wires and
-# runs the detailed router.
+# The ECO's incremental global route, with the partitions open, can lay a
+# guide over the 1.08 um strip inside a partition's side edge that its view
+# leaves without obstructions. The detailed router then jogs on M6 into the
+# partition's obstruction or its M6 supply pin, and keeps the jog through
+# every pass (run top-l: five shorts on three nets). Nets that keep their
+# wires are skipped by the global router, so new guides need a session that
+# removes the marker nets' wires first. That session (this script with
+# ECO_DRC_GUIDES set) closes each partition's box on M1 to M6 and a band of
+# M7 along its side edges, routes the marker nets and writes their guides.
+# Here those guides replace the old ones before the detailed route.
 set edge_margin 0.6
 set edge_band 2.28
 
