@@ -409,6 +409,11 @@ drop of 0.98% (VDD) and 1.09% (VSS) against 2%. The flat timing
 and the project's checks on the final netlists all pass
 (``elevation_accumulator_final_checks.txt``).
 
+After the stage's header comment was shortened, ``make elevation_accumulator-final``
+ran the marker stage and the final stage again on the same ECO database: the
+router again ended with no marker, and the final netlist and SPEF came out
+byte for byte the same (same MD5 sums), with the same final report.
+
 What stays open
 ---------------
 
