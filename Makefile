@@ -170,8 +170,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # Every level from its committed sources to GDS, then signoff on each level and
 # the project's own checks on the final netlists. Run it as make -k signoff so
 # that one failure does not hide the others.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS)) final-checks
-signoff: $(addprefix signoff-,$(LEVELS)) final-checks flat-timing
+.PHONY: signoff $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
+signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: $(BUILD)/%/final.odb
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(NUM_CORES) --record
@@ -183,6 +183,11 @@ final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	$(MAKE) -k check-mbist check-slvt check-reset-x-$(TOP) CHECK_FROM=final.v
 	$(MAKE) check-scan SCAN_FROM=final.odb
 	$(MAKE) check-mbist-gatesim GATESIM_FROM=final.v
+
+# The flat timing target itself names no build file, so that it never starts
+# the flow.
+signoff-flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	$(MAKE) flat-timing
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of every mode

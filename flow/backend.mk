@@ -1,7 +1,8 @@
 # CLOCK TREE, ROUTING AND VIEWS
 # Each stage runs again only when the hash of what it reads changes, as in the
 # stages before it. The placed database counts by its content only, so that
-# these stages never start a new placement: run LEVEL-place for that. The clock
+# these stages start a placement only when there is none (as in a clean
+# checkout): run LEVEL-place for a new one. The clock
 # step reads the functional constraints again after the tree is built, from
 # CLOCK_SDC.
 
@@ -31,7 +32,7 @@ $(1)-route: $(BUILD)/$(1)/routed.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/vars.sh FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/vars.sh FORCE | $$(filter-out $$(wildcard $(BUILD)/$(1)/placed.odb),$(BUILD)/$(1)/placed.odb)
 	@flow/lib/stage_hash.sh cts $$< $(CURDIR) $(BUILD)/$(1)/placed.odb constraints/$(1)_func.sdc > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
