@@ -29,7 +29,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # them and so change every stage hash.
 MAKEOVERRIDES :=
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's do- goals of one call have no order among themselves, so they run one
+# at a time even under make -j.
+orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(2)
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
@@ -170,14 +172,17 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # Every level from its committed sources to GDS, then signoff on each level and
 # the project's own checks on the final netlists. Run it as make -k signoff so
 # that one failure does not hide the others.
+# signoff's own jobs, which change no result
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
 signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: $(BUILD)/%/final.odb
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(NUM_CORES) --record
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) --record
 
 signoff-$(TOP): $(BUILD)/$(TOP)/final.odb
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(NUM_CORES) --record
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_TOP_JOBS) --record
 
 final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	$(MAKE) -k check-mbist check-slvt check-reset-x-$(TOP) CHECK_FROM=final.v
