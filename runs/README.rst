@@ -131,6 +131,14 @@ netlists. The placement area of tile-d and fe-d is the placement report's.
 iteration's (the 21st for the tile, the 2nd for the front end). The tile's four
 markers are abutted banks, see partition_routing.rst.
 
+Release build
+-------------
+
+A clean clone with an empty build folder rebuilt every level with make and
+signed off all three (``release.rst``). Every database, from placement to
+the final netlist, is byte for byte that of tile-d, fe-e and top-m, so their
+rows above stand for it too.
+
 Records
 -------
 
@@ -142,5 +150,7 @@ Records
   stages, and the SIGNOFF PASS of run top-m.
 * front_end_eco.rst: the front end's sign-off misses and the ECO that
   answers them.
+* release.rst: the build from a clean clone, the two Makefile faults that
+  it found, and its sign-off.
 * signoff_tile.rst: the tile's two whole sign-off runs, the merged MBIST
   collars and the unbuffered scan enable, and the SIGNOFF PASS of run tile-d.

@@ -1,0 +1,96 @@
+Release run from a clean clone
+==============================
+
+The sign-off of runs tile-d, fe-e and top-m was reached stage by stage in one
+build folder. We then rebuilt every level from a fresh clone of the
+repository, with an empty build folder, to show that ``make signoff`` alone
+gives the same databases and the same verdicts.
+
+First attempt: commit 1931896
+-----------------------------
+
+``make -k -j3 signoff`` stopped within seconds on every level::
+
+    sha256sum: .../build/grid_tile/placed.odb: No such file or directory
+    make: *** [flow/backend.mk:121: .../build/grid_tile/cts.hash] Error 1
+    flat timing mbist slow: 9 failure(s)
+
+The clock tree stage hashed the placed database by its content, but no rule
+built a missing one, and the flat timing target, which names no build file,
+started before any netlist existed. Fix: the clock tree stage builds the
+placement when there is none, and ``signoff`` reaches the flat timing
+through ``signoff-flat-timing``, which waits for every final database
+(commit 93205ee).
+
+Second attempt: commit 93205ee
+------------------------------
+
+Synthesis, floorplan and placement of both partitions then ran, but the
+clock tree stage failed on both::
+
+    cp: cannot stat '.../grid_tile/base/4_1_cts.odb': No such file or directory
+    make[1]: *** [Makefile:516: do-4_cts] Error 1
+
+Under ``-j3`` the ORFS submake ran its goals ``do-4_1_cts`` and ``do-4_cts``
+side by side, and the second copies what the first writes. The same holds
+for the routing and final stages, which also pass several goals in one
+call. Fix: the ORFS calls run with ``-j 1`` (commit 29770e2). Every earlier
+run in this folder used a plain ``make``, which is why this never showed.
+
+Result
+------
+
+The second attempt's script went on with ``make handoff``, a plain make,
+which built the clock tree, routing, ECO and final stages of every level one
+after another in the same clone. Commit 29770e2, which changes only the
+Makefile (no stage hash reads it), was pulled into the clone while the front
+end was routing. ``make -k -j2 signoff-grid_tile signoff-front_end`` then ran
+beside the top's stages, and ``make -k -j3 signoff-elevation_accumulator
+final-checks signoff-flat-timing`` after the top's final stage. Together
+these make every prerequisite of ``signoff``. A single ``make -k -j3
+signoff`` from an empty folder at commit 29770e2 has not been run.
+
+The whole build took 3 h 47 min (01:37 to 05:24), with the placements of the
+two partitions side by side and everything after them one level at a time.
+
+============ ================== ====================================== ===================
+Level        Build (wall clock) Compared with the sign-off run         signoff
+============ ================== ====================================== ===================
+grid_tile    29 min             tile-d: same bytes                     PASS, 26 passed
+front_end    77 min             fe-e: same bytes                       PASS, 26 passed
+top          115 min            top-m: same bytes                      PASS, 28 passed
+============ ================== ====================================== ===================
+
+"Same bytes" covers the placed, clock tree, global route, routed, ECO and
+marker stage databases and the final netlist. The SPEF files differ only in
+their ``*DATE`` line, and KLayout's layout comparison finds the GDS files
+identical (their headers carry the time of writing). The final reports give
+the same figures, for the top setup +25.0 ps at SS and hold +1.1 ps at FF on
+the flow's timer, and sign-off wrote the same figures into
+``runs/signoff.csv`` (setup +23.1 ps, hold +1.1 ps at the top). The route
+pictures came out the same too.
+
+The project's checks passed on the clone's final netlists::
+
+    PASS mbist_structure: 35 macros, 2590 input pins (2526 behind one test mux, 0 on a register, 64 tied), 2172 read-data bits to flops
+    PASS slvt_share: 9.5% SLVT of 129132 cells in elevation_accumulator (...), limit 32%
+    PASS reset_x: 3 runs, 12003 core and 4531 fabric samples of the control outputs, none X or Z
+    PASS scan_shift: 88 chains, 15558 flops, longest 275 (limit 300), clocks core_clk, fabric_clk, every bit out after exactly its chain length
+    PASS mbist_gatesim: all 35 macros pass, done after 2621 core cycles from the start write (MBIST_CYCLES 2602), limit 12000
+
+with the same lines for the two partitions, and the flat timing passed in all
+six runs (setup +4.2 ps at SS, hold +1.1 ps at FF).
+
+The clone had no locked limits beside it, so ``lock`` was not applicable
+there. The working checkout's databases, the same bytes, also went through
+``signoff run --release`` (the release bars, with nothing open): the tile
+(28 passed), the front end (28 passed) and the top (30 passed, lock and
+record among them) ended in SIGNOFF PASS.
+
+What was not run
+----------------
+
+* A single uninterrupted ``make -k -j3 signoff`` at commit 29770e2, as noted
+  above.
+* ``make signoff`` does not pass ``--release``, and the three ``--release``
+  runs were started by hand on the working checkout.

@@ -8,14 +8,17 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
 <img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-m) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: signed off.** Every level has a whole `signoff` run that ends in
-SIGNOFF PASS on the current bench: the tile (run tile-d), the front end (run
-fe-e) and the top (run top-m, 29 checks pass; `runs/elevation_accumulator_signoff.txt`).
-Flat timing across both levels meets setup and hold in every mode, and the
-project's own checks pass on the final netlists. The RTL is frozen, with one
-later change (`doc/specification.rst`, RTL freeze). The figures below come
-from the runs recorded in `runs/` on the tree of the commit that last changed
-this file.
+**Status: signed off.** A release build from a clean clone with an empty
+build folder rebuilt every level with `make` (`runs/release.rst`) and ended in
+SIGNOFF PASS on the tile, the front end and the top, and the project's own
+checks and the flat timing pass on its final netlists. Its databases and
+netlists are byte for byte those of the sign-off runs tile-d, fe-e and top-m
+(`runs/elevation_accumulator_signoff.txt`, 29 checks pass at the top), and
+`signoff run --release` passes on all three levels. Flat timing across both
+levels meets setup and hold in every mode. The RTL is frozen, with one later
+change (`doc/specification.rst`, RTL freeze). The figures below come from the
+runs recorded in `runs/` on the tree of the commit that last changed this
+file.
 
 ## Targets
 
@@ -47,7 +50,8 @@ testbench, mutants of all three levels, the RTL freeze and the outline, every
 level from RTL to signed-off GDS (SIGNOFF PASS on the tile, the front end and
 the top), flat timing on extracted parasitics, the hand-off views, and the
 project's own checks (MBIST structure and gate-level MBIST, scan shift,
-four-state reset, SLVT share) on the final netlists of every level.
+four-state reset, SLVT share) on the final netlists of every level, and a
+release build from a clean clone that reproduces all of it.
 
 The top's last router markers (four M6 shapes of two nets just inside tiles 3
 and 0 in run top-l) were closed in run top-m by the marker stage's fifth
@@ -71,6 +75,10 @@ Open, with their figures in `signoff/pending` and `runs/`:
 - The top mutant survivors 12, 25, 95 and 106 are listed with their reasons in
   `doc/verification.rst`; 98 and 105 are now caught by `reset_transfer` and
   `random_start`.
+- The release build ran as a sequence of make invocations on one clone,
+  since the first `make -k -j3 signoff` stopped on two Makefile faults that
+  it found (fixed in commits 93205ee and 29770e2). One uninterrupted
+  `make -k -j3 signoff` at the fixed commit has not been run.
 - The locked limits plan twice the requirements' cell estimates for each
   level (`signoff/pending`, `lock_cells`); the lock is kept as given.
 
@@ -104,6 +112,6 @@ Icarus Verilog, KLayout, Python 3 and GNU make. Sign-off is the machine's
 | `bash .ci/run` | the test command: lock, design, testbench, coverage and mutants on every level, the tile's flow through global placement with its floorplan, MBIST, SLVT and scan checks, every check's bad input, and `signoff --early` on every level |
 | `make place` | every level through global placement |
 | `make LEVEL-route`, `make LEVEL-final` | clock tree, routing, ECO on the routed database (where `flow/LEVEL/eco.tcl` exists: the front end and the top) and final database |
-| `make -k signoff` | every level to GDS, `signoff` on each, and the project's checks on the final netlists |
+| `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists; about four hours |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
 | `make checks`, `make check-cases` | the project's own checks, and each seen to fail on its bad input |
