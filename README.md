@@ -63,7 +63,9 @@ placement beside the tile's placement, and the top's early checks beside the
 bad-input cases, and it checks coverage on every level. A run of this
 `.ci/run` from a clean clone (commit 568b46e with this file in place) passed
 14 steps in 890 s (15 minutes, against a 20-minute aim), against 2,018 s for
-the previous arrangement without coverage at commit d88d773.
+the previous arrangement without coverage at commit d88d773. At commit
+57e4c8f, after the Makefile fixes of the release build, it passed the same 14
+steps in 1,092 s.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
