@@ -153,7 +153,9 @@ from the first clock edges, at their minimum lengths, and ends with
        four frames of 1,100 points at full weight into one cell, so that W is
        halved many times, each time per update. Then three pairs of frames
        whose two members must take exactly as many cycles at the disparity
-       port (see `Bank timing`_).
+       port (see `Bank timing`_), and for each tile eight frames whose
+       profiles must start as many cycles after their last pixel beat (see
+       `Forwarding latency`_).
      - R1, S1, S2
    * - ``scroll``
      - A filled window scrolled by 0, +1, -1, +127, -127, +128, -128, +129,
@@ -178,9 +180,10 @@ from the first clock edges, at their minimum lengths, and ends with
        ten-beat header, a short header, a three-beat header ended by a
        dropped pixel (still one frame and one profile), a frame ended by a header, profile
        back-pressure held across a whole frame, a configuration change in
-       mid-frame with a register write after it, two applies in one transfer,
-       MIN_DISPARITY below and above 16, and the clamps of X, Y, P, height and
-       variance.
+       mid-frame with a register write after it, the point FIFO filled with
+       the point link stopped (see `Point FIFO filled`_), two applies in one
+       transfer, MIN_DISPARITY below and above 16, and the clamps of X, Y, P,
+       height and variance.
      - S3
 
 The plusargs entries for sign-off are ``+test=NAME`` for each run above, with
@@ -304,6 +307,39 @@ unless stated).
        shared bank keeps the tiles below the input rate, so every weightless
        corner meets a queue that is not empty.
 
+Forwarding latency
+------------------
+
+The readout's first READ, of window row 0 on track 0, enters the tiles a few
+cycles after the frame's last point, so it is the one operation whose wait at
+an empty update queue shows at the ports: every later READ waits for the
+answer to the one before, and the profile starts that much later. For each
+tile, ``same_cell`` scrolls by 128 or 129 rows, which empties the window and
+sets the row base's parity, and then sends eight frames of 96 dropped pixels
+(which let the row refresh that each frame start sends to the tiles finish),
+one point into the cell that the first READ reads, and g dropped pixels, with
+g from 0 to 7. While the point is between issue and write, the READ takes its
+result through the forward path and reads no bank, so it never waits for the
+point's bank write; once the point is written there is no write left to wait
+for. The readout's time does not depend on the cells' contents, so the
+profile must start as many cycles after the frame's last pixel beat for every
+g. The READ goes to tile ``{row[0], col[0]}``, so the row base's parity and
+track 0's column (24 or 25) take the sweep to each of the four tiles in turn.
+On the RTL all 32 frames give 3,662 cycles.
+
+Point FIFO filled
+-----------------
+
+``stream`` holds the profile stream, sends three one-point frames and then a
+frame of 400 points. The readout of the second frame cannot finish, so the
+third frame's END stays in the dispatch and nothing leaves the point FIFO.
+The room left for the pixels in flight can then only shrink, so once
+``disp_tready`` has fallen it must stay low until the stream is released, and
+the frame must stop short of its end. On the RTL ``disp_tready`` falls after
+117 pixels of that frame and stays low. The exact fill level is the design's
+own choice (a limit of 112 words in the pipeline and the FIFO together) and
+is not checked.
+
 Running
 -------
 
@@ -376,10 +412,11 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
        reset against 0x02A000 in the register, 0x02A000 after the next
        CFG_APPLY
    * - ``same_cell``
-     - 133,100
-     - 16
-     - pass, 64 points in 64 cycles; bank timing pairs 288 and 288, 300
-       and 300, 348 and 348 cycles
+     - 312,860
+     - 52
+     - pass, 64 points in 64 cycles; bank timing pairs 288 and 288, 288
+       and 288, 332 and 332 cycles; forwarding latency 3,662 cycles in all 32
+       frames
    * - ``scroll``
      - 199,816
      - 22
@@ -393,13 +430,14 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 44
      - pass
    * - ``stream``
-     - 216,247
-     - 20
-     - pass
+     - 256,188
+     - 24
+     - pass; with the point link stopped ``disp_tready`` falls after 117
+       pixels and stays low
 
-The twelve runs simulate 2.06 million core cycles. In the unmutated runs of
-the last ``signoff run signoff/front_end.toml --only mutants`` they took 15.7 s
-of Verilator CPU time together. The figure moves with the load on the machine
+The twelve runs simulate 2.28 million core cycles (2.06 million before the forwarding latency and point FIFO frames). In the unmutated runs of
+the front end's mutant check in run tb-a they took 13.7 s of Verilator CPU
+time together (15.7 s in an earlier check, before those frames). The figure moves with the load on the machine
 (an earlier, busier check gave 24.3 s for nearly the same bench, and 23.2 s
 before the frames added for the mutants). The front-end frames at the end of
 ``edges`` add 207,000 core cycles.
@@ -468,11 +506,32 @@ leaves in the core copy.
 Front-end mutants
 -----------------
 
-``signoff run signoff/front_end.toml --only mutants`` (default draw) catches 28
-of the 30 mutants drawn over all modules (26 needed) and 16 of the 20 in
-control logic (14 needed). Before the parked short header and the Booth,
-far-depth and last two-pixel frames it caught 24 of the 30 and 15 of the 20. Each new frame was first run against the
-mutated netlist of that check.
+An earlier draw of ``signoff run signoff/front_end.toml --only mutants``
+caught 28 of the 30 mutants drawn over all modules (26 needed) and 16 of the
+20 in control logic (14 needed). Before the parked short header and the
+Booth, far-depth and last two-pixel frames it caught 24 of the 30 and 15 of
+the 20. Each new frame was first run against the mutated netlist of that
+check. The table below and the paragraph after it use that draw's numbers.
+
+The draw of the whole sign-off run fe-e and of run tb-a (the same draw) is
+another one. In run tb-a it catches 28 of the 30 over all modules and 17 of
+the 20 in control logic, six of which the tool proves equivalent. Its
+survivors are the same kinds of change as before, read from each mutant's
+description and the RTL:
+
+* 16 (all): the reset write of ``negative_entries`` row 0 in operation
+  instead of in reset, where the functional write of the same cycle wins, so
+  row 0 is not reset. It reloads from the reset rotation in the first cycle
+  after reset, before any pixel reaches it.
+* 30 (all): bit 2 of ``next_header_beats`` stuck at 0 in the short-header
+  test, so a header of exactly four beats is not taken as short in the ready
+  prediction. ``disp_tready`` stays high for one more cycle when a pixel ends
+  a four-beat header and the beat queue still has room; *Interface and
+  behaviour* does not fix that cycle.
+* 94, 101 (control): the reset value ``'0`` of ``header_data`` and of
+  ``lateral_carry`` stuck at 0, which changes nothing.
+* 106 (control): the reset value of the pose products ``partial`` inverted.
+  They reload in every cycle and their valid bits are reset.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +573,42 @@ and 107 change the reset value of pipeline flops that reload in every cycle,
 and 97 adds reads of the point FIFO during MBIST, both of which are listed
 under `Limits`_.
 
+Tile mutants
+------------
+
+In run tb-a (the same draw as the whole sign-off run tile-d),
+``signoff run signoff/grid_tile.toml --only mutants`` catches 24 of the 30
+mutants over all modules, two of them by a hung run (the write pointer of
+the update queue with bit 2 stuck at 1, and ``bist_hold`` inverted), with one
+more set aside by the tool's rule, and 15 of the 20 in control logic, one by a
+hung run and three proved equivalent. What follows for the eight survivors was
+read from each mutant's description and the RTL, and was not confirmed by a
+run of its own:
+
+* 12 (all): the reset write of one update-queue buffer entry goes to another
+  entry. Entries are read only when the count says they hold an arrival,
+  which writes them first.
+* 16, 108 (all, control): one stage of ``stage_clear`` not reset. It reloads
+  from the stage before in every cycle; at most one spurious clear write
+  can follow a reset, and the grid clear that every core reset runs before
+  ``disp_tready`` rises writes every word again.
+* 25 (all): the reset value of ``data_select`` bit 7 inverted. It reloads in
+  every cycle from ``stage_bank[1]``.
+* 29 (all): a bank read enabled for the arriving operation's bank in cycles
+  in which it is not issued. The read's data is never selected (only the bank
+  of the issued read reaches the accumulate stage), and a write of the same
+  cycle keeps its write enable, so only power changes.
+* 93 (control): the reset value 0 of ``stage_bank[0]`` stuck at 0, which
+  changes nothing.
+* 103 (control): bank 3's registered chip enable stuck at 1, so the macro
+  reads in every cycle in which it does not write; as for 29, only power
+  changes.
+* 112 (control): the reset of ``stage_refresh`` beyond stage 0 applied in
+  operation, so refresh operations never reach their write. This is the
+  refresh that did nothing of `Limits`_: it shows only after an age
+  difference of 256 frames. The tool lists the like mutant 106 (the same
+  reset always applied) as equivalent.
+
 Top-level mutant survivors
 --------------------------
 
@@ -521,20 +616,36 @@ The whole sign-off runs of the top (runs top-i and top-j) drew the same
 mutants, 30 over all modules and 20 in control logic, and passed the mutant
 check (28 of 30 and 16 of 20 caught); six survived. The whole sign-off runs
 of top-l and top-m, on the bench with the two tests below, drew the same
-mutants and caught 98 and 105 too; four survive (12, 25, 95, 106). What follows for those
-four was read from each mutant's description and the RTL, and was not
-confirmed by a run of its own:
+mutants and caught 98 and 105 too; four survived (12, 25, 95, 106). The
+forwarding latency frames of ``same_cell`` and the filled point FIFO of
+``stream`` were then added for 95 and 25, and the run
+``signoff run signoff/elevation_accumulator.toml --only bench,coverage,mutants``
+on that bench (run tb-a, RTL unchanged) caught both: 29 of 30 and 19 of 20,
+with 12 and 106 left.
 
 * 12 (``slot_pipeline.sv``, ``header_index`` reset value 0 stuck at 0) changes
-  nothing.
+  nothing: the value drawn is already 0. The tool's proof of equivalence ran
+  out of its CPU time on the whole design, so the check lists it as a
+  survivor.
+* 106 (``tile_scheduler.sv``, reset value of ``stage_update`` inverted). Read
+  from the RTL, not confirmed by a run of its own: ``stage_update`` of stages
+  1 to 5 then reads 1 for up to five cycles after the reset, with bank 0 and
+  word 0, so tile 0 may make one write to that word and count those stages as
+  producers. Nothing arrives in those cycles, and the grid clear that every
+  core reset runs before ``disp_tready`` rises writes every word again, so no
+  port can show it.
 * 25 (``point_fifo.sv``, bit 1 of the FIFO's word count inverted) moves the
-  fill level at which ``disp_tready`` falls, which *Interface and behaviour*
-  leaves open (see `Limits`_).
+  count by 2 up or down with its parity. With the point link stopped,
+  ``disp_tready`` then falls after 116 pixels, rises again for one and falls
+  for good; the filled point FIFO of ``stream`` fails it
+  (``+signoff_mutant=25`` on a bench built from the mutant check's netlist,
+  and in run tb-a).
 * 95 (``tile_scheduler.sv``, ``arrive_hold`` with ``~arrive_forwarded`` stuck
-  at 1) makes a tile wait one cycle for a forwarded update, which the ports
-  do not show (see `Limits`_).
-* 106 (``tile_scheduler.sv``, reset value of ``stage_update`` inverted) is a
-  flop that reloads in every cycle.
+  at 1) makes an operation that reaches tile 1's empty queue wait one cycle
+  for a forwarded write. The forwarding latency frames make the readout's
+  first READ meet that case: with the point four dropped pixels before the
+  frame's end the profile starts at 3,663 cycles against 3,662
+  (``+signoff_mutant=95``, and in run tb-a).
 * 98 (``ahb_registers.sv``, the arm ``if (!acknowledge_sync)`` of
   XFER_RELEASE never taken). The mutated netlist (Yosys's ``$pmux`` select of
   that state held at 0) takes the default arm instead, so the state machine
@@ -570,10 +681,13 @@ Limits
   5 cycles (4 credits and a five-cycle return), so a long run of points leaves
   the point FIFO full and the input at 0.8 points per cycle. A tile that loses
   time but still keeps above that rate is not seen at the ports, which is why
-  the bank timing pairs hold the tiles below it. A tile that waits one cycle
-  for a forwarded update arriving at an empty queue is such a case.
+  the bank timing pairs hold the tiles below it. A point that waits one cycle
+  for a forwarded update at an empty queue is such a case; only the
+  readout's first READ, whose wait delays the profile (see `Forwarding
+  latency`_), shows such a wait.
 * Timing that the document leaves open is not checked: the fill level of the
-  point FIFO at which ``disp_tready`` falls, and whether CFG_PENDING clears when
+  point FIFO at which ``disp_tready`` falls (only that it stays low once it has
+  fallen with nothing leaving the FIFO), and whether CFG_PENDING clears when
   the acknowledge rises or when it falls again.
 * Some changes at the front end are not visible at the ports. A one-cycle fall
   of ``disp_tready`` when a pixel ends a four-beat header is not required by

@@ -139,6 +139,20 @@ signed off all three (``release.rst``). Every database, from placement to
 the final netlist, is byte for byte that of tile-d, fe-e and top-m, so their
 rows above stand for it too.
 
+Bench run tb-a
+--------------
+
+After the sign-off runs, the bench gained the forwarding latency frames of
+``same_cell`` and the filled point FIFO of ``stream`` (``doc/verification.rst``,
+Forwarding latency and Point FIFO filled). The RTL, the netlists and the
+databases did not change. Run tb-a is ``signoff run --only
+design,bench,coverage,mutants`` on each level and ``--only gatesim`` on each
+level's final netlist, with that bench; ``bench_tb_a.txt`` holds the tool's
+lines. Every check passes. The top's mutant check now catches 29 of 30 and 19
+of 20 (25 and 95 by the new frames), the front end's 28 of 30 and 17 of 20, and
+the tile's 24 of 30 and 15 of 20, with the survivors listed in
+``doc/verification.rst``.
+
 Records
 -------
 

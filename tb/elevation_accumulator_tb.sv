@@ -169,6 +169,9 @@ module elevation_accumulator_tb;
     longint profiles_received;
     longint beats_received;
     longint nonempty_entries;
+    bit     profile_offered;        // the current profile's first beat has been offered
+    longint profile_start_cycle;    // core cycle in which the latest profile's first beat was offered
+    longint last_pixel_cycle;       // core cycle in which the latest frame's last pixel beat was taken
 
     // RESET WINDOWS (core cycles in which the ports must stay closed)
     longint quiet_from;
@@ -333,8 +336,10 @@ module elevation_accumulator_tb;
             frame_pixels_accepted++;
             if (window_open)
                 window_pixels++;
-            if (beat.last)
+            if (beat.last) begin
                 window_open = 0;
+                last_pixel_cycle = core_cycle;
+            end
         end
     endfunction
 
@@ -437,8 +442,10 @@ module elevation_accumulator_tb;
         if (data[63:32] != (32'h8000_FFFF & ~snapshot_stuck[63:32]))
             nonempty_entries++;
         prof_beat_index = (prof_beat_index + 1) % 128;
-        if (prof_beat_index == 0)
+        if (prof_beat_index == 0) begin
             profiles_received++;
+            profile_offered = 1'b0;
+        end
     endfunction
 
     // tready is decided at the falling edge; a beat counts when prof_tvalid is
@@ -449,6 +456,10 @@ module elevation_accumulator_tb;
             check(prof_tvalid === 1'b1, "prof_tvalid fell before its beat was taken");
             check(prof_tdata === prof_held_data && prof_tlast === prof_held_last,
                   "prof_tdata changed while prof_tready was low");
+        end
+        if (!prof_paused && prof_tvalid === 1'b1 && prof_beat_index == 0 && !profile_offered) begin
+            profile_offered     = 1'b1;
+            profile_start_cycle = core_cycle;
         end
         ready = !prof_stall && (prof_ready_percent >= 100 || timing_roll(prof_ready_percent));
         prof_tready = ready;
@@ -615,6 +626,7 @@ module elevation_accumulator_tb;
             prof_paused = 1'b1;
             prof_waiting = 1'b0;
             prof_beat_index = 0;
+            profile_offered = 1'b0;
             quiet_from = core_cycle + 6;
             quiet_until = until_cycle;
         endfunction
@@ -1714,6 +1726,62 @@ module elevation_accumulator_tb;
                 check(cycles[0] == cycles[1],
                       $sformatf("points with a weightless corner took %0d cycles, and with that corner in another bank %0d",
                                 cycles[0], cycles[1]));
+
+                // Forwarding latency. The readout's first READ, of window row 0 on track 0,
+                // follows the frame's END into the tiles. A frame of one point into that
+                // very cell and then g dropped pixels, g from 0 to 7; 96 dropped pixels in
+                // front let the row refresh that each frame start sends to the tiles finish
+                // first. While the point is between issue and write, the READ takes its result
+                // through the forward path and reads no bank, so it never waits for the
+                // point's bank write, and once the point is written there is no write left to
+                // wait for. The readout's time does not depend on the cells' contents, so the
+                // profile must start as many cycles after the frame's last pixel beat
+                // whatever g is. The READ goes to tile {row[0], col[0]}, so the row base's
+                // parity, set by a scroll of 128 or 129 rows that also empties the window,
+                // and track 0's column take it to each tile in turn.
+                begin
+                    int     saved_gap;
+                    int     saved_ready;
+                    int     target[$];
+                    longint latency[$];
+                    longint clear_base;
+                    register_set_t tracks;
+                    saved_gap   = disp_gap_percent;
+                    saved_ready = prof_ready_percent;
+                    disp_gap_percent   = 0;
+                    prof_ready_percent = 100;
+                    clear_base = base;
+                    for (int tile = 0; tile < 4; tile++) begin
+                        tracks = registers;
+                        tracks[7] = {16'h0, 8'd40, 8'(24 + tile % 2)};
+                        configure(tracks, 1'b1);
+                        pose.translation[1] = (24 + tile % 2) * 256 + 8 * 16 + 3;
+                        latency.delete();
+                        clear_base += 128 + ((clear_base ^ (tile / 2)) & 1);
+                        empty_frame(clear_base);
+                        wait_quiet();
+                        pose.row_base = clear_base & 16'hFFFF;
+                        target = row_disparities(calibration, pose, '{0});
+                        for (int gap = 0; gap <= 7; gap++) begin
+                            pixels.delete();
+                            repeat (96)
+                                pixels.push_back(0);
+                            pixels.push_back(target[0]);
+                            repeat (gap)
+                                pixels.push_back(0);
+                            push_frame(pose, pixels);
+                            wait_quiet();
+                            latency.push_back(profile_start_cycle - last_pixel_cycle);
+                            $display("INFO first READ to tile %0d, its cell's point %0d pixels before the last: profile %0d cycles after the last pixel",
+                                     tile, gap, latency[gap]);
+                            check(latency[gap] == latency[0],
+                                  $sformatf("first READ to tile %0d, its cell's point %0d pixels before the last: profile %0d cycles after the last pixel, %0d with the point last",
+                                            tile, gap, latency[gap], latency[0]));
+                        end
+                    end
+                    disp_gap_percent   = saved_gap;
+                    prof_ready_percent = saved_ready;
+                end
                 configure(scene_registers, 1'b1);
             end
 
@@ -2167,6 +2235,52 @@ module elevation_accumulator_tb;
             repeat (9000) @(negedge core_clk);
             prof_stall = 1'b0;
             wait_quiet();
+
+            // Point FIFO filled with the point link stopped. The profile stream is held, so
+            // the readout of the second of three one-point frames never ends and the third
+            // frame's END stays in the dispatch: nothing leaves the point FIFO, and a
+            // 400-pixel frame behind them fills it. The room left for the pixels in flight
+            // can then only shrink, so once disp_tready has fallen it must stay low until
+            // the stream is released, and the frame must stop short of its end.
+            begin
+                pose_t  fill_pose;
+                int     fill_pixels[$];
+                longint stable;
+                longint seen;
+                longint fell_at;
+                fill_pose = fixed_pose(40, 30, 8, 8, 500, vehicle_row_base);
+                prof_stall = 1'b1;
+                for (int f = 0; f < 3; f++) begin
+                    fill_pixels = '{scene_range(1000, 2000)};
+                    push_frame(fill_pose, fill_pixels);
+                end
+                fill_pixels.delete();
+                for (int i = 0; i < 400; i++)
+                    fill_pixels.push_back(scene_range(1000, 2000));
+                push_frame(fill_pose, fill_pixels);
+                wait (disp_queue.size() <= 400);
+                stable = 0;
+                seen = beats_accepted;
+                fell_at = -1;
+                while (stable < 3000) begin
+                    @(negedge core_clk);
+                    if (beats_accepted != seen) begin
+                        seen = beats_accepted;
+                        stable = 0;
+                    end else
+                        stable++;
+                    if (fell_at < 0 && disp_tready === 1'b0 && frame_pixels_accepted > 0)
+                        fell_at = frame_pixels_accepted;
+                    else if (fell_at >= 0 && disp_tready !== 1'b0)
+                        error($sformatf("disp_tready rose again with the point link stopped, after %0d pixels of the frame, first low after %0d",
+                                        frame_pixels_accepted, fell_at));
+                end
+                $display("INFO point link stopped: disp_tready fell after %0d pixels of the frame, %0d taken, %0d beats left",
+                         fell_at, frame_pixels_accepted, disp_queue.size());
+                check(fell_at >= 0 && disp_queue.size() > 0, "a 400-pixel frame went through with the point link stopped");
+                prof_stall = 1'b0;
+                wait_quiet();
+            end
 
             // configuration change in mid-frame, a write after it, and a second apply
             begin

@@ -74,9 +74,15 @@ Open, with their figures in `signoff/pending` and `runs/`:
 - The ECO's own incremental global route, with the partitions open, can still
   lay guides over a partition's edge strip; the marker stage cleans up after
   it, and the ECO itself is unchanged.
-- The top mutant survivors 12, 25, 95 and 106 are listed with their reasons in
-  `doc/verification.rst`; 98 and 105 are now caught by `reset_transfer` and
-  `random_start`.
+- Mutant survivors: the top's 12 and 106, the front end's 16, 30, 94, 101
+  and 106 and the tile's 12, 16, 25, 29, 93, 103, 108 and 112 are listed with
+  their reasons in `doc/verification.rst` (Front-end mutants, Tile mutants,
+  Top-level mutant survivors). Each is a change that no port shows within the
+  bench's runs: a reset value that reloads or is already drawn, a cycle of
+  `disp_tready` that the interface leaves open, unused bank reads, or a
+  refresh that does nothing, which shows only after 256 frames. The top's 25
+  and 95 are caught since run tb-a by the filled point FIFO of `stream` and
+  the forwarding latency frames of `same_cell` (`runs/bench_tb_a.txt`).
 - The release build ran as a sequence of make invocations on one clone,
   since the first `make -k -j3 signoff` stopped on two Makefile faults that
   it found (fixed in commits 93205ee and 29770e2). One uninterrupted
