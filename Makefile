@@ -176,7 +176,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
-signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
+# check-refresh is the long bench run that the sign-off bench's budget leaves out.
+signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing check-refresh
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: $(BUILD)/%/final.odb
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) --record
@@ -219,3 +220,4 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/gatesim.mk
 include scripts/flat_timing.mk
+include scripts/bench.mk

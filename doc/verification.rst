@@ -195,6 +195,17 @@ finished MBIST run must then flag fail bit 34 and whose profiles must show
 bit 7 at 0 in both tracks' entries. The design check allows at most twelve
 runs, so the snapshot fault joins an existing run rather than a run of its
 own.
+
+One more run, ``refresh``, stays out of that list, since it alone would take
+most of the bench's time budget: road frames, then six cells of 40 points on
+both tracks in rows of different refresh phases, then 270 empty frames (277
+frames, 1.32 million core cycles, about 15 s). A cell's age difference wraps
+at 256, so without the REFRESH that empties a cell 32 or more frames old,
+those cells would read again, barely decayed, from 256 frames after their
+update. ``make check-refresh`` builds the bench and runs it; ``make
+case-refresh`` runs it on a copy of the RTL whose tiles never write a
+REFRESH, where it must fail (it does, from profile frame 256 on). CI and
+``make signoff`` run both.
 Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
 zero, before the reset has reached the partition's reset register.
 
@@ -517,7 +528,7 @@ The draw of the whole sign-off run fe-e and of run tb-a (the same draw) is
 another one. In run tb-a it catches 28 of the 30 over all modules and 17 of
 the 20 in control logic, six of which the tool proves equivalent. Its
 survivors are the same kinds of change as before, read from each mutant's
-description and the RTL:
+description, the mutated netlist and the RTL:
 
 * 16 (all): the reset write of ``negative_entries`` row 0 in operation
   instead of in reset, where the functional write of the same cycle wins, so
@@ -528,10 +539,12 @@ description and the RTL:
   prediction. ``disp_tready`` stays high for one more cycle when a pixel ends
   a four-beat header and the beat queue still has room; *Interface and
   behaviour* does not fix that cycle.
-* 94, 101 (control): the reset value ``'0`` of ``header_data`` and of
-  ``lateral_carry`` stuck at 0, which changes nothing.
-* 106 (control): the reset value of the pose products ``partial`` inverted.
-  They reload in every cycle and their valid bits are reset.
+* 94, 101, 106 (control): one element of a pipeline register is not reset
+  (its reset write is masked, or moved into operation, where the functional
+  write of the same cycle wins): ``header_data`` of stage 10,
+  ``lateral_carry[0]`` and bits 187 to 141 of the pose products ``partial``
+  of row 2. Each reloads in every cycle, and the valid bits that go with it
+  are reset.
 
 .. list-table::
    :header-rows: 1
@@ -582,15 +595,19 @@ mutants over all modules, two of them by a hung run (the write pointer of
 the update queue with bit 2 stuck at 1, and ``bist_hold`` inverted), with one
 more set aside by the tool's rule, and 15 of the 20 in control logic, one by a
 hung run and three proved equivalent. What follows for the eight survivors was
-read from each mutant's description and the RTL, and was not confirmed by a
-run of its own:
+read from each mutant's description, the mutated netlist and the RTL, and was
+not confirmed by a run of its own:
 
 * 12 (all): the reset write of one update-queue buffer entry goes to another
   entry. Entries are read only when the count says they hold an arrival,
   which writes them first.
-* 16, 108 (all, control): one stage of ``stage_clear`` not reset. It reloads
-  from the stage before in every cycle; at most one spurious clear write
-  can follow a reset, and the grid clear that every core reset runs before
+* 16, 108, 112 (all, control, control): one stage of the scheduler's
+  operation pipeline starts wrong after a reset: ``stage_clear[0]`` is reset
+  to 1 (16), and ``stage_clear[1]`` (108) and ``stage_refresh[2]`` (112) are
+  not reset (their reset writes are masked, or moved into operation, where
+  the functional write wins). Each reloads from the stage before in every
+  cycle, so at most one spurious clear or refresh write can follow a reset,
+  with nothing arriving, and the grid clear that every core reset runs before
   ``disp_tready`` rises writes every word again.
 * 25 (all): the reset value of ``data_select`` bit 7 inverted. It reloads in
   every cycle from ``stage_bank[1]``.
@@ -598,16 +615,11 @@ run of its own:
   in which it is not issued. The read's data is never selected (only the bank
   of the issued read reaches the accumulate stage), and a write of the same
   cycle keeps its write enable, so only power changes.
-* 93 (control): the reset value 0 of ``stage_bank[0]`` stuck at 0, which
-  changes nothing.
+* 93 (control): ``stage_bank[0]`` not reset (its reset write is masked). It
+  reloads in every cycle, and ``stage_valid[0]`` is reset.
 * 103 (control): bank 3's registered chip enable stuck at 1, so the macro
   reads in every cycle in which it does not write; as for 29, only power
   changes.
-* 112 (control): the reset of ``stage_refresh`` beyond stage 0 applied in
-  operation, so refresh operations never reach their write. This is the
-  refresh that did nothing of `Limits`_: it shows only after an age
-  difference of 256 frames. The tool lists the like mutant 106 (the same
-  reset always applied) as equivalent.
 
 Top-level mutant survivors
 --------------------------
@@ -623,17 +635,21 @@ forwarding latency frames of ``same_cell`` and the filled point FIFO of
 on that bench (run tb-a, RTL unchanged) caught both: 29 of 30 and 19 of 20,
 with 12 and 106 left.
 
-* 12 (``slot_pipeline.sv``, ``header_index`` reset value 0 stuck at 0) changes
-  nothing: the value drawn is already 0. The tool's proof of equivalence ran
-  out of its CPU time on the whole design, so the check lists it as a
-  survivor.
-* 106 (``tile_scheduler.sv``, reset value of ``stage_update`` inverted). Read
-  from the RTL, not confirmed by a run of its own: ``stage_update`` of stages
-  1 to 5 then reads 1 for up to five cycles after the reset, with bank 0 and
-  word 0, so tile 0 may make one write to that word and count those stages as
-  producers. Nothing arrives in those cycles, and the grid clear that every
-  core reset runs before ``disp_tready`` rises writes every word again, so no
-  port can show it.
+* 12 (``slot_pipeline.sv``, described as ``header_index`` reset value 0
+  stuck at 0): in the mutated netlist the reset write of ``header_index`` of
+  stage 11 is masked, so that stage is not reset. It reloads in every cycle
+  from stage 10, and the pose reads it only with ``header_valid``, which is
+  reset. The tool's proof of equivalence ran out of its CPU time on the whole
+  design, so the check lists it as a survivor.
+* 106 (``tile_scheduler.sv``, described as the reset value of
+  ``stage_update`` inverted): in the mutated netlist the reset write of tile
+  0's ``stage_update[3]`` is moved into operation, where the functional write
+  of the same cycle wins, so that stage is not reset. Read from the netlist
+  and the RTL, not confirmed by a run of its own: it may carry one spurious
+  update to bank 0, word 0 in the first cycles after the reset. Nothing
+  arrives in those cycles, and the grid clear that every core reset runs
+  before ``disp_tready`` rises writes every word again, so no port can show
+  it.
 * 25 (``point_fifo.sv``, bit 1 of the FIFO's word count inverted) moves the
   count by 2 up or down with its parity. With the point link stopped,
   ``disp_tready`` then falls after 116 pixels, rises again for one and falls
@@ -676,7 +692,10 @@ Limits
   clamp of P for x and y cannot be seen at the ports either, since such points
   fall outside the grid with or without the clamp.
 * Refresh is observable only after an age difference of 256 frames, which no
-  run reaches, so a refresh that did nothing would pass.
+  sign-off run reaches within the bench's time budget, so a refresh that did
+  nothing would pass them. The long run ``refresh`` (``make check-refresh``,
+  277 frames, 1.32 million core cycles) reaches it, and fails on a copy of
+  the RTL whose REFRESH writes nothing (``make case-refresh``).
 * The point link from the front end to the dispatch passes at most 4 words in
   5 cycles (4 credits and a five-cycle return), so a long run of points leaves
   the point FIFO full and the input at 0.8 points per cycle. A tile that loses

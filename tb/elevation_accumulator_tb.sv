@@ -2130,6 +2130,37 @@ module elevation_accumulator_tb;
             end
         endtask
 
+        // Refresh over 270 frames, longer than the sign-off runs may take. Heavy cells on
+        // both tracks in rows of different refresh phases, then empty frames. A cell's
+        // age difference wraps at 256, so without the REFRESH that empties a cell 32 or
+        // more frames old, every such cell would read again, barely decayed, from 256
+        // frames after its update on.
+        task test_refresh();
+            pose_t        pose;
+            int           pixels[$];
+            calibration_t calibration;
+            longint       entries_before;
+            start_road(900.0);
+            next_road_frame();
+            wait_quiet();
+            calibration = calibration_of(scene_registers);
+            for (int i = 0; i < 6; i++) begin
+                pose = fixed_pose(7 + 21 * i, calibration.track[i % 2], 8, 8, 300 * i - 700, vehicle_row_base);
+                pixels.delete();
+                for (int n = 0; n < 40; n++)
+                    pixels.push_back(scene_range(1000, 2000));
+                push_frame(pose, pixels);
+                wait_quiet();
+            end
+            entries_before = nonempty_entries;
+            for (int frame = 0; frame < 270; frame++) begin
+                empty_frame(vehicle_row_base);
+                wait_quiet();
+            end
+            $display("INFO refresh: %0d frames, %0d non-empty track entries before the empty frames, %0d after",
+                     models.size() > 0 ? models[0].frames_ended : 0, entries_before, nonempty_entries - entries_before);
+        endtask
+
         // Stream rules, registers, back-pressure and configuration changes.
         task test_stream();
             logic [31:0]   value;
@@ -2449,7 +2480,7 @@ module elevation_accumulator_tb;
             core_low_ns = real'(period_ps - high_ps) / 1000.0;
         end
         fabric_start_ns = real'(timing_range(10, 2490)) / 1000.0;
-        watchdog_cycles = 1_000_000;
+        watchdog_cycles = test_name == "refresh" ? 2_000_000 : 1_000_000;
         $display("INFO test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
 
         sequences = new;
@@ -2468,6 +2499,7 @@ module elevation_accumulator_tb;
             "edges":          sequences.test_edges();
             "aging":          sequences.test_aging();
             "stream":         sequences.test_stream();
+            "refresh":        sequences.test_refresh();
             default:          error($sformatf("unknown test %s", test_name));
         endcase
         sequences.finish_run();

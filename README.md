@@ -78,11 +78,13 @@ Open, with their figures in `signoff/pending` and `runs/`:
   and 106 and the tile's 12, 16, 25, 29, 93, 103, 108 and 112 are listed with
   their reasons in `doc/verification.rst` (Front-end mutants, Tile mutants,
   Top-level mutant survivors). Each is a change that no port shows within the
-  bench's runs: a reset value that reloads or is already drawn, a cycle of
-  `disp_tready` that the interface leaves open, unused bank reads, or a
-  refresh that does nothing, which shows only after 256 frames. The top's 25
-  and 95 are caught since run tb-a by the filled point FIFO of `stream` and
-  the forwarding latency frames of `same_cell` (`runs/bench_tb_a.txt`).
+  bench's runs: one pipeline register that is not reset but reloads in every
+  cycle, a cycle of `disp_tready` that the interface leaves open, or unused
+  bank reads. The top's 25 and 95 are caught since run tb-a by the filled
+  point FIFO of `stream` and the forwarding latency frames of `same_cell`
+  (`runs/bench_tb_a.txt`). Refresh, which shows only after 256 frames, is
+  checked by the long run `make check-refresh`, outside the sign-off bench's
+  time budget.
 - The release build ran as a sequence of make invocations on one clone,
   since the first `make -k -j3 signoff` stopped on two Makefile faults that
   it found (fixed in commits 93205ee and 29770e2). One uninterrupted
@@ -117,9 +119,10 @@ Icarus Verilog, KLayout, Python 3 and GNU make. Sign-off is the machine's
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, testbench, coverage and mutants on every level, the tile's flow through global placement with its floorplan, MBIST, SLVT and scan checks, every check's bad input, and `signoff --early` on every level |
+| `bash .ci/run` | the test command: lock, design, testbench, coverage and mutants on every level, the tile's flow through global placement with its floorplan, MBIST, SLVT and scan checks, every check's bad input, the long refresh run, and `signoff --early` on every level |
 | `make place` | every level through global placement |
 | `make LEVEL-route`, `make LEVEL-final` | clock tree, routing, ECO on the routed database (where `flow/LEVEL/eco.tcl` exists: the front end and the top) and final database |
-| `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists; about four hours |
+| `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists, and the long refresh run; about four hours |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
 | `make checks`, `make check-cases` | the project's own checks, and each seen to fail on its bad input |
+| `make check-refresh` | the bench's long refresh run (277 frames), which the sign-off bench's time budget leaves out |
