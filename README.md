@@ -65,7 +65,9 @@ bad-input cases, and it checks coverage on every level. A run of this
 14 steps in 890 s (15 minutes, against a 20-minute aim), against 2,018 s for
 the previous arrangement without coverage at commit d88d773. At commit
 57e4c8f, after the Makefile fixes of the release build, it passed the same 14
-steps in 1,092 s.
+steps in 1,092 s. At commit ec8ba4f, with the long refresh run as a fifteenth
+step and the bench of run tb-a, it passed 15 steps in 1,072 s, beside a
+routing run of the release build.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
