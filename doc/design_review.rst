@@ -70,7 +70,10 @@ settled in the specification (doc/interface.rst) before the RTL was written.
      - medium
      - Refresh only empties cells whose age difference is 32 or more and
        leaves every other cell untouched.
-     - bench run ``aging`` (a cell unobserved for 40 frames across its refresh)
+     - bench run ``aging`` (a cell unobserved for 40 frames across its
+       refresh), and the long run ``refresh`` (``make check-refresh``: cells
+       past an age difference of 256, which only an emptying REFRESH keeps
+       empty)
    * - R8
      - Decay can give W = 0 with S non-zero, which later corrupts the height.
      - medium
