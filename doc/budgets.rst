@@ -42,7 +42,7 @@ Split of the core period
      - 943
      -
 
-We give each partition side 250 ps because a placed x1 register at SS takes
+Each partition side gets 250 ps because a placed x1 register at SS takes
 60 to 180 ps from clock to QN, depending on its load, and the partitions keep
 their port registers within a few tens of microns of the pins. The top's 418 ps
 carries a buffered M7 wire across a channel and the spine. A longer reach, such

@@ -342,7 +342,7 @@ hierarchy in synthesis)      FIFO's request logic (one OAI21 for both). A
 Power and IR drop
 -----------------
 
-The specification allows a 3% static drop per rail in all. We give 1% to each
+The specification allows a 3% static drop per rail in all. The budget gives 1% to each
 partition (its own grid from its M6 pins down) and 2% to the top (from the
 supply bumps to the partition pins), since the two drops add. The drop analysis
 charges 1.5 mW to each 256x64 macro and 0.5 mW to every other macro.

@@ -503,8 +503,8 @@ The handshake agrees. A fabric reset drops ``cfg_request`` at once and resets
 the transfer set two fabric cycles later, when the core's request synchronizer
 has already seen the request fall. Out of reset the transfer state, the queued
 CFG_APPLY and the fetch synchronizer are clear, so no request rises while the
-transfer set still holds its reset values. We do not know what produced the
-report, and the RTL is unchanged.
+transfer set still holds its reset values. What produced the report is not
+known, and the RTL is unchanged.
 
 The case is now checked in a fixed cycle. At the end of ``reset_transfer``
 four fabric resets are each asserted in the fabric cycle after the STATUS read

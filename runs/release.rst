@@ -2,7 +2,7 @@ Release run from a clean clone
 ==============================
 
 The sign-off of runs tile-d, fe-e and top-m was reached stage by stage in one
-build folder. We then rebuilt every level from a fresh clone of the
+build folder. Every level was then rebuilt from a fresh clone of the
 repository, with an empty build folder, to show that ``make signoff`` alone
 gives the same databases and the same verdicts.
 

@@ -19,7 +19,7 @@ and the bench. Two failed, in the tool's words::
         fail setup/mbist/SS: -0.18426 ns (at least 0), u_bank6.test_data_q$_SDFF_PN0_/QN to u_bank2.u_ram/wd_in[1]; 141 of 5707 endpoints miss
         fail hold/mbist/FF: -0.011494 ns (at least 0), u_bank6.test_ce_q$_SDFF_PN0_/QN to u_bank5.u_ram/ce_in
 
-We read them as two causes:
+They come from two causes:
 
 * The scan enable had no buffer tree. The flow read the functional SDC, which
   holds ``scan_en`` at 0 by case analysis, and the repair steps leave a
