@@ -135,9 +135,11 @@ Release build
 -------------
 
 A clean clone with an empty build folder rebuilt every level with make and
-signed off all three (``release.rst``). Every database, from placement to
-the final netlist, is byte for byte that of tile-d, fe-e and top-m, so their
-rows above stand for it too.
+signed off all three (``release.rst``), first in steps and then in one
+uninterrupted ``make -k -j3 signoff`` at commit 080899f (2 h 52 min,
+``release_uninterrupted.txt``). Every database, from placement to the final
+netlist, is byte for byte that of tile-d, fe-e and top-m in both, so their
+rows above stand for them too.
 
 Bench run tb-a
 --------------

@@ -87,10 +87,37 @@ there. The working checkout's databases, the same bytes, also went through
 (28 passed), the front end (28 passed) and the top (30 passed, lock and
 record among them) ended in SIGNOFF PASS.
 
+Uninterrupted run: commit 080899f
+---------------------------------
+
+A second fresh clone at commit 080899f (the Makefile and flow of commit
+29770e2; only the README changed in between), with an empty build folder,
+ran one ``make -k -j3 signoff`` from start to end: 10,295 s (2 h 52 min,
+07:40 to 10:32 on 2026-12-25), exit code 0.
+
+============ ============================= ========================================
+Level        Final database (wall clock)   signoff
+============ ============================= ========================================
+grid_tile    20 min                        PASS, 26 passed (setup +23.7, hold +6.6)
+front_end    43 min                        PASS, 26 passed (setup +12.8, hold +9.1)
+top          98 min after its synthesis    PASS, 28 passed (setup +23.1, hold +1.1)
+============ ============================= ========================================
+
+The partitions ran side by side, and the top's synthesis started when both
+partitions' placed views were there (08:25). Every placed, clock tree, global
+route, routed, ECO and marker stage database and every final netlist has the
+same MD5 sum as the working checkout's (runs tile-d, fe-e and top-m); the
+synthesized netlists differ only in their source attributes (the clone's
+paths), the SPEF files only in their ``*DATE`` line, and KLayout's layout
+comparison finds the three GDS files identical. The project's checks on the
+final netlists passed with the same lines as above, the flat timing passed in
+all six runs, and ``runs/signoff.csv`` came out unchanged. ``lock`` was not
+applicable in the clone, as before.
+
 What was not run
 ----------------
 
-* A single uninterrupted ``make -k -j3 signoff`` at commit 29770e2, as noted
-  above.
-* ``make signoff`` does not pass ``--release``, and the three ``--release``
-  runs were started by hand on the working checkout.
+* ``make signoff`` does not pass ``--release``, and the ``--release`` runs were
+  started by hand on the working checkout.
+* The long refresh run (``make check-refresh``) joined ``make signoff`` after
+  commit 080899f, so the uninterrupted run did not include it; CI runs it.

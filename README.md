@@ -8,10 +8,11 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
 <img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-m) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: signed off.** A release build from a clean clone with an empty
-build folder rebuilt every level with `make` (`runs/release.rst`) and ended in
-SIGNOFF PASS on the tile, the front end and the top, and the project's own
-checks and the flat timing pass on its final netlists. Its databases and
+**Status: signed off.** One uninterrupted `make -k -j3 signoff` in a fresh
+clone with an empty build folder (commit 080899f, 2 h 52 min,
+`runs/release.rst`, `runs/release_uninterrupted.txt`) rebuilt every level and
+ended in SIGNOFF PASS on the tile, the front end and the top, and the
+project's own checks and the flat timing pass on its final netlists. Its databases and
 netlists are byte for byte those of the sign-off runs tile-d, fe-e and top-m
 (`runs/elevation_accumulator_signoff.txt`, 29 checks pass at the top), and
 `signoff run --release` passes on all three levels. Flat timing across both
@@ -87,10 +88,6 @@ Open, with their figures in `signoff/pending` and `runs/`:
   (`runs/bench_tb_a.txt`). Refresh, which shows only after 256 frames, is
   checked by the long run `make check-refresh`, outside the sign-off bench's
   time budget.
-- The release build ran as a sequence of make invocations on one clone,
-  since the first `make -k -j3 signoff` stopped on two Makefile faults that
-  it found (fixed in commits 93205ee and 29770e2). One uninterrupted
-  `make -k -j3 signoff` at the fixed commit has not been run.
 - The locked limits plan twice the requirements' cell estimates for each
   level (`signoff/pending`, `lock_cells`); the lock is kept as given.
 
@@ -124,7 +121,7 @@ Icarus Verilog, KLayout, Python 3 and GNU make. Sign-off is the machine's
 | `bash .ci/run` | the test command: lock, design, testbench, coverage and mutants on every level, the tile's flow through global placement with its floorplan, MBIST, SLVT and scan checks, every check's bad input, the long refresh run, and `signoff --early` on every level |
 | `make place` | every level through global placement |
 | `make LEVEL-route`, `make LEVEL-final` | clock tree, routing, ECO on the routed database (where `flow/LEVEL/eco.tcl` exists: the front end and the top) and final database |
-| `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists, and the long refresh run; about four hours |
+| `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists, and the long refresh run; about three hours (2 h 52 min without the refresh run, commit 080899f) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
 | `make checks`, `make check-cases` | the project's own checks, and each seen to fail on its bad input |
 | `make check-refresh` | the bench's long refresh run (277 frames), which the sign-off bench's time budget leaves out |
