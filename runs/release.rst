@@ -114,6 +114,16 @@ final netlists passed with the same lines as above, the flat timing passed in
 all six runs, and ``runs/signoff.csv`` came out unchanged. ``lock`` was not
 applicable in the clone, as before.
 
+Release bars with the current bench
+-----------------------------------
+
+The bench gained the forwarding latency frames and the filled point FIFO
+after these runs (run tb-a, commit 820322a; its twelve sign-off runs are
+unchanged since commit ec8ba4f). ``signoff run --release`` on the working
+checkout's databases with that bench ended in SIGNOFF PASS on the tile (28
+passed), the front end (28 passed) and the top (30 passed, lock and record
+among them): ``signoff_release_bench_tb_a.txt``.
+
 What was not run
 ----------------
 

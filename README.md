@@ -15,7 +15,8 @@ ended in SIGNOFF PASS on the tile, the front end and the top, and the
 project's own checks and the flat timing pass on its final netlists. Its databases and
 netlists are byte for byte those of the sign-off runs tile-d, fe-e and top-m
 (`runs/elevation_accumulator_signoff.txt`, 29 checks pass at the top), and
-`signoff run --release` passes on all three levels. Flat timing across both
+`signoff run --release` passes on all three levels, also with the bench of
+run tb-a (`runs/signoff_release_bench_tb_a.txt`). Flat timing across both
 levels meets setup and hold in every mode. The RTL is frozen, with one later
 change (`doc/specification.rst`, RTL freeze). The figures below come from the
 runs recorded in `runs/` on the tree of the commit that last changed this
@@ -73,7 +74,11 @@ routing run of the release build.
 Open, with their figures in `signoff/pending` and `runs/`:
 
 - Hold at FF at the top is met by 1.1 ps only (sign-off and flat timing), on
-  a port register that the ECO moved to a later clock leaf.
+  a port register (`upd_data[39]`) that the ECO moved to a later clock leaf:
+  the ECO's hold repair, with its 10 ps margin, saw an estimated wire on that
+  clock pin, and the routed leaf is slower. A larger margin for moved
+  registers, or a hold pass on the routed parasitics, would need a new run of
+  the top's ECO and a new release build; neither has been run.
 - The ECO's own incremental global route, with the partitions open, can still
   lay guides over a partition's edge strip; the marker stage cleans up after
   it, and the ECO itself is unchanged.
