@@ -414,12 +414,45 @@ ran the marker stage and the final stage again on the same ECO database: the
 router again ended with no marker, and the final netlist and SPEF came out
 byte for byte the same (same MD5 sums), with the same final report.
 
+Trial top-n: hold margin for moved port registers (not adopted)
+---------------------------------------------------------------
+
+The ECO moves port registers to another clock leaf and then reads the
+routed SPEF, whose leaf nets do not hold the moved clock pins (OpenSTA warns
+``STA-1651 ... not connected to net clknet_leaf_23_core_clk_regs`` for each).
+Its hold repair therefore sees those registers' capture clock early, and
+``u_dispatch.upd_data[39]``, moved 38.1 um to ``clknet_leaf_4``, ended at
++1.1 ps at FF on the routed wires although the repair aimed at 10 ps.
+
+Run top-n, in the scratch clone of the uninterrupted release run (commit
+080899f with only ``flow/elevation_accumulator/eco.tcl`` changed, not
+committed), gave the moved registers' clock pins 15 ps more hold
+uncertainty (23 ps against the SDC's 8 ps) for the hold repair alone, and
+removed it afterwards::
+
+    set_clock_uncertainty -hold 23 $moved_pins
+    repair_timing -hold -hold_margin 10
+    unset_clock_uncertainty -hold $moved_pins
+
+The repair then started from -41.5 ps instead of -26.5 ps and inserted 8 hold
+buffers instead of 5. The ECO's detailed route ended with 5 markers, the
+marker stage with none, and ``make elevation_accumulator-final`` finished.
+``signoff run --only timing,routing`` on its final database passed all nine
+checks: setup +23.1 ps at SS (unchanged), hold +9.3 ps at FF (was +1.1 ps),
+still on ``upd_data[39]`` (now through its scan input), routing clean.
+
+DRC, LVS, the other sign-off checks, the project's checks and the flat timing
+were not run on top-n, so it is not signed off, and the change is not in the
+committed flow: adopting it means committing it, rebuilding the top's ECO,
+marker and final stages and signing off again, and a new release build,
+which this session had no time left for.
+
 What stays open
 ---------------
 
 * Hold at FF is met by 1.1 ps, on ``u_dispatch.upd_data[39]``, a port
   register that the ECO moved to a later clock leaf (sign-off and flat
-  timing).
+  timing). Trial top-n above raised it to +9.3 ps; it is not adopted yet.
 * The ECO's incremental global route still lays guides over the partitions'
   edge strips; the marker stage mends what the router then leaves, but the
   stage runs the detailed router over the whole die again (30 minutes).

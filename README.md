@@ -76,9 +76,11 @@ Open, with their figures in `signoff/pending` and `runs/`:
 - Hold at FF at the top is met by 1.1 ps only (sign-off and flat timing), on
   a port register (`upd_data[39]`) that the ECO moved to a later clock leaf:
   the ECO's hold repair, with its 10 ps margin, saw an estimated wire on that
-  clock pin, and the routed leaf is slower. A larger margin for moved
-  registers, or a hold pass on the routed parasitics, would need a new run of
-  the top's ECO and a new release build; neither has been run.
+  clock pin, and the routed leaf is slower. Trial run top-n, with 15 ps more
+  hold uncertainty on the moved registers' clock pins during the ECO's hold
+  repair, reached +9.3 ps at FF with setup unchanged and routing clean
+  (`runs/top_routing.rst`); DRC, LVS and the rest of sign-off were not run on
+  it, and adopting it needs a new top run and release build.
 - The ECO's own incremental global route, with the partitions open, can still
   lay guides over a partition's edge strip; the marker stage cleans up after
   it, and the ECO itself is unchanged.
