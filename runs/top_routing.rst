@@ -438,7 +438,7 @@ The repair then started from -41.5 ps instead of -26.5 ps and inserted 8 hold
 buffers instead of 5. The ECO's detailed route ended with 5 markers, the
 marker stage with none, and ``make elevation_accumulator-final`` finished.
 ``signoff run --only timing,routing`` on its final database passed all nine
-checks: setup +23.1 ps at SS (unchanged), hold +9.3 ps at FF (was +1.1 ps),
+checks (``trial_top_n.txt``): setup +23.1 ps at SS (unchanged), hold +9.3 ps at FF (was +1.1 ps),
 still on ``upd_data[39]`` (now through its scan input), routing clean.
 
 DRC, LVS, the other sign-off checks, the project's checks and the flat timing
