@@ -139,6 +139,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -to [al
   }
 }
 set moved 0
+set moved_pins {}
 foreach clock [all_clocks] {
   set period [get_property $clock period]
   set ports {}
@@ -151,7 +152,7 @@ foreach clock [all_clocks] {
     set net [$iterm getNet]
     dict lappend leaves [$net getName] $arrival
     if { [dict exists $port_registers [$inst getName]] } {
-      dict set ports [$inst getName] [list $iterm $arrival]
+      dict set ports [$inst getName] [list $iterm $arrival $pin]
     }
   }
   if { [dict size $ports] == 0 } { continue }
@@ -161,7 +162,7 @@ foreach clock [all_clocks] {
   utl::info FLW 53 [format "ECO: %d port registers of %s, mean clock arrival %.1f ps." \
     [dict size $ports] [get_name $clock] $mean]
   dict for {name entry} $ports {
-    lassign $entry iterm arrival
+    lassign $entry iterm arrival sta_pin
     if { abs($arrival - $mean) <= $port_move * $period } { continue }
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -189,6 +190,7 @@ foreach clock [all_clocks] {
     $iterm disconnect
     $iterm connect $best
     incr moved
+    lappend moved_pins $sta_pin
     utl::info FLW 55 [format "ECO: port register %s moved from %s (%.1f ps) to %s (%.1f ps, %.1f um)." \
       $name $old $arrival [$best getName] $best_arrival $best_distance]
   }
@@ -221,7 +223,19 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 30
+# A moved port register's new clock wire is not in the SPEF (STA-1651), so
+# its capture clock is seen early here and the hold repair under-pads its
+# inputs: run top-m signed off hold at FF with +1.1 ps on such a path. The
+# hold repair sees 15 ps more hold uncertainty on those clock pins (23 ps
+# against the limits' 8 ps); the setup side keeps the limits' figure. In the
+# trial run top-n this gave +9.3 ps hold at FF with setup unchanged.
+if { [llength $moved_pins] > 0 } {
+  set_clock_uncertainty -hold 23 $moved_pins
+}
 repair_timing -hold -hold_margin 10
+if { [llength $moved_pins] > 0 } {
+  unset_clock_uncertainty -hold $moved_pins
+}
 report_check_types -max_slew -violators
 
 # PLACEMENT
