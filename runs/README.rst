@@ -53,14 +53,18 @@ fe-e-eco4   front_end final        11.8      0         33.5      9.6            
 Top
 ---
 
-The top's runs up to top-h stopped at global route, and runs top-i to top-m
+The top's runs up to top-h stopped at global route, and runs top-i to top-n
 went to GDS (``top_routing.rst``). Run top-l is top-k's routed database taken
 through the revised ECO and the marker stage that follows it; its final row is
 the flow's report after both (the marker stage left 4 of the ECO's 5 markers).
 Run top-m takes top-l's ECO database unchanged through the fifth version of
 the marker stage, which gives the marker nets guides of their own; its router
-ended with no marker, and it signs off (SIGNOFF PASS). ``make handoff`` then
-wrote the hand-off views of tile-d, fe-e and top-m (GDS, LEF, Liberty for
+ended with no marker, and it signs off (SIGNOFF PASS). Run top-n takes
+top-m's routed database through the ECO with 15 ps more hold uncertainty on
+the moved port registers' clock pins (commit d4ae105), then the same marker
+and final stages; it signs off too, with hold at FF +9.3 ps against top-m's
++1.1 ps, and is the top's sign-off run since. ``make handoff`` then
+wrote the hand-off views of tile-d, fe-e and top-n (GDS, LEF, Liberty for
 three corners, netlist, SPEF and the SDC of every mode) to ``build/handoff``. From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
@@ -105,6 +109,9 @@ top-k       routed                                                   2 markers (
 top-k       ECO, final       10.5      0         48.0      15.4      1 marker (32nd)
 top-l       ECO, final       24.5      0         48.6      1.1       5 markers (32nd)
 top-m       marker stage 5,  25.0      0         48.6      1.1       0 markers (5th)
+            final
+top-n       ECO                                                      5 markers (32nd)
+top-n       marker stage 5,  25.1      0         48.5      9.3       0 markers (5th)
             final
 =========== ================ ========= ========= ========= ========= ==================
 
@@ -163,7 +170,8 @@ Records
 * partition_routing.rst: global and detailed routing, the final databases and
   their sign-off.
 * top_routing.rst: the top's outline fix, its global routes, the ECO and marker
-  stages, and the SIGNOFF PASS of run top-m.
+  stages, the SIGNOFF PASS of run top-m, and run top-n, whose ECO adds hold
+  margin on the moved port registers and which signs off too.
 * front_end_eco.rst: the front end's sign-off misses and the ECO that
   answers them.
 * release.rst: the build from a clean clone, the two Makefile faults that

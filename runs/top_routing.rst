@@ -4,7 +4,9 @@ Routing the top
 The top was judged at global route in runs top-a to top-h, each placed from a
 changed floorplan or flow, and run top-i was routed to GDS and signed off for
 a first figure on every check. Runs top-j to top-m closed its misses one by
-one, and run top-m signs off (SIGNOFF PASS).
+one, and run top-m signs off (SIGNOFF PASS). Run top-n adds hold margin on the
+ECO's moved port registers and signs off too; it is the top's sign-off run
+since.
 
 Run top-a: no spine over tile 2
 -------------------------------
@@ -399,60 +401,74 @@ pass took 15.5 minutes and left 65 markers, and its 5th pass left none
 setup +25.0 ps at SS and hold +1.1 ps at FF, and a static drop of 0.87% (VDD)
 and 0.89% (VSS).
 
-The whole sign-off run on top-m (``elevation_accumulator_signoff.txt``,
-recorded) ends in SIGNOFF PASS with 29 checks passed: routing (no short, open
+The whole sign-off run on top-m (``elevation_accumulator_signoff.txt`` up to
+commit 27b8fac, recorded) ended in SIGNOFF PASS with 29 checks passed: routing (no short, open
 or rule violation), LVS (no short or open among 13,669 nets) and DRC (258
 rules, no marker) among them, setup +23.1 ps at SS and hold +1.1 ps at FF,
 slew at most 272 ps at SS, port skew 43.6 ps against 47.15 ps and a static
 drop of 0.98% (VDD) and 1.09% (VSS) against 2%. The flat timing
-(``flat_timing.txt``) meets setup (+4.2 ps) and hold (+1.1 ps) in every mode,
-and the project's checks on the final netlists all pass
-(``elevation_accumulator_final_checks.txt``).
+(``flat_timing.txt`` up to commit 27b8fac) met setup (+4.2 ps) and hold
+(+1.1 ps) in every mode, and the project's checks on the final netlists all
+passed. Run top-n below replaced these three records.
 
 After the stage's header comment was shortened, ``make elevation_accumulator-final``
 ran the marker stage and the final stage again on the same ECO database: the
 router again ended with no marker, and the final netlist and SPEF came out
 byte for byte the same (same MD5 sums), with the same final report.
 
-Trial top-n: hold margin for moved port registers (not adopted)
----------------------------------------------------------------
+Run top-n: hold margin for moved port registers
+-----------------------------------------------
 
 The ECO moves port registers to another clock leaf and then reads the
 routed SPEF, whose leaf nets do not hold the moved clock pins (OpenSTA warns
 ``STA-1651 ... not connected to net clknet_leaf_23_core_clk_regs`` for each).
 Its hold repair therefore sees those registers' capture clock early, and
 ``u_dispatch.upd_data[39]``, moved 38.1 um to ``clknet_leaf_4``, ended at
-+1.1 ps at FF on the routed wires although the repair aimed at 10 ps.
++1.1 ps at FF on the routed wires in top-m although the repair aimed at
+10 ps.
 
-Run top-n, in the scratch clone of the uninterrupted release run (commit
-080899f with only ``flow/elevation_accumulator/eco.tcl`` changed, not
-committed), gave the moved registers' clock pins 15 ps more hold
-uncertainty (23 ps against the SDC's 8 ps) for the hold repair alone, and
-removed it afterwards::
+A trial in the scratch clone of the uninterrupted release run (commit
+080899f with only ``flow/elevation_accumulator/eco.tcl`` changed) gave the
+moved registers' clock pins 15 ps more hold uncertainty (23 ps against the
+SDC's 8 ps) for the hold repair alone, and removed it afterwards::
 
     set_clock_uncertainty -hold 23 $moved_pins
     repair_timing -hold -hold_margin 10
     unset_clock_uncertainty -hold $moved_pins
 
-The repair then started from -41.5 ps instead of -26.5 ps and inserted 8 hold
-buffers instead of 5. The ECO's detailed route ended with 5 markers, the
-marker stage with none, and ``make elevation_accumulator-final`` finished.
-``signoff run --only timing,routing`` on its final database passed all nine
-checks (``trial_top_n.txt``): setup +23.1 ps at SS (unchanged), hold +9.3 ps at FF (was +1.1 ps),
-still on ``upd_data[39]`` (now through its scan input), routing clean.
+``signoff run --only timing,routing`` on that trial's final database passed
+all nine checks (``trial_top_n.txt``) with hold +9.3 ps at FF. The change
+went into the flow at commit d4ae105, and run top-n is ``make
+elevation_accumulator-final`` in the working checkout on top-m's routed
+database: ECO, marker stage and final stage again.
 
-DRC, LVS, the other sign-off checks, the project's checks and the flat timing
-were not run on top-n, so it is not signed off, and the change is not in the
-committed flow: adopting it means committing it, rebuilding the top's ECO,
-marker and final stages and signing off again, and a new release build,
-which this session had no time left for.
+* ECO: the hold repair started from -41.5 ps instead of -26.5 ps and inserted
+  8 hold buffers instead of 5 (129,135 cells in all, 3 more than top-m). The
+  ECO's detailed route ended with 5 markers after its 32nd iteration, and
+  the marker stage with none after its 5th (27.5 minutes at 8 threads).
+* The final netlist has the same MD5 sum as the trial's; the flow's final
+  report gives setup +25.1 ps at SS and hold +9.3 ps at FF.
+* ``make -k -j2 signoff-elevation_accumulator final-checks``: SIGNOFF PASS,
+  29 checks passed (``elevation_accumulator_signoff.txt``, recorded into
+  ``signoff.csv``): setup +23.1 ps at SS and hold +9.3 ps at FF in every mode,
+  slew at most 272 ps at SS, port skew 43.5 ps against 47.15 ps (core
+  clock), a static drop of 0.98% (VDD) and 1.09% (VSS), routing, LVS (no
+  short or open among 13,672 nets) and DRC (258 rules, no marker on the 250
+  windows drawn). The project's checks pass on its final netlists
+  (``elevation_accumulator_final_checks.txt``).
+* ``make signoff-flat-timing`` (``flat_timing.txt``) meets setup and hold in
+  all six runs: setup +4.1 ps at SS (the same path from the front end's point
+  FIFO as before), hold +6.6 ps at FF, now inside tile 2 (a bank's write
+  enable, the tile's own worst hold path) instead of on ``upd_data[39]``.
 
 What stays open
 ---------------
 
-* Hold at FF is met by 1.1 ps, on ``u_dispatch.upd_data[39]``, a port
-  register that the ECO moved to a later clock leaf (sign-off and flat
-  timing). Trial top-n above raised it to +9.3 ps; it is not adopted yet.
 * The ECO's incremental global route still lays guides over the partitions'
   edge strips; the marker stage mends what the router then leaves, but the
-  stage runs the detailed router over the whole die again (30 minutes).
+  stage runs the detailed router over the whole die again (27 to 30 minutes).
+* The ECO's hold margin for the moved registers is a fixed 15 ps, taken from
+  the one miss seen in top-m, not derived from each moved clock wire; a
+  register moved farther than 38 um could need more. The clean fix, a
+  parasitic estimate of the moved clock pins' new wires before the repair, is
+  not built.

@@ -6,41 +6,43 @@ two wheel tracks to the suspension controller. It is an ASAP7 block at 943 ps
 (1.06 GHz) at SS: a top level with one front-end partition and four copies of a
 grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
-<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-m) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
+<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-n) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: signed off.** One uninterrupted `make -k -j3 signoff` in a fresh
-clone with an empty build folder (commit 080899f, 2 h 52 min,
-`runs/release.rst`, `runs/release_uninterrupted.txt`) rebuilt every level and
-ended in SIGNOFF PASS on the tile, the front end and the top, and the
-project's own checks and the flat timing pass on its final netlists. Its databases and
-netlists are byte for byte those of the sign-off runs tile-d, fe-e and top-m
-(`runs/elevation_accumulator_signoff.txt`, 29 checks pass at the top), and
-`signoff run --release` passes on all three levels, also with the bench of
-run tb-a (`runs/signoff_release_bench_tb_a.txt`). Flat timing across both
-levels meets setup and hold in every mode. The RTL is frozen, with one later
-change (`doc/specification.rst`, RTL freeze). The figures below come from the
-runs recorded in `runs/` on the tree of the commit that last changed this
-file.
+**Status: signed off.** The tile (run tile-d), the front end (run fe-e) and
+the top (run top-n, commit d4ae105) end in SIGNOFF PASS
+(`runs/elevation_accumulator_signoff.txt`, 29 checks pass at the top), the
+project's own checks and the flat timing pass on their final netlists, and
+flat timing across both levels meets setup and hold in every mode. Run top-n
+takes the top's routed database through an ECO with more hold margin on the
+port registers that it moves, which raised the top's hold at FF from +1.1 ps
+(run top-m) to +9.3 ps (`runs/top_routing.rst`). One uninterrupted
+`make -k -j3 signoff` in a fresh clone with an empty build folder (commit
+080899f, 2 h 52 min, `runs/release.rst`) reproduced the earlier sign-off
+runs tile-d, fe-e and top-m byte for byte; a second one at commit d4ae105,
+for top-n, is in `runs/release.rst` when it has finished. The RTL is frozen,
+with one later change (`doc/specification.rst`, RTL freeze). The figures
+below come from the runs recorded in `runs/` on the tree of the commit that
+last changed this file.
 
 ## Targets
 
 | Target | Specification | Measured | Where it comes from |
 |---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +23.1 ps | sign-off runs tile-d, fe-e, top-m |
-| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +1.1 ps | as above |
+| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +23.1 ps | sign-off runs tile-d, fe-e, top-n |
+| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +9.3 ps | as above |
 | Slew at every pin | at most 320 ps | met on every level; top worst 272 ps at SS | as above |
-| Flat timing across both levels | met | met: setup +4.2 ps at SS, hold +1.1 ps at FF | `runs/flat_timing.txt` (run top-m) |
+| Flat timing across both levels | met | met: setup +4.1 ps at SS, hold +6.6 ps at FF | `runs/flat_timing.txt` (run top-n) |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
 | MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on all final netlists | `runs/elevation_accumulator_final_checks.txt` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,128 after routing (129,132 in all) | SLVT check on the final netlists |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,131 after routing (129,135 in all) | SLVT check on the final netlists |
 | Utilization per partition | 53% | tile 53%, front end 54% after routing | flow's final reports |
 | SLVT share | at most 32% | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/elevation_accumulator_final_checks.txt` |
 | Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
 | One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
 | Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
-| Port clock skew at the top | at most 5% of the period (47.15 ps) | 43.6 ps at SS (core clock) | sign-off run top-m |
+| Port clock skew at the top | at most 5% of the period (47.15 ps) | 43.5 ps at SS (core clock) | sign-off run top-n |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,669 nets) | sign-off runs tile-d, fe-e, top-m |
+| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,672 nets) | sign-off runs tile-d, fe-e, top-n |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates.
@@ -73,17 +75,14 @@ routing run of the release build.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
-- Hold at FF at the top is met by 1.1 ps only (sign-off and flat timing), on
-  a port register (`upd_data[39]`) that the ECO moved to a later clock leaf:
-  the ECO's hold repair, with its 10 ps margin, saw an estimated wire on that
-  clock pin, and the routed leaf is slower. Trial run top-n, with 15 ps more
-  hold uncertainty on the moved registers' clock pins during the ECO's hold
-  repair, reached +9.3 ps at FF with setup unchanged and routing clean
-  (`runs/top_routing.rst`); DRC, LVS and the rest of sign-off were not run on
-  it, and adopting it needs a new top run and release build.
+- Hold at FF at the top is met by 9.3 ps since run top-n, whose ECO gives
+  the moved port registers' clock pins 15 ps more hold uncertainty during
+  its hold repair, since the SPEF that the ECO reads lacks their new clock
+  wires. That margin is a fixed figure taken from the one miss seen (+1.1 ps
+  in run top-m), not derived from each moved wire (`runs/top_routing.rst`).
 - The ECO's own incremental global route, with the partitions open, can still
   lay guides over a partition's edge strip; the marker stage cleans up after
-  it, and the ECO itself is unchanged.
+  it, and the ECO's routing steps are unchanged.
 - Mutant survivors: the top's 12 and 106, the front end's 16, 30, 94, 101
   and 106 and the tile's 12, 16, 25, 29, 93, 103, 108 and 112 are listed with
   their reasons in `doc/verification.rst` (Front-end mutants, Tile mutants,
