@@ -124,6 +124,16 @@ checkout's databases with that bench ended in SIGNOFF PASS on the tile (28
 passed), the front end (28 passed) and the top (30 passed, lock and record
 among them): ``signoff_release_bench_tb_a.txt``.
 
+Release bars on run top-n
+-------------------------
+
+Run top-n replaced top-m as the top's sign-off run (``top_routing.rst``).
+``signoff run signoff/elevation_accumulator.toml --release`` on its database
+in the working checkout, with the bench of run tb-a, ended in SIGNOFF PASS
+with 30 checks passed, lock and record among them
+(``signoff_release_top_n.txt``). The partitions did not change, so their
+``--release`` runs above stand.
+
 What was not run
 ----------------
 
