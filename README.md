@@ -71,7 +71,9 @@ the previous arrangement without coverage at commit d88d773. At commit
 57e4c8f, after the Makefile fixes of the release build, it passed the same 14
 steps in 1,092 s. At commit ec8ba4f, with the long refresh run as a fifteenth
 step and the bench of run tb-a, it passed 15 steps in 1,072 s, beside a
-routing run of the release build.
+routing run of the release build. At commit d966b4d (the ECO of run top-n,
+which CI does not run), it passed the same 15 steps in 1,435 s, beside the
+second release build's top stages and a `--release` sign-off run.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
