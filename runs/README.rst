@@ -146,7 +146,9 @@ signed off all three (``release.rst``), first in steps and then in one
 uninterrupted ``make -k -j3 signoff`` at commit 080899f (2 h 52 min,
 ``release_uninterrupted.txt``). Every database, from placement to the final
 netlist, is byte for byte that of tile-d, fe-e and top-m in both, so their
-rows above stand for them too.
+rows above stand for them too. A third clone at commit d4ae105 did the same
+for tile-d, fe-e and top-n in one uninterrupted run (3 h 52 min beside other
+runs, ``release_uninterrupted_d4ae105.txt``).
 
 Bench run tb-a
 --------------

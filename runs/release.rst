@@ -134,10 +134,42 @@ with 30 checks passed, lock and record among them
 (``signoff_release_top_n.txt``). The partitions did not change, so their
 ``--release`` runs above stand.
 
+Uninterrupted run: commit d4ae105
+---------------------------------
+
+After the ECO change of run top-n (commit d4ae105), a third fresh clone at
+that commit, with an empty build folder, ran one ``make -k -j3 signoff``
+from start to end: 13,942 s (3 h 52 min, 12:50 to 16:42 on 2026-12-25), exit
+code 0 (``release_uninterrupted_d4ae105.txt``). It ran beside the working
+checkout's run top-n (ECO, marker and final stages, whole sign-off at 8 jobs,
+``--release`` sign-off at 8 jobs) and one CI run, on 15 cores, which is why
+it took an hour longer than the run at 080899f.
+
+============ ============================= ========================================
+Level        Final database (wall clock)   signoff
+============ ============================= ========================================
+grid_tile    30 min                        PASS, 26 passed
+front_end    66 min                        PASS, 26 passed
+top          135 min after its synthesis   PASS, 28 passed
+============ ============================= ========================================
+
+Every placed, clock tree, global route, routed, ECO and marker stage database
+and every final netlist has the same MD5 sum as the working checkout's (runs
+tile-d, fe-e and top-n); the synthesized netlists differ only in their source
+attributes, the SPEF files only in their ``*DATE`` line, and KLayout's layout
+comparison finds the three GDS files identical. The flat timing summary is
+the same as ``flat_timing.txt`` (setup +4.1 ps at SS, hold +6.6 ps at FF),
+the project's checks pass with the lines of
+``elevation_accumulator_final_checks.txt``, the long refresh run (now part of
+``make signoff``) passed, and the clone's ``runs/signoff.csv`` came out the
+same as the committed one. ``lock`` was not applicable in the clone, as
+before; the working checkout's ``--release`` run on top-n passed it.
+
 What was not run
 ----------------
 
 * ``make signoff`` does not pass ``--release``, and the ``--release`` runs were
   started by hand on the working checkout.
 * The long refresh run (``make check-refresh``) joined ``make signoff`` after
-  commit 080899f, so the uninterrupted run did not include it; CI runs it.
+  commit 080899f, so the uninterrupted run at 080899f did not include it;
+  the one at d4ae105 did, and CI runs it.

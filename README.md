@@ -17,9 +17,13 @@ takes the top's routed database through an ECO with more hold margin on the
 port registers that it moves, which raised the top's hold at FF from +1.1 ps
 (run top-m) to +9.3 ps (`runs/top_routing.rst`). One uninterrupted
 `make -k -j3 signoff` in a fresh clone with an empty build folder (commit
-080899f, 2 h 52 min, `runs/release.rst`) reproduced the earlier sign-off
-runs tile-d, fe-e and top-m byte for byte; a second one at commit d4ae105,
-for top-n, is in `runs/release.rst` when it has finished. The RTL is frozen,
+d4ae105, 3 h 52 min beside other runs, `runs/release.rst`,
+`runs/release_uninterrupted_d4ae105.txt`) rebuilt every level, ended in
+SIGNOFF PASS on all three with the project's checks, the flat timing and the
+long refresh run passing, and gave every database and netlist of tile-d, fe-e
+and top-n byte for byte. `signoff run --release` passes on all three levels
+with the bench of run tb-a (`runs/signoff_release_bench_tb_a.txt` for the
+partitions, `runs/signoff_release_top_n.txt` for the top). The RTL is frozen,
 with one later change (`doc/specification.rst`, RTL freeze). The figures
 below come from the runs recorded in `runs/` on the tree of the commit that
 last changed this file.
