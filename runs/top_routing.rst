@@ -344,16 +344,16 @@ the spine the detailed router finds no free M7 track outside the tile near
 enough; a cure would change the nets' ends (the repair buffers' places) or
 the M7 tracks along the tiles' edges, which needs the ECO to run again.
 
-The whole sign-off run on top-l with the third version
-(``elevation_accumulator_signoff.txt``, recorded) passes 27 checks: setup
+The whole sign-off run on top-l with the third version (recorded; its lines
+were then in ``elevation_accumulator_signoff.txt``, which now holds run
+top-n's) passed 27 checks: setup
 (+23.1 ps at SS) and hold (+1.1 ps at FF) in every mode and corner, slew (worst
 272 ps at SS against 320 ps), port skew (43.6 ps against 47.15 ps), IR drop,
 crossings, bench, coverage, mutants, gate-level simulation and equivalence
 among them. Routing and LVS stay open on the 4 markers and the one short;
 DRC fails on the same M6 shapes (``M6 may not bend``). The flat timing
-(``flat_timing.txt``) meets setup (+4.1 ps) and hold (+1.1 ps) in every mode,
-and the project's checks on the final netlists all pass
-(``elevation_accumulator_final_checks.txt``).
+(then in ``flat_timing.txt``) met setup (+4.1 ps) and hold (+1.1 ps) in every mode,
+and the project's checks on the final netlists all passed.
 
 Run top-m: guides of their own for the marker nets
 --------------------------------------------------
