@@ -86,6 +86,10 @@ Open, with their figures in `signoff/pending` and `runs/`:
   its hold repair, since the SPEF that the ECO reads lacks their new clock
   wires. That margin is a fixed figure taken from the one miss seen (+1.1 ps
   in run top-m), not derived from each moved wire (`runs/top_routing.rst`).
+- Flat timing meets setup at SS by 4.1 ps only, on a path from the front
+  end's point FIFO through the top to the core control's `cfg_cy` register
+  (`runs/flat_timing.txt`); the top's own sign-off, which times the
+  partitions by their views, gives +23.1 ps.
 - The ECO's own incremental global route, with the partitions open, can still
   lay guides over a partition's edge strip; the marker stage cleans up after
   it, and the ECO's routing steps are unchanged.
