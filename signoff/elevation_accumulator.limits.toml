@@ -74,3 +74,8 @@ min = 0.7
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# Outline fixed at RTL freeze: 426.384 x 282.420 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 120420
