@@ -221,3 +221,4 @@ include scripts/checks.mk
 include scripts/gatesim.mk
 include scripts/flat_timing.mk
 include scripts/bench.mk
+include scripts/handoff.mk
