@@ -6,13 +6,15 @@
 TOP_RUN       ?= top-n
 FRONT_END_RUN ?= fe-e
 TILE_RUN      ?= tile-d
+HANDOFF_PYTHON ?= python3
 
 HANDOFF_TOP_ODB       ?= $(CURDIR)/build/elevation_accumulator/final.odb
 HANDOFF_FRONT_END_ODB ?= $(CURDIR)/build/front_end/final.odb
 HANDOFF_GRID_TILE_ODB ?= $(CURDIR)/build/grid_tile/final.odb
 handoff_runs = --top-run $(TOP_RUN) --front-end-run $(FRONT_END_RUN) --tile-run $(TILE_RUN)
 
-.PHONY: mbist-map
+.PHONY: handoff-docs mbist-map budget-slack
+handoff-docs: mbist-map budget-slack
 
 # MBIST MAP
 # Fail bits and registers come from the RTL of this checkout, positions from
@@ -22,3 +24,45 @@ mbist-map:
 	openroad -python -no_splash $(CURDIR)/scripts/mbist_map.py --rtl $(CURDIR)/rtl \
 	  --top $(HANDOFF_TOP_ODB) --partition $(HANDOFF_FRONT_END_ODB) --partition $(HANDOFF_GRID_TILE_ODB) \
 	  $(handoff_runs) --out $(MBIST_MAP_OUT)
+
+# PORT GROUP SLACK IN FLAT TIMING
+# The flat timing's inputs, with the worst setup and hold slack through each
+# partition port group, per mode and corner.
+BUDGET_WORK    ?= $(CURDIR)/build/budget_slack
+BUDGET_JOBS    ?= 3
+BUDGET_MODES   ?= func mbist shift
+BUDGET_CORNERS ?= slow fast
+BUDGET_OUT     ?= $(CURDIR)/doc/budgets.rst
+budget_runs = $(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),budget-slack-$(mode)-$(corner)))
+.PHONY: $(budget_runs)
+
+define budget_slack_run
+budget-slack-$(1)-$(2):
+	@mkdir -p $(BUDGET_WORK)
+	FLAT_DESIGN=elevation_accumulator FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+	FLAT_PARTITION_NETLISTS="$(abspath $(FLAT_FRONT_END_NETLIST) $(FLAT_GRID_TILE_NETLIST))" \
+	FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+	FLAT_INSTANCE_SPEFS="u_front_end=$(abspath $(FLAT_FRONT_END_SPEF)) u_tile0=$(abspath $(FLAT_TILE0_SPEF)) \
+	  u_tile1=$(abspath $(FLAT_TILE1_SPEF)) u_tile2=$(abspath $(FLAT_TILE2_SPEF)) u_tile3=$(abspath $(FLAT_TILE3_SPEF))" \
+	FLAT_CELL_LIBERTY="$$(call flat_orfs_value,elevation_accumulator,$(flat_liberty_$(2)))" \
+	FLAT_MACRO_LIBERTY="$$(foreach level,elevation_accumulator front_end grid_tile,$$(call flat_orfs_value,$$(level),ADDITIONAL_LIBS))" \
+	FLAT_SDC=$(CURDIR)/constraints/elevation_accumulator_$(1).sdc BUDGET_CONSTRAINTS=$(CURDIR)/constraints \
+	BUDGET_ROWS=$(BUDGET_WORK)/$(1)_$(2).tsv \
+	  sta -no_splash -exit $(CURDIR)/scripts/budget_slack.tcl > $(BUDGET_WORK)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(BUDGET_WORK)/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(BUDGET_MODES),$(foreach corner,$(BUDGET_CORNERS),\
+  $(eval $(call budget_slack_run,$(mode),$(corner)))))
+
+# The Makefile keeps command-line variables from sub-makes, so the inputs are
+# passed on by name.
+budget_inputs = FLAT_TOP_NETLIST FLAT_FRONT_END_NETLIST FLAT_GRID_TILE_NETLIST FLAT_TOP_SPEF FLAT_FRONT_END_SPEF \
+  FLAT_TILE0_SPEF FLAT_TILE1_SPEF FLAT_TILE2_SPEF FLAT_TILE3_SPEF
+budget-slack:
+	rm -f $(BUDGET_WORK)/*.tsv
+	$(MAKE) --no-print-directory -k -j $(BUDGET_JOBS) $(budget_runs) BUDGET_WORK=$(BUDGET_WORK) \
+	  $(foreach input,$(budget_inputs),$(input)=$($(input)))
+	$(HANDOFF_PYTHON) $(CURDIR)/scripts/budget_table.py $(BUDGET_WORK)/*.tsv \
+	  --modes $(BUDGET_MODES) --corners $(BUDGET_CORNERS) $(handoff_runs) \
+	  --out $(BUDGET_OUT) --summary $(BUDGET_WORK)/summary.txt
