@@ -13,8 +13,8 @@ HANDOFF_FRONT_END_ODB ?= $(CURDIR)/build/front_end/final.odb
 HANDOFF_GRID_TILE_ODB ?= $(CURDIR)/build/grid_tile/final.odb
 handoff_runs = --top-run $(TOP_RUN) --front-end-run $(FRONT_END_RUN) --tile-run $(TILE_RUN)
 
-.PHONY: handoff-docs mbist-map budget-slack
-handoff-docs: mbist-map budget-slack
+.PHONY: handoff-docs mbist-map pin-table budget-slack
+handoff-docs: mbist-map pin-table budget-slack
 
 # MBIST MAP
 # Fail bits and registers come from the RTL of this checkout, positions from
@@ -24,6 +24,17 @@ mbist-map:
 	openroad -python -no_splash $(CURDIR)/scripts/mbist_map.py --rtl $(CURDIR)/rtl \
 	  --top $(HANDOFF_TOP_ODB) --partition $(HANDOFF_FRONT_END_ODB) --partition $(HANDOFF_GRID_TILE_ODB) \
 	  $(handoff_runs) --out $(MBIST_MAP_OUT)
+
+# PIN, BUMP AND CHAIN TABLES
+# The bump feed points must match the sign-off configuration's power sources,
+# and the chain lists are those that placement wrote for the final databases.
+PIN_TABLE_OUT ?= $(CURDIR)/doc/integration_pins.rst
+pin-table:
+	openroad -python -no_splash $(CURDIR)/scripts/pin_table.py --top $(HANDOFF_TOP_ODB) --top-run $(TOP_RUN) \
+	  --config $(CURDIR)/signoff/elevation_accumulator.toml \
+	  --chains elevation_accumulator=$(TOP_RUN)=$(CURDIR)/build/elevation_accumulator/scan_chains.txt \
+	  --chains front_end=$(FRONT_END_RUN)=$(CURDIR)/build/front_end/scan_chains.txt \
+	  --chains grid_tile=$(TILE_RUN)=$(CURDIR)/build/grid_tile/scan_chains.txt --out $(PIN_TABLE_OUT)
 
 # PORT GROUP SLACK IN FLAT TIMING
 # The flat timing's inputs, with the worst setup and hold slack through each

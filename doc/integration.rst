@@ -1,0 +1,307 @@
+Integration notes
+=================
+
+The accumulator is delivered as one hard block, ``elevation_accumulator``, with
+its two partitions (``front_end`` and four copies of ``grid_tile``) already
+placed inside it. ``make handoff`` writes the views of every level into
+``build/handoff``: GDS, LEF, Liberty at the slow, typical and fast corners, the
+netlist, SPEF, and the SDC of each mode (``func``, ``mbist``, ``shift``). What
+the ports and registers do is given in Interface and behaviour, and the
+structure, clocks and floorplan in the specification (Wheel-track elevation
+accumulator). These notes give what the chip needs on top of them.
+
+The figures come from the final databases of run top-n (top), run fe-e (front
+end) and run tile-d (tile), and from the sign-off reports of the same runs.
+The pin, bump and chain tables at the end are generated from those databases
+(see `Generated tables`_), and the per-macro MBIST map is a generated document
+of its own (Per-macro MBIST map).
+
+Outline and notch
+-----------------
+
+The block is an L inside a 426.384 x 282.420 um box. The north-east notch,
+from x = 255.852 um and y = 155.520 um to the box's corner (170.532 x
+126.900 um), is left for the lockstep safety processor (specification,
+Outline).
+
+* The block draws nothing in the notch. In run top-n's final database the
+  notch holds no cell, row, wire or strap, and the database reserves it on
+  every layer from the wells to Pad.
+* No pin lies on a notch edge. Signal pins lie on the west and south edges
+  only, and the supply pins are the M9 straps over the L.
+* The block's own bumps stand only over the L (`Supply`_). Bumps in the notch
+  belong to the chip.
+* Every edge of the block, the notch edges included, keeps 1.08 um between the
+  die edge and the block's core rows.
+* The chip must not route or place over the L. The block routes signals on M1
+  to M7 and carries its power on M7 to M9 over the whole L.
+
+Note that the LEF view does not show the notch. It gives the 426.384 x
+282.420 um box with obstructions on every layer from the wells to Pad over the
+whole box, the notch included. To use the notch, the chip must cut the
+obstructions back to the L, that is, remove the box from (255.852, 155.520) to
+(426.384, 282.420) from each of them.
+
+Pins
+----
+
+The disparity stream enters on the west edge, on M6, beside the front end. The
+profile stream, AHB-Lite, clocks, resets and test pins leave on the south edge,
+on M7. The generated tables list each bus with its span along the edge and
+every pin with its centre and size (`Generated tables`_).
+
+Supply
+------
+
+The block is fed from flip-chip bumps on a checkerboard over the L: a 16 um
+pad every 43.2 um in x and y for each rail (specification, Supply bumps). A pad
+joins every M9 strap of its net that runs under it. The M9 straps are 2 um
+wide and alternate between VDD and VSS every 3.6 um, and they are the block's
+supply pins. The chip must place a bump of the right rail at every pad
+position of the generated table. The sign-off IR analysis feeds the straps at
+the points that those pads cover, and the script that writes the table stops
+if its count of those points differs from the sign-off configuration's.
+
+The specification allows a static drop of 3% per rail in all, and gives 1% to
+each partition (from its M6 pins down) and 2% to the top (from the bumps to the
+partition pins). The analysis starts from ideal supplies at the bumps, so the
+whole 3% is spent inside the block, and the chip's share above the block
+(package, bumps and the chip's own grid) is zero within this limit. The drops
+measured at sign-off are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - VDD
+     - VSS
+     - Limit
+   * - top (bumps to partition pins)
+     - top-n
+     - 0.98%
+     - 1.09%
+     - 2%
+   * - ``front_end``
+     - fe-e
+     - 0.61%
+     - 0.61%
+     - 1%
+   * - ``grid_tile``
+     - tile-d
+     - 0.25%
+     - 0.19%
+     - 1%
+
+The worst sum, on VSS through the front end, is 1.70%, so 1.3 points of the 3%
+are unused. The chip can spend them only if the specification's split is
+changed to give it a share. These drops rest on assumed macro power (`Figures
+that are estimates`_).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Notes
+   * - ``core_clk``
+     - 943 ps (1.06 GHz), 10 ns in shift
+     - every core flop and all 35 macros
+   * - ``fabric_clk``
+     - 2.5 ns, asynchronous to ``core_clk``, 10 ns in shift
+     - the AHB-Lite slave and its registers
+
+The uncertainties are those of the specification (Clocks, resets and modes).
+The block contains no clock gate and no divider, so each port feeds its own
+tree. Every port budget below counts from the mean clock arrival at the
+block's own registers, so the chip must count the block's insertion delay into
+its side of each path.
+
+The insertion delay and the skew at the ports are not given here yet. They
+will be recorded in ``runs/clock_insertion.txt``, written by a script of their
+own, and this section will then name that record's run.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low, and each meets a two-flop
+synchronizer in its own domain (Interface and behaviour, Clocks and resets).
+Both clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum length
+     - At the specified periods
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles and 4 ``fabric_clk`` cycles
+     - 15.1 ns (the core cycles)
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles and 8 ``core_clk`` cycles
+     - 10.0 ns (the fabric cycles)
+
+No order between the two resets is required. Either can be asserted alone, at
+any time, or both together. Interface and behaviour gives the outcome of each
+reset alone, and after both together the core holds the registers' reset
+values, which the testbench's ``reset_both`` run checks. After
+``core_rst_n`` is released the core zeroes every macro, fills the seed table
+and takes a configuration transfer before ``STATUS.CORE_READY`` is set, and
+``disp_tready`` stays low until then. Each reset pin is timed by a maximum
+delay to its synchronizer (one core period, 943 ps, and 5 ns in shift) and has
+no hold check. In ``scan_mode`` the synchronizers are bypassed and the pins
+drive the reset nets directly.
+
+Port budgets
+------------
+
+The chip's paths to and from the block's pins must meet these delays (the
+top's SDC of each mode). An input delay is the part of the period that the
+chip may use before the block's pin, and an output delay the part that it must
+have after the pin, both counted from the mean clock arrival at the block's
+registers. The minimum of 0 means that the chip's path must not be faster than
+that clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max / min
+     - Modes
+   * - ``disp_tvalid``, ``disp_tdata``, ``disp_tuser``, ``disp_tlast``,
+       ``disp_tready``
+     - ``core_clk``
+     - 330 / 0 ps
+     - all
+   * - ``prof_tvalid``, ``prof_tdata``, ``prof_tlast``, ``prof_tready``
+     - ``core_clk``
+     - 520 / 0 ps
+     - all
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 1,100 / 0 ps
+     - all
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk`` (chains 6 and 7 of the top: ``fabric_clk``)
+     - 330 / 0 ps
+     - ``func``, ``mbist``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - both
+     - 5,000 / 0 ps
+     - ``shift``
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own domain
+     - maximum delay 943 ps, no hold
+     - ``func``, ``mbist``
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own domain
+     - maximum delay 5,000 ps, no hold
+     - ``shift``
+
+The AHB-Lite slave has zero wait states and always answers OKAY (Interface
+and behaviour, AHB-Lite registers).
+
+Test
+----
+
+The block has full scan in 88 chains, ``scan_in[87:0]`` to ``scan_out[87:0]``,
+split between the top, the front end and the four tiles as the interface
+gives (Interface and behaviour, Partition ports). Every chain lies inside one
+level and holds at most 300 flops.
+
+* Shift: ``scan_en = 1`` and ``scan_mode = 1``, with ``core_clk`` and
+  ``fabric_clk`` both at 100 MHz. The top's chains 6 and 7 are clocked by
+  ``fabric_clk``, and all other chains by ``core_clk``.
+* The generated table gives each level's chains. The longest holds 275 flops
+  (one of the top's), so 275 shift cycles load every chain.
+* ``scan_mode`` also bypasses the reset synchronizers, so the tester controls
+  the resets directly.
+
+The scan shift check passed through every chain of the final netlists of runs
+top-n, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
+its chain length). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
+one of the specification's modes and was not timed, and no test patterns or
+fault coverage were produced for this block.
+
+Memory BIST
+-----------
+
+MBIST runs March C- over all 35 macros at the core clock, started and read over
+AHB-Lite (Interface and behaviour, AHB-Lite registers and Requests at a frame
+boundary):
+
+1. Wait for ``STATUS.CORE_READY`` (bit 0).
+2. Write 0x2 (``MBIST_START``) to ``CONTROL`` (0x004). ``STATUS.MBIST_PENDING``
+   (bit 2) is set, and ``MBIST_DONE`` and ``MBIST_ABORTED`` are cleared. A
+   start written while ``MBIST_PENDING`` or ``MBIST_BUSY`` is set is ignored.
+3. The core takes the start at the next frame boundary, so the disparity stream
+   must finish its frame or stay idle. While the start waits, ``disp_tready``
+   falls after the next ``disp_tlast`` (at once between frames), and it stays
+   low until the run and the seed refill are done. ``MBIST_BUSY`` (bit 3) is
+   set during the run.
+4. Poll ``STATUS`` until ``MBIST_DONE`` (bit 4) or ``MBIST_ABORTED`` (bit 5) is
+   set. A core reset during the run sets ``MBIST_ABORTED``, and the run must be
+   started again.
+5. Read ``MBIST_FAIL0`` (0x00C) and ``MBIST_FAIL1`` (0x010). Each set bit is
+   one failing macro, named in the Per-macro MBIST map. ``MBIST_FAIL_ANY``
+   (bit 6) is their OR, and ``MBIST_CYCLES`` (0x014) gives the run's length.
+
+The fail registers and ``MBIST_CYCLES`` read zero until ``MBIST_DONE`` is set,
+so a result must be taken only from a ``STATUS`` read that shows
+``MBIST_DONE``. After the run every macro holds zero, so the grid starts empty,
+and the core is ready again once the seed table is refilled. On the final
+netlists of runs top-n, fe-e and tile-d, the gate-level run finished
+2,621 core cycles after the start write (``MBIST_CYCLES`` 2,602), against the
+specification's 12,000, with all 35 macros passing.
+
+Figures that are estimates
+--------------------------
+
+* The four SRAM macros have typical-only timing views. They are read at both
+  corners with 10% derate each way, so every slack of a path through a macro
+  is an estimate.
+* Macro power is assumed: 1.5 mW for each 256x64 macro and 0.5 mW for each
+  other macro (specification, Power and IR drop). The power of run top-n's
+  sign-off (204.4 mW, with 19.23 mW for each front end and 43.88 mW for each
+  tile from their own runs) and every IR drop above are estimates. The
+  activity comes from a simulation without cell delays, so glitch power is
+  left out.
+* The four SRAM macros are the kit's abstract memories, with no layout of
+  their own in the GDS. DRC and LVS take them as their LEF pins.
+* Sign-off DRC ran on a sample of windows that a seed selects: 250 of 1,247
+  at the top (top-n), 36 of 130 in the front end (fe-e) and 36 of 169 in the
+  tile (tile-d). The kit has no LVS deck, so LVS traced the GDS's metal and
+  vias to the cells' pins without extracting devices, and at the top it stops
+  at the partitions' pins, which each partition's own sign-off traces
+  further.
+
+What stays open
+---------------
+
+The README lists the open points of the block with their figures (What is
+closed and what is open). Those that bear on integration are:
+
+* Hold at FF at the top is met by 9.3 ps in run top-n, with a fixed 15 ps
+  of extra hold margin on the ECO's moved port registers rather than one
+  derived from each moved wire.
+* Flat timing across both levels meets setup at SS by 4.1 ps only, on a path
+  from the front end's point FIFO to the core control (Partition budgets,
+  Measured in flat timing).
+* The LEF view obstructs the notch (`Outline and notch`_).
+* The clock insertion delay and skew at the ports are still to come
+  (`Clocks`_).
+* Scan capture is untimed and no test patterns exist (`Test`_).
+* The IR-drop split leaves the chip no share of the 3% (`Supply`_).
+
+The README also lists the ECO's incremental global route, which can lay guides
+over a partition's edge strip that a later stage cleans up, the surviving
+mutants and the locked cell limits. None of them changes the hand-off views.
+
+Generated tables
+----------------
+
+.. include:: integration_pins.rst
