@@ -42,6 +42,20 @@ check-reset-x-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level_rules,$(level))))
 
+# CELL COUNTS
+# Standard cells per unit after synthesis and in the final netlist, in
+# build/cell_counts.rst. CELL_COUNT_RUNS_<level> names the runs of the two
+# netlists as SYNTH,FINAL (e.g. CELL_COUNT_RUNS_grid_tile=tile-d,tile-d).
+cell_count_rtl = $(CURDIR)/rtl/$(if $(filter grid_tile,$(1)),tile/grid_tile,$(if $(filter front_end,$(1)),front_end/front_end,top/elevation_accumulator)).sv
+cell_count_args = --level $(1) --synth $(BUILD)/$(1)/synth.v --final $(BUILD)/$(1)/final.v --rtl $(call cell_count_rtl,$(1)) \
+  $(if $(filter $(TOP),$(1)),--partition $(PARTITIONS)) $(if $(CELL_COUNT_RUNS_$(1)),--runs $(CELL_COUNT_RUNS_$(1)))
+
+.PHONY: cell-counts
+cell-counts:
+	rm -f $(BUILD)/cell_counts.rst.new
+	$(foreach level,$(CHECK_LEVELS),$(CHECK_PYTHON) $(CURDIR)/scripts/cell_counts.py $(call cell_count_args,$(level)) \
+	  >> $(BUILD)/cell_counts.rst.new &&) mv $(BUILD)/cell_counts.rst.new $(BUILD)/cell_counts.rst
+
 # FOUR-STATE RESET
 # The RTL run is short. A partition's netlist runs inside the RTL top, and the
 # top's target takes all three levels' netlists.
