@@ -26,7 +26,7 @@ Outline).
 
 * The block draws nothing in the notch. In run top-n's final database the
   notch holds no cell, row, wire or strap, and the database reserves it on
-  every layer from the wells to Pad.
+  every layer of the kit, from the implants and wells to Pad.
 * No pin lies on a notch edge. Signal pins lie on the west and south edges
   only, and the supply pins are the M9 straps over the L.
 * The block's own bumps stand only over the L (`Supply`_). Bumps in the notch
@@ -37,8 +37,8 @@ Outline).
   to M7 and carries its power on M7 to M9 over the whole L.
 
 Note that the LEF view does not show the notch. It gives the 426.384 x
-282.420 um box with obstructions on every layer from the wells to Pad over the
-whole box, the notch included. To use the notch, the chip must cut the
+282.420 um box with obstructions over the whole box, the notch included, on
+the implant, well, gate and active layers, on M1 to M9 and on Pad. To use the notch, the chip must cut the
 obstructions back to the L, that is, remove the box from (255.852, 155.520) to
 (426.384, 282.420) from each of them.
 
@@ -95,8 +95,8 @@ measured at sign-off are:
 
 The worst sum, on VSS through the front end, is 1.70%, so 1.3 points of the 3%
 are unused. The chip can spend them only if the specification's split is
-changed to give it a share. These drops rest on assumed macro power (`Figures
-that are estimates`_).
+changed to give it a share. These drops rest on assumed macro power (`Estimates and
+what the checks leave out`_).
 
 Clocks
 ------
@@ -223,7 +223,7 @@ level and holds at most 300 flops.
 
 The scan shift check passed through every chain of the final netlists of runs
 top-n, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
-its chain length). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
+its chain length, ``runs/elevation_accumulator_final_checks.txt``). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
 one of the specification's modes and was not timed, and no test patterns or
 fault coverage were produced for this block.
 
@@ -256,10 +256,10 @@ so a result must be taken only from a ``STATUS`` read that shows
 and the core is ready again once the seed table is refilled. On the final
 netlists of runs top-n, fe-e and tile-d, the gate-level run finished
 2,621 core cycles after the start write (``MBIST_CYCLES`` 2,602), against the
-specification's 12,000, with all 35 macros passing.
+specification's 12,000, with all 35 macros passing (the same record).
 
-Figures that are estimates
---------------------------
+Estimates and what the checks leave out
+---------------------------------------
 
 * The four SRAM macros have typical-only timing views. They are read at both
   corners with 10% derate each way, so every slack of a path through a macro
@@ -289,8 +289,8 @@ closed and what is open). Those that bear on integration are:
   of extra hold margin on the ECO's moved port registers rather than one
   derived from each moved wire.
 * Flat timing across both levels meets setup at SS by 4.1 ps only, on a path
-  from the front end's point FIFO to the core control (Partition budgets,
-  Measured in flat timing).
+  from the front end's point FIFO to the core control
+  (``runs/flat_timing.txt``, and Partition budgets, Measured in flat timing).
 * The LEF view obstructs the notch (`Outline and notch`_).
 * The clock insertion delay and skew at the ports are still to come
   (`Clocks`_).

@@ -88,10 +88,15 @@ def dimension_size(text):
 
 
 def evaluate(expression):
-    expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda m: str(PARAMETERS[m.group(0)]), expression)
-    if not re.fullmatch(r"[\d\s+\-*/()]+", expression):
+    def value(match):
+        if match.group(0) not in PARAMETERS:
+            raise MapError(f"unknown parameter {match.group(0)} in {expression!r}")
+        return str(evaluate(PARAMETERS[match.group(0)]))
+
+    digits = re.sub(r"\b[A-Za-z_]\w*\b", value, expression)
+    if not re.fullmatch(r"[\d\s+\-*/()]+", digits):
         raise MapError(f"cannot evaluate {expression!r}")
-    return int(eval(expression))  # noqa: S307, digits and operators only
+    return int(eval(digits))  # noqa: S307, digits and operators only
 
 
 def read_rtl(folder):
@@ -102,8 +107,7 @@ def read_rtl(folder):
                 path = os.path.join(root, file)
                 text = read_text(path)
                 if re.search(r"^\s*package\b", text, flags=re.M):
-                    for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
-                        PARAMETERS[name] = evaluate(value)
+                    PARAMETERS.update(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text))
                     continue
                 for name in re.findall(r"^\s*module\s+(\w+)", text, flags=re.M):
                     modules[name] = path
@@ -191,7 +195,7 @@ def fail_map(modules):
     controller.find(r"\bfail\s*<=\s*fail_capture\s*;", "fail <= fail_capture")
     capture = controller.find(r"\bfail_capture\s*<=\s*(\{[^}]*\})\s*;", "fail_capture concatenation").group(1)
     sources = bits(controller, capture)
-    count = PARAMETERS["MACRO_COUNT"]
+    count = evaluate("MACRO_COUNT")
     if len(sources) != count:
         raise MapError(f"mbist_controller: fail_capture has {len(sources)} bits, MACRO_COUNT is {count}")
 
@@ -241,7 +245,7 @@ def placed_macros(block, path):
     for instance in block.getInsts():
         if instance.getMaster().getType() != "BLOCK":
             continue
-        if not instance.getPlacementStatus() in ("PLACED", "LOCKED", "FIRM"):
+        if instance.getPlacementStatus() not in ("PLACED", "LOCKED", "FIRM"):
             raise MapError(f"{path}: {instance.getName()} is not placed")
         found[instance.getName()] = instance
     return found
@@ -400,8 +404,8 @@ def main():
     if unmapped:
         raise MapError(f"macros without a fail bit: {', '.join(unmapped)}")
 
-    if len(rows) != PARAMETERS["MACRO_COUNT"]:
-        raise MapError(f"{len(rows)} macros mapped, MACRO_COUNT is {PARAMETERS['MACRO_COUNT']}")
+    if len(rows) != evaluate("MACRO_COUNT"):
+        raise MapError(f"{len(rows)} macros mapped, MACRO_COUNT is {evaluate('MACRO_COUNT')}")
 
     repository = os.path.dirname(os.path.abspath(arguments.rtl))
     write_table(arguments, rows, sources, repository)
