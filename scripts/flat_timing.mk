@@ -106,3 +106,68 @@ case-flat-timing: | $(CHECK_WORK)/cases
 	$(call expect_failure,$(MAKE) --no-print-directory flat-timing-func-slow $(flat_case_inputs) \
 	  FLAT_SDC=tests/cases/flat_timing_tight.sdc FLAT_TIMING_WORK=$(CHECK_WORK)/cases/flat_timing_sdc,\
 	  tightened setup and a stale port,flat_timing_sdc,"FAIL constraints: .*port 'disp_tkeep' not found" "FAIL negative setup slack")
+
+# CLOCK INSERTION AND SKEW
+# Clock arrival at every level's sinks and across the partition ports, on the
+# flat timing's inputs at SS and FF, and in each partition's own database at
+# SS against its Liberty view. The record names the runs, so give them anew
+# after a level is run again (make clock-insertion TOP_RUN=top-o).
+CLOCK_INSERTION_WORK   ?= $(CURDIR)/build/clock_insertion
+CLOCK_INSERTION_RECORD ?= $(CURDIR)/runs/clock_insertion.txt
+CLOCK_INSERTION_JOBS   ?= 4
+CLOCK_INSERTION_BUILD  ?= $(CURDIR)/build
+TOP_RUN       ?= top-n
+FRONT_END_RUN ?= fe-e
+TILE_RUN      ?= tile-d
+
+clock_insertion_runs = flat_slow flat_fast front_end_driven front_end_ideal grid_tile_driven grid_tile_ideal
+
+.PHONY: clock-insertion $(addprefix clock-insertion-,$(clock_insertion_runs))
+
+# Each run leaves its rows only when it succeeds, and a run without rows fails.
+define clock_insertion_flat
+clock-insertion-flat_$(1):
+	@mkdir -p $(CLOCK_INSERTION_WORK)
+	@rm -f $(CLOCK_INSERTION_WORK)/flat_$(1).rows
+	CLOCK_SCOPE=flat CLOCK_DESIGN=elevation_accumulator CLOCK_CORNER=$(1) \
+	CLOCK_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
+	CLOCK_PARTITION_NETLISTS="$(abspath $(FLAT_FRONT_END_NETLIST) $(FLAT_GRID_TILE_NETLIST))" \
+	CLOCK_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+	CLOCK_INSTANCE_SPEFS="u_front_end=$(abspath $(FLAT_FRONT_END_SPEF)) u_tile0=$(abspath $(FLAT_TILE0_SPEF)) \
+	  u_tile1=$(abspath $(FLAT_TILE1_SPEF)) u_tile2=$(abspath $(FLAT_TILE2_SPEF)) u_tile3=$(abspath $(FLAT_TILE3_SPEF))" \
+	CLOCK_CELL_LIBERTY="$$(call flat_orfs_value,elevation_accumulator,$(flat_liberty_$(1)))" \
+	CLOCK_MACRO_LIBERTY="$$(foreach level,elevation_accumulator front_end grid_tile,$$(call flat_orfs_value,$$(level),ADDITIONAL_LIBS))" \
+	CLOCK_SDC=$(CURDIR)/constraints/elevation_accumulator_func.sdc CLOCK_ROWS=$(CLOCK_INSERTION_WORK)/flat_$(1).rows \
+	  sta -no_splash -exit $(CURDIR)/scripts/clock_insertion.tcl 2>&1 | tee $(CLOCK_INSERTION_WORK)/flat_$(1).log
+	@test -s $(CLOCK_INSERTION_WORK)/flat_$(1).rows
+endef
+$(foreach corner,slow fast,$(eval $(call clock_insertion_flat,$(corner))))
+
+# driven: the level's functional constraints; ideal: the same without a driving
+# cell on clk, as the views were written
+define clock_insertion_partition
+clock-insertion-$(1)_$(2):
+	@mkdir -p $(CLOCK_INSERTION_WORK)
+	@rm -f $(CLOCK_INSERTION_WORK)/$(1)_$(2).rows
+	CLOCK_SCOPE=partition CLOCK_LEVEL=$(1) CLOCK_ODB=$(CLOCK_INSERTION_BUILD)/$(1)/final.odb \
+	CLOCK_SPEF=$(CLOCK_INSERTION_BUILD)/$(1)/final.spef CLOCK_SDC=$(CURDIR)/constraints/$(1)_func.sdc CLOCK_INPUT=$(2) \
+	CLOCK_CELL_LIBERTY="$$(call flat_orfs_value,$(1),WC_NLDM_LIB_FILES)" \
+	CLOCK_MACRO_LIBERTY="$$(call flat_orfs_value,$(1),ADDITIONAL_LIBS)" \
+	CLOCK_ROWS=$(CLOCK_INSERTION_WORK)/$(1)_$(2).rows \
+	  openroad -no_splash -exit -threads 1 $(CURDIR)/scripts/clock_insertion.tcl 2>&1 | tee $(CLOCK_INSERTION_WORK)/$(1)_$(2).log
+	@test -s $(CLOCK_INSERTION_WORK)/$(1)_$(2).rows
+endef
+$(foreach level,front_end grid_tile,$(foreach input,driven ideal,\
+  $(eval $(call clock_insertion_partition,$(level),$(input)))))
+
+clock-insertion:
+	@mkdir -p $(CLOCK_INSERTION_WORK)
+	@rm -f $(CLOCK_INSERTION_WORK)/*.rows
+	$(MAKE) --no-print-directory -k -j $(CLOCK_INSERTION_JOBS) $(addprefix clock-insertion-,$(clock_insertion_runs))
+	CLOCK_SCOPE=record CLOCK_ROWS= CLOCK_WORK=$(CLOCK_INSERTION_WORK) CLOCK_RECORD=$(CLOCK_INSERTION_RECORD) \
+	TOP_RUN=$(TOP_RUN) FRONT_END_RUN=$(FRONT_END_RUN) TILE_RUN=$(TILE_RUN) \
+	CLOCK_INPUTS="$(FLAT_TOP_NETLIST) $(FLAT_FRONT_END_NETLIST) $(FLAT_GRID_TILE_NETLIST) with $(FLAT_TOP_SPEF) \
+	  $(FLAT_FRONT_END_SPEF) $(sort $(FLAT_TILE0_SPEF) $(FLAT_TILE1_SPEF) $(FLAT_TILE2_SPEF) $(FLAT_TILE3_SPEF)), functional constraints" \
+	CLOCK_FRONT_END_VIEW=$(CLOCK_INSERTION_BUILD)/front_end/views/front_end_slow.lib \
+	CLOCK_GRID_TILE_VIEW=$(CLOCK_INSERTION_BUILD)/grid_tile/views/grid_tile_slow.lib \
+	  sta -no_splash -exit $(CURDIR)/scripts/clock_insertion.tcl
