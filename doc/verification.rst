@@ -524,28 +524,6 @@ Booth, far-depth and last two-pixel frames it caught 24 of the 30 and 15 of
 the 20. Each new frame was first run against the mutated netlist of that
 check. The table below and the paragraph after it use that draw's numbers.
 
-The draw of the whole sign-off run fe-e and of run tb-a (the same draw) is
-another one. In run tb-a it catches 28 of the 30 over all modules and 17 of
-the 20 in control logic, six of which the tool proves equivalent. Its
-survivors are the same kinds of change as before, read from each mutant's
-description, the mutated netlist and the RTL:
-
-* 16 (all): the reset write of ``negative_entries`` row 0 in operation
-  instead of in reset, where the functional write of the same cycle wins, so
-  row 0 is not reset. It reloads from the reset rotation in the first cycle
-  after reset, before any pixel reaches it.
-* 30 (all): bit 2 of ``next_header_beats`` stuck at 0 in the short-header
-  test, so a header of exactly four beats is not taken as short in the ready
-  prediction. ``disp_tready`` stays high for one more cycle when a pixel ends
-  a four-beat header and the beat queue still has room; *Interface and
-  behaviour* does not fix that cycle.
-* 94, 101, 106 (control): one element of a pipeline register is not reset
-  (its reset write is masked, or moved into operation, where the functional
-  write of the same cycle wins): ``header_data`` of stage 10,
-  ``lateral_carry[0]`` and bits 187 to 141 of the pose products ``partial``
-  of row 2. Each reloads in every cycle, and the valid bits that go with it
-  are reset.
-
 .. list-table::
    :header-rows: 1
    :widths: 8 52 40
@@ -586,6 +564,29 @@ and 107 change the reset value of pipeline flops that reload in every cycle,
 and 97 adds reads of the point FIFO during MBIST, both of which are listed
 under `Limits`_.
 
+The draw of the whole sign-off run fe-e and of run tb-a (the same draw) is
+another one. In run tb-a it catches 28 of the 30 over all modules and 17 of
+the 20 in control logic, six of which the tool proves equivalent. A fresh
+check on the unchanged bench draws the same five survivors. Each was answered
+by two runs on the mutant check's own netlist and bench build (see `Answering
+a survivor`_ and the record ``runs/mutants_partitions.txt``):
+
+* 16, 94, 101, 106: one pipeline flop keeps its value through a reset
+  (``negative_entries`` row 0, ``header_data`` of stage 10,
+  ``lateral_carry[0]``, bits 187 to 141 of the pose products ``partial`` of
+  row 2). The one-step proof passes for each, and the stale value was present
+  at 40 to 42 of the 53 core reset releases of the twelve runs, with every
+  port equal to the unmutated run in every cycle. We take them as equivalent.
+* 30: bit 2 of ``next_header_beats`` stuck at 0 in the short-header test, so
+  a header of exactly four beats is not taken as short in the ready
+  prediction. This one is not equivalent. When a pixel ends a four-beat
+  header, ``disp_tready`` stays high for one more cycle (257,587 cycles high
+  against 257,586 in ``edges``), while the profile stream matches in every
+  cycle. *Interface and behaviour* does not fix that cycle, and its rule on
+  when ``disp_tready`` falls fits the mutant at least as well as the RTL, so a
+  test that kills it would check a choice the document leaves open. It stays
+  an open survivor.
+
 Tile mutants
 ------------
 
@@ -594,32 +595,58 @@ In run tb-a (the same draw as the whole sign-off run tile-d),
 mutants over all modules, two of them by a hung run (the write pointer of
 the update queue with bit 2 stuck at 1, and ``bist_hold`` inverted), with one
 more set aside by the tool's rule, and 15 of the 20 in control logic, one by a
-hung run and three proved equivalent. What follows for the eight survivors was
-read from each mutant's description, the mutated netlist and the RTL, and was
-not confirmed by a run of its own:
+hung run and three proved equivalent. A fresh check on the unchanged bench
+draws the same eight survivors, answered as for the front end:
 
-* 12 (all): the reset write of one update-queue buffer entry goes to another
-  entry. Entries are read only when the count says they hold an arrival,
-  which writes them first.
-* 16, 108, 112 (all, control, control): one stage of the scheduler's
-  operation pipeline starts wrong after a reset: ``stage_clear[0]`` is reset
-  to 1 (16), and ``stage_clear[1]`` (108) and ``stage_refresh[2]`` (112) are
-  not reset (their reset writes are masked, or moved into operation, where
-  the functional write wins). Each reloads from the stage before in every
-  cycle, so at most one spurious clear or refresh write can follow a reset,
-  with nothing arriving, and the grid clear that every core reset runs before
-  ``disp_tready`` rises writes every word again.
-* 25 (all): the reset value of ``data_select`` bit 7 inverted. It reloads in
-  every cycle from ``stage_bank[1]``.
-* 29 (all): a bank read enabled for the arriving operation's bank in cycles
-  in which it is not issued. The read's data is never selected (only the bank
-  of the issued read reaches the accumulate stage), and a write of the same
-  cycle keeps its write enable, so only power changes.
-* 93 (control): ``stage_bank[0]`` not reset (its reset write is masked). It
-  reloads in every cycle, and ``stage_valid[0]`` is reset.
-* 103 (control): bank 3's registered chip enable stuck at 1, so the macro
-  reads in every cycle in which it does not write; as for 29, only power
-  changes.
+* 12, 93, 108 (reset of one update-queue entry written to another entry,
+  ``stage_bank[0]`` and ``stage_clear[1]`` kept through a reset) and 25
+  (``data_select`` bit 7 reset to 1): the one-step proof passes, the changed
+  value was present at 41, 36, 1 and 53 of the 53 releases, and every port
+  matched. We take them as equivalent.
+* 16 (``stage_clear[0]`` reset to 1): the one-step proof passes, and a CLEAR
+  enters the pipeline at every release. Tile 0's bank enables match the
+  unmutated run in every run, because the CLEAR reaches the macro pins while
+  the MBIST collar still holds them for the grid clear that follows every
+  core reset. It is equivalent in the block, though a tile on its own would
+  show a write of word 0 in bank 0.
+* 29 (the arriving operation's bank read in every cycle) and 103 (bank 3's
+  registered chip enable stuck at 1): both act in operation, so the
+  one-step proof fails, as it must. They only add reads (1.1 to 25 times the
+  bank enables of the unmutated run). Each bank's read data register takes
+  ``rd_out`` in every cycle, and an issued read's data is taken in the cycle
+  after its read, before a later read can replace it, and every port matched
+  in all twelve runs. We take them as equivalent.
+* 112 (``stage_refresh[2]`` kept through a reset): the one-step proof passes,
+  but no release found a REFRESH in stage 2 of tile 0, so its effect after a
+  reset was never reached. A REFRESH enters a tile once per frame start, and
+  only a sweep of core resets over that cycle would reach it. It stays an
+  open survivor.
+
+Answering a survivor
+--------------------
+
+Both runs read the mutant check's own files (``mutants/mutated.v`` and the
+bench build in ``mutants/bench0``), so they test exactly the mutants that the
+check drew.
+
+* ``tests/mutants/step_equivalence.sh`` builds gold (no mutant) and gate
+  (mutant N) from the netlist, cuts the macros out and compares their pins,
+  turns every flop into an input and an output, and holds the partition's
+  reset register high (``_1773_`` in the front end, ``_0011_`` in the tile).
+  ABC then proves in one step, from any shared state, that every next flop
+  value and every output agree. A pass means that the mutant can only act
+  during a reset. It fails, as it should, on mutant 0 of either partition.
+* ``tests/mutants/trace_bench.sh`` rebuilds the check's bench from a copy of
+  the testbench that hashes every top port in every cycle, prints chosen
+  flops at each core reset release and counts chosen signals.
+  ``trace_runs.sh`` repeats the twelve runs with the check's own arguments,
+  with and without each mutant, and ``trace_compare.py`` compares the hashes.
+
+No survivor is proved equivalent for every input sequence. The one-step
+proof covers the cycles out of reset, and the cycles after each release rest
+on the twelve runs. A sequential proof of front-end mutant 16 over the whole
+partition (ABC ``dprove`` on both copies with a shared abstract RAM) was still
+undecided after 449 s.
 
 Top-level mutant survivors
 --------------------------
