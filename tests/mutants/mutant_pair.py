@@ -18,11 +18,13 @@ macro_pins = {
                        "wd_in": ("out", 64), "clk": None, "ce_in": ("out", 1)},
     "fakeram7_64x28": {"rd_out": ("in", 28), "addr_in": ("out", 6), "we_in": ("out", 1),
                        "wd_in": ("out", 28), "clk": None, "ce_in": ("out", 1)},
+    "fakeram7_256x32": {"rd_out": ("in", 32), "addr_in": ("out", 8), "we_in": ("out", 1),
+                        "wd_in": ("out", 32), "clk": None, "ce_in": ("out", 1)},
     "fakeregfile_128x64": {"rdata_out": ("in", 64), "raddr_in": ("out", 7), "ren_in": ("out", 1),
                            "waddr_in": ("out", 7), "wen_in": ("out", 1), "wdata_in": ("out", 64),
                            "wmask_in": ("out", 64), "wclk": None, "rclk": None},
 }
-instance_re = re.compile(r"\n  (fakeram_256x64|fakeram7_64x28|fakeregfile_128x64) (\\\S+)\s+\((.*?)\);", re.S)
+instance_re = re.compile(r"\n  (fakeram_256x64|fakeram7_64x28|fakeram7_256x32|fakeregfile_128x64) (\\\S+)\s+\((.*?)\);", re.S)
 macros = []
 new_ports = []
 new_decls = []

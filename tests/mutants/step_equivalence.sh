@@ -13,7 +13,7 @@ python3 - "$reset_register" <<'PY'
 import re, sys
 name = sys.argv[1]
 lines = open("pair.v").read().split("\n")
-keep = re.compile(r"^\s*(reg|wire)\b.*\b%s\b|^\s*%s <= rst_n;" % (name, name))
+keep = re.compile(r"^\s*(reg|wire)\b.*\b%s\b|^\s*%s <= \w+;" % (name, name))
 lines = [line if keep.search(line) else re.sub(r"\b%s\b" % name, "1'b1", line) for line in lines]
 open("pair.v", "w").write("\n".join(lines))
 PY
