@@ -617,10 +617,15 @@ draws the same eight survivors, answered as for the front end:
   after its read, before a later read can replace it, and every port matched
   in all twelve runs. We take them as equivalent.
 * 112 (``stage_refresh[2]`` kept through a reset): the one-step proof passes,
-  but no release found a REFRESH in stage 2 of tile 0, so its effect after a
-  reset was never reached. A REFRESH enters a tile once per frame start, and
-  only a sweep of core resets over that cycle would reach it. It stays an
-  open survivor.
+  and no release of the twelve runs found a REFRESH in stage 2 of tile 0. The
+  reset sweep (see `Answering a survivor`_) places a core reset at each of 200
+  delays after the third frame start's first header beat, whose REFRESHes go
+  to tiles 0 and 1. It reaches the state at 32 consecutive delays (96 to 127),
+  and every port matches the unmutated run at all 200
+  (``m112: 200 delays 0 to 199; state reached at 32 ...; ports differ at 0``).
+  The stale REFRESH writes the empty cell to word 0 of bank 0 five cycles after
+  the release, and the MBIST zero fill that every core reset starts writes the
+  same word ten cycles later. Like 16, it is equivalent in the block.
 
 Answering a survivor
 --------------------
@@ -640,13 +645,31 @@ check drew.
   the testbench that hashes every top port in every cycle, prints chosen
   flops at each core reset release and counts chosen signals.
   ``trace_runs.sh`` repeats the twelve runs with the check's own arguments,
-  with and without each mutant, and ``trace_compare.py`` compares the hashes.
+  with and without each mutant, and ``trace_compare.py`` compares the hashes
+  and counts the releases whose probe differs from the unmutated run.
+* Where no release of the twelve runs reaches a mutant's state, the reset
+  sweep looks for one. ``tests/mutants/reset_refresh.sv`` adds the test
+  ``reset_refresh`` to the trace bench. After two road frames it pulses the
+  core reset ``+reset_delay`` core cycles after the third frame's first header
+  beat is taken, which covers that frame start's header, row clears and
+  REFRESHes, and then runs four more frames. ``reset_sweep.sh`` runs it at every
+  delay of a range with and without the mutant, and ``sweep_compare.py`` lists
+  the delays at which a probe differs (the state is reached) and those at
+  which the port hashes differ. One run is 67,600 core cycles and about 0.5 s,
+  and the test stays out of the sign-off bench.
+
+For the top, whose netlist is flat, the proof holds the reset register of
+the mutant's partition (``_06874_`` for the front end, ``_07091_`` for tile 0)
+and also cuts out the snapshot SRAM. The trace bench then takes the
+unnamed ``core_reset_sync`` (``_00190_``) as the release, and can print a
+chosen signal in the first 1,000 cycles after each release (here every write
+of word 0 of tile 0's bank 0 with its data).
 
 No survivor is proved equivalent for every input sequence. The one-step
 proof covers the cycles out of reset, and the cycles after each release rest
-on the twelve runs. A sequential proof of front-end mutant 16 over the whole
-partition (ABC ``dprove`` on both copies with a shared abstract RAM) was still
-undecided after 449 s.
+on the twelve runs and the sweep. A sequential proof of front-end mutant 16
+over the whole partition (ABC ``dprove`` on both copies with a shared
+abstract RAM) was still undecided after 449 s.
 
 Top-level mutant survivors
 --------------------------
@@ -662,21 +685,40 @@ forwarding latency frames of ``same_cell`` and the filled point FIFO of
 on that bench (run tb-a, RTL unchanged) caught both: 29 of 30 and 19 of 20,
 with 12 and 106 left.
 
+A fresh check on the top whose dispatch idle no longer reads ``pt_valid``, with
+the assertion ``held_quiet_check`` (``signoff run
+signoff/elevation_accumulator.toml --only mutants``, 388 s), draws the same
+mutants as run tb-a, catches 29 of 30 and 19 of 20, and leaves 12 and 106.
+Both were answered by the one-step proof, the twelve runs and the reset sweep
+(see `Answering a survivor`_ and the record ``runs/mutants_top.txt``).
+
 * 12 (``slot_pipeline.sv``, described as ``header_index`` reset value 0
   stuck at 0): in the mutated netlist the reset write of ``header_index`` of
   stage 11 is masked, so that stage is not reset. It reloads in every cycle
   from stage 10, and the pose reads it only with ``header_valid``, which is
   reset. The tool's proof of equivalence ran out of its CPU time on the whole
-  design, so the check lists it as a survivor.
+  design, so the check lists it as a survivor. The one-step proof passes with
+  the front end's reset register high (``PASS step elevation_accumulator
+  12``). The stale value was present at 1
+  of the 54 releases of the twelve runs (the first one of ``random_start``)
+  and at 7 of the 200 sweep delays (9 to 15 cycles after the header's first
+  beat, with a header beat in stage 11), and every port matched the
+  unmutated run in all of them (``m12: 200 delays 0 to 199; state reached at
+  7 ...; ports differ at 0``). We take it as equivalent.
 * 106 (``tile_scheduler.sv``, described as the reset value of
   ``stage_update`` inverted): in the mutated netlist the reset write of tile
   0's ``stage_update[3]`` is moved into operation, where the functional write
-  of the same cycle wins, so that stage is not reset. Read from the netlist
-  and the RTL, not confirmed by a run of its own: it may carry one spurious
-  update to bank 0, word 0 in the first cycles after the reset. Nothing
-  arrives in those cycles, and the grid clear that every core reset runs
-  before ``disp_tready`` rises writes every word again, so no port can show
-  it.
+  of the same cycle wins, so that stage is not reset. The one-step proof
+  passes with tile 0's reset register high (``PASS step elevation_accumulator
+  106``) and fails, as it should, with the front end's held instead. The
+  stale update was present at 3 of the 54 releases and at 45 of the 200 sweep
+  delays (``m106: 200 delays 0 to 199; state reached at 45 ...; ports differ
+  at 0``). Each time it writes zero, the
+  empty cell, to word 0 of bank 0 four cycles after the release, and the MBIST
+  zero fill that every core reset starts writes that word eleven cycles
+  later. The front end is held until the fill is done, so no operation
+  reaches the tile in between. Every port matched in all runs. It is
+  equivalent in the block, as tile mutant 16 is.
 * 25 (``point_fifo.sv``, bit 1 of the FIFO's word count inverted) moves the
   count by 2 up or down with its parity. With the point link stopped,
   ``disp_tready`` then falls after 116 pixels, rises again for one and falls
