@@ -295,6 +295,163 @@ lies on the die's edge, not between partitions. The macro placer snaps each
 partition to the site grid. The numbers are those of the top's floorplan step (``flow/elevation_accumulator/outline.tcl``, message
 FLW-0030) on the frozen RTL.
 
+Planned size
+------------
+
+The specification estimates 20,000 cells for a tile, 24,000 for the front end
+and 10,000 for the top, about 114,000 for the block. The table compares those
+estimates with the synthesized and routed netlists. Cells are counted as the
+SLVT check counts them, so every standard cell of the kit is included, while
+macros, partition instances and tap, filler and decap cells are not. The
+routed netlists list no physical-only cells.
+
+The figures come from the signed-off runs: tile-d, fe-e and top-n. They are
+made by ``make cell-counts`` (``scripts/cell_counts.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - After synthesis
+     - After routing
+   * - ``grid_tile`` (each of four)
+     - 20,000
+     - 16,723
+     - 17,581
+   * - ``front_end``
+     - 24,000
+     - 46,122
+     - 45,680
+   * - ``elevation_accumulator`` (own cells)
+     - 10,000
+     - 10,409
+     - 13,131
+   * - Block
+     - 114,000
+     - 123,423
+     - 129,135
+
+The tile stays below its estimate and the top exceeds its own by 31%, mostly
+through hold buffers. The front end is almost twice its estimate. Its excess of
+21,680 cells is more than the block's excess of 15,135.
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+Synthesis flattens each level and keeps names only on registers and macros, so
+we count the rest by structure. A register or macro belongs to the unit in its
+instance name. A combinational cell belongs to the unit whose registers and
+macro pins it feeds, and where it feeds several units, to the unit whose
+registers drive it. A cell that placement, clock tree synthesis or repair added
+is counted by kind from its instance name. The tile's ``u_decode`` has no
+register, so its cells are counted with the tile's input register and the
+units around it. The share is that of the routed netlist. These tables are
+made by ``make cell-counts``.
+
+``grid_tile`` (run tile-d):
+
+==================================== =============== ============= =====
+Unit                                 After synthesis After routing Share
+==================================== =============== ============= =====
+``u_queue``                          4,785           4,287         24.4%
+``u_decay``                          3,573           3,325         18.9%
+``u_accumulate``                     2,801           2,461         14.0%
+``u_weight``                         2,084           1,956         11.1%
+``u_bank0`` to ``u_bank7`` (all)     2,244           2,089         11.9%
+``u_scheduler``                      547             509           2.9%
+Input register and glue              555             420           2.4%
+Shared by several units              134             124           0.7%
+Hold buffers                         0               1,123         6.4%
+Placement repair buffers             0               803           4.6%
+Other repair buffers                 0               3             0.0%
+Port buffers                         0               173           1.0%
+Clock tree                           0               308           1.8%
+Total                                16,723          17,581        100%
+==================================== =============== ============= =====
+
+``front_end`` (run fe-e):
+
+==================================== =============== ============= =====
+Unit                                 After synthesis After routing Share
+==================================== =============== ============= =====
+``u_pose``                           24,553          21,736        47.6%
+``u_triangulation``                  9,981           9,033         19.8%
+``u_reciprocal``                     5,647           5,132         11.2%
+``u_weight``                         2,527           2,354         5.2%
+``u_slots``                          926             884           1.9%
+``u_receiver``                       794             673           1.5%
+``u_seed_fill``                      384             331           0.7%
+``u_fifo_ram``                       309             294           0.6%
+``u_grid``                           281             244           0.5%
+``u_fifo``                           142             137           0.3%
+``u_seed_ram``                       201             125           0.3%
+Configuration, test and glue         377             252           0.6%
+Hold buffers                         0               1,398         3.1%
+Placement repair buffers             0               1,642         3.6%
+Other repair buffers                 0               771           1.7%
+Port buffers                         0               259           0.6%
+Clock tree                           0               344           0.8%
+Tie cells                            0               71            0.2%
+Total                                46,122          45,680        100%
+==================================== =============== ============= =====
+
+``elevation_accumulator``, own cells (run top-n):
+
+==================================== =============== ============= =====
+Unit                                 After synthesis After routing Share
+==================================== =============== ============= =====
+``u_dispatch``                       3,698           2,964         22.6%
+``u_readout``                        2,239           2,016         15.4%
+``u_ahb_registers``                  1,946           1,527         11.6%
+``u_core_control``                   831             673           5.1%
+``u_profile_stream``                 750             579           4.4%
+``u_mbist_controller``               612             542           4.1%
+``u_snapshot_memory``                251             231           1.8%
+Reset synchronizers                  6               6             0.0%
+Glue                                 76              12            0.1%
+Hold buffers                         0               2,600         19.8%
+Placement repair buffers             0               558           4.2%
+Other repair buffers                 0               817           6.2%
+Port and south strip buffers         0               312           2.4%
+Clock tree                           0               284           2.2%
+Tie cells                            0               10            0.1%
+Total                                10,409          13,131        100%
+==================================== =============== ============= =====
+
+Other repair buffers are the fanout, slew, long-wire and timing rebuffers. In
+the top, 584 of its 817 are long-wire buffers.
+
+Front end
+~~~~~~~~~
+
+The front end reaches 45,680 cells because it does its arithmetic at one pixel
+per cycle. Every product takes a new pixel's operand each cycle, so none can be
+shared, and the level holds 17 full Booth multipliers. The four arithmetic units take
+38,255 cells (83.7%) after routing.
+
+* The pose transform (``u_pose``, 21,736 cells) is close to the estimate for
+  the whole front end. It applies the frame's rotation to every point with nine
+  products of a 16-bit rotation entry and a 25-bit coordinate. Each output row
+  adds 24 radix-4 Booth rows, a translation row and a constant row in a
+  carry-save tree 47 bits wide, and ends in a 47-bit adder.
+* The triangulation (``u_triangulation``, 9,033 cells) has four products. The
+  reciprocal of the disparity (27 bits) is multiplied by the focal length times
+  baseline (24 bits) for Z and by the baseline (16 bits) for the scale, in trees
+  51 and 43 bits wide. Both results pass through a variable shift, and the two
+  13-bit pixel offsets are then multiplied by the 24-bit scale for X and Y.
+* The reciprocal (``u_reciprocal``, 5,132 cells) holds the Newton-Raphson step.
+  The 16-bit mantissa is multiplied by the 27-bit seed, and the seed by the
+  14-bit correction in a tree 47 bits wide, after a leading-one normalization.
+* The range weight (``u_weight``, 2,354 cells) squares the 12-bit disparity,
+  multiplies the square by the weight gain and delays the result to the pose
+  transform's output stage.
+
+Placement, clock tree synthesis and repair added 4,485 cells, of which 1,642
+are placement repair buffers and 1,398 hold buffers. Scan adds none, because
+the 2,860 flops of the synthesized netlist are replaced by the 2,860 scan flops
+of the routed one.
+
 Supply bumps
 ------------
 
