@@ -472,3 +472,63 @@ What stays open
   register moved farther than 38 um could need more. The clean fix, a
   parasitic estimate of the moved clock pins' new wires before the repair, is
   not built.
+
+Run top-o: edge strips blocked in the floorplan
+-----------------------------------------------
+
+Run top-o took the top from synthesis with the dispatch change of the RTL
+freeze table, the partitions' views written for the clock pin slew that the
+top gives them (``runs/flat_path.rst``), the ECO's estimated leaf nets for
+moved port registers, and the partitions' edge strips blocked in the
+floorplan so that no stage after the ECO would be needed. It did not reach
+a routed database without markers and was stopped in the ECO's detailed
+route. Its changes other than the strips went on into run top-p, which was
+still running when this was written; none of them is in the flow until a top
+run on them signs off.
+
+* The first floorplan blocked every strip (the tiles' side and bottom strips
+  and the front end's top and bottom strips) on M1 to M6. The global route
+  then needed 24 extra iterations against 5 in top-n, and its hold repair
+  stood for over 15 minutes at its 80th iteration (-38.8 ps) before the stage
+  was stopped. A global route of that clock tree database on its own
+  (pin access and ``global_route``, platform layer adjustments) needed all 30
+  extra iterations and ended with an M6 overflow; with the strips removed it
+  needed 11 and ended clean, and with only the tiles' side strips on M5 and
+  M6 also 11 and clean.
+* The second floorplan blocked the tiles' side strips on M5 and M6 only. The
+  global route needed 9 extra iterations with no overflow, setup +0.2 ps at
+  SS and hold +24.2 ps at FF on its estimates (top-n: +1.4 ps and +24.2 ps).
+* Its detailed route ended its ten passes with 50 markers (top-n: 2), 47 of
+  them shorts between wires and the new strip blockages on M5 and M6, in the
+  channels between tiles 0 and 1 (x = 127.9 to 140.1 um) and beside tile 3::
+
+      violation type: Short
+          srcs: obstruction:  obstruction:  net:net5821
+          bbox = (139.3440, 81.2050) - (139.3680, 81.2890) on Layer M5
+
+* The ECO moved 3 port registers and estimated their 4 leaf nets instead of
+  reading them from the SPEF. Its detailed route fell from 1,231 markers to
+  52 in six passes and then stood at 48 to 52, at about 5 minutes a pass,
+  and was stopped at its 10th pass of 32.
+
+The router cannot keep out of a blocked strip where the global route's guide
+runs through the gcell that holds it, and the tile's side strips lie in the
+same gcells as the channels' outer tracks. What the attempt left is the
+marker stage: it stays in the flow, as in top-n, and the strips are not
+blocked (``signoff/pending``, ``edge_strips``).
+
+Two faults of the flow showed up on the way, and run top-p takes their
+mends:
+
+* Hold repair after the clock tree stopped at -43 ps on the scan path into
+  ``u_ahb_registers.weight_gain[3]``. The far clock sink step had given a
+  fabric register, which the builder had left on a branch net 101 um from its
+  driver, a buffer from the net before that driver, so it was clocked 100 ps
+  ahead of its scan neighbour. The step now hangs such a buffer from the
+  register's own net or from the net before the driver, whichever brings the
+  register nearer its clock's mean arrival; with that, hold after the clock
+  step ended at +2.2 ps and the sink was placed on its own net.
+* The global route stage's slew repair put a long-wire buffer (``wire6098``)
+  over the middle of a tile, beyond the legalizer's default reach, and the
+  stage stopped with DPL-0036. Its legalizations now take the flow's own
+  reach (``route_open.tcl``).
