@@ -591,11 +591,12 @@ Tile mutants
 ------------
 
 In run tb-a (the same draw as the whole sign-off run tile-d),
-``signoff run signoff/grid_tile.toml --only mutants`` catches 24 of the 30
-mutants over all modules, two of them by a hung run (the write pointer of
-the update queue with bit 2 stuck at 1, and ``bist_hold`` inverted), with one
-more set aside by the tool's rule, and 15 of the 20 in control logic, one by a
-hung run and three proved equivalent. A fresh check on the unchanged bench
+``signoff run signoff/grid_tile.toml --only mutants`` counts 26 of the 30
+mutants over all modules as caught or replaced, two of them by a hung run
+(the write pointer of the update queue with bit 2 stuck at 1, and
+``bist_hold`` inverted), and 16 of the 20 in control logic, one by a hung run
+(``mutants_percent`` 86.7 and ``control_mutants_percent`` 80.0 in its
+report). A fresh check on the unchanged bench
 draws the same eight survivors, answered as for the front end:
 
 * 12, 93, 108 (reset of one update-queue entry written to another entry,

@@ -161,7 +161,7 @@ design,bench,coverage,mutants`` on each level and ``--only gatesim`` on each
 level's final netlist, with that bench; ``bench_tb_a.txt`` holds the tool's
 lines. Every check passes. The top's mutant check now catches 29 of 30 and 19
 of 20 (25 and 95 by the new frames), the front end's 28 of 30 and 17 of 20, and
-the tile's 24 of 30 and 15 of 20, with the survivors listed in
+the tile's 26 of 30 and 16 of 20, with the survivors listed in
 ``doc/verification.rst``.
 
 Records
