@@ -120,9 +120,22 @@ tree. Every port budget below counts from the mean clock arrival at the
 block's own registers, so the chip must count the block's insertion delay into
 its side of each path.
 
-The insertion delay and the skew at the ports are not given here yet. They
-will be recorded in ``runs/clock_insertion.txt``, written by a script of their
-own, and this section will then name that record's run.
+Insertion delay from each clock port to the sinks, on run top-n with the
+partitions of runs fe-e and tile-d (``runs/clock_insertion.txt``, late edge
+with the constraints' derates, in ps):
+
+============== ========== ================== ================== ======
+Clock          Sinks      SS, min to max     FF, min to max     Skew SS
+============== ========== ================== ================== ======
+``core_clk``   top        469.4 to 551.9     302.7 to 383.5     82.6
+``core_clk``   front end  443.6 to 496.5     313.6 to 346.9     52.9
+``core_clk``   tiles      443.8 to 524.7     301.2 to 370.0     37.3
+``fabric_clk`` top        189.0 to 259.9     119.9 to 183.8     70.9
+============== ========== ================== ================== ======
+
+Each tile's own skew is 37 ps; the range above spans all four copies. The
+chip sees the mean arrival at the top's registers (498.1 ps for ``core_clk``
+and 206.1 ps for ``fabric_clk`` at SS) as the block's insertion delay.
 
 Resets
 ------
