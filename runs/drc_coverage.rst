@@ -1,0 +1,55 @@
+DRC coverage by further draws
+=============================
+
+signoff's DRC check runs the kit's deck on a sample of the die's windows of
+at most 10 um a side: 250 of the top's 1,247 and 36 of each partition's
+(169 for the tile, 130 for the front end). We ran the check again on the
+signed-off final databases with other draws, ``signoff run
+signoff/LEVEL.toml --only drc --seed N --out build/drc_seedN/LEVEL``: two on
+the top (run top-n) and one on each partition (runs tile-d and fe-e).
+``scripts/drc_windows.py`` tells the windows of the runs apart by their
+shapes and counts their union::
+
+    $PYTHON_EXE scripts/drc_windows.py LEVEL build/signoff/LEVEL build/drc_seed2/LEVEL ...
+
+Results
+-------
+
+================= ======== ======== ====== ========= =========== ====================
+Level             Draw     Time     Result Distinct  New windows Union
+================= ======== ======== ====== ========= =========== ====================
+top (top-n)       sign-off 2,328 s  PASS   230       230
+top (top-n)       seed 2   3,514 s  PASS   238       124
+top (top-n)       seed 3   3,652 s  PASS   239       110         464 of 1,247 (37%)
+tile (tile-d)     sign-off 869 s    PASS   36        36
+tile (tile-d)     seed 2   232 s    PASS   36        22          58 of 169 (34%)
+front end (fe-e)  sign-off 1,146 s  PASS   36        36
+front end (fe-e)  seed 2   294 s    PASS   36        25          61 of 130 (47%)
+================= ======== ======== ====== ========= =========== ====================
+
+No draw found a marker in a judged rule. Each run's last lines read, for the
+top's third draw::
+
+    PASS  drc          3 of 3 items passed, 3652 s
+            note: the deck ran on 250 of the die's 1247 windows; --seed draws others
+            note: 330748 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The times of the seed runs are at 3 jobs each beside a layout run, and the
+sign-off draws' times are those of the sign-off runs.
+
+What the draws show and leave out
+---------------------------------
+
+* Each of the top's draws holds 250 window files but only 230 to 239
+  distinct windows: the same window is drawn more than once. The draws also
+  overlap more than independent draws would (the second shares 114 of its
+  windows with the first), so three draws cover 37% of the top's windows,
+  not the 50% that three fifths would suggest. The partitions' draws hold no
+  repeats.
+* 63% of the top's windows, 66% of the tile's and 53% of the front end's
+  have not been through the deck.
+* The markers of the rules that stock blocks break too (about 330,000 at the
+  top) are not judged by the check, and we did not read them.
+* ``drc_windows.py`` counts a level's windows as a grid of at most 10 um,
+  which gives the totals that the check's note states for all three levels.
+  It was seen to fail on a folder without window files.

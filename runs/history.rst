@@ -1,0 +1,36 @@
+History of CI and the top's markers
+===================================
+
+This note keeps what the README said about earlier runs.
+
+The top's last router markers
+-----------------------------
+
+The top's last router markers (four M6 shapes of two nets just inside tiles 3
+and 0 in run top-l) were closed in run top-m by the marker stage's fifth
+version, which gives the marker nets global-route guides that keep clear of
+the partitions' edges (``top_routing.rst``). Run top-o tried to do without
+that stage by blocking the tiles' edge strips in the floorplan, and was
+stopped in routing (``top_routing.rst``).
+
+CI timings
+----------
+
+CI (``bash .ci/run``) runs the front end's synthesis, early checks and
+placement beside the tile's placement, and the top's early checks beside the
+bad-input cases, and it checks coverage on every level.
+
+========= ===== ======= ===================================================
+Commit    Steps Time    Notes
+========= ===== ======= ===================================================
+d88d773   14    2,018 s the previous arrangement, without coverage
+568b46e   14    890 s   15 minutes, against a 20-minute aim
+57e4c8f   14    1,092 s after the Makefile fixes of the release build
+ec8ba4f   15    1,072 s the long refresh run as a fifteenth step and the
+                        bench of run tb-a, beside a routing run of the
+                        release build
+d966b4d   15    1,435 s the ECO of run top-n (which CI does not run), beside
+                        the second release build's top stages and a
+                        ``--release`` sign-off run
+4e6f0b8   15    914 s   the last commit of run top-n's records
+========= ===== ======= ===================================================
