@@ -44,7 +44,7 @@ What the draws show and leave out
   distinct windows: the same window is drawn more than once. The draws also
   overlap more than independent draws would (the second shares 114 of its
   windows with the first), so three draws cover 37% of the top's windows,
-  not the 50% that three fifths would suggest. The partitions' draws hold no
+  against up to 60% for three disjoint draws of a fifth. The partitions' draws hold no
   repeats.
 * 63% of the top's windows, 66% of the tile's and 53% of the front end's
   have not been through the deck.
