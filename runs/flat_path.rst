@@ -87,8 +87,11 @@ core control's held flag is up::
 What stays open
 ---------------
 
-No signed-off top has the change yet. Run top-o, the first layout with it,
-was stopped in routing (``top_routing.rst``), and run top-p takes it with
-the same flow changes and the marker stage. Until a run on it signs off, the
-RTL, the views and the flow stay as in run top-n, and the flat setup margin
-is +4.1 ps.
+No signed-off top has the change yet. Run top-o was stopped in routing, and
+run top-p, which carries the change, the views' clock slew and the ECO's
+estimated moved wires, meets setup in flat timing by 2.2 ps at SS on a
+profile output (the point FIFO's path is no longer among the worst) but
+misses hold by 10.0 ps at FF on a scan input into a port register that the
+ECO moved (``top_routing.rst``). Until a run on it signs off and passes flat
+timing, the RTL, the views and the flow stay as in run top-n, and the flat
+setup margin is +4.1 ps.

@@ -532,3 +532,72 @@ mends:
   over the middle of a tile, beyond the legalizer's default reach, and the
   stage stopped with DPL-0036. Its legalizations now take the flow's own
   reach (``route_open.tcl``).
+
+Run top-p: the dispatch change, views for the pins' slew and estimated moved wires
+----------------------------------------------------------------------------------
+
+Run top-p took the top from synthesis with the flow of run top-n and these
+changes: the dispatch's idle term without ``pt_valid`` (RTL freeze table of
+the specification), the partitions' views written for a clock pin slew of
+110, 105 and 100 ps at SS, TT and FF (``flat_path.rst``), the ECO's estimated
+leaf nets for the port registers that it moves in place of the fixed 15 ps of
+hold uncertainty, and the two mends found in run top-o (far clock sinks, and
+the legalizer's reach in the global route stage). The floorplan is top-n's;
+the marker stage stays.
+
+=============================== ============ ============
+Stage (flow's own timer)        top-n        top-p
+=============================== ============ ============
+Placement, setup at SS          n/a          +10.8 ps
+Clock tree, setup / hold FF     +0.7 / 23.9  +6.5 / 21.9
+Global route, setup / hold FF   +1.4 / 24.2  +11.7 / 21.1
+Global route overflow           0            0
+Detailed route markers          2            3
+ECO route markers               5            3
+Marker stage markers            0            0
+Final report, setup / hold FF   +25.1 / 9.3  +31.6 / 5.0
+=============================== ============ ============
+
+The ECO moved three port registers (``u_dispatch.difference[14]``,
+``u_dispatch.row_base_old[13]`` and ``u_readout.capture_weight[3]``) and
+estimated their four leaf nets instead of reading them from the SPEF
+(FLW-0058). Its worst hold path in the final report is a moved register's
+scan input (``scan_in[3]`` to ``row_base_old[13]``, +5.0 ps at FF).
+
+Flat timing on top-p's final netlists (``make signoff-flat-timing``) fails
+hold by 5.8 ps at SS and 10.0 ps at FF on that same path, and meets setup by
+2.2 ps at SS on ``prof_tdata[63]``; the path from the point FIFO is no longer
+among the worst. In flat timing the port's input delay counts from the mean
+clock arrival of every register of the design (287.4 ps at FF), in the top's
+own timing from the top's registers (302.4 ps), so the scan input meets
+15 ps less hold there::
+
+    287.36  287.36   clock network delay (propagated)
+      0.00  287.36 v input external delay
+      2.22  289.58 v scan_in[3] (in)
+    ...
+    373.76  373.76   clock network delay (propagated)
+     -9.98   slack (VIOLATED)
+
+The ECO's estimates of the moved registers' clock pins came within 3 to 7 ps
+of the extracted final parasitics (both read in OpenSTA with the functional
+constraints):
+
+=================================== ============== ============== ============== ===============
+Moved clock pin                     ECO, SS late   Final, SS late ECO, FF early  Final, FF early
+=================================== ============== ============== ============== ===============
+``u_dispatch.difference[14]``       553.9          557.6          321.9          325.0
+``u_dispatch.row_base_old[13]``     553.9          557.3          321.9          324.8
+``u_readout.capture_weight[3]``     530.9          538.2          303.1          308.9
+=================================== ============== ============== ============== ===============
+
+So the estimate itself leaves up to 7 ps, and the moved wires are not what
+fails. What the fixed 15 ps of run top-n also covered is the 15 ps by which
+flat timing counts a top port's budget from an earlier reference than the
+top's own timing; with the ECO's 10 ps of hold margin alone, a port input into
+a moved register keeps 5 ps at the top and misses by 10 ps flat. The ECO's
+hold margin for paths from the top's ports has to cover that difference, or
+the two timings have to count the budgets from the same registers. Neither
+has been run, so run top-p does not land: the RTL change, the
+views' clock slew and the ECO's estimates stay out of the flow, and top-n
+remains the signed-off top.

@@ -59,12 +59,15 @@ Open (`signoff/pending`):
   the gap to the top's own sign-off come from partition views written for an
   ideal clock edge, the rest from the derates on the clock path that the two
   sides do not share (`runs/flat_path.rst`). An RTL change and views written
-  for the pins' real slew remove it, but no top run on them has signed off:
-  run top-o was stopped in routing and run top-p was not finished when this
-  was written.
+  for the pins' real slew take that path out of the worst ones, but no top
+  run on them has passed: run top-o was stopped in routing, and run top-p met
+  flat setup by 2.2 ps but missed flat hold by 10.0 ps at FF on a scan input
+  into a port register that its ECO moved (`runs/top_routing.rst`).
 - The top's ECO repairs hold with a fixed 15 ps more uncertainty on the port
-  registers that it moves; the ECO that estimates their new clock wires
-  instead waits for the same run.
+  registers that it moves. Estimating their new clock wires instead (run
+  top-p) comes within 3 to 7 ps of extraction, but the fixed figure also
+  covered the 15 ps by which flat timing counts a port budget from an earlier
+  reference than the top's own timing.
 - The marker stage after the top's ECO stays. Blocking the tiles' edge strips
   in the floorplan (run top-o) left 50 router markers, 47 of them shorts with
   the blockages (`runs/top_routing.rst`).
