@@ -558,13 +558,26 @@ Marker stage markers            0            0
 Final report, setup / hold FF   +25.1 / 9.3  +31.6 / 5.0
 =============================== ============ ============
 
+Its top-level sign-off (``signoff run signoff/elevation_accumulator.toml -j 6
+--record``, after both partitions were signed off again on the changed RTL,
+SIGNOFF PASS with 27 checks each) passes, with the outline goal in place::
+
+    PASS  slack        54 of 54 items passed, 174 s
+    PASS  clocks       24 of 24 items passed, 360 s
+    PASS  drc          3 of 3 items passed, 2155 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... setup_slack_ns=0.032039 hold_slack_ns=0.00598 ...
+    SIGNOFF PASS elevation_accumulator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 The ECO moved three port registers (``u_dispatch.difference[14]``,
 ``u_dispatch.row_base_old[13]`` and ``u_readout.capture_weight[3]``) and
 estimated their four leaf nets instead of reading them from the SPEF
 (FLW-0058). Its worst hold path in the final report is a moved register's
 scan input (``scan_in[3]`` to ``row_base_old[13]``, +5.0 ps at FF).
 
-Flat timing on top-p's final netlists (``make signoff-flat-timing``) fails
+Flat timing on top-p's final netlists (``make signoff-flat-timing``), which
+sign-off does not run, fails
 hold by 5.8 ps at SS and 10.0 ps at FF on that same path, and meets setup by
 2.2 ps at SS on ``prof_tdata[63]``; the path from the point FIFO is no longer
 among the worst. In flat timing the port's input delay counts from the mean
