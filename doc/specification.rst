@@ -494,6 +494,17 @@ hierarchy in synthesis)      FIFO's request logic (one OAI21 for both). A
                              ``keep`` on the mux's nets did not stop it. The
                              front end's core grew by one site, and the die
                              by 0.054 um.
+Dispatch idle without the    Flat timing on run top-n met setup at SS by only
+front end's ``pt_valid``     4.1 ps on the path from the front end's point
+                             FIFO through the dispatch's idle term to the core
+                             control's configuration registers (about 615 ps
+                             of it in the top). The frame boundary also needs
+                             the front end held, and a held front end has no
+                             word in flight, so idle reads the input buffer's
+                             count register alone. An assertion at the top
+                             level (``held_quiet_check``) checks that no point
+                             word arrives while the core control's held flag
+                             is up.
 ============================ ==================================================
 
 Power and IR drop

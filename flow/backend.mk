@@ -44,8 +44,11 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/grt.odb FORCE
 	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/grt.odb > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
+# The top's ECO also reads the partitions' clock records, which their views
+# write beside the Liberty files.
+eco_inputs_$(1) = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(foreach c,slow fast,$(BUILD)/$(p)/views/$(p)_$(c).clock)))
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/routed.odb FORCE
-	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl > $$@.new
+	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(eco_inputs_$(1)) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(BUILD)/$(1)/eco_drc.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/eco.odb FORCE

@@ -140,6 +140,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -to [al
 }
 set moved 0
 set moved_pins {}
+set moved_nets {}
 foreach clock [all_clocks] {
   set period [get_property $clock period]
   set ports {}
@@ -191,6 +192,8 @@ foreach clock [all_clocks] {
     $iterm connect $best
     incr moved
     lappend moved_pins $sta_pin
+    dict set moved_nets $old 1
+    dict set moved_nets [$best getName] 1
     utl::info FLW 55 [format "ECO: port register %s moved from %s (%.1f ps) to %s (%.1f ps, %.1f um)." \
       $name $old $arrival [$best getName] $best_arrival $best_distance]
   }
@@ -205,10 +208,160 @@ utl::info FLW 56 "ECO: $moved port registers on another leaf."
 # on the database directly (the partitions' master swap, the marked nets'
 # drivers, the port registers' clock pins): an estimate made before such an
 # edit stops repair_design (EST-0104, inconsistent parasitics state).
+# The leaf nets that gained or lost a port register keep their estimates: the
+# SPEF has their old wires only, and read over the estimate it left each moved
+# clock pin without a wire (STA-1651), so the hold repair saw its capture
+# clock early (run top-m: +1.1 ps at FF at sign-off). Their sections are left
+# out of a copy of the SPEF.
+set repair_spef $::env(ECO_SPEF)
+if { [dict size $moved_nets] > 0 } {
+  set repair_spef $::env(RESULTS_DIR)/5_route_eco_moved.spef
+  set file [open $::env(ECO_SPEF)]
+  set text [read $file]
+  close $file
+  set skipped {}
+  foreach {all index name} [regexp -all -inline -line {^(\*[0-9]+) (\S+)$} $text] {
+    if { [dict exists $moved_nets $name] } {
+      dict set skipped $index 1
+    }
+  }
+  if { [dict size $skipped] != [dict size $moved_nets] } {
+    utl::error FLW 57 "ECO: [dict size $skipped] of [dict size $moved_nets] moved clock nets found in the SPEF."
+  }
+  set out [open $repair_spef w]
+  set keep 1
+  foreach line [split $text "\n"] {
+    if { [regexp {^\*D_NET (\S+) } $line all index] } {
+      set keep [expr {![dict exists $skipped $index]}]
+    }
+    if { $keep } {
+      puts $out $line
+    }
+  }
+  close $out
+  utl::info FLW 58 "ECO: [dict size $moved_nets] leaf nets of moved port registers estimated, not read from the SPEF."
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $repair_spef
 }
+foreach pin $moved_pins {
+  utl::info FLW 59 [format "ECO: moved clock pin %s at %.1f ps (SS, latest) and %.1f ps (FF, earliest) on estimates." \
+    [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# PORT BUDGETS IN FLAT TIMING
+# The constraints count each port's budget from the register nearest the
+# mean clock arrival of the level's registers (at_mean_arrival). Here that
+# mean takes the top's own registers; in the flat timing (make
+# signoff-flat-timing) it takes the partitions' registers too. Run top-p's
+# tree clocked the top's registers later than the design's mean, and the flat
+# reference came 15 ps before the top's at FF, so a scan input into a top
+# register met hold by 5.0 ps at the top and missed by 10.0 ps flat. The flat
+# mean is placed here from each partition's clock pin arrival and the
+# register count and mean insertion that its views record for the pin's slew
+# (flow/lib/views.tcl). The registers that end a hold path from an input
+# port of that clock take the difference, at the larger of the two corners'
+# figures, as more hold uncertainty in the hold repair below.
+source /opt/signoff/sdc.tcl
+set flat_clock core_clk
+set flat_corners {slow fast}
+proc ps { seconds } {
+  return [sta::time_sta_ui $seconds]
+}
+proc arrival_at { pin clock corner } {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $times $clock $corner] } {
+    utl::error FLW 163 "ECO: no $clock arrival at [get_full_name $pin] at corner $corner."
+  }
+  return [ps [dict get $times $clock $corner]]
+}
+lassign [::clock_arrival::measure $flat_clock] - top_pins top_means
+set top_count [dict size $top_pins]
+set sdc_text [read [set file [open $::env(RESULTS_DIR)/5_route.sdc]]]
+close $file
+if { ![regexp "\\-clock \\\[get_clocks \\{$flat_clock\\}\\\] -min -add_delay -reference_pin \\\[get_pins \\{(\\S+)\\}\\\]" \
+  $sdc_text -> reference_name] } {
+  utl::error FLW 164 "ECO: no input delay of $flat_clock with a reference pin in 5_route.sdc."
+}
+if { ![regexp "set_clock_uncertainty -hold (\\S+) $flat_clock" $sdc_text -> hold_uncertainty] } {
+  utl::error FLW 165 "ECO: no hold uncertainty of $flat_clock in 5_route.sdc."
+}
+set reference_pin [get_pins $reference_name]
+set view_dirs {}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  if { [regexp {^(.*/views)/([^/]+)\.lef$} $lef -> dir master] } {
+    dict set view_dirs $master $dir
+  }
+}
+# The partitions stand on their open masters here (route_open.tcl).
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [regsub {_open$} [[$inst getMaster] getName] {}]
+  if { [dict exists $view_dirs $master] } {
+    dict lappend partitions $master $inst
+  }
+}
+dict for {master dir} $view_dirs {
+  if { ![dict exists $partitions $master] } {
+    utl::error FLW 171 "ECO: no instance of the partition $master, whose views the level reads."
+  }
+}
+set flat_margins {}
+foreach corner $flat_corners {
+  set count $top_count
+  set sum [expr {$top_count * [ps [dict get $top_means $corner]]}]
+  foreach inst [concat {*}[dict values $partitions]] {
+    set master [regsub {_open$} [[$inst getMaster] getName] {}]
+    set record [dict get $view_dirs $master]/${master}_$corner.clock
+    if { ![file readable $record] } {
+      utl::error FLW 166 "ECO: no clock record $record."
+    }
+    set text [read [set file [open $record]]]
+    close $file
+    if { ![regexp -line {^registers (\d+)$} $text -> registers]
+      || ![regexp -line "^clock $flat_clock$" $text]
+      || ![regexp -line {^mean_insertion_ps (\S+)$} $text -> insertion] } {
+      utl::error FLW 167 "ECO: $record does not give the registers and mean insertion of $flat_clock."
+    }
+    set pin_arrival [arrival_at [get_pins [$inst getName]/clk] $flat_clock $corner]
+    set count [expr {$count + $registers}]
+    set sum [expr {$sum + $registers * ($pin_arrival + $insertion)}]
+    utl::info FLW 168 [format "ECO: %s at %s: clock pin at %.1f ps, %d registers %.1f ps behind it." \
+      [$inst getName] $corner $pin_arrival $registers $insertion]
+  }
+  set flat_mean [expr {$sum / $count}]
+  set reference [arrival_at $reference_pin $flat_clock $corner]
+  set difference [expr {$reference - $flat_mean}]
+  utl::info FLW 169 [format "ECO: %s at %s: top mean %.1f ps over %d registers, reference %s at %.1f ps; flat mean %.1f ps over %d registers; difference %.1f ps." \
+    $flat_clock $corner [ps [dict get $top_means $corner]] $top_count $reference_name $reference $flat_mean $count $difference]
+  dict set flat_margins $corner [expr {max(0.0, $difference)}]
+}
+# The registers at the end of a hold path from an input port: their clock
+# pins and those paths' data pins, by register.
+set flat_hold_clock {}
+set flat_hold_data {}
+set clock_pin_of {}
+foreach pin [all_registers -clock [get_clocks $flat_clock] -clock_pins] {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -from [all_inputs -no_clocks]] {
+  set pin [$end pin]
+  if { [$pin is_top_level_port] } {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if { [dict exists $clock_pin_of $name] } {
+    dict set flat_hold_clock $name [dict get $clock_pin_of $name]
+    dict lappend flat_hold_data $name $pin
+  }
+}
+# The hold repair runs at both corners with one uncertainty, so it first
+# takes the smaller corner's difference on every such register and then the
+# larger one on the registers that still lack it at that corner.
+set flat_first [tcl::mathfunc::min {*}[dict values $flat_margins]]
+utl::info FLW 170 [format "ECO: %d registers on hold paths from input ports take %.1f ps more hold uncertainty (%.1f ps) in the hold repair." \
+  [dict size $flat_hold_clock] $flat_first [expr {$hold_uncertainty + $flat_first}]]
 
 # SLEW, SETUP AND HOLD
 # The SDC holds scan_mode by case analysis in every mode, and repair_design
@@ -223,18 +376,42 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 30
-# A moved port register's new clock wire is not in the SPEF (STA-1651), so
-# its capture clock is seen early here and the hold repair under-pads its
-# inputs: run top-m signed off hold at FF with +1.1 ps on such a path. The
-# hold repair sees 15 ps more hold uncertainty on those clock pins (23 ps
-# against the limits' 8 ps); the setup side keeps the limits' figure. In the
-# trial run top-n this gave +9.3 ps hold at FF with setup unchanged.
-if { [llength $moved_pins] > 0 } {
-  set_clock_uncertainty -hold 23 $moved_pins
+set hold_margin 10
+set flat_clock_pins [dict values $flat_hold_clock]
+if { [llength $flat_clock_pins] > 0 && $flat_first > 0.0 } {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $flat_first}] $flat_clock_pins
 }
-repair_timing -hold -hold_margin 10
-if { [llength $moved_pins] > 0 } {
-  unset_clock_uncertainty -hold $moved_pins
+repair_timing -hold -hold_margin $hold_margin
+set flat_second {}
+dict for {corner margin} $flat_margins {
+  if { $margin <= $flat_first || [dict size $flat_hold_clock] == 0 } {
+    continue
+  }
+  set data_pins [concat {*}[dict values $flat_hold_data]]
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+    -from [all_inputs -no_clocks] -to $data_pins] {
+    set name [get_full_name [get_cells -of_objects [$end pin]]]
+    set slack [get_property $end slack]
+    if { $slack < $hold_margin + $margin - $flat_first } {
+      set pin [dict get $flat_hold_clock $name]
+      set uncertainty [expr {$hold_uncertainty + $margin}]
+      if { ![dict exists $flat_second $pin] || [dict get $flat_second $pin] < $uncertainty } {
+        dict set flat_second $pin $uncertainty
+      }
+      utl::info FLW 172 [format "ECO: %s at %s: hold slack %.1f ps from an input port, short of %.1f ps." \
+        $name $corner $slack [expr {$hold_margin + $margin - $flat_first}]]
+    }
+  }
+}
+if { [dict size $flat_second] > 0 } {
+  dict for {pin uncertainty} $flat_second {
+    set_clock_uncertainty -hold $uncertainty $pin
+  }
+  utl::info FLW 173 "ECO: [dict size $flat_second] registers repaired again with the larger corner's difference."
+  repair_timing -hold -hold_margin $hold_margin
+}
+if { [llength $flat_clock_pins] > 0 } {
+  unset_clock_uncertainty -hold $flat_clock_pins
 }
 report_check_types -max_slew -violators
 

@@ -103,3 +103,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   }
 }
 utl::info FLW 60 "Global routing with [expr {[llength $::open_partitions] / 2}] open partitions and [llength $::partition_blockages] blockages."
+
+# LEGALIZER REACH
+# The stage's repair_design buffers long wires at their Steiner points, which
+# can lie over the middle of a tile, 60 um from the nearest row (run top-o:
+# wire6098, DPL-0036), beyond the legalizer's default reach. Its
+# legalizations take the reach of the flow's own (DETAIL_PLACEMENT_ARGS).
+if { [info commands ::detailed_placement_stock] eq "" } {
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement { args } {
+    ::detailed_placement_stock -max_displacement {100 100} {*}$args
+  }
+}

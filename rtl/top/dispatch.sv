@@ -325,7 +325,10 @@ module dispatch
         end
     end
 
-    assign idle = !pt_valid && !head_valid && !seq_busy && !reading && !out_valid && !upd_valid
+    // Idle reads the front end's words from the buffer count alone, without the
+    // pt_valid wire: the boundary also needs the front end held, and a held front
+    // end has no word in flight (checked at the top level).
+    assign idle = !head_valid && !seq_busy && !reading && !out_valid && !upd_valid
                   && all_credits_home;
 
     // REACH AND RETURN BOUNDS

@@ -328,6 +328,11 @@ module elevation_accumulator
     snapshot_port_check: assert property (@(posedge core_clk) disable iff (!core_reset_n || !checks_armed)
         !(snapshot_write && snapshot_read));
 
+    // The core control's held flag is cfg_held a cycle late, and the frame boundary
+    // relies on no point word arriving while it is up.
+    held_quiet_check: assert property (@(posedge core_clk) disable iff (!core_reset_n || !checks_armed)
+        !$past(cfg_held) || !pt_valid);
+
     profile_stream u_profile_stream (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
