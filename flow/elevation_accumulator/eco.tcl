@@ -370,7 +370,11 @@ utl::info FLW 170 [format "ECO: %d registers on hold paths from input ports take
 # from its pin). It is repaired with the case analysis lifted.
 # The setup margin of 30 ps covers the flat timing's later launch on the
 # profile outputs: run top-k met setup at sign-off by 18.0 ps on
-# prof_tdata[49], which missed by 3.1 ps in the flat timing.
+# prof_tdata[49], which missed by 3.1 ps in the flat timing. The hold repair
+# keeps the same setup margin: in run top-q it padded the path from
+# prof_tready to prof_tdata[3] for the flat reference's hold margin with a
+# 104 ps hold buffer that its estimates passed, and the final report missed
+# setup at SS by 13.9 ps on that path.
 source $::env(TOP_LIMITS_TCL)
 unset_case_analysis [get_ports scan_mode]
 repair_design
@@ -381,7 +385,7 @@ set flat_clock_pins [dict values $flat_hold_clock]
 if { [llength $flat_clock_pins] > 0 && $flat_first > 0.0 } {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $flat_first}] $flat_clock_pins
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 30
 set flat_second {}
 dict for {corner margin} $flat_margins {
   if { $margin <= $flat_first || [dict size $flat_hold_clock] == 0 } {
@@ -408,7 +412,7 @@ if { [dict size $flat_second] > 0 } {
     set_clock_uncertainty -hold $uncertainty $pin
   }
   utl::info FLW 173 "ECO: [dict size $flat_second] registers repaired again with the larger corner's difference."
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 30
 }
 if { [llength $flat_clock_pins] > 0 } {
   unset_clock_uncertainty -hold $flat_clock_pins
