@@ -10,8 +10,9 @@ the ports and registers do is given in Interface and behaviour, and the
 structure, clocks and floorplan in the specification (Wheel-track elevation
 accumulator). These notes give what the chip needs on top of them.
 
-The figures come from the final databases of run top-n (top), run fe-e (front
-end) and run tile-d (tile), and from the sign-off reports of the same runs.
+The figures come from the final databases of run top-r (top, release 1.0),
+run fe-e (front end) and run tile-d (tile), and from the sign-off reports of
+the same runs.
 The pin, bump and chain tables at the end are generated from those databases
 (see `Generated tables`_), and the per-macro MBIST map is a generated document
 of its own (Per-macro MBIST map).
@@ -24,7 +25,7 @@ from x = 255.852 um and y = 155.520 um to the box's corner (170.532 x
 126.900 um), is left for the lockstep safety processor (specification,
 Outline).
 
-* The block draws nothing in the notch. In run top-n's final database the
+* The block draws nothing in the notch. In run top-r's final database the
   notch holds no cell, row, wire or strap, and the database reserves it on
   every layer of the kit, from the implants and wells to Pad.
 * No pin lies on a notch edge. Signal pins lie on the west and south edges
@@ -78,7 +79,7 @@ measured at sign-off are:
      - VSS
      - Limit
    * - top (bumps to partition pins)
-     - top-n
+     - top-r
      - 0.98%
      - 1.09%
      - 2%
@@ -120,22 +121,25 @@ tree. Every port budget below counts from the mean clock arrival at the
 block's own registers, so the chip must count the block's insertion delay into
 its side of each path.
 
-Insertion delay from each clock port to the sinks, on run top-n with the
+Insertion delay from each clock port to the sinks, on run top-r with the
 partitions of runs fe-e and tile-d (``runs/clock_insertion.txt``, late edge
 with the constraints' derates, in ps):
 
 ============== ========== ================== ================== ======
 Clock          Sinks      SS, min to max     FF, min to max     Skew SS
 ============== ========== ================== ================== ======
-``core_clk``   top        469.4 to 551.9     302.7 to 383.5     82.6
-``core_clk``   front end  443.6 to 496.5     313.6 to 346.9     52.9
-``core_clk``   tiles      443.8 to 524.7     301.2 to 370.0     37.3
-``fabric_clk`` top        189.0 to 259.9     119.9 to 183.8     70.9
+``core_clk``   top        504.3 to 585.0     324.7 to 398.4     80.6
+``core_clk``   front end  443.9 to 496.9     314.6 to 347.8     52.9
+``core_clk``   tiles      440.5 to 520.5     299.5 to 367.0     37.3
+``fabric_clk`` top        203.0 to 288.9     122.5 to 202.8     85.9
 ============== ========== ================== ================== ======
 
 Each tile's own skew is 37 ps; the range above spans all four copies. The
-chip sees the mean arrival at the top's registers (498.1 ps for ``core_clk``
-and 206.1 ps for ``fabric_clk`` at SS) as the block's insertion delay.
+chip sees the mean arrival at the top's registers (530.8 ps for ``core_clk``
+and 257.6 ps for ``fabric_clk`` at SS) as the block's insertion delay. The
+partitions' registers are clocked earlier on average, so the mean over every
+core-clock register of the block lies about 47 ps earlier at SS and 15 ps
+earlier at FF (`What stays open`_).
 
 Resets
 ------
@@ -235,7 +239,7 @@ level and holds at most 300 flops.
   the resets directly.
 
 The scan shift check passed through every chain of the final netlists of runs
-top-n, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
+top-r, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
 its chain length, ``runs/elevation_accumulator_final_checks.txt``). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
 one of the specification's modes and was not timed, and no test patterns or
 fault coverage were produced for this block.
@@ -267,7 +271,7 @@ The fail registers and ``MBIST_CYCLES`` read zero until ``MBIST_DONE`` is set,
 so a result must be taken only from a ``STATUS`` read that shows
 ``MBIST_DONE``. After the run every macro holds zero, so the grid starts empty,
 and the core is ready again once the seed table is refilled. On the final
-netlists of runs top-n, fe-e and tile-d, the gate-level run finished
+netlists of runs top-r, fe-e and tile-d, the gate-level run finished
 2,621 core cycles after the start write (``MBIST_CYCLES`` 2,602), against the
 specification's 12,000, with all 35 macros passing (the same record).
 
@@ -278,15 +282,15 @@ Estimates and what the checks leave out
   corners with 10% derate each way, so every slack of a path through a macro
   is an estimate.
 * Macro power is assumed: 1.5 mW for each 256x64 macro and 0.5 mW for each
-  other macro (specification, Power and IR drop). The power of run top-n's
-  sign-off (204.4 mW, with 19.23 mW for each front end and 43.88 mW for each
+  other macro (specification, Power and IR drop). The power of run top-r's
+  sign-off (204.6 mW, with 19.23 mW for each front end and 43.88 mW for each
   tile from their own runs) and every IR drop above are estimates. The
   activity comes from a simulation without cell delays, so glitch power is
   left out.
 * The four SRAM macros are the kit's abstract memories, with no layout of
   their own in the GDS. DRC and LVS take them as their LEF pins.
 * Sign-off DRC ran on a sample of windows that a seed selects: 250 of 1,247
-  at the top (top-n), 36 of 130 in the front end (fe-e) and 36 of 169 in the
+  at the top (top-r), 36 of 130 in the front end (fe-e) and 36 of 169 in the
   tile (tile-d). The kit has no LVS deck, so LVS traced the GDS's metal and
   vias to the cells' pins without extracting devices, and at the top it stops
   at the partitions' pins, which each partition's own sign-off traces
@@ -298,21 +302,22 @@ What stays open
 The README lists the open points of the block with their figures (What is
 closed and what is open). Those that bear on integration are:
 
-* Hold at FF at the top is met by 9.3 ps in run top-n, with a fixed 15 ps
-  of extra hold margin on the ECO's moved port registers rather than one
-  derived from each moved wire.
-* Flat timing across both levels meets setup at SS by 4.1 ps only, on a path
-  from the front end's point FIFO to the core control
-  (``runs/flat_timing.txt``, and Partition budgets, Measured in flat timing).
+* Flat timing counts the top's port budgets from the mean clock arrival of
+  all the block's registers, the top's own timing from the top's registers
+  alone; in run top-r the flat reference is 14.9 ps earlier at FF and
+  47.5 ps earlier at SS (``runs/top_routing.rst``, run top-q). The top's ECO
+  repairs hold on the port inputs with that difference, and both timings
+  pass (flat: hold +5.5 ps at FF, setup +2.4 ps at SS on ``prof_tdata[63]``,
+  ``runs/flat_timing.txt``), but a chip that times the block flat sees the
+  port budgets move by that much against the Liberty view, and the profile
+  outputs keep only 2.4 ps of it at SS.
 * The LEF view obstructs the notch (`Outline and notch`_).
-* The clock insertion delay and skew at the ports are still to come
-  (`Clocks`_).
 * Scan capture is untimed and no test patterns exist (`Test`_).
 * The IR-drop split leaves the chip no share of the 3% (`Supply`_).
 
-The README also lists the ECO's incremental global route, which can lay guides
-over a partition's edge strip that a later stage cleans up, the surviving
-mutants and the locked cell limits. None of them changes the hand-off views.
+The README also lists the marker stage after the top's ECO, which re-routes
+the nets that the ECO's incremental route laid over a partition's edge strip,
+and front-end mutant 30. Neither changes the hand-off views.
 
 Generated tables
 ----------------

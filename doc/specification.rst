@@ -305,7 +305,7 @@ SLVT check counts them, so every standard cell of the kit is included, while
 macros, partition instances and tap, filler and decap cells are not. The
 routed netlists list no physical-only cells.
 
-The figures come from the signed-off runs: tile-d, fe-e and top-n. They are
+The figures come from the signed-off runs: tile-d, fe-e and top-r (release 1.0). They are
 made by ``make cell-counts`` (``scripts/cell_counts.py``).
 
 .. list-table::
@@ -325,16 +325,16 @@ made by ``make cell-counts`` (``scripts/cell_counts.py``).
      - 45,680
    * - ``elevation_accumulator`` (own cells)
      - 10,000
-     - 10,409
-     - 13,131
+     - 10,480
+     - 13,095
    * - Block
      - 114,000
-     - 123,423
-     - 129,135
+     - 123,494
+     - 129,099
 
 The tile stays below its estimate and the top exceeds its own by 31%, mostly
 through hold buffers. The front end is almost twice its estimate. Its excess of
-21,680 cells is more than the block's excess of 15,135.
+21,680 cells is more than the block's excess of 15,099.
 
 Cells per unit
 ~~~~~~~~~~~~~~
@@ -396,31 +396,31 @@ Tie cells                            0               71            0.2%
 Total                                46,122          45,680        100%
 ==================================== =============== ============= =====
 
-``elevation_accumulator``, own cells (run top-n):
+``elevation_accumulator``, own cells (run top-r):
 
 ==================================== =============== ============= =====
 Unit                                 After synthesis After routing Share
 ==================================== =============== ============= =====
-``u_dispatch``                       3,698           2,964         22.6%
-``u_readout``                        2,239           2,016         15.4%
-``u_ahb_registers``                  1,946           1,527         11.6%
-``u_core_control``                   831             673           5.1%
-``u_profile_stream``                 750             579           4.4%
-``u_mbist_controller``               612             542           4.1%
-``u_snapshot_memory``                251             231           1.8%
+``u_dispatch``                       3,728           3,000         22.9%
+``u_readout``                        2,270           2,047         15.6%
+``u_ahb_registers``                  1,952           1,530         11.7%
+``u_core_control``                   832             671           5.1%
+``u_profile_stream``                 749             579           4.4%
+``u_mbist_controller``               611             542           4.1%
+``u_snapshot_memory``                252             232           1.8%
 Reset synchronizers                  6               6             0.0%
-Glue                                 76              12            0.1%
-Hold buffers                         0               2,600         19.8%
-Placement repair buffers             0               558           4.2%
-Other repair buffers                 0               817           6.2%
-Port and south strip buffers         0               312           2.4%
-Clock tree                           0               284           2.2%
+Glue                                 80              12            0.1%
+Hold buffers                         0               2,560         19.5%
+Placement repair buffers             0               679           5.2%
+Other repair buffers                 0               613           4.7%
+Port and south strip buffers         0               309           2.4%
+Clock tree                           0               305           2.3%
 Tie cells                            0               10            0.1%
-Total                                10,409          13,131        100%
+Total                                10,480          13,095        100%
 ==================================== =============== ============= =====
 
 Other repair buffers are the fanout, slew, long-wire and timing rebuffers. In
-the top, 584 of its 817 are long-wire buffers.
+the top, 549 of its 613 are long-wire buffers.
 
 Front end
 ~~~~~~~~~
@@ -514,3 +514,12 @@ The specification allows a 3% static drop per rail in all. The budget gives 1% t
 partition (its own grid from its M6 pins down) and 2% to the top (from the
 supply bumps to the partition pins), since the two drops add. The drop analysis
 charges 1.5 mW to each 256x64 macro and 0.5 mW to every other macro.
+
+Release
+-------
+
+Release 1.0 is commit e7747a9 (tag ``v1.0``): the tile of run tile-d, the front
+end of run fe-e and the top of run top-r, each signed off, with flat timing and
+the project's checks passing on the final netlists. Its build, the
+``--release`` sign-off of each level and the record of the hand-off views are
+in the run records (Release run from a clean clone, Release 1.0).

@@ -691,7 +691,9 @@ the assertion ``held_quiet_check`` (``signoff run
 signoff/elevation_accumulator.toml --only mutants``, 388 s), draws the same
 mutants as run tb-a, catches 29 of 30 and 19 of 20, and leaves 12 and 106.
 Both were answered by the one-step proof, the twelve runs and the reset sweep
-(see `Answering a survivor`_ and the record ``runs/mutants_top.txt``).
+(see `Answering a survivor`_ and the record ``runs/mutants_top.txt``). The
+top's sign-off in the release 1.0 build (run top-r, this RTL) drew the same
+mutants and left the same two survivors, with the same descriptions.
 
 * 12 (``slot_pipeline.sv``, described as ``header_index`` reset value 0
   stuck at 0): in the mutated netlist the reset write of ``header_index`` of
@@ -910,3 +912,12 @@ of runs top-k, fe-e and tile-d, hold is met in every mode (6.6 ps at FF), and
 setup misses by 3.1 ps at SS in the functional and MBIST modes at one
 endpoint, ``u_profile_stream.prof_tdata[49]`` to its output port through the
 port buffer that run top-k added (``runs/flat_timing.txt``).
+
+On the final netlists and SPEF of runs top-r (release 1.0), fe-e and tile-d,
+setup and hold are met in every mode: setup by 2.4 ps at SS on
+``u_profile_stream.prof_tdata[63]`` to its output port, hold by 5.5 ps at FF on
+``prof_tready`` to ``u_profile_stream.prof_tdata[37]`` (``runs/flat_timing.txt``).
+Flat timing counts the top's port budgets from the mean clock arrival of all
+the registers of the design, 14.9 ps at FF and 47.5 ps at SS before the top's
+own reference; the top's ECO repairs the port inputs' hold with that
+difference (run top-q in ``runs/top_routing.rst``).

@@ -63,9 +63,14 @@ ended with no marker, and it signs off (SIGNOFF PASS). Run top-n takes
 top-m's routed database through the ECO with 15 ps more hold uncertainty on
 the moved port registers' clock pins (commit d4ae105), then the same marker
 and final stages; it signs off too, with hold at FF +9.3 ps against top-m's
-+1.1 ps, and is the top's sign-off run since. ``make handoff`` then
-wrote the hand-off views of tile-d, fe-e and top-n (GDS, LEF, Liberty for
-three corners, netlist, SPEF and the SDC of every mode) to ``build/handoff``. From top-j on, the final row is after
++1.1 ps. Runs top-o to top-q did not sign off (``top_routing.rst``). Run
+top-r, the top of the release 1.0 build, takes the dispatch change, views
+written for the clock pins' slew and the ECO's hold margin derived from the
+flat reference; it signs off with setup +30.5 ps and hold +13.0 ps, and is
+the top's sign-off run since. ``make handoff`` in that build wrote the
+hand-off views of tile-d, fe-e and top-r (GDS, LEF, Liberty for three
+corners, netlist, SPEF and the SDC of every mode), listed in
+``handoff_record.txt``. From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
 the area column is left empty, since the partitions count as macros.
@@ -113,6 +118,13 @@ top-m       marker stage 5,  25.0      0         48.6      1.1       0 markers (
 top-n       ECO                                                      5 markers (32nd)
 top-n       marker stage 5,  25.1      0         48.5      9.3       0 markers (5th)
             final
+top-p       global route     11.7      0                   21.1      0
+top-p       marker stage 5,  31.6      0         41.5      5.0       0 markers
+            final
+top-q       marker stage 5,  -13.9     -52.8     46.2      13.0      0 markers
+            final
+top-r       marker stage 5,  29.9      0         46.2      13.0      0 markers
+            final
 =========== ================ ========= ========= ========= ========= ==================
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
@@ -148,7 +160,10 @@ uninterrupted ``make -k -j3 signoff`` at commit 080899f (2 h 52 min,
 netlist, is byte for byte that of tile-d, fe-e and top-m in both, so their
 rows above stand for them too. A third clone at commit d4ae105 did the same
 for tile-d, fe-e and top-n in one uninterrupted run (3 h 52 min beside other
-runs, ``release_uninterrupted_d4ae105.txt``).
+runs, ``release_uninterrupted_d4ae105.txt``). Release 1.0 (commit e7747a9) was built the same way for tile-d,
+fe-e and top-r, with one stop and one pull before the top's ECO, and passed
+``signoff run --release`` on every level (``release.rst``,
+``signoff_release_1_0.txt``).
 
 Bench run tb-a
 --------------
@@ -172,8 +187,9 @@ Records
 * partition_routing.rst: global and detailed routing, the final databases and
   their sign-off.
 * top_routing.rst: the top's outline fix, its global routes, the ECO and marker
-  stages, the SIGNOFF PASS of run top-m, and run top-n, whose ECO adds hold
-  margin on the moved port registers and which signs off too.
+  stages, the SIGNOFF PASS of runs top-m and top-n, the edge strips of run
+  top-o, and runs top-p to top-r, which derive the ECO's hold margin from the
+  flat reference; top-r signs off.
 * front_end_eco.rst: the front end's sign-off misses and the ECO that
   answers them.
 * release.rst: the build from a clean clone, the two Makefile faults that

@@ -173,3 +173,78 @@ What was not run
 * The long refresh run (``make check-refresh``) joined ``make signoff`` after
   commit 080899f, so the uninterrupted run at 080899f did not include it;
   the one at d4ae105 did, and CI runs it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit e7747a9 (tag ``v1.0``): the flow and RTL of runs
+tile-d and fe-e for the partitions, with views written for the clock pins'
+slew, and of run top-r for the top (the dispatch change of the RTL freeze
+table, and the ECO of ``top_routing.rst``, runs top-q and top-r).
+
+Build. A fresh clone of commit 787dd7d, with an empty build folder (its
+``build`` a link to an empty folder, and ``../shared`` beside it, so that
+``lock`` applies), ran ``make -k -j3 signoff`` from 01:15 on 2026-12-26,
+beside other runs on 15 cores. Both partitions ended in SIGNOFF PASS
+(27 passed each), and ``signoff run --release`` on each, started as soon as
+its verdict was in, ended in SIGNOFF PASS (28 passed each, lock and record
+among them; the tile in 1,588 s, the front end in 1,801 s)::
+
+    SIGNOFF PASS grid_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS front_end: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's placed, clock tree and global route databases came out with the
+same MD5 sums as run top-p's in the working checkout, and both partitions'
+routed and final databases with the same sums as runs tile-d and fe-e. When
+run top-q's final report showed the setup miss, the clone's make was
+stopped in the top's ECO (03:33), the clone took commit e7747a9 (which
+changes ``flow/elevation_accumulator/eco.tcl`` only, read by no stage before
+the ECO), and ``make -k -j3 signoff`` went on from the stages that it had
+built: the partitions' stages were all up to date (their sign-off ran again),
+and the top went on from its routed database. So the release build is one
+make from an empty folder with one stop and one pull in it, not a single
+uninterrupted make; an uninterrupted make at commit e7747a9 has not been run.
+
+Result. The resumed ``make -k -j3 signoff`` ended with exit code 0 after
+6,291 s (03:33 to 05:17); from the first start to the end of ``make
+handoff`` the build took 4 h 31 min (01:15 to 05:46), beside a stopped
+candidate build and run top-q on the same 15 cores for its first two hours.
+
+============ ======================================= ================================================
+Level        Compared with the working checkout      signoff (make signoff), then ``--release``
+============ ======================================= ================================================
+grid_tile    tile-d: same bytes                      PASS, 27 passed; ``--release`` PASS, 28 passed
+front_end    fe-e: same bytes                        PASS, 27 passed; ``--release`` PASS, 28 passed
+top          top-p up to detailed routing: same      PASS, 29 passed; ``--release`` PASS, 30 passed
+============ ======================================= ================================================
+
+"Same bytes" covers the placed, clock tree, global route, routed and final
+databases of the partitions; for the top, the placed, clock tree, global
+route and routed databases equal run top-p's, and its ECO, marker and final
+databases are run top-r's own, which exists only in this build. The top's
+sign-off met setup by 30.5 ps at SS and hold by 13.0 ps at FF, with the
+outline goal (120,419.4 um2) in place; the ``--release`` run, with lock and
+record among its checks, ended in::
+
+    SIGNOFF PASS elevation_accumulator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks passed on the final netlists
+(``elevation_accumulator_final_checks.txt``), flat timing passed in all six
+runs (setup +2.4 ps at SS, hold +5.5 ps at FF, ``flat_timing.txt``), and the
+long refresh run passed. Every ``--release`` line is in
+``signoff_release_1_0.txt``.
+
+Hand-off. ``make handoff`` in the same build (40 s) wrote the 30 views;
+``make handoff-record`` (``scripts/handoff_record.py``, committed after the
+release commit, reading the build's hand-off folder) lists each with its size
+and SHA-256, the corner and parasitics of every Liberty view and the
+typical-only SRAM models (``handoff_record.txt``). The GDS and SPEF files carry
+the time of writing, so their checksums differ from one build to the next
+even where the layout does not: the tile's netlist, LEF and fast Liberty view
+have the same SHA-256 as the working checkout's, its GDS and SPEF do not.
+
+The hand-off documents were generated from this build's databases with
+``TOP_RUN=top-r``: the MBIST map, the pin tables, the port-group slack
+(``doc/budgets.rst``, ``budgets_flat.txt``), clock insertion
+(``clock_insertion.txt``) and the cell counts of the specification's Planned
+size.

@@ -614,3 +614,86 @@ the two timings have to count the budgets from the same registers. Neither
 has been run, so run top-p does not land: the RTL change, the
 views' clock slew and the ECO's estimates stay out of the flow, and top-n
 remains the signed-off top.
+
+Run top-q: the ECO's hold margin from the flat reference
+--------------------------------------------------------
+
+Run top-q took run top-p's routed database (the same bytes as a clean build
+of the same flow, below) and ran the ECO, the marker stage and the final
+stage again with a hold margin derived in place of the fixed figure.
+
+Cause. The constraints count each port budget from the register nearest the
+mean clock arrival of the level's registers (``at_mean_arrival``). At the top
+that mean takes the top's 1,649 core-clock registers; in flat timing it takes
+the partitions' 13,540 registers too. Run top-p's tree put the top's
+registers later than the partitions' (TritonCTS balances a partition's pin
+against the average of its view's latest rise and fall insertion, not against
+its registers' mean), so the flat reference comes earlier: a port input has
+less hold and a port output less setup in flat timing than at the top.
+
+Derivation. Each partition's views now also write, per corner, its
+register count and their mean insertion behind the clock pin for the pin's
+slew (``flow/lib/views.tcl``, ``views/LEVEL_CORNER.clock``). The ECO places
+the flat mean from those records and the partition pins' arrivals, and
+compares it with the top's reference register (FLW-0168 and FLW-0169)::
+
+    ECO: core_clk at slow: top mean 496.1 ps over 1649 registers, reference
+      u_core_control.cfg_min_disparity[13]$_SDFFE_PN0P_/CLK at 496.8 ps;
+      flat mean 449.3 ps over 15189 registers; difference 47.5 ps.
+    ECO: core_clk at fast: top mean 324.4 ps over 1649 registers, reference
+      ...; flat mean 308.3 ps over 15189 registers; difference 14.9 ps.
+
+The 14.9 ps at FF agrees with the 15.0 ps that flat timing of run top-p
+showed between the two references (287.4 against 302.4 ps on the early
+edge). The 79 registers that end a hold path from an input port get that
+difference as more hold uncertainty in the ECO's hold repair (22.9 ps
+against the limits' 8 ps), and those still short of the larger corner's
+difference at that corner are repaired again with it (FLW-0172 and
+FLW-0173; none on top-q's database, and a trial with the slow corner's figure
+forced to 60 ps repaired one register again). The uncertainty is lifted after
+the repair. The fixed 15 ps on the moved port registers is gone; their leaf
+nets are estimated as in run top-p.
+
+Result. The hold repair padded the scan paths into the moved registers and
+the paths from ``prof_tready`` into the profile registers, but one hold buffer
+of 104 ps at SS (``hold6352``, HB4xp67) on ``prof_tready`` to
+``prof_tdata[3]``, which the ECO's estimates passed, left the final report
+13.9 ps short of setup at SS on that path (hold +13.0 ps at FF). The top's
+sign-off and flat timing of top-q were stopped. The ECO's hold repair now
+keeps the setup repair's 30 ps setup margin (commit e7747a9), and the top of
+the release build (run top-r, ``release.rst``) is that ECO on the same
+routed database.
+
+Run top-r: the release 1.0 top
+------------------------------
+
+Run top-r is the top of the release 1.0 build (``release.rst``): from
+synthesis to detailed routing the same databases as run top-p (same MD5
+sums), then the ECO of commit e7747a9, the marker stage and the final stage.
+
+================================ ============ ============ ============
+Stage (flow's own timer)         top-n        top-p        top-r
+================================ ============ ============ ============
+Global route, setup / hold FF    +1.4 / 24.2  +11.7 / 21.1 +11.7 / 21.1
+Detailed route markers           2            3            3
+ECO: moved port registers        3            3            3
+ECO: hold margin, port inputs    15 ps fixed  none         14.9 ps (FF)
+ECO route markers                5            3            3
+Marker stage markers             0            0            0
+Final report, setup SS / hold FF +25.1 / 9.3  +31.6 / 5.0  +29.9 / 13.0
+Sign-off, setup SS / hold FF     +23.1 / 9.3  +32.0 / 6.0  +30.5 / 13.0
+Flat timing, setup SS / hold FF  +4.1 / 6.6   +2.2 / -10.0 +2.4 / 5.5
+================================ ============ ============ ============
+
+Its ECO derived the same differences as run top-q (14.9 ps at FF, 47.5 ps at
+SS), gave 79 registers 22.9 ps of hold uncertainty, and its hold repair,
+held to 30 ps of setup margin, ended with 4.1 ps of hold slack at FF on
+``prof_tdata[37]`` (counted with the added uncertainty), short of its 10 ps
+hold margin (RSZ-0064); no register needed the slow corner's
+difference. Its top-level sign-off passed with 29 checks (setup +30.5 ps at
+SS, hold +13.0 ps at FF, port clock skew 24.3 ps at SS against 43.5 ps in
+top-n), and flat timing passed in all six runs: hold +5.5 ps at FF on
+``prof_tready`` to ``prof_tdata[37]``, where the flat reference leaves the
+least, and setup +2.4 ps at SS on ``prof_tdata[63]`` to its port, where flat
+timing's earlier reference takes 47.5 ps of the top's 30.5 ps plus the
+margins of the other paths (``flat_timing.txt``).

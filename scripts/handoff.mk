@@ -77,3 +77,30 @@ budget-slack:
 	$(HANDOFF_PYTHON) $(CURDIR)/scripts/budget_table.py $(BUDGET_WORK)/*.tsv \
 	  --modes $(BUDGET_MODES) --corners $(BUDGET_CORNERS) $(handoff_runs) \
 	  --out $(BUDGET_OUT) --summary $(BUDGET_WORK)/summary.txt
+
+# RELEASE RECORD OF THE HAND-OFF VIEWS
+# Every file that make handoff wrote, with its size and SHA-256, where each
+# Liberty view comes from and which views rest on typical-only SRAM models.
+# It reads build/handoff as it stands; run make handoff first.
+HANDOFF_RECORD ?= $(CURDIR)/runs/handoff_record.txt
+HANDOFF_TITLE  ?= Hand-off views in $(BUILD)/handoff
+.PHONY: handoff-record
+handoff-record:
+	$(HANDOFF_PYTHON) $(CURDIR)/scripts/handoff_record.py --handoff $(BUILD)/handoff --build $(BUILD) \
+	  --title "$(HANDOFF_TITLE)" --out $(HANDOFF_RECORD)
+
+# The record fails on a hand-off folder that lacks a view: here the front
+# end's fast Liberty file, in a folder of empty-named stand-ins.
+.PHONY: case-handoff-record
+check-cases: case-handoff-record
+case-handoff-record: | $(CHECK_WORK)/cases
+	rm -rf $(CHECK_WORK)/cases/handoff && mkdir -p $(CHECK_WORK)/cases/handoff
+	for level in grid_tile front_end elevation_accumulator; do \
+	  mkdir -p $(CHECK_WORK)/cases/handoff/$$level && \
+	  for file in final.gds final.v final.spef $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib \
+	    $${level}_func.sdc $${level}_mbist.sdc $${level}_shift.sdc; do \
+	    echo stand-in > $(CHECK_WORK)/cases/handoff/$$level/$$file; done; done
+	rm $(CHECK_WORK)/cases/handoff/front_end/front_end_fast.lib
+	$(call expect_failure,$(HANDOFF_PYTHON) $(CURDIR)/scripts/handoff_record.py --handoff $(CHECK_WORK)/cases/handoff \
+	  --build $(BUILD) --title case --out $(CHECK_WORK)/cases/handoff_record.txt,\
+	  a hand-off folder without the front end's fast view,handoff_record,"missing or empty .*front_end_fast.lib")

@@ -6,73 +6,72 @@ two wheel tracks to the suspension controller. It is an ASAP7 block at 943 ps
 (1.06 GHz) at SS: a top level with one front-end partition and four copies of a
 grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
-<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-n) on the L outline: tiles 0 to 2 in the long leg under the spine, front end, hub with the snapshot SRAM and tile 3 in the short leg, with the north-east notch empty">
+<img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-r, release 1.0) on the L outline: tiles 0 to 2 in the long leg, front end and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: signed off, with closure items open.** The tile (run tile-d), the
-front end (run fe-e) and the top (run top-n) end in SIGNOFF PASS, the
-project's checks and flat timing pass on their final netlists, and
-`signoff run --release` passes on all three. These runs come from the flow
-and RTL of commit d4ae105, which the later commits leave unchanged; a clean
-`make -k -j3 signoff` at that commit rebuilt all three byte for byte
-(`runs/release.rst`). Release 1.0 has not been made.
+**Status: release 1.0, signed off, with three items open.** Release 1.0 is
+commit e7747a9 (tag `v1.0`). Its build from a fresh clone with an empty build
+folder ended in SIGNOFF PASS on the tile (run tile-d), the front end (run fe-e)
+and the top (run top-r), with the outline goal, the project's checks and flat
+timing in all three modes at SS and FF passing on the final netlists, and
+`signoff run --release` passed on each level (`runs/release.rst`). The
+figures below come from that build; the commits after e7747a9 add records and
+the hand-off record's script only.
 
 ## Targets
 
 | Target | Specification | Measured | Where it comes from |
 |---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +23.1 ps | sign-off runs tile-d, fe-e, top-n |
-| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +9.3 ps | as above |
-| Slew at every pin | at most 320 ps | met on every level; top worst 272 ps at SS | as above |
-| Flat timing across both levels | met | met: setup +4.1 ps at SS, hold +6.6 ps at FF | `runs/flat_timing.txt` (run top-n) |
-| Outline, fixed at RTL freeze | die area at most 120,420 um2 | 120,419.4 um2 | sign-off run top-n |
+| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +30.5 ps | sign-off runs tile-d, fe-e, top-r |
+| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +13.0 ps | as above |
+| Slew at every pin | at most 320 ps | met on every level; top worst 247 ps at SS | as above |
+| Flat timing across both levels | met | met: setup +2.4 ps at SS, hold +5.5 ps at FF | `runs/flat_timing.txt` (run top-r) |
+| Outline, fixed at RTL freeze | die area at most 120,420 um2 | 120,419.4 um2 | sign-off run top-r |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
 | MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on all final netlists | `runs/elevation_accumulator_final_checks.txt` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,131 after routing (129,135 in all) | `make cell-counts`; per unit in the specification's Planned size |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,095 after routing (129,099 in all) | `make cell-counts`; per unit in the specification's Planned size |
 | Utilization per partition | 53% | tile 53%, front end 54% after routing | flow's final reports |
 | SLVT share | at most 32% | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/elevation_accumulator_final_checks.txt` |
 | Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
 | One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
 | Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
-| Port clock skew at the top | at most 5% of the period (47.15 ps) | 43.5 ps at SS (core clock) | sign-off run top-n |
+| Port clock skew at the top | at most 5% of the period (47.15 ps) | 24.3 ps at SS (core clock) | sign-off run top-r |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,672 nets) | sign-off runs tile-d, fe-e, top-n |
-| DRC over further draws | clean | no marker; windows through the deck: top 464 of 1,247, tile 58 of 169, front end 61 of 130 | sign-off draw and `--seed` draws on top-n, tile-d, fe-e (`runs/drc_coverage.rst`) |
+| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,627 nets) | sign-off runs tile-d, fe-e, top-r |
+| DRC over further draws | clean | no marker; windows through the deck: top 464 of 1,247, tile 58 of 169, front end 61 of 130 | sign-off draw and `--seed` draws on top-n, tile-d, fe-e (`runs/drc_coverage.rst`); not repeated on top-r |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
-power are estimates.
+power are estimates (`runs/handoff_record.txt`).
 
 ## What is closed and what is open
 
 Closed: the specification with its planned size, the reference model and the
 self-checking testbench, mutants of all three levels (every survivor has a
 run that settles it except front-end 30, `doc/verification.rst`), the RTL
-freeze and the outline, every level from RTL to signed-off GDS, flat timing,
-the hand-off views and documents (`doc/integration.rst`, `doc/budgets.rst`,
-`doc/mbist_map.rst`), clock insertion and skew per level
-(`runs/clock_insertion.txt`), and the project's own checks on the final
-netlists.
+freeze and the outline, every level from RTL to signed-off GDS, flat timing
+(the point-FIFO path of run top-n is gone after the dispatch change, and the
+top's ECO repairs the port inputs' hold for the flat reference with a margin
+that it derives, `runs/top_routing.rst`, runs top-q and top-r), the hand-off
+views with their release record (`runs/handoff_record.txt`) and documents
+(`doc/integration.rst`, `doc/budgets.rst`, `doc/mbist_map.rst`), clock
+insertion and skew per level (`runs/clock_insertion.txt`), and the project's
+own checks on the final netlists.
 
 Open (`signoff/pending`):
 
-- Flat timing meets setup at SS by 4.1 ps only, on the front end's `pt_valid`
-  through the dispatch's idle term into the configuration registers. 22 ps of
-  the gap to the top's own sign-off come from partition views written for an
-  ideal clock edge, the rest from the derates on the clock path that the two
-  sides do not share (`runs/flat_path.rst`). An RTL change and views written
-  for the pins' real slew take that path out of the worst ones, but no top
-  run on them has passed: run top-o was stopped in routing, and run top-p met
-  flat setup by 2.2 ps but missed flat hold by 10.0 ps at FF on a scan input
-  into a port register that its ECO moved (`runs/top_routing.rst`).
-- The top's ECO repairs hold with a fixed 15 ps more uncertainty on the port
-  registers that it moves. Estimating their new clock wires instead (run
-  top-p) comes within 3 to 7 ps of extraction, but the fixed figure also
-  covered the 15 ps by which flat timing counts a port budget from an earlier
-  reference than the top's own timing.
 - The marker stage after the top's ECO stays. Blocking the tiles' edge strips
   in the floorplan (run top-o) left 50 router markers, 47 of them shorts with
   the blockages (`runs/top_routing.rst`).
 - Front-end mutant 30 keeps `disp_tready` high one cycle longer after a
   four-beat header, which the ports show but the interface leaves open.
+- Flat timing meets setup at SS by 2.4 ps only, on `prof_tdata[63]`: flat
+  timing counts the output budgets from the mean clock arrival of every
+  register, 47.5 ps at SS before the top's reference, and the ECO's 30 ps
+  setup margin covers most of that (`runs/flat_timing.txt`).
+
+Not in `signoff/pending`, since sign-off passed: release 1.0's build had one
+stop and one pull in it (the ECO change of commit e7747a9, after the top's
+detailed route), and one uninterrupted `make signoff` at e7747a9 has not been
+run (`runs/release.rst`).
 
 Earlier CI timings and run history are in `runs/history.rst`.
 
@@ -108,6 +107,7 @@ Icarus Verilog, KLayout, Python 3 and GNU make. Sign-off is the machine's
 | `make LEVEL-route`, `make LEVEL-final` | clock tree, routing, ECO on the routed database (where `flow/LEVEL/eco.tcl` exists: the front end and the top) and final database |
 | `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists, and the long refresh run; about three hours (2 h 52 min without the refresh run, commit 080899f) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
+| `make handoff-record` | the release record of `build/handoff`: every file with its size and SHA-256, each Liberty view's corner and parasitics, and the typical-only SRAM models (`runs/handoff_record.txt`) |
 | `make checks`, `make check-cases` | the project's own checks, and each seen to fail on its bad input |
 | `make check-refresh` | the bench's long refresh run (277 frames), which the sign-off bench's time budget leaves out |
 | `make cell-counts` | standard cells per level and unit after synthesis and routing (`build/cell_counts.rst`) |
