@@ -21,6 +21,9 @@ Level             Draw     Time     Result Distinct  New windows Union
 top (top-n)       sign-off 2,328 s  PASS   230       230
 top (top-n)       seed 2   3,514 s  PASS   238       124
 top (top-n)       seed 3   3,652 s  PASS   239       110         464 of 1,247 (37%)
+top (top-r)       sign-off 1,744 s  PASS   230       230
+top (top-r)       seed 2   2,429 s  PASS   238       118
+top (top-r)       seed 3   2,523 s  PASS   239       110         458 of 1,247 (37%)
 tile (tile-d)     sign-off 869 s    PASS   36        36
 tile (tile-d)     seed 2   232 s    PASS   36        22          58 of 169 (34%)
 front end (fe-e)  sign-off 1,146 s  PASS   36        36
@@ -35,7 +38,11 @@ top's third draw::
             note: 330748 markers lie in 18 rules that stock blocks break too, and are not judged
 
 The times of the seed runs are at 3 jobs each beside a layout run, and the
-sign-off draws' times are those of the sign-off runs.
+sign-off draws' times are those of the sign-off runs. Run top-r (release 1.0) was drawn
+again the same way in the release build (``--seed 2`` and ``--seed 3`` at 5
+jobs each, beside a CI run): both passed with no marker in a judged rule. The
+partitions' final databases are the same bytes as tile-d's and fe-e's, so
+their draws stand.
 
 What the draws show and leave out
 ---------------------------------
