@@ -32,8 +32,11 @@ $(1)-route: $(BUILD)/$(1)/routed.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 
+# The top's clock step and ECO also read the partitions' clock records, which
+# their views write beside the Liberty files.
+clock_records_$(1) = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(foreach c,slow fast,$(BUILD)/$(p)/views/$(p)_$(c).clock)))
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/vars.sh FORCE | $$(filter-out $$(wildcard $(BUILD)/$(1)/placed.odb),$(BUILD)/$(1)/placed.odb)
-	@flow/lib/stage_hash.sh cts $$< $(CURDIR) $(BUILD)/$(1)/placed.odb constraints/$(1)_func.sdc > $$@.new
+	@flow/lib/stage_hash.sh cts $$< $(CURDIR) $(BUILD)/$(1)/placed.odb constraints/$(1)_func.sdc $$(clock_records_$(1)) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/cts.odb FORCE
@@ -44,11 +47,8 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/grt.odb FORCE
 	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/grt.odb > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-# The top's ECO also reads the partitions' clock records, which their views
-# write beside the Liberty files.
-eco_inputs_$(1) = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(foreach c,slow fast,$(BUILD)/$(p)/views/$(p)_$(c).clock)))
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/routed.odb FORCE
-	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(eco_inputs_$(1)) > $$@.new
+	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(clock_records_$(1)) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(BUILD)/$(1)/eco_drc.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/eco.odb FORCE

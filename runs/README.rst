@@ -67,7 +67,11 @@ and final stages; it signs off too, with hold at FF +9.3 ps against top-m's
 top-r, the top of the release 1.0 build, takes the dispatch change, views
 written for the clock pins' slew and the ECO's hold margin derived from the
 flat reference; it signs off with setup +30.5 ps and hold +13.0 ps, and is
-the top's sign-off run since. ``make handoff`` in that build wrote the
+the top's sign-off run of release 1.0. Run top-s, after the release, puts
+clock buffers ahead of the partitions' clock pins so that their registers'
+mean arrival meets the top registers' (``top_routing.rst``); it signs off with
+setup +35.1 ps and hold +8.7 ps, and flat timing no longer binds at the
+ports. ``make handoff`` in the release build wrote the
 hand-off views of tile-d, fe-e and top-r (GDS, LEF, Liberty for three
 corners, netlist, SPEF and the SDC of every mode), listed in
 ``handoff_record.txt``. From top-j on, the final row is after
@@ -124,6 +128,10 @@ top-p       marker stage 5,  31.6      0         41.5      5.0       0 markers
 top-q       marker stage 5,  -13.9     -52.8     46.2      13.0      0 markers
             final
 top-r       marker stage 5,  29.9      0         46.2      13.0      0 markers
+            final
+top-s       clock tree       6.5       0         30.8      21.9
+top-s       global route     11.7      0         42.6      25.0      0
+top-s       marker stage 5,  33.8      0         50.4      8.7       0 markers
             final
 =========== ================ ========= ========= ========= ========= ==================
 
@@ -188,8 +196,9 @@ Records
   their sign-off.
 * top_routing.rst: the top's outline fix, its global routes, the ECO and marker
   stages, the SIGNOFF PASS of runs top-m and top-n, the edge strips of run
-  top-o, and runs top-p to top-r, which derive the ECO's hold margin from the
-  flat reference; top-r signs off.
+  top-o, runs top-p to top-r, which derive the ECO's hold margin from the
+  flat reference (top-r signs off), and run top-s, which aligns the
+  partitions' clock pins with the top's registers and signs off.
 * front_end_eco.rst: the front end's sign-off misses and the ECO that
   answers them.
 * release.rst: the build from a clean clone, the two Makefile faults that

@@ -697,3 +697,94 @@ top-n), and flat timing passed in all six runs: hold +5.5 ps at FF on
 least, and setup +2.4 ps at SS on ``prof_tdata[63]`` to its port, where flat
 timing's earlier reference takes 47.5 ps of the top's 30.5 ps plus the
 margins of the other paths (``flat_timing.txt``).
+
+Run top-s: partition clock pins aligned with the top's registers
+-----------------------------------------------------------------
+
+Run top-s starts from the same placed database as runs top-p to top-r and
+changes the clock step only: the cause that runs top-q and top-r worked
+around in the ECO is removed in the tree.
+
+Cause. TritonCTS balances each partition's clock pin against the latest
+insertion of its view, while the partition's registers sit on average
+earlier than that. On run top-r's routed database the partitions' registers
+came on average 30 to 67 ps before the top's at SS and 2 to 32 ps at FF
+(the ECO's FLW-0168), so flat timing counted every port budget from a mean
+47.5 ps (SS) and 14.9 ps (FF) earlier than the top's own reference.
+
+Change. After the tree is built, the top's clock step
+(``flow/elevation_accumulator/clock.tcl``, PARTITION CLOCK ALIGNMENT) places
+the mean clock arrival of each partition's registers from its pin's arrival
+and the mean insertion that its views record (``views/LEVEL_CORNER.clock``),
+and puts BUFx4 clock buffers ahead of the pin, one a round, until that mean
+lies within half a buffer's delay of the top registers' mean at SS; the last
+buffer ahead of each pin then takes the size (BUFx2 to BUFx12) that brings
+it nearest. The clock step's hash now includes the partitions' clock
+records. On top-s's clock-tree database, nine buffers brought the five
+partitions from 10 to 55 ps before the top's mean at SS (-19 to +18 ps at
+FF) to within 3.5 ps at SS and 7.7 ps at FF (FLW-0178 to FLW-0180, on the
+flow's placement estimates with the tree's wires on M5).
+
+After routing, the ECO's own placement of the flat mean (FLW-0169) reads::
+
+    ECO: core_clk at slow: top mean 493.3 ps over 1649 registers, reference
+      u_core_control.cfg_min_disparity[13]$_SDFFE_PN0P_/CLK at 494.5 ps;
+      flat mean 503.4 ps over 15189 registers; difference -8.9 ps.
+    ECO: core_clk at fast: top mean 322.1 ps over 1649 registers, reference
+      ...; flat mean 331.5 ps over 15189 registers; difference -9.8 ps.
+
+so the flat reference now lies 9 to 10 ps after the top's instead of 15 to
+48 ps before it: the routed partition pins came about 10 ps later than the
+clock step's estimate. With a negative difference the ECO adds no hold
+uncertainty (FLW-0170: 0.0 ps), and its hold repair inserted 6 buffers.
+
+================================ ============ ============
+Stage (flow's own timer)         top-r        top-s
+================================ ============ ============
+Clock tree, setup / hold FF      +6.5 / 21.9  +6.5 / 21.9
+Global route, setup / hold FF    +11.7 / 21.1 +11.7 / 25.0
+Global route overflow            0            0
+Detailed route markers           3            2
+ECO: hold margin, port inputs    14.9 ps (FF) none (-8.9 / -9.8 ps)
+ECO route markers                3            2
+Marker stage markers             0            0
+Final report, setup SS / hold FF +29.9 / 13.0 +33.8 / 8.7
+Sign-off, setup SS / hold FF     +30.5 / 13.0 +35.1 / 8.7
+Flat timing, setup SS / hold FF  +2.4 / 5.5   +13.6 / 6.6
+Flat, top's ports: setup / hold  +2.4 / 5.5   +34.7 / 14.0
+Hold buffers in the top          2,560        2,264
+Top cell area (um2)              1,880.2      1,857.8
+================================ ============ ============
+
+Sign-off. ``signoff run`` on top-s (``--out build/signoff_top_s``, without
+``--record``) ended in SIGNOFF PASS with 30 checks, lock and record among them
+(``signoff_top_s.txt``): setup +35.1 ps at SS, hold +8.7 ps at FF, port clock
+skew 31.2 ps at SS on ``core_clk`` (at most 47.15 ps; 24.3 ps in top-r; the
+latest port register is ``u_dispatch.difference[14]``, which the ECO moves to
+a later leaf, as in top-r) and 47.1 ps on ``fabric_clk`` (at most 125 ps).
+Its figures went into ``signoff.csv`` with ``--only
+slack,size,routing,power,structure,placement,grid --record``.
+
+Flat timing passes in all six runs (``flat_timing_top_s.txt``), and no
+longer at the ports: its worst setup, +13.6 ps at SS, is inside the front end
+(``u_triangulation`` to ``u_pose.partial``; run fe-e alone meets it by
+12.8 ps), and its worst hold, +6.6 ps at FF, inside the tiles (run tile-d
+alone: 6.6 ps). At the top's ports flat timing now leaves +35.9 ps of setup
+on ``prof_tdata[63]`` (was +2.4 ps), +34.7 ps on ``prof_tready`` into
+``prof_tlast``, and at least 14.0 ps of hold (scan input into
+``u_dispatch.row_base_old[13]``). The partition port groups of
+``doc/budgets.rst`` were measured again on top-s (``make budget-slack
+TOP_RUN=top-s``, to a file outside the repository): every group passes, the
+least being the front end's scan outputs in the functional mode (+48.5 ps at
+SS) and the tile's read responses (+20.5 ps hold at FF).
+
+Clock insertion (``clock_insertion_top_s.txt``): the mean arrival of the
+top's core-clock registers is 526.9 ps at SS (530.8 ps in top-r), and the
+partitions' means now lie between 513.6 and 535.7 ps (455.2 to 498.0 ps in
+top-r); at FF 344.1 ps against 344.8 to 352.1 ps. The partitions' clock pins
+see 75 to 132 ps of slew at SS (129 to 192 ps in top-r), nearer the 110 ps
+their views were written for.
+
+Run top-s is the working checkout's, built stage by stage with make from the
+placed database (clock tree to final, flat timing, sign-off); the release
+build of commit e7747a9 (release 1.0, top-r) does not contain it.
