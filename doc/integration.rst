@@ -302,15 +302,20 @@ What stays open
 The README lists the open points of the block with their figures (What is
 closed and what is open). Those that bear on integration are:
 
-* Flat timing counts the top's port budgets from the mean clock arrival of
-  all the block's registers, the top's own timing from the top's registers
-  alone; in run top-r the flat reference is 14.9 ps earlier at FF and
-  47.5 ps earlier at SS (``runs/top_routing.rst``, run top-q). The top's ECO
-  repairs hold on the port inputs with that difference, and both timings
-  pass (flat: hold +5.5 ps at FF, setup +2.4 ps at SS on ``prof_tdata[63]``,
-  ``runs/flat_timing.txt``), but a chip that times the block flat sees the
-  port budgets move by that much against the Liberty view, and the profile
-  outputs keep only 2.4 ps of it at SS.
+* Release 1.0: flat timing counts the top's port budgets from the mean
+  clock arrival of all the block's registers, the top's own timing from the
+  top's registers alone; in run top-r the flat reference is 14.9 ps earlier
+  at FF and 47.5 ps earlier at SS (``runs/top_routing.rst``, run top-q). The
+  top's ECO repairs hold on the port inputs with that difference, and both
+  timings pass (flat: hold +5.5 ps at FF, setup +2.4 ps at SS on
+  ``prof_tdata[63]``, ``runs/flat_timing.txt``), but a chip that times the
+  block flat sees the port budgets move by that much against the Liberty
+  view, and the profile outputs keep only 2.4 ps of it at SS. Commit 024b158,
+  after the release, aligns the partitions' clock pins with the top's
+  registers: in its run top-s the flat reference lies 9 to 10 ps after the
+  top's, and flat timing leaves +34.7 ps of setup and 14.0 ps of hold at the
+  ports (``runs/flat_timing_top_s.txt``). The hand-off views and the tables
+  of these notes are release 1.0's; top-s has not been handed off.
 * The LEF view obstructs the notch (`Outline and notch`_).
 * Scan capture is untimed and no test patterns exist (`Test`_).
 * The IR-drop split leaves the chip no share of the 3% (`Supply`_).

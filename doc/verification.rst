@@ -921,3 +921,14 @@ Flat timing counts the top's port budgets from the mean clock arrival of all
 the registers of the design, 14.9 ps at FF and 47.5 ps at SS before the top's
 own reference; the top's ECO repairs the port inputs' hold with that
 difference (run top-q in ``runs/top_routing.rst``).
+
+On those of run top-s (commit 024b158, after release 1.0), whose clock step
+puts buffers ahead of the partitions' clock pins until their registers'
+mean arrival meets the top's, setup and hold are met in every mode: setup by
+13.6 ps at SS inside the front end (``u_triangulation`` to
+``u_pose.partial``), hold by 6.6 ps at FF inside the tiles
+(``u_bank5.func_we_q`` to its SRAM), the partitions' own figures; at the
+top's ports the least is +34.7 ps of setup at SS (``prof_tready`` to
+``u_profile_stream.prof_tlast``) and 14.0 ps of hold at FF (a scan input into
+``u_dispatch.row_base_old[13]``), by a query on the ports in sessions of the
+same script (``runs/flat_timing_top_s.txt``).

@@ -786,5 +786,7 @@ see 75 to 132 ps of slew at SS (129 to 192 ps in top-r), nearer the 110 ps
 their views were written for.
 
 Run top-s is the working checkout's, built stage by stage with make from the
-placed database (clock tree to final, flat timing, sign-off); the release
-build of commit e7747a9 (release 1.0, top-r) does not contain it.
+placed database (clock tree to final, flat timing, sign-off, then the
+project's checks on the final netlists); the release build of commit e7747a9
+(release 1.0, top-r) does not contain it. Its clock step ran the code of
+commit 024b158; two comments in that step were reworded before the commit.

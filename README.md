@@ -8,36 +8,40 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
 <img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-r, release 1.0) on the L outline: tiles 0 to 2 in the long leg, front end and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: release 1.0, signed off, with three items open.** Release 1.0 is
+**Status: release 1.0, signed off, with two items open; one change after
+it, signed off in the working build, not yet released.** Release 1.0 is
 commit e7747a9 (tag `v1.0`). Its build from a fresh clone with an empty build
-folder ended in SIGNOFF PASS on the tile (run tile-d), the front end (run fe-e)
-and the top (run top-r), with the outline goal, the project's checks and flat
-timing in all three modes at SS and FF passing on the final netlists, and
-`signoff run --release` passed on each level (`runs/release.rst`). The
-figures below come from that build; the commits after e7747a9 add records and
-the hand-off record's script only.
+folder ended in SIGNOFF PASS on the tile (run tile-d), the front end (run
+fe-e) and the top (run top-r), with the outline goal, the project's checks and
+flat timing in all three modes at SS and FF passing on the final netlists, and
+`signoff run --release` passed on each level (`runs/release.rst`).
+Commit 024b158 aligns the partitions' clock pins with the top's registers in
+the top's clock step; its top, run top-s (with the same partitions), signs
+off, and flat timing no longer binds at the top's ports
+(`runs/top_routing.rst`). The table gives release 1.0's figures and, where
+they differ, run top-s's.
 
 ## Targets
 
-| Target | Specification | Measured | Where it comes from |
-|---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +30.5 ps | sign-off runs tile-d, fe-e, top-r |
-| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +13.0 ps | as above |
-| Slew at every pin | at most 320 ps | met on every level; top worst 247 ps at SS | as above |
-| Flat timing across both levels | met | met: setup +2.4 ps at SS, hold +5.5 ps at FF | `runs/flat_timing.txt` (run top-r) |
-| Outline, fixed at RTL freeze | die area at most 120,420 um2 | 120,419.4 um2 | sign-off run top-r |
-| Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
-| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on all final netlists | `runs/elevation_accumulator_final_checks.txt` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,095 after routing (129,099 in all) | `make cell-counts`; per unit in the specification's Planned size |
-| Utilization per partition | 53% | tile 53%, front end 54% after routing | flow's final reports |
-| SLVT share | at most 32% | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/elevation_accumulator_final_checks.txt` |
-| Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
-| One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
-| Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
-| Port clock skew at the top | at most 5% of the period (47.15 ps) | 24.3 ps at SS (core clock) | sign-off run top-r |
-| Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,627 nets) | sign-off runs tile-d, fe-e, top-r |
-| DRC over further draws | clean | no marker; windows through the deck: top 458 of 1,247 (top-r), tile 58 of 169, front end 61 of 130 | sign-off draw and `--seed 2`, `--seed 3` draws on top-r; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
+| Target | Specification | Release 1.0 (e7747a9) | Run top-s (024b158) | Where it comes from |
+|---|---|---|---|---|
+| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +30.5 ps | top +35.1 ps | sign-off runs tile-d, fe-e, top-r; top-s |
+| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +13.0 ps | top +8.7 ps | as above |
+| Slew at every pin | at most 320 ps | met on every level; top worst 247 ps at SS | top worst 261 ps at SS | as above |
+| Flat timing across both levels | met | met: setup +2.4 ps at SS, hold +5.5 ps at FF | met: setup +13.6 ps at SS, hold +6.6 ps at FF, both inside the partitions; at the top's ports +34.7 ps and 14.0 ps | `runs/flat_timing.txt` (top-r), `runs/flat_timing_top_s.txt` (top-s) |
+| Outline, fixed at RTL freeze | die area at most 120,420 um2 | 120,419.4 um2 | same | sign-off runs top-r, top-s |
+| Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | same | bench run `workload` |
+| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on all final netlists | same (2,621 at gate level on top-s's netlists) | `runs/elevation_accumulator_final_checks.txt`, `runs/final_checks_top_s.txt` |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 13,095 after routing (129,099 in all) | top 12,801 after routing (128,805 in all) | `make cell-counts`; per unit in the specification's Planned size (release 1.0) |
+| Utilization per partition | 53% | tile 53%, front end 54% after routing | same | flow's final reports |
+| SLVT share | at most 32% | tile 7.8%, front end 13.7%, whole design 9.5% | same (whole design 9.5% of 128,805 cells) | `runs/elevation_accumulator_final_checks.txt`, `runs/final_checks_top_s.txt` |
+| Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | same | as above |
+| One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | same | as above |
+| Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | same | sign-off runs |
+| Port clock skew at the top | at most 5% of the period (47.15 ps) | 24.3 ps at SS (core clock) | 31.2 ps at SS (core clock) | sign-off runs top-r, top-s |
+| Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | same | top floorplan check |
+| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,627 nets) | same (top: 258 rules, no marker; no short or open among 13,335 nets) | sign-off runs tile-d, fe-e, top-r, top-s |
+| DRC over further draws | clean | no marker; windows through the deck: top 458 of 1,247 (top-r), tile 58 of 169, front end 61 of 130 | sign-off draw only | sign-off draw and `--seed 2`, `--seed 3` draws on top-r; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates (`runs/handoff_record.txt`).
@@ -48,9 +52,12 @@ Closed: the specification with its planned size, the reference model and the
 self-checking testbench, mutants of all three levels (every survivor has a
 run that settles it except front-end 30, `doc/verification.rst`), the RTL
 freeze and the outline, every level from RTL to signed-off GDS, flat timing
-(the point-FIFO path of run top-n is gone after the dispatch change, and the
-top's ECO repairs the port inputs' hold for the flat reference with a margin
-that it derives, `runs/top_routing.rst`, runs top-q and top-r), the hand-off
+(the point-FIFO path of run top-n is gone after the dispatch change; in
+release 1.0 the top's ECO repairs the port inputs' hold for the flat
+reference with a margin that it derives, runs top-q and top-r, and from
+commit 024b158 the top's clock step aligns the partitions' clock pins with
+the top's registers, so that flat timing binds inside the partitions, run
+top-s; `runs/top_routing.rst`), the hand-off
 views with their release record (`runs/handoff_record.txt`) and documents
 (`doc/integration.rst`, `doc/budgets.rst`, `doc/mbist_map.rst`), clock
 insertion and skew per level (`runs/clock_insertion.txt`), and the project's
@@ -63,10 +70,12 @@ Open (`signoff/pending`):
   the blockages (`runs/top_routing.rst`).
 - Front-end mutant 30 keeps `disp_tready` high one cycle longer after a
   four-beat header, which the ports show but the interface leaves open.
-- Flat timing meets setup at SS by 2.4 ps only, on `prof_tdata[63]`: flat
-  timing counts the output budgets from the mean clock arrival of every
-  register, 47.5 ps at SS before the top's reference, and the ECO's 30 ps
-  setup margin covers most of that (`runs/flat_timing.txt`).
+
+Not released: run top-s (commit 024b158) has been built stage by stage in
+the working checkout only. No clean-clone build, `--release` run or hand-off
+of it exists, and the hand-off views and documents are release 1.0's, whose
+flat timing keeps only 2.4 ps of setup at the profile outputs
+(`runs/flat_timing.txt`).
 
 Not in `signoff/pending`, since sign-off passed: release 1.0's build had one
 stop and one pull in it (the ECO change of commit e7747a9, after the top's
