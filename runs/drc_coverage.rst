@@ -24,6 +24,8 @@ top (top-n)       seed 3   3,652 s  PASS   239       110         464 of 1,247 (3
 top (top-r)       sign-off 1,744 s  PASS   230       230
 top (top-r)       seed 2   2,429 s  PASS   238       118
 top (top-r)       seed 3   2,523 s  PASS   239       110         458 of 1,247 (37%)
+top (top-s)       sign-off 2,494 s  PASS   230       230
+top (top-s)       seed 2   3,166 s  PASS   238       117         347 of 1,247 (28%)
 tile (tile-d)     sign-off 869 s    PASS   36        36
 tile (tile-d)     seed 2   232 s    PASS   36        22          58 of 169 (34%)
 front end (fe-e)  sign-off 1,146 s  PASS   36        36
@@ -43,6 +45,12 @@ again the same way in the release build (``--seed 2`` and ``--seed 3`` at 5
 jobs each, beside a CI run): both passed with no marker in a judged rule. The
 partitions' final databases are the same bytes as tile-d's and fe-e's, so
 their draws stand.
+
+Run top-s (commit 024b158, after release 1.0) was drawn with ``--seed 2`` at
+4 jobs beside the uninterrupted release build and a CI run (``--out
+build/drc_seed2_s``); it passed with no marker in a judged rule (326,659
+markers in the 18 unjudged rules). Its sign-off draw and this one cover 347 of
+the top's 1,247 windows; a third draw was not run.
 
 What the draws show and leave out
 ---------------------------------

@@ -33,4 +33,8 @@ d966b4d   15    1,435 s the ECO of run top-n (which CI does not run), beside
                         the second release build's top stages and a
                         ``--release`` sign-off run
 4e6f0b8   15    914 s   the last commit of run top-n's records
+0db612e   15    1,612 s the partition clock alignment of run top-s (which
+                        CI does not run), in a fresh clone with an empty
+                        HOME, beside the uninterrupted release build's top
+                        sign-off and a DRC draw on top-s
 ========= ===== ======= ===================================================

@@ -41,7 +41,7 @@ they differ, run top-s's.
 | Port clock skew at the top | at most 5% of the period (47.15 ps) | 24.3 ps at SS (core clock) | 31.2 ps at SS (core clock) | sign-off runs top-r, top-s |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | same | top floorplan check |
 | DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,627 nets) | same (top: 258 rules, no marker; no short or open among 13,335 nets) | sign-off runs tile-d, fe-e, top-r, top-s |
-| DRC over further draws | clean | no marker; windows through the deck: top 458 of 1,247 (top-r), tile 58 of 169, front end 61 of 130 | sign-off draw only | sign-off draw and `--seed 2`, `--seed 3` draws on top-r; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
+| DRC over further draws | clean | no marker; windows through the deck: top 458 of 1,247 (top-r), tile 58 of 169, front end 61 of 130 | no marker; top 347 of 1,247 (sign-off draw and `--seed 2`) | sign-off draw and `--seed 2`, `--seed 3` draws on top-r, sign-off draw and `--seed 2` on top-s; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates (`runs/handoff_record.txt`).
