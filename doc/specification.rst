@@ -522,4 +522,5 @@ Release 1.0 is commit e7747a9 (tag ``v1.0``): the tile of run tile-d, the front
 end of run fe-e and the top of run top-r, each signed off, with flat timing and
 the project's checks passing on the final netlists. Its build, the
 ``--release`` sign-off of each level and the record of the hand-off views are
-in the run records (Release run from a clean clone, Release 1.0).
+in the run records (Release run from a clean clone, Release 1.0, and
+Uninterrupted run: commit e7747a9).

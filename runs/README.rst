@@ -171,7 +171,10 @@ for tile-d, fe-e and top-n in one uninterrupted run (3 h 52 min beside other
 runs, ``release_uninterrupted_d4ae105.txt``). Release 1.0 (commit e7747a9) was built the same way for tile-d,
 fe-e and top-r, with one stop and one pull before the top's ECO, and passed
 ``signoff run --release`` on every level (``release.rst``,
-``signoff_release_1_0.txt``).
+``signoff_release_1_0.txt``). A fourth clone built e7747a9 in one uninterrupted
+run (4 h 22 min beside run top-s and CI, ``release_uninterrupted_e7747a9.txt``),
+with the same routed and final databases, and passed ``--release`` on every
+level again.
 
 Bench run tb-a
 --------------

@@ -203,7 +203,8 @@ the ECO), and ``make -k -j3 signoff`` went on from the stages that it had
 built: the partitions' stages were all up to date (their sign-off ran again),
 and the top went on from its routed database. So the release build is one
 make from an empty folder with one stop and one pull in it, not a single
-uninterrupted make; an uninterrupted make at commit e7747a9 has not been run.
+uninterrupted make. The uninterrupted make at commit e7747a9 followed
+(Uninterrupted run: commit e7747a9, below).
 
 Result. The resumed ``make -k -j3 signoff`` ended with exit code 0 after
 6,291 s (03:33 to 05:17); from the first start to the end of ``make
@@ -248,3 +249,59 @@ The hand-off documents were generated from this build's databases with
 (``doc/budgets.rst``, ``budgets_flat.txt``), clock insertion
 (``clock_insertion.txt``) and the cell counts of the specification's Planned
 size.
+
+Uninterrupted run: commit e7747a9
+---------------------------------
+
+Since the release build above had one stop and one pull in it, a fresh clone
+of commit e7747a9 (``../shared`` beside it, so that ``lock`` applies), with
+its ``build`` a link to an empty folder, ran one ``make -k -j3 signoff`` from
+start to end: 15,705 s (4 h 22 min, 07:01 to 11:23 on 2026-12-26), exit code
+0 (``release_uninterrupted_e7747a9.txt``). Each partition's ``signoff run
+--release`` started as soon as its verdict was in the make log, the top's
+after the make, and ``make handoff`` last; the whole took 17,609 s (4 h 53
+min, to 11:55). Beside it ran the working checkout's run top-s (clock tree to
+sign-off, ``top_routing.rst``), its project checks, a DRC draw on it and one
+CI run, on 15 cores.
+
+============ ============================= ==============================================
+Level        Final database (wall clock)   signoff (make signoff), then ``--release``
+============ ============================= ==============================================
+grid_tile    28 min                        PASS, 27 passed; ``--release`` PASS, 28 passed
+front_end    75 min                        PASS, 27 passed; ``--release`` PASS, 28 passed
+top          146 min after its synthesis   PASS, 29 passed; ``--release`` PASS, 30 passed
+============ ============================= ==============================================
+
+The ``--release`` runs took 1,833 s (tile), 1,924 s (front end) and 1,859 s
+(top), and ended in (every line in
+``signoff_release_1_0_uninterrupted.txt``)::
+
+    SIGNOFF PASS grid_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS front_end: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS elevation_accumulator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Comparison with the first release build (MD5 sums of both builds'
+databases): the placed, clock tree, global route, routed and
+final databases of both partitions, and the top's placed, clock tree, routed,
+ECO, marker stage and final databases are the same bytes, and so are the
+three final netlists. The top's global route database differs: 20 bytes
+shorter, with the same nets, the same number of route guides on every net
+and the same instance placements (read back with OpenROAD), and its routed
+database is the same bytes; what the 20 bytes hold was not found. KLayout's
+layout comparison finds the three GDS files identical, and the SPEF files
+differ only in their ``*DATE`` line. The top's sign-off met setup by 30.5 ps
+and hold by 13.0 ps, as run top-r; flat timing passed in all six runs with
+the summary of ``flat_timing.txt`` (setup +2.4 ps at SS, hold +5.5 ps at FF);
+the project's checks and the long refresh run passed; and the clone's
+``runs/signoff.csv``, which ``make signoff`` records, came out the same as
+the one committed with release 1.0.
+
+Hand-off. ``make handoff`` (45 s) wrote the 30 views. Read with
+``scripts/handoff_record.py`` against ``handoff_record.txt``, 24 of them have
+the same size and SHA-256 as in the first build (netlists, LEF, Liberty views
+and constraints); the three GDS and three SPEF files have the same sizes and
+other checksums, for the reasons above.
+
+So commit e7747a9, built by one uninterrupted make from an empty folder,
+signs off on every level and passes ``--release`` on every level, with the
+databases of the release record.

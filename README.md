@@ -14,7 +14,10 @@ commit e7747a9 (tag `v1.0`). Its build from a fresh clone with an empty build
 folder ended in SIGNOFF PASS on the tile (run tile-d), the front end (run
 fe-e) and the top (run top-r), with the outline goal, the project's checks and
 flat timing in all three modes at SS and FF passing on the final netlists, and
-`signoff run --release` passed on each level (`runs/release.rst`).
+`signoff run --release` passed on each level (`runs/release.rst`). One
+uninterrupted `make -k -j3 signoff` of e7747a9 from another fresh clone
+then ended the same way, with the same routed and final databases, and
+`--release` passed on every level again.
 Commit 024b158 aligns the partitions' clock pins with the top's registers in
 the top's clock step; its top, run top-s (with the same partitions), signs
 off, and flat timing no longer binds at the top's ports
@@ -76,11 +79,6 @@ the working checkout only. No clean-clone build, `--release` run or hand-off
 of it exists, and the hand-off views and documents are release 1.0's, whose
 flat timing keeps only 2.4 ps of setup at the profile outputs
 (`runs/flat_timing.txt`).
-
-Not in `signoff/pending`, since sign-off passed: release 1.0's build had one
-stop and one pull in it (the ECO change of commit e7747a9, after the top's
-detailed route), and one uninterrupted `make signoff` at e7747a9 has not been
-run (`runs/release.rst`).
 
 Earlier CI timings and run history are in `runs/history.rst`.
 
