@@ -69,27 +69,27 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place: $(BUILD)/$(1)/placed.odb $(BUILD)/$(1)/place_timing.rpt
 
+# ORFS writes vars.sh line by line in its own folder, so two makes on one build
+# folder (a check beside a flow run) had merged their lists and changed every
+# stage hash. It is written under a lock and replaced by a rename.
 $(BUILD)/$(1)/vars.sh: FORCE
 	@mkdir -p $$(@D)
-	@$$(call orfs,$(1),vars) > /dev/null
-	@cmp -s $(call objects,$(1))/vars.sh $$@ || cp $(call objects,$(1))/vars.sh $$@
+	@( flock 9 && $$(call orfs,$(1),vars) > /dev/null && \
+	  if ! cmp -s $(call objects,$(1))/vars.sh $$@; then \
+	    cp $(call objects,$(1))/vars.sh $$@.copy && mv -f $$@.copy $$@; fi ) 9> $$(@D)/vars.lock
 
 $(BUILD)/$(1)/synth.hash: $(BUILD)/$(1)/vars.sh FORCE | $$(filter-out $$(wildcard $(2)),$(2))
-	@flow/lib/stage_hash.sh synth $$< $(CURDIR) -x $(CURDIR)/constraints/$(1)_func.sdc \
-	  $(foreach view,$(2) $(2:.lef=_slow.lib) $(2:.lef=_fast.lib),-x $(view)) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ synth $$< $(CURDIR) -x $(CURDIR)/constraints/$(1)_func.sdc \
+	  $(foreach view,$(2) $(2:.lef=_slow.lib) $(2:.lef=_fast.lib),-x $(view))
 
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/synth.v FORCE | $$(filter-out $$(wildcard $(2)),$(2))
-	@flow/lib/stage_hash.sh floorplan $$< $(CURDIR) $(BUILD)/$(1)/synth.v constraints/$(1)_func.sdc flow/lib/scan.tcl flow/lib/macros.tcl > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ floorplan $$< $(CURDIR) $(BUILD)/$(1)/synth.v constraints/$(1)_func.sdc flow/lib/scan.tcl flow/lib/macros.tcl
 
 $(BUILD)/$(1)/pdn.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/floorplan.odb FORCE
-	@flow/lib/stage_hash.sh floorplan $$< $(CURDIR) $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ floorplan $$< $(CURDIR) $(BUILD)/$(1)/floorplan.odb flow/$(1)/pdn.tcl
 
 $(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/pdn.odb FORCE
-	@flow/lib/stage_hash.sh place $$< $(CURDIR) $(BUILD)/$(1)/pdn.odb flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/scan_stitch.tcl flow/lib/pins.tcl > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ place $$< $(CURDIR) $(BUILD)/$(1)/pdn.odb flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/scan_stitch.tcl flow/lib/pins.tcl
 
 # SYNTHESIS
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
@@ -185,8 +185,9 @@ $(addprefix signoff-,$(PARTITIONS)): signoff-%: $(BUILD)/%/final.odb
 signoff-$(TOP): $(BUILD)/$(TOP)/final.odb
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_TOP_JOBS) --record
 
-final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(BUILD)/$(TOP)/views/$(TOP).lef
 	$(MAKE) -k check-mbist check-slvt check-reset-x-$(TOP) CHECK_FROM=final.v
+	$(MAKE) check-notch
 	$(MAKE) check-scan SCAN_FROM=final.odb
 	$(MAKE) check-mbist-gatesim GATESIM_FROM=final.v
 

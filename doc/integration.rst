@@ -37,11 +37,27 @@ Outline).
 * The chip must not route or place over the L. The block routes signals on M1
   to M7 and carries its power on M7 to M9 over the whole L.
 
-Note that the LEF view does not show the notch. It gives the 426.384 x
-282.420 um box with obstructions over the whole box, the notch included, on
-the implant, well, gate and active layers, on M1 to M9 and on Pad. To use the notch, the chip must cut the
-obstructions back to the L, that is, remove the box from (255.852, 155.520) to
-(426.384, 282.420) from each of them.
+The LEF view gives the bounding box as its SIZE and obstructs only the L.
+Each obstructed layer (the implant, well, gate and active layers, M1 to M9 and
+Pad) carries two rectangles, the full width of the box below the notch and the
+part of the box west of it. The notch has no obstruction on any layer, so a
+placer or router that reads the view can use it without editing the view.
+
+The kit's technology LEF defines no OVERLAP layer, so the view cannot state
+the outline as a polygon. A chip tool sees the L from the obstructions alone,
+as the union of the two rectangles on any layer. The GDS draws the outline as
+well, on the layer that the kit's layer map calls DIEAREA.
+
+The obstructions are cut back to the L after the views are written
+(``flow/elevation_accumulator/abstract.tcl``), from the die polygon of the final
+database. The pins keep the shapes that OpenROAD wrote. ``make check-notch``
+(one of ``make checks`` and of the sign-off's final checks) reads the LEF view
+and the final GDS. It takes the box from the LEF's SIZE and the L from the die
+outline in the GDS, and the notch is the box less the L. The check fails if an
+obstruction, a pin shape or a drawn shape overlaps the notch by any area, if a
+pin shape shares a stretch of a notch edge, or if the outline and the SIZE
+disagree. ``make case-notch`` shows it failing on a block written for it with
+an obstruction, a pin and a drawn shape in or on the notch.
 
 Pins
 ----
@@ -321,8 +337,8 @@ closed and what is open). Those that bear on integration are:
 * The IR-drop split leaves the chip no share of the 3% (`Supply`_).
 
 The README also lists the marker stage after the top's ECO, which re-routes
-the nets that the ECO's incremental route laid over a partition's edge strip,
-and front-end mutant 30. Neither changes the hand-off views.
+the nets that the ECO's incremental route laid over a partition's edge strip.
+It does not change the hand-off views.
 
 Generated tables
 ----------------

@@ -131,6 +131,41 @@ Rules at the edges of a frame:
   the header: fields not yet received keep the previous frame's values.
 * A ninth and later header beat is ignored.
 
+Ready at a header
+~~~~~~~~~~~~~~~~~
+
+The receiver handles one beat per cycle, except the pixel that ends a short
+header. That pixel takes two cycles, one for the START word and one for
+itself, and the beat queue cannot absorb the extra cycle, so the port pauses
+once. The header length below counts the beats with ``disp_tuser`` high taken
+since the last pixel beat or core reset. Cycle n is the cycle in which the
+pixel after them is taken (``disp_tvalid`` and ``disp_tready`` high at its
+closing edge).
+
+.. list-table:: ``disp_tready`` after the pixel that follows a header
+   :header-rows: 1
+
+   * - Header length
+     - Receiver
+     - ``disp_tready``
+   * - 0
+     - a pixel inside a frame, or one outside a frame, which is dropped
+     - no low cycle of its own
+   * - 1 to 7
+     - short header, START sent ahead of the pixel's point
+     - low in cycle n + 2 whenever it is high in cycle n + 1
+   * - 8
+     - START sent after the eighth beat
+     - no low cycle of its own
+   * - 9 or more
+     - START sent after the eighth beat, later beats ignored
+     - no low cycle of its own
+
+The four-beat header is a short header like any other. The low cycle comes
+whether the pixel is kept or dropped, whether it carries ``disp_tlast``, and
+whatever ``disp_tvalid`` does in cycle n + 1. When ``disp_tready`` is already
+low in cycle n + 1, the short header adds no low cycle.
+
 Front-end arithmetic
 --------------------
 
@@ -164,9 +199,10 @@ All steps are integer operations. ``>>`` on a signed value is arithmetic (floor)
    ``w_range = clamp((di * di * WEIGHT_GAIN) >> 16, 1, 255)``.
 
 Each surviving pixel gives one point word. The front end sustains one pixel per
-cycle; ``disp_tready`` falls only when the point FIFO cannot take the pixels
-already inside the pipeline, when the core is not ready, or when a hold is
-pending at a frame boundary (see `Requests at a frame boundary`_).
+cycle. ``disp_tready`` falls only when the point FIFO cannot take the pixels
+already inside the pipeline, when the core is not ready, when a hold is
+pending at a frame boundary (see `Requests at a frame boundary`_), or for the
+one cycle after a short header that `Ready at a header`_ gives.
 
 Point word (``pt_data[63:0]``, front end to dispatch)
 -----------------------------------------------------

@@ -47,6 +47,10 @@ without races. It contains:
   the sixth core cycle of a reset to 256 cycles after it ends) and for the
   zero-wait-state slave (``ahb_hreadyout`` high and ``ahb_hresp`` OKAY in every
   fabric cycle),
+* a monitor for the short header (``disp_tready`` low in cycle n + 2 after a
+  pixel that ends a header of one to seven beats is taken in cycle n, when it
+  is high in cycle n + 1), which counts header beats from the accepted beats
+  and clears the count while ``core_rst_n`` is low,
 * a road-scene generator: a camera 8 cells above a ground plane with bumps,
   144 pixel focal length, 4 cell baseline, 64 x 40 pixels per frame, with the
   disparity computed from the ray's depth plus noise and holes.
@@ -553,9 +557,9 @@ check. The table below and the paragraph after it use that draw's numbers.
    * - 29
      - receiver, a header of exactly four beats not taken as short in the
        ready prediction
-     - survives. ``disp_tready`` stays high for one more cycle when a pixel
-       ends a four-beat header, the beat queue still has room, and
-       *Interface and behaviour* does not fix that cycle.
+     - survived. ``disp_tready`` stays high for one more cycle when a pixel
+       ends a four-beat header. The short-header monitor now fails ``edges``
+       on a copy of the RTL with this change.
 
 Control mutant 92, which writes the ``disp_tuser`` pin into a queue entry in
 cycles without a beat, is caught by ``edges`` in the frame with the parked
@@ -582,10 +586,17 @@ a survivor`_ and the record ``runs/mutants_partitions.txt``):
   prediction. This one is not equivalent. When a pixel ends a four-beat
   header, ``disp_tready`` stays high for one more cycle (257,587 cycles high
   against 257,586 in ``edges``), while the profile stream matches in every
-  cycle. *Interface and behaviour* does not fix that cycle, and its rule on
-  when ``disp_tready`` falls fits the mutant at least as well as the RTL, so a
-  test that kills it would check a choice the document leaves open. It stays
-  an open survivor.
+  cycle. *Interface and behaviour* (Disparity stream, Ready at a header) now
+  states the low cycle that the RTL makes after every short header, and the
+  short-header monitor checks it in every run.
+
+With that monitor, ``signoff run signoff/front_end.toml --only mutants``
+draws the same mutants and catches 29 of the 30 over all modules and 17 of
+the 20 in control logic (``mutants_percent`` 96.7, ``control_mutants_percent``
+85.0). Mutant 30 fails ``edges`` at core cycle 106,476, in the four-beat
+header followed by a road frame, and at seven later short headers of that
+run. The survivors are 16, 94, 101 and 106, as above
+(``runs/mutants_front_end_30.txt``).
 
 Tile mutants
 ------------
@@ -780,13 +791,13 @@ Limits
   point FIFO at which ``disp_tready`` falls (only that it stays low once it has
   fallen with nothing leaving the FIFO), and whether CFG_PENDING clears when
   the acknowledge rises or when it falls again.
-* Some changes at the front end are not visible at the ports. A one-cycle fall
-  of ``disp_tready`` when a pixel ends a four-beat header is not required by
-  *Interface and behaviour*, so a receiver that keeps it high cannot be told
-  apart. Extra reads of the point FIFO while MBIST runs have no effect on any
-  result. Flops of the front-end pipelines that reload in every cycle (the
-  header delay line, the lateral carry of the triangulation, the pose
-  products) and the compare valid bits of the FIFO collar behave the same
+* The short-header monitor checks only the low cycle. That a header lowers
+  ``disp_tready`` at no other time is checked in the one eight-beat frame of
+  ``edges`` that is offered to an idle port.
+* Some changes at the front end are not visible at the ports. Extra reads of
+  the point FIFO while MBIST runs have no effect on any result. Flops of the
+  front-end pipelines that reload in every cycle (the header delay line, the
+  lateral carry of the triangulation, the pose products) and the compare valid bits of the FIFO collar behave the same
   with any reset value, since their valid bits are reset and every start of
   MBIST clears the fail flops.
 * Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are held

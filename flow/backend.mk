@@ -36,28 +36,22 @@ $(1)-views: $(BUILD)/$(1)/views/$(1).lef
 # their views write beside the Liberty files.
 clock_records_$(1) = $(if $(filter $(TOP),$(1)),$(foreach p,$(PARTITIONS),$(foreach c,slow fast,$(BUILD)/$(p)/views/$(p)_$(c).clock)))
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/vars.sh FORCE | $$(filter-out $$(wildcard $(BUILD)/$(1)/placed.odb),$(BUILD)/$(1)/placed.odb)
-	@flow/lib/stage_hash.sh cts $$< $(CURDIR) $(BUILD)/$(1)/placed.odb constraints/$(1)_func.sdc $$(clock_records_$(1)) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ cts $$< $(CURDIR) $(BUILD)/$(1)/placed.odb constraints/$(1)_func.sdc $$(clock_records_$(1))
 
 $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/cts.odb FORCE
-	@flow/lib/stage_hash.sh grt $$< $(CURDIR) $(BUILD)/$(1)/cts.odb > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ grt $$< $(CURDIR) $(BUILD)/$(1)/cts.odb
 
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/grt.odb FORCE
-	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/grt.odb > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/grt.odb
 
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/routed.odb FORCE
-	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(clock_records_$(1)) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(clock_records_$(1))
 
 $(BUILD)/$(1)/eco_drc.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/eco.odb FORCE
-	@flow/lib/stage_hash.sh route $$< $(CURDIR) $(BUILD)/$(1)/eco.odb flow/$(1)/eco_drc.tcl > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/eco.odb flow/$(1)/eco_drc.tcl
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/$(call final_input,$(1)) FORCE
-	@flow/lib/stage_hash.sh final $$< $(CURDIR) $(BUILD)/$(1)/$(call final_input,$(1)) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	@flow/lib/stage_hash.sh -o $$@ final $$< $(CURDIR) $(BUILD)/$(1)/$(call final_input,$(1))
 
 # CLOCK TREE
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.hash
@@ -109,12 +103,14 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
 
 # VIEWS FOR THE TOP
 # One session a corner, so that each Liberty view keeps its own clock to output.
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/lib/views.tcl
+# The top's LEF then has its obstructions cut back to the L.
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/lib/views.tcl $(if $(filter $(TOP),$(1)),flow/$(TOP)/abstract.tcl)
 	mkdir -p $$(@D)
 	for corner in slow fast typical; do \
 	  (set -a && source $(BUILD)/$(1)/vars.sh && cd $(FLOW_HOME) && VIEW_CORNER=$$$$corner VIEW_DIR=$$(@D) \
 	    FINAL_ODB=$$< openroad -no_splash -exit $(CURDIR)/flow/lib/views.tcl) > $$(@D)/$$$$corner.log; \
 	done
+	$(if $(filter $(TOP),$(1)),FINAL_ODB=$$< VIEW_LEF=$$@ openroad -no_splash -exit $(CURDIR)/flow/$(TOP)/abstract.tcl > $$(@D)/abstract.log)
 
 # ROUTED PICTURE
 $(1)-route-image: runs/$(1)_route.png

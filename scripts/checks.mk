@@ -16,8 +16,8 @@ check_macros = $(if $(filter grid_tile,$(1)),8,$(if $(filter front_end,$(1)),2,3
 SCAN_FROM ?= placed.odb
 scan_inputs  = build/$(1)/$(SCAN_FROM) $(if $(filter elevation_accumulator,$(1)),build/front_end/$(SCAN_FROM) build/grid_tile/$(SCAN_FROM))
 
-.PHONY: checks check-mbist check-slvt check-scan check-reset-x check-cases
-checks: check-mbist check-slvt check-scan check-reset-x
+.PHONY: checks check-mbist check-slvt check-scan check-reset-x check-notch check-cases
+checks: check-mbist check-slvt check-scan check-reset-x check-notch
 
 check-mbist: $(addprefix check-mbist-,$(CHECK_LEVELS))
 check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
@@ -62,6 +62,15 @@ cell-counts:
 check-reset-x:
 	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECK_WORK)/reset_x
 
+# NOTCH
+# The top's LEF view and final GDS must leave the notch empty. The GDS marks
+# the die outline on the layer that the kit's layer map calls DIEAREA.
+NOTCH_LEF ?= build/elevation_accumulator/views/elevation_accumulator.lef
+NOTCH_GDS ?= build/elevation_accumulator/final.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+check-notch:
+	$(CHECK_PYTHON) scripts/check_notch.py --lef $(NOTCH_LEF) --gds $(NOTCH_GDS) --layer-map $(LAYER_MAP)
+
 # BAD INPUTS
 # Each target passes only when its check fails on the bad input for the
 # reason given, and the clean variant of a generated input passes.
@@ -75,8 +84,8 @@ define expect_failure
 	@echo "PASS $(3), bad input caught: $$(grep '^FAIL' $(CHECK_WORK)/cases/$(3).log)"
 endef
 
-.PHONY: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows
-check-cases: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows
+.PHONY: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows case-notch
+check-cases: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows case-notch
 
 $(CHECK_WORK)/cases:
 	mkdir -p $@
@@ -127,3 +136,13 @@ case-floorplan-rows: | $(CHECK_WORK)/cases
 	  openroad -no_splash -exit scripts/check_floorplan.tcl,\
 	  rows deleted beside a bank,floorplan_rows,"u_bank0.u_ram (MY) turns its pins" "points without rows")
 
+case-notch: | $(CHECK_WORK)/cases
+	$(CHECK_PYTHON) tests/cases/notch_block.py --layer-map $(LAYER_MAP) --out $(CHECK_WORK)/cases/notch_clean
+	$(CHECK_PYTHON) scripts/check_notch.py --lef $(CHECK_WORK)/cases/notch_clean/notch_block.lef \
+	  --gds $(CHECK_WORK)/cases/notch_clean/notch_block.gds --layer-map $(LAYER_MAP)
+	$(CHECK_PYTHON) tests/cases/notch_block.py --layer-map $(LAYER_MAP) --fault obstruction --fault edge_pin --fault drawn \
+	  --out $(CHECK_WORK)/cases/notch_faults
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_notch.py --lef $(CHECK_WORK)/cases/notch_faults/notch_block.lef \
+	  --gds $(CHECK_WORK)/cases/notch_faults/notch_block.gds --layer-map $(LAYER_MAP),\
+	  obstruction and fill cell in the notch and a pin on its edge,notch_faults,\
+	  "obstruction on M2 .* reaches into the notch" "pin alarm on M4 .* lies on a notch edge" "GDS layer 19/0 draws")

@@ -157,6 +157,9 @@ module elevation_accumulator_tb;
     longint window_pixels;
     logic [34:0] planted_fail;  // fail bits that a planted macro fault must set
     bit     stall_free;     // set while the port has no reason to lower disp_tready
+    int     header_beats;   // header beats taken since the last pixel beat or core reset
+    bit     split_taken;    // a pixel that ends a short header is taken at the coming edge
+    bit     split_bubble;   // disp_tready must be low in the next cycle
 
     // PROFILE SINK
     int     prof_ready_percent;
@@ -331,7 +334,11 @@ module elevation_accumulator_tb;
         if (beat.user) begin
             frame_pixels_accepted = 0;
             window_open = 0;
+            if (header_beats < 8)
+                header_beats++;
         end else begin
+            split_taken = header_beats >= 1 && header_beats <= 7;
+            header_beats = 0;
             pixels_accepted++;
             frame_pixels_accepted++;
             if (window_open)
@@ -372,6 +379,15 @@ module elevation_accumulator_tb;
             window_cycles++;
         if (stall_free && disp_tvalid && disp_tready !== 1'b1)
             error("disp_tready low with the point FIFO empty and no request waiting");
+
+        // short header bubble
+        if (split_bubble && disp_tready !== 1'b0)
+            error("disp_tready high in the second cycle after a pixel that ended a short header");
+        split_bubble = split_taken && disp_tready === 1'b1;
+        split_taken  = 1'b0;
+        if (core_rst_n !== 1'b1)
+            header_beats = 0;
+
         if (disp_tvalid && disp_tready === 1'b1 && disp_queue.size() > 0) begin
             disp_taken = 1'b1;
             accept(disp_queue[0]);

@@ -1,8 +1,15 @@
 #!/usr/bin/env bash
-# Usage: stage_hash.sh STAGE VARS_SH PROJECT_DIR [-x IGNORED]... [FILE...]
+# Usage: stage_hash.sh [-o HASH_FILE] STAGE VARS_SH PROJECT_DIR [-x IGNORED]... [FILE...]
 # Hash of what one ORFS stage reads: the variables of that stage, the content of
 # every project file that they name except the ignored ones, and the files given.
+# With -o the hash replaces HASH_FILE only when it differs, by a rename, so that
+# two makes on one build folder never leave a mixed or missing hash.
 set -euo pipefail
+output=""
+if [ "${1:-}" = "-o" ]; then
+  output=$2
+  shift 2
+fi
 stage=$1
 vars=$2
 project=$3
@@ -21,7 +28,7 @@ done
 others=$("$FLOW_HOME/scripts/non_stage_variables.py" "$stage" | paste -sd'|')
 settings=$(grep -vE "^export (${others}|FLOW_HOME|RESULTS_V|RESULTS_DEF|RESULTS_GDS|RESULTS_OAS|OPENROAD_ARGS)=" "$vars" | sort)
 
-{
+hash=$({
   echo "$settings"
   for token in $(echo "$settings" | sed -e 's/^export [A-Za-z0-9_]*=//' -e 's/"//g'); do
     case $token in
@@ -37,4 +44,12 @@ settings=$(grep -vE "^export (${others}|FLOW_HOME|RESULTS_V|RESULTS_DEF|RESULTS_
       *) sha256sum "$file" ;;
     esac
   done
-} | sha256sum | cut -d' ' -f1
+} | sha256sum | cut -d' ' -f1)
+
+if [ -z "$output" ]; then
+  echo "$hash"
+elif [ "$(cat "$output" 2>/dev/null)" != "$hash" ]; then
+  temporary=$(mktemp "$output.XXXXXX")
+  echo "$hash" > "$temporary"
+  mv -f "$temporary" "$output"
+fi
