@@ -10,7 +10,7 @@ the ports and registers do is given in Interface and behaviour, and the
 structure, clocks and floorplan in the specification (Wheel-track elevation
 accumulator). These notes give what the chip needs on top of them.
 
-The figures come from the final databases of run top-r (top, release 1.0),
+The figures come from the final databases of run top-s (top, release 1.1),
 run fe-e (front end) and run tile-d (tile), and from the sign-off reports of
 the same runs.
 The pin, bump and chain tables at the end are generated from those databases
@@ -25,7 +25,7 @@ from x = 255.852 um and y = 155.520 um to the box's corner (170.532 x
 126.900 um), is left for the lockstep safety processor (specification,
 Outline).
 
-* The block draws nothing in the notch. In run top-r's final database the
+* The block draws nothing in the notch. In run top-s's final database the
   notch holds no cell, row, wire or strap, and the database reserves it on
   every layer of the kit, from the implants and wells to Pad.
 * No pin lies on a notch edge. Signal pins lie on the west and south edges
@@ -95,7 +95,7 @@ measured at sign-off are:
      - VSS
      - Limit
    * - top (bumps to partition pins)
-     - top-r
+     - top-s
      - 0.98%
      - 1.09%
      - 2%
@@ -137,25 +137,27 @@ tree. Every port budget below counts from the mean clock arrival at the
 block's own registers, so the chip must count the block's insertion delay into
 its side of each path.
 
-Insertion delay from each clock port to the sinks, on run top-r with the
+Insertion delay from each clock port to the sinks, on run top-s with the
 partitions of runs fe-e and tile-d (``runs/clock_insertion.txt``, late edge
 with the constraints' derates, in ps):
 
 ============== ========== ================== ================== ======
 Clock          Sinks      SS, min to max     FF, min to max     Skew SS
 ============== ========== ================== ================== ======
-``core_clk``   top        504.3 to 585.0     324.7 to 398.4     80.6
-``core_clk``   front end  443.9 to 496.9     314.6 to 347.8     52.9
-``core_clk``   tiles      440.5 to 520.5     299.5 to 367.0     37.3
-``fabric_clk`` top        203.0 to 288.9     122.5 to 202.8     85.9
+``core_clk``   top        498.4 to 580.9     319.4 to 394.4     82.5
+``core_clk``   front end  496.7 to 549.6     328.9 to 362.2     52.9
+``core_clk``   tiles      498.8 to 558.2     332.3 to 374.3     37.4
+``fabric_clk`` top        196.9 to 277.8     118.4 to 194.1     80.9
 ============== ========== ================== ================== ======
 
 Each tile's own skew is 37 ps; the range above spans all four copies. The
-chip sees the mean arrival at the top's registers (530.8 ps for ``core_clk``
-and 257.6 ps for ``fabric_clk`` at SS) as the block's insertion delay. The
-partitions' registers are clocked earlier on average, so the mean over every
-core-clock register of the block lies about 47 ps earlier at SS and 15 ps
-earlier at FF (`What stays open`_).
+chip sees the mean arrival at the top's registers (526.9 ps for ``core_clk``
+and 248.7 ps for ``fabric_clk`` at SS) as the block's insertion delay. The
+top's clock step puts buffers ahead of each partition's clock pin so that
+the partitions' registers meet that mean (the partitions' means lie 513.6 to
+535.7 ps at SS), and the mean over every core-clock register of the block
+lies within 10 ps of the top's (the ECO's own measure, without derates: 8.9
+ps later at SS and 9.8 ps later at FF).
 
 Resets
 ------
@@ -255,8 +257,8 @@ level and holds at most 300 flops.
   the resets directly.
 
 The scan shift check passed through every chain of the final netlists of runs
-top-r, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
-its chain length, ``runs/elevation_accumulator_final_checks.txt``). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
+top-s, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
+its chain length, ``runs/release_1_1.txt``). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
 one of the specification's modes and was not timed, and no test patterns or
 fault coverage were produced for this block.
 
@@ -287,7 +289,7 @@ The fail registers and ``MBIST_CYCLES`` read zero until ``MBIST_DONE`` is set,
 so a result must be taken only from a ``STATUS`` read that shows
 ``MBIST_DONE``. After the run every macro holds zero, so the grid starts empty,
 and the core is ready again once the seed table is refilled. On the final
-netlists of runs top-r, fe-e and tile-d, the gate-level run finished
+netlists of runs top-s, fe-e and tile-d, the gate-level run finished
 2,621 core cycles after the start write (``MBIST_CYCLES`` 2,602), against the
 specification's 12,000, with all 35 macros passing (the same record).
 
@@ -298,7 +300,7 @@ Estimates and what the checks leave out
   corners with 10% derate each way, so every slack of a path through a macro
   is an estimate.
 * Macro power is assumed: 1.5 mW for each 256x64 macro and 0.5 mW for each
-  other macro (specification, Power and IR drop). The power of run top-r's
+  other macro (specification, Power and IR drop). The power of run top-s's
   sign-off (204.6 mW, with 19.23 mW for each front end and 43.88 mW for each
   tile from their own runs) and every IR drop above are estimates. The
   activity comes from a simulation without cell delays, so glitch power is
@@ -306,7 +308,7 @@ Estimates and what the checks leave out
 * The four SRAM macros are the kit's abstract memories, with no layout of
   their own in the GDS. DRC and LVS take them as their LEF pins.
 * Sign-off DRC ran on a sample of windows that a seed selects: 250 of 1,247
-  at the top (top-r), 36 of 130 in the front end (fe-e) and 36 of 169 in the
+  at the top (top-s), 36 of 130 in the front end (fe-e) and 36 of 169 in the
   tile (tile-d). The kit has no LVS deck, so LVS traced the GDS's metal and
   vias to the cells' pins without extracting devices, and at the top it stops
   at the partitions' pins, which each partition's own sign-off traces
@@ -315,30 +317,18 @@ Estimates and what the checks leave out
 What stays open
 ---------------
 
-The README lists the open points of the block with their figures (What is
-closed and what is open). Those that bear on integration are:
+The README lists one open point (What is closed and what is open): the
+marker stage after the top's ECO stays, which re-routes the nets that the
+ECO's incremental route laid over a partition's edge strip. It does not change
+the hand-off views. What the chip must still allow for:
 
-* Release 1.0: flat timing counts the top's port budgets from the mean
-  clock arrival of all the block's registers, the top's own timing from the
-  top's registers alone; in run top-r the flat reference is 14.9 ps earlier
-  at FF and 47.5 ps earlier at SS (``runs/top_routing.rst``, run top-q). The
-  top's ECO repairs hold on the port inputs with that difference, and both
-  timings pass (flat: hold +5.5 ps at FF, setup +2.4 ps at SS on
-  ``prof_tdata[63]``, ``runs/flat_timing.txt``), but a chip that times the
-  block flat sees the port budgets move by that much against the Liberty
-  view, and the profile outputs keep only 2.4 ps of it at SS. Commit 024b158,
-  after the release, aligns the partitions' clock pins with the top's
-  registers: in its run top-s the flat reference lies 9 to 10 ps after the
-  top's, and flat timing leaves +34.7 ps of setup and 14.0 ps of hold at the
-  ports (``runs/flat_timing_top_s.txt``). The hand-off views and the tables
-  of these notes are release 1.0's; top-s has not been handed off.
-* The LEF view obstructs the notch (`Outline and notch`_).
 * Scan capture is untimed and no test patterns exist (`Test`_).
 * The IR-drop split leaves the chip no share of the 3% (`Supply`_).
-
-The README also lists the marker stage after the top's ECO, which re-routes
-the nets that the ECO's incremental route laid over a partition's edge strip.
-It does not change the hand-off views.
+* Flat timing binds inside the partitions, not at the top's ports: setup
+  +13.6 ps at SS inside the front end and hold +6.6 ps at FF inside the tiles,
+  with +34.7 ps of setup and 14.0 ps of hold left at the top's ports
+  (``runs/flat_timing_top_s.txt``). A chip that times the block flat sees the
+  port budgets within 10 ps of the Liberty view's reference (`Clocks`_).
 
 Generated tables
 ----------------

@@ -305,7 +305,7 @@ SLVT check counts them, so every standard cell of the kit is included, while
 macros, partition instances and tap, filler and decap cells are not. The
 routed netlists list no physical-only cells.
 
-The figures come from the signed-off runs: tile-d, fe-e and top-r (release 1.0). They are
+The figures come from the signed-off runs: tile-d, fe-e and top-s (release 1.1). They are
 made by ``make cell-counts`` (``scripts/cell_counts.py``).
 
 .. list-table::
@@ -326,15 +326,15 @@ made by ``make cell-counts`` (``scripts/cell_counts.py``).
    * - ``elevation_accumulator`` (own cells)
      - 10,000
      - 10,480
-     - 13,095
+     - 12,801
    * - Block
      - 114,000
      - 123,494
-     - 129,099
+     - 128,805
 
-The tile stays below its estimate and the top exceeds its own by 31%, mostly
+The tile stays below its estimate and the top exceeds its own by 28%, mostly
 through hold buffers. The front end is almost twice its estimate. Its excess of
-21,680 cells is more than the block's excess of 15,099.
+21,680 cells is more than the block's excess of 14,805.
 
 Cells per unit
 ~~~~~~~~~~~~~~
@@ -396,27 +396,27 @@ Tie cells                            0               71            0.2%
 Total                                46,122          45,680        100%
 ==================================== =============== ============= =====
 
-``elevation_accumulator``, own cells (run top-r):
+``elevation_accumulator``, own cells (run top-s):
 
 ==================================== =============== ============= =====
 Unit                                 After synthesis After routing Share
 ==================================== =============== ============= =====
-``u_dispatch``                       3,728           3,000         22.9%
-``u_readout``                        2,270           2,047         15.6%
-``u_ahb_registers``                  1,952           1,530         11.7%
-``u_core_control``                   832             671           5.1%
-``u_profile_stream``                 749             579           4.4%
-``u_mbist_controller``               611             542           4.1%
+``u_dispatch``                       3,728           3,000         23.4%
+``u_readout``                        2,270           2,047         16.0%
+``u_ahb_registers``                  1,952           1,530         12.0%
+``u_core_control``                   832             671           5.2%
+``u_profile_stream``                 749             579           4.5%
+``u_mbist_controller``               611             542           4.2%
 ``u_snapshot_memory``                252             232           1.8%
 Reset synchronizers                  6               6             0.0%
 Glue                                 80              12            0.1%
-Hold buffers                         0               2,560         19.5%
-Placement repair buffers             0               679           5.2%
-Other repair buffers                 0               613           4.7%
+Hold buffers                         0               2,264         17.7%
+Placement repair buffers             0               679           5.3%
+Other repair buffers                 0               606           4.7%
 Port and south strip buffers         0               309           2.4%
-Clock tree                           0               305           2.3%
+Clock tree                           0               314           2.5%
 Tie cells                            0               10            0.1%
-Total                                10,480          13,095        100%
+Total                                10,480          12,801        100%
 ==================================== =============== ============= =====
 
 Other repair buffers are the fanout, slew, long-wire and timing rebuffers. In
@@ -518,9 +518,12 @@ charges 1.5 mW to each 256x64 macro and 0.5 mW to every other macro.
 Release
 -------
 
-Release 1.0 is commit e7747a9 (tag ``v1.0``): the tile of run tile-d, the front
-end of run fe-e and the top of run top-r, each signed off, with flat timing and
-the project's checks passing on the final netlists. Its build, the
+Release 1.1 is commit 88dd44f: the tile of run tile-d, the front end of run
+fe-e and the top of run top-s, each signed off, with flat timing and the
+project's checks passing on the final netlists. Against release 1.0 (commit
+e7747a9, top of run top-r) it aligns the partitions' clock pins with the
+top's registers in the top's clock step, writes the top's LEF view with its
+obstructions on the L only, and fixes when ``disp_tready`` falls after a
+short header (Interface and behaviour, Ready at a header). Its build, the
 ``--release`` sign-off of each level and the record of the hand-off views are
-in the run records (Release run from a clean clone, Release 1.0, and
-Uninterrupted run: commit e7747a9).
+in the run records (Release 1.1), and so is release 1.0.

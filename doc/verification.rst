@@ -933,7 +933,7 @@ the registers of the design, 14.9 ps at FF and 47.5 ps at SS before the top's
 own reference; the top's ECO repairs the port inputs' hold with that
 difference (run top-q in ``runs/top_routing.rst``).
 
-On those of run top-s (commit 024b158, after release 1.0), whose clock step
+On those of run top-s (release 1.1), whose clock step (commit 024b158)
 puts buffers ahead of the partitions' clock pins until their registers'
 mean arrival meets the top's, setup and hold are met in every mode: setup by
 13.6 ps at SS inside the front end (``u_triangulation`` to

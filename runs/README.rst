@@ -71,9 +71,9 @@ the top's sign-off run of release 1.0. Run top-s, after the release, puts
 clock buffers ahead of the partitions' clock pins so that their registers'
 mean arrival meets the top registers' (``top_routing.rst``); it signs off with
 setup +35.1 ps and hold +8.7 ps, and flat timing no longer binds at the
-ports. ``make handoff`` in the release build wrote the
-hand-off views of tile-d, fe-e and top-r (GDS, LEF, Liberty for three
-corners, netlist, SPEF and the SDC of every mode), listed in
+ports; it is the top of release 1.1. ``make handoff`` in the release 1.1
+build wrote the hand-off views of tile-d, fe-e and top-s (GDS, LEF, Liberty
+for three corners, netlist, SPEF and the SDC of every mode), listed in
 ``handoff_record.txt``. From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and

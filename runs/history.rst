@@ -37,4 +37,8 @@ d966b4d   15    1,435 s the ECO of run top-n (which CI does not run), beside
                         CI does not run), in a fresh clone with an empty
                         HOME, beside the uninterrupted release build's top
                         sign-off and a DRC draw on top-s
+1a0cb66   15    1,097 s the release 1.0 records, fresh clone, empty HOME
+88dd44f   15    1,447 s release 1.1: the notch check among the bad inputs
+                        and the short-header monitor in the bench, beside
+                        the release build's top routing and ECO
 ========= ===== ======= ===================================================

@@ -177,13 +177,13 @@ What was not run
 Release 1.0
 -----------
 
-Release 1.0 is commit e7747a9 (tag ``v1.0``): the flow and RTL of runs
+Release 1.0 is commit e7747a9: the flow and RTL of runs
 tile-d and fe-e for the partitions, with views written for the clock pins'
 slew, and of run top-r for the top (the dispatch change of the RTL freeze
 table, and the ECO of ``top_routing.rst``, runs top-q and top-r).
 
 Build. A fresh clone of commit 787dd7d, with an empty build folder (its
-``build`` a link to an empty folder, and ``../shared`` beside it, so that
+``build`` a link to an empty folder, and the locked limits beside it, so that
 ``lock`` applies), ran ``make -k -j3 signoff`` from 01:15 on 2026-12-26,
 beside other runs on 15 cores. Both partitions ended in SIGNOFF PASS
 (27 passed each), and ``signoff run --release`` on each, started as soon as
@@ -254,7 +254,7 @@ Uninterrupted run: commit e7747a9
 ---------------------------------
 
 Since the release build above had one stop and one pull in it, a fresh clone
-of commit e7747a9 (``../shared`` beside it, so that ``lock`` applies), with
+of commit e7747a9 (the locked limits beside it, so that ``lock`` applies), with
 its ``build`` a link to an empty folder, ran one ``make -k -j3 signoff`` from
 start to end: 15,705 s (4 h 22 min, 07:01 to 11:23 on 2026-12-26), exit code
 0 (``release_uninterrupted_e7747a9.txt``). Each partition's ``signoff run
@@ -305,3 +305,116 @@ other checksums, for the reasons above.
 So commit e7747a9, built by one uninterrupted make from an empty folder,
 signs off on every level and passes ``--release`` on every level, with the
 databases of the release record.
+
+Figures of release 1.0
+----------------------
+
+From the builds of commit e7747a9 above (runs tile-d, fe-e and top-r).
+Release 1.1 replaced them (Release 1.1, below). Release 1.1's build also
+rewrote ``handoff_record.txt`` and ``clock_insertion.txt``; release 1.0's
+versions are those of commit 1a0cb66.
+
+=================================== =====================================================================
+Target                              Release 1.0 (commit e7747a9)
+=================================== =====================================================================
+Core clock at SS, 943 ps            tile +23.7 ps, front end +12.8 ps, top +30.5 ps
+Hold at FF                          tile +6.6 ps, front end +9.1 ps, top +13.0 ps
+Slew at every pin (320 ps)          met on every level; top worst 247 ps at SS
+Flat timing across both levels      setup +2.4 ps at SS on ``prof_tdata[63]``, hold +5.5 ps at FF
+Outline (120,420 um2)               120,419.4 um2; the LEF view obstructed the notch
+Cells: tile, front end, top         17,581, 45,680, 13,095 after routing (129,099 in all)
+SLVT share (32%)                    tile 7.8%, front end 13.7%, whole design 9.5%
+Scan chains (300 flops)             tile 167, front end 179, top 275
+MBIST over 35 macros                2,621 core cycles at gate level on the final netlists
+Static IR drop (1% and 2%)          tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS)
+Port clock skew at the top          24.3 ps at SS (core clock)
+DRC, LVS, routing                   clean on every level (top: no short or open among 13,627 nets)
+DRC over further draws              top 458 of 1,247 windows (three draws), no marker
+=================================== =====================================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 88dd44f: the partitions of runs tile-d and fe-e and the
+top of run top-s, whose clock step puts buffers ahead of each partition's
+clock pin until the partition registers' mean arrival meets the top
+registers' (commit 024b158, ``top_routing.rst``). Against release 1.0 it
+also writes the top's LEF view with its obstructions on the L only
+(``flow/elevation_accumulator/abstract.tcl``), adds the notch check to the
+project's checks and to the sign-off's final checks, adds the short-header
+monitor to the testbench (Interface and behaviour, Ready at a header), and
+writes the stage hashes and ORFS's variable lists so that two makes on one
+build folder cannot change them (``stage_hash_race.txt``). The RTL is
+release 1.0's.
+
+Build. A fresh clone of commit 88dd44f (the locked limits beside it, so that
+``lock`` applies), with its ``build`` a link to an empty folder, ran one
+``make -k -j3 signoff`` from start to end: 11,819 s (3 h 17 min, 16:20 to
+19:37 on 2026-12-26), exit code 0 (``release_1_1.txt``). Each partition's
+``signoff run --release`` started as soon as its verdict was in the make
+log, the top's after the make, then ``make handoff`` and ``make
+handoff-record``. Beside it ran one CI run (15 passed, 1,447 s) and, after the
+top's final stage, the generators of the hand-off documents on the build's
+databases.
+
+============ ============================= ==============================================
+Level        Final database (wall clock)   signoff (make signoff), then ``--release``
+============ ============================= ==============================================
+grid_tile    27 min                        PASS, 27 passed; ``--release`` PASS, 28 passed
+front_end    55 min                        PASS, 27 passed; ``--release`` PASS, 28 passed
+top          109 min after its synthesis   PASS, 29 passed; ``--release`` PASS, 30 passed
+============ ============================= ==============================================
+
+The last lines of the make and of the ``--release`` runs (every line in
+``signoff_release_1_1.txt``)::
+
+    SIGNOFF PASS grid_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS front_end: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS elevation_accumulator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS grid_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS front_end: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS elevation_accumulator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``--release`` runs took 1,224 s (tile), 1,633 s (front end) and 2,007 s
+(top). The top's sign-off met setup by 35.1 ps at SS and hold by 8.7 ps at
+FF, with the outline goal (120,419.4 um2) in place. Flat timing passed in all
+six runs with the summary of ``flat_timing_top_s.txt`` (setup +13.6 ps at SS,
+hold +6.6 ps at FF), and the project's checks passed on the final netlists
+with the lines of ``final_checks_top_s.txt``, and the notch check on the
+written LEF view and GDS::
+
+    PASS notch: elevation_accumulator: notch (255.852, 155.520) to (426.384, 282.420) um, 40 obstructions and 488 pin shapes in elevation_accumulator.lef, 46 GDS layers queried
+
+The long refresh run passed, the front end's mutant check caught mutant 30
+(its survivors are 16, 94, 101 and 106), and the clone's ``runs/signoff.csv``,
+which ``make signoff`` records, came out the same as the committed one.
+
+Comparison with the working checkout (MD5 sums of both builds' files): every
+placed, clock tree, global route, routed and final database of the three
+levels, the front end's and the top's ECO databases, the top's marker stage
+database and the three final netlists are the same bytes as those of runs
+tile-d, fe-e and top-s. The synthesized netlists differ only in their
+source attributes (the clone's paths), the SPEF files only in their
+``*DATE`` line, and KLayout's layout comparison finds the three GDS files
+identical. The top's LEF view and fast Liberty view equal those that the
+same commit's view step wrote from top-s's database in the working checkout;
+the slow Liberty view has the same lines in another order (the two timing
+groups of ``scan_en``, against ``core_clk`` and ``fabric_clk``, change
+places), which ``write_timing_model`` does not keep fixed.
+
+Hand-off. ``make handoff`` (20 s) wrote the 30 views, and ``make
+handoff-record`` listed them (``handoff_record.txt``, now release 1.1's).
+Against release 1.0's record, each partition's netlist, LEF, three Liberty
+views and three SDC files have the same SHA-256, and their GDS and SPEF files
+differ by the time of writing only, as above. Of the top's views only the
+three SDC files are unchanged: its netlist, GDS, SPEF and Liberty views are
+run top-s's, and its LEF now obstructs only the L. The whole run, to the end
+of the hand-off record, took 13,846 s (3 h 51 min, to 20:11).
+
+The hand-off documents were generated from this build's databases with
+``TOP_RUN=top-s``: the MBIST map, the pin, bump and chain tables, the
+port-group slack (``doc/budgets.rst``), clock insertion
+(``clock_insertion.txt``), the cell counts of the specification's Planned
+size and the route picture. Each came out the same as when generated from
+the working checkout's top-s databases, apart from the Liberty views' dates
+that ``clock_insertion.txt`` quotes.
