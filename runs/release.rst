@@ -311,8 +311,8 @@ Figures of release 1.0
 
 From the builds of commit e7747a9 above (runs tile-d, fe-e and top-r).
 Release 1.1 replaced them (Release 1.1, below). Release 1.1's build also
-rewrote ``handoff_record.txt`` and ``clock_insertion.txt``; release 1.0's
-versions are those of commit 1a0cb66.
+rewrote ``handoff_record.txt``, ``clock_insertion.txt`` and
+``budgets_flat.txt``; release 1.0's versions are those of commit 1a0cb66.
 
 =================================== =====================================================================
 Target                              Release 1.0 (commit e7747a9)
@@ -413,8 +413,8 @@ of the hand-off record, took 13,846 s (3 h 51 min, to 20:11).
 
 The hand-off documents were generated from this build's databases with
 ``TOP_RUN=top-s``: the MBIST map, the pin, bump and chain tables, the
-port-group slack (``doc/budgets.rst``), clock insertion
-(``clock_insertion.txt``), the cell counts of the specification's Planned
+port-group slack (``doc/budgets.rst``, ``budgets_flat.txt``), clock
+insertion (``clock_insertion.txt``), the cell counts of the specification's Planned
 size and the route picture. Each came out the same as when generated from
 the working checkout's top-s databases, apart from the Liberty views' dates
 that ``clock_insertion.txt`` quotes.
