@@ -41,4 +41,5 @@ d966b4d   15    1,435 s the ECO of run top-n (which CI does not run), beside
 88dd44f   15    1,447 s release 1.1: the notch check among the bad inputs
                         and the short-header monitor in the bench, beside
                         the release build's top routing and ECO
+cc74296   15    1,179 s the release 1.1 records, fresh clone, empty HOME
 ========= ===== ======= ===================================================
