@@ -159,6 +159,14 @@ the partitions' registers meet that mean (the partitions' means lie 513.6 to
 lies within 10 ps of the top's (the ECO's own measure, without derates: 8.9
 ps later at SS and 9.8 ps later at FF).
 
+The Liberty views are written one corner a session, since a timing model
+written with several corners loaded gave its fast view the slow corner's
+delays, which hides hold misses where the view is used. The hand-off record
+fails unless every delay of a fast view lies below the typical view's, and
+that below the slow view's. The top's clock-to-output arcs span 228.7 to
+710.5 ps in the fast view and 363.7 to 1,216.2 ps in the slow one
+(``runs/handoff_record.txt``, release 1.1).
+
 Resets
 ------
 

@@ -89,8 +89,9 @@ handoff-record:
 	$(HANDOFF_PYTHON) $(CURDIR)/scripts/handoff_record.py --handoff $(BUILD)/handoff --build $(BUILD) \
 	  --title "$(HANDOFF_TITLE)" --out $(HANDOFF_RECORD)
 
-# The record fails on a hand-off folder that lacks a view: here the front
-# end's fast Liberty file, in a folder of empty-named stand-ins.
+# The record fails on a hand-off folder that lacks a view (here the front
+# end's fast Liberty file, in a folder of stand-ins), and on a tile whose fast
+# view carries the slow view's delays.
 .PHONY: case-handoff-record
 check-cases: case-handoff-record
 case-handoff-record: | $(CHECK_WORK)/cases
@@ -104,3 +105,10 @@ case-handoff-record: | $(CHECK_WORK)/cases
 	$(call expect_failure,$(HANDOFF_PYTHON) $(CURDIR)/scripts/handoff_record.py --handoff $(CHECK_WORK)/cases/handoff \
 	  --build $(BUILD) --title case --out $(CHECK_WORK)/cases/handoff_record.txt,\
 	  a hand-off folder without the front end's fast view,handoff_record,"missing or empty .*front_end_fast.lib")
+	echo stand-in > $(CHECK_WORK)/cases/handoff/front_end/front_end_fast.lib
+	$(HANDOFF_PYTHON) tests/cases/view_corners.py --level grid_tile --fault fast_as_slow \
+	  --out $(CHECK_WORK)/cases/handoff/grid_tile
+	$(call expect_failure,$(HANDOFF_PYTHON) $(CURDIR)/scripts/handoff_record.py --handoff $(CHECK_WORK)/cases/handoff \
+	  --build $(BUILD) --title case --out $(CHECK_WORK)/cases/handoff_record.txt,\
+	  a tile view at the fast corner with the slow delays,handoff_record_corners,\
+	  "grid_tile_fast.lib: clk min_clock_tree_path cell_rise 190 ps is not below grid_tile_typical.lib's 150 ps")

@@ -3,11 +3,13 @@
 
 Lists every file that 'make handoff' wrote for each level with its size and
 SHA-256, where each Liberty view comes from (standard-cell corner, parasitics,
-clock pin slew, the views of the partitions inside it) and which views rest on
-the SRAMs' typical-only models. It reads the hand-off folder, each level's
-vars.sh and final netlist, and fails on a missing or unexpected file, a view
-without its corner's libraries, or a netlist without SRAMs where a level
-names SRAM Liberty files.
+clock pin slew, the views of the partitions inside it), the range of its
+delays, and which views rest on the SRAMs' typical-only models. It reads the
+hand-off folder, each level's vars.sh and final netlist, and fails on a
+missing or unexpected file, a view without its corner's libraries, a fast
+view whose delays are not below the typical view's or a typical view's not
+below the slow view's, or a netlist without SRAMs where a level names SRAM
+Liberty files.
 """
 
 import argparse
@@ -94,6 +96,65 @@ def cell_corner(values, corner, flow_home):
     return f"ASAP7 {tag} ({voltage:g} V, {temperature:g} C), {', '.join(thresholds)}"
 
 
+DELAY_TYPES = ("rising_edge", "falling_edge", "combinational", "max_clock_tree_path", "min_clock_tree_path")
+
+
+def view_delays(path):
+    """{(pin, related pin, timing type, table): values} of every delay table of a Liberty view."""
+    with open(path) as handle:
+        text = handle.read()
+    starts = [match for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M)]
+    delays = {}
+    for index, match in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        for part in text[match.end():end].split("timing()")[1:]:
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", part)
+            if not kind:
+                raise RecordError(f"{path}: pin {match.group(1)} has a timing group without timing_type")
+            if kind.group(1) not in DELAY_TYPES:
+                continue
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', part)
+            for table in ("cell_rise", "cell_fall"):
+                found = re.search(table + r'\(\w+\)\s*\{.*?values\("([^"]*)"\)', part, re.S)
+                if not found:
+                    raise RecordError(f"{path}: pin {match.group(1)} {kind.group(1)} has no {table} values")
+                key = (match.group(1), related.group(1) if related else "", kind.group(1), table)
+                delays[key] = [float(value) for value in found.group(1).split(",")]
+    if not delays:
+        raise RecordError(f"{path}: no delay arcs")
+    return delays
+
+
+def corner_order(folder, level):
+    """Every delay of the fast view below the typical view's, and that below the slow view's.
+
+    write_timing_model with several corners loaded gave a fast view the slow
+    corner's delays, which would hide hold misses where the view is used.
+    Returns the clock-to-output and clock tree path ranges per corner.
+    """
+    views = {corner: view_delays(os.path.join(folder, f"{level}_{corner}.lib")) for corner in CORNERS}
+    for corner in ("fast", "typical"):
+        if set(views[corner]) != set(views["slow"]):
+            raise RecordError(f"{level}_{corner}.lib and {level}_slow.lib have different delay arcs")
+    for key, slow in views["slow"].items():
+        for lower, higher in (("fast", "typical"), ("typical", "slow")):
+            below, above = views[lower][key], views[higher][key]
+            if len(below) != len(above):
+                raise RecordError(f"{level}_{lower}.lib: {key[0]} {key[2]} {key[3]} has another table size")
+            for first, second in zip(below, above):
+                if first >= second:
+                    raise RecordError(f"{level}_{lower}.lib: {key[0]} {key[2]} {key[3]} {first:g} ps "
+                                      f"is not below {level}_{higher}.lib's {second:g} ps")
+    ranges = {}
+    for corner, delays in views.items():
+        outputs = [values[0] for key, values in delays.items() if key[2] == "rising_edge"]
+        tree = [values[0] for key, values in delays.items() if key[2].endswith("clock_tree_path")]
+        if not outputs or not tree:
+            raise RecordError(f"{level}_{corner}.lib: no clock-to-output or clock tree path arc")
+        ranges[corner] = (len(delays), min(outputs), max(outputs), min(tree), max(tree))
+    return ranges
+
+
 def sram_models(values, netlist, flow_home):
     """{macro: (count, nominal conditions)} for the SRAM Liberty files of a level."""
     files = [f.replace("${FLOW_HOME}", flow_home) for f in values.get("ADDITIONAL_LIBS", "").split()]
@@ -126,6 +187,7 @@ def main():
                 path = os.path.join(args.handoff, level, name)
                 if not os.path.isfile(path) or os.path.getsize(path) == 0:
                     raise RecordError(f"missing or empty {path}")
+        orders = {level: corner_order(os.path.join(args.handoff, level), level) for level in LEVELS}
         sections = []
         for level in LEVELS:
             folder = os.path.join(args.handoff, level)
@@ -177,6 +239,15 @@ def main():
     for level, _, views, _ in sections:
         for name, source, slew, inner in views:
             lines.append(f"{level}/{name}: {source}; parasitics final.spef; clock {slew}{inner}")
+    lines.append("")
+    lines.append("DELAYS BY CORNER")
+    lines.append("Every delay table entry of each fast view lies below the typical view's, and that below the slow")
+    lines.append("view's. Clock to output and clock tree path at the tables' first index, in ps:")
+    for level in LEVELS:
+        for corner in CORNERS:
+            count, low, high, tree_low, tree_high = orders[level][corner]
+            lines.append(f"{level}_{corner}.lib: {count} delay tables, clock to output {low:.1f} to {high:.1f}, "
+                         f"clock tree path {tree_low:.1f} to {tree_high:.1f}")
     lines.append("")
     lines.append("SRAM MODELS")
     lines.append("The SRAM Liberty files have one condition each, so every Liberty view above, at every corner, times its")

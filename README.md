@@ -102,7 +102,7 @@ Icarus Verilog, KLayout, Python 3 and GNU make. Sign-off is the machine's
 | `make LEVEL-route`, `make LEVEL-final` | clock tree, routing, ECO on the routed database (where `flow/LEVEL/eco.tcl` exists: the front end and the top) and final database |
 | `make -k -j3 signoff` | every level from a clean checkout to GDS (the partitions side by side), `signoff` on each, and the project's checks and flat timing on the final netlists, the notch check on the top's LEF view and GDS, and the long refresh run; 3 h 17 min for release 1.1 (commit 88dd44f) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in `build/handoff` |
-| `make handoff-record` | the release record of `build/handoff`: every file with its size and SHA-256, each Liberty view's corner and parasitics, and the typical-only SRAM models (`runs/handoff_record.txt`) |
+| `make handoff-record` | the release record of `build/handoff`: every file with its size and SHA-256, each Liberty view's corner and parasitics, its delays against the other corners' (fast below typical below slow), and the typical-only SRAM models (`runs/handoff_record.txt`) |
 | `make checks`, `make check-cases` | the project's own checks (MBIST structure, SLVT share, scan shift, reset X, notch), and each seen to fail on its bad input |
 | `make check-refresh` | the bench's long refresh run (277 frames), which the sign-off bench's time budget leaves out |
 | `make cell-counts` | standard cells per level and unit after synthesis and routing (`build/cell_counts.rst`) |
