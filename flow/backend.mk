@@ -44,11 +44,13 @@ $(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/cts.odb FORCE
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/grt.odb FORCE
 	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/grt.odb
 
+# Both stages of the top also read its edge guide scripts.
+edge_guides_$(1) = $(wildcard flow/$(1)/edge_guides.tcl flow/$(1)/edge_guide_session.tcl)
 $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/routed.odb FORCE
-	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(clock_records_$(1))
+	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/routed.odb flow/$(1)/eco.tcl $$(edge_guides_$(1)) $$(clock_records_$(1))
 
 $(BUILD)/$(1)/eco_drc.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/eco.odb FORCE
-	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/eco.odb flow/$(1)/eco_drc.tcl
+	@flow/lib/stage_hash.sh -o $$@ route $$< $(CURDIR) $(BUILD)/$(1)/eco.odb flow/$(1)/eco_drc.tcl $$(edge_guides_$(1))
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/vars.sh $(BUILD)/$(1)/$(call final_input,$(1)) FORCE
 	@flow/lib/stage_hash.sh -o $$@ final $$< $(CURDIR) $(BUILD)/$(1)/$(call final_input,$(1))

@@ -426,6 +426,7 @@ check_placement -verbose
 # NETS TO ROUTE AGAIN
 set changed 0
 set remarked 0
+set rerouted {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -444,12 +445,30 @@ foreach net [$block getNets] {
   } else {
     incr changed
   }
+  lappend rerouted $name
 }
 utl::info FLW 50 "ECO: $changed changed nets and $remarked marked nets to route again."
 
 # ROUTING
+# The nets that reach no partition pin take guides clear of the partitions'
+# edges (edge_guides.tcl), since the incremental route lays them with the
+# partitions open. Run top-s's ECO left two shorts on one such net, and the
+# marker stage after it routed the whole die again for 23 minutes.
 global_route -end_incremental -allow_congestion
 source $::env(PROJECT_DIR)/flow/elevation_accumulator/route_close.tcl
+source $::env(PROJECT_DIR)/flow/elevation_accumulator/edge_guides.tcl
+set edge_targets {}
+foreach name $rerouted {
+  if { ![on_partition [$block findNet $name]] } {
+    lappend edge_targets $name
+  }
+}
+utl::info FLW 85 "ECO: [llength $edge_targets] of [llength $rerouted] nets to route again reach no partition pin."
+if { [llength $edge_targets] > 0 } {
+  write_db $::env(RESULTS_DIR)/5_4_eco_guides.odb
+  replace_edge_guides $block $edge_targets 5_4_eco_guides.odb $::env(LOG_DIR)/5_4_eco_guides.log
+  file delete $::env(RESULTS_DIR)/5_4_eco_guides.odb
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 32 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
