@@ -31,18 +31,16 @@ foreach {all srcs} [regexp -all -inline {srcs:([^\n]*)} $marker_text] {
 }
 set targets [lsort [dict keys $targets]]
 utl::info FLW 81 "$count markers left by the ECO's router, [llength $targets] nets named in them: $targets"
-if { $count == 0 } {
-  write_db $::env(ECO_OUTPUT)
-  return
-}
-if { [llength $targets] == 0 } {
+if { $count > 0 && [llength $targets] == 0 } {
   utl::error FLW 89 "The ECO's router left markers on no signal net; this stage cannot route them again."
 }
 
 # NEW GUIDES
-replace_edge_guides $block $targets 5_route.odb $::env(LOG_DIR)/5_5_eco_drc_guides.log
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_drc.rpt -droute_end_iter 32 -verbose 1
-global_connect
-check_placement -verbose
+# With no marker left, the ECO's database passes unchanged.
+if { $count > 0 } {
+  replace_edge_guides $block $targets 5_route.odb $::env(LOG_DIR)/5_5_eco_drc_guides.log
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_drc.rpt -droute_end_iter 32 -verbose 1
+  global_connect
+  check_placement -verbose
+}
 write_db $::env(ECO_OUTPUT)
