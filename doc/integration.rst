@@ -325,10 +325,13 @@ Estimates and what the checks leave out
 What stays open
 ---------------
 
-The README lists one open point (What is closed and what is open): the
-marker stage after the top's ECO stays, which re-routes the nets that the
-ECO's incremental route laid over a partition's edge strip. It does not change
-the hand-off views. What the chip must still allow for:
+No item stands open in the sign-off's pending list. After release 1.1 the
+top's ECO routes its own nets on guides clear of the partitions' edge strips,
+so that the second routing pass after it is no longer needed (run top-t).
+That changes the routing of 74 top nets and with it the top's GDS, SPEF and
+Liberty views, not its LEF, netlist or pins; the views described here stay
+those of release 1.1 until a release carries the change. What the chip must
+still allow for:
 
 * Scan capture is untimed and no test patterns exist (`Test`_).
 * The IR-drop split leaves the chip no share of the 3% (`Supply`_).

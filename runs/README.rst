@@ -74,7 +74,11 @@ setup +35.1 ps and hold +8.7 ps, and flat timing no longer binds at the
 ports; it is the top of release 1.1. ``make handoff`` in the release 1.1
 build wrote the hand-off views of tile-d, fe-e and top-s (GDS, LEF, Liberty
 for three corners, netlist, SPEF and the SDC of every mode), listed in
-``handoff_record.txt``. From top-j on, the final row is after
+``handoff_record.txt``. Run top-t, after release 1.1, gives the ECO's own
+nets guides clear of the partitions' edge strips; its ECO route ends with no
+marker, the marker stage passes the database on, and it signs off with
+setup +35.1 ps and hold +9.4 ps on the same final netlist as top-s
+(``top_routing.rst``, ``top_t.txt``). From top-j on, the final row is after
 the ECO stage on the routed database. Overflow is the router's total at the iteration named,
 the final row gives the detailed router's markers in the overflow column, and
 the area column is left empty, since the partitions count as macros.
@@ -132,6 +136,9 @@ top-r       marker stage 5,  29.9      0         46.2      13.0      0 markers
 top-s       clock tree       6.5       0         30.8      21.9
 top-s       global route     11.7      0         42.6      25.0      0
 top-s       marker stage 5,  33.8      0         50.4      8.7       0 markers
+            final
+top-t       ECO                                                      0 markers (5th)
+top-t       marker stage 5,  33.8      0         50.2      9.4       0 markers
             final
 =========== ================ ========= ========= ========= ========= ==================
 
@@ -201,7 +208,8 @@ Records
   stages, the SIGNOFF PASS of runs top-m and top-n, the edge strips of run
   top-o, runs top-p to top-r, which derive the ECO's hold margin from the
   flat reference (top-r signs off), and run top-s, which aligns the
-  partitions' clock pins with the top's registers and signs off.
+  partitions' clock pins with the top's registers and signs off, and run
+  top-t, whose ECO routes its nets clear of the partitions' edge strips.
 * front_end_eco.rst: the front end's sign-off misses and the ECO that
   answers them.
 * release.rst: the build from a clean clone, the two Makefile faults that

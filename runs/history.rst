@@ -11,7 +11,9 @@ and 0 in run top-l) were closed in run top-m by the marker stage's fifth
 version, which gives the marker nets global-route guides that keep clear of
 the partitions' edges (``top_routing.rst``). Run top-o tried to do without
 that stage by blocking the tiles' edge strips in the floorplan, and was
-stopped in routing (``top_routing.rst``).
+stopped in routing (``top_routing.rst``). Run top-t gives the ECO's own nets those guides
+before its detailed route, which then ends clean, so that the marker stage
+only passes the database on (``top_routing.rst``).
 
 CI timings
 ----------
@@ -42,4 +44,7 @@ d966b4d   15    1,435 s the ECO of run top-n (which CI does not run), beside
                         and the short-header monitor in the bench, beside
                         the release build's top routing and ECO
 cc74296   15    1,179 s the release 1.1 records, fresh clone, empty HOME
+5bf2128   15    1,447 s the top ECO's edge guides (which CI does not run)
+                        and the hand-off record's corner order with its
+                        bad input, beside run top-t's ECO
 ========= ===== ======= ===================================================

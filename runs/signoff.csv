@@ -6,14 +6,14 @@ elevation_accumulator,core_area_um2,118893
 elevation_accumulator,die_area_um2,120419
 elevation_accumulator,excepted_endpoints,1726
 elevation_accumulator,exceptions,24
-elevation_accumulator,hold_slack_ns,0.008747
+elevation_accumulator,hold_slack_ns,0.009396
 elevation_accumulator,max_delays_ns,5.943
 elevation_accumulator,period_ns,0.943
 elevation_accumulator,power_mw,204.579
-elevation_accumulator,setup_slack_ns,0.03507
+elevation_accumulator,setup_slack_ns,0.035052
 elevation_accumulator,synth_cells,10480
 elevation_accumulator,timed_endpoints,14274
-elevation_accumulator,wire_length_um,197815
+elevation_accumulator,wire_length_um,197817
 front_end,bench_mbist_cycles,2620
 front_end,bench_points_per_cycle,1
 front_end,cell_area_um2,5827.14

@@ -790,3 +790,84 @@ placed database (clock tree to final, flat timing, sign-off, then the
 project's checks on the final netlists); the release build of commit e7747a9
 (release 1.0, top-r) does not contain it. Its clock step ran the code of
 commit 024b158; two comments in that step were reworded before the commit.
+
+Run top-t: ECO nets on guides clear of the edge strips
+------------------------------------------------------
+
+Run top-t changes the top's ECO and nothing before it, so that its own
+detailed route leaves no marker and the marker stage after it has nothing to
+do. It is the second attempt at the open point of run top-o, which blocked
+the tiles' edge strips in the floorplan.
+
+Cause. The ECO routes again the nets that it changed, with the partitions
+open (``route_open.tcl``), so that its incremental global route may cross
+them on M7. With the partitions open, nothing keeps a guide out of the
+1.08 um strip inside each side edge that the partitions' views leave free
+for their pins. In release 1.1 (run top-s) the ECO's router ended its 32
+passes with two shorts on one net, both on the same M6 jog into tile 3's
+west strip::
+
+    violation type: Short
+        srcs: net:_00861_ net:VSS
+        bbox = (128.8560, 158.2080) - (129.3230, 158.2400) on Layer M6
+
+and the marker stage routed the whole die again (23 minutes at 8 threads)
+on new guides from a global route with the partitions' boxes closed.
+
+Change. The ECO now gives those closed-box guides to its own nets before
+its detailed route (``edge_guides.tcl``, ``edge_guide_session.tcl``; the
+marker stage's guide session moved there and both stages call it). After
+the incremental global route and the partitions' return to their views, the
+database goes to a session of its own that closes each partition's box,
+grown by 0.6 um, on M1 to M6 and a band of M7 along its side edges, and
+routes the ECO's nets that reach no partition pin. Their guides replace the
+incremental route's. The nets that reach a partition pin keep theirs, since
+they must enter the strip, and the global route holds them out of that
+session (made special there only). The marker stage stays as a guard: with
+no marker left it writes the ECO's database unchanged.
+
+Trial. On run top-s's routed database (release 1.1's build, copied to a
+scratch folder), the ECO's session gave 74 of its 86 nets new guides
+(``FLW-0085``, ``Edge guides: 70 blockages, 74 nets, 12 unrouted nets held
+out of this route``; the global route took 3 s), and its router ended with
+no marker after the 5th pass.
+
+Run. Run top-t is make at commit d936924 on a copy of the release 1.1 build
+folder: only the top's ECO, marker and final stages ran, and the ECO
+database came out byte for byte that of the trial. The first run of the
+marker stage stopped on a top-level ``return`` in its script, which the old
+stage never reached since it always had markers; commit d936924 mends that.
+
+================================ =============== ===============
+Stage                            top-s           top-t
+================================ =============== ===============
+ECO nets on new guides           none            74 of 86
+ECO route markers, passes        2 after 32      0 after 5
+ECO detailed route               28.4 minutes    28.1 minutes
+Marker stage                     23 minutes      writes the ECO's database
+Final netlist                    (same MD5 sum in both)
+Final report, setup SS / hold FF +33.8 / 8.7     +33.8 / 9.4
+Sign-off, setup SS / hold FF     +35.1 / 8.7     +35.1 / 9.4
+Port skew, core_clk at SS        31.2 ps         31.0 ps
+Static drop VDD / VSS            0.98% / 1.09%   0.98% / 1.09%
+Flat timing, setup SS / hold FF  +13.6 / 6.6     +13.6 / 6.6
+================================ =============== ===============
+
+Sign-off. ``make -k -j3 signoff-elevation_accumulator final-checks
+signoff-flat-timing`` ended in SIGNOFF PASS with 29 checks (``top_t.txt``):
+no short, open or rule violation among 13,333 signal nets, LVS with no
+short or open among 13,335 nets, DRC passing 258 rules on 250 of 1,247
+windows, and slew at most 261 ps at SS. ``signoff run --release`` on the
+same folder then passed 30 checks, the record check against the new figures
+among them. Flat timing passes in all six runs with the same worst paths as top-s,
+and the project's checks on the final netlists pass. ``make handoff``
+changes only the top's GDS, SPEF and Liberty views against release 1.1
+(its LEF and netlist are the same bytes). The sign-off run's ``--record``
+wrote top-t's figures into ``runs/signoff.csv`` (hold 0.009396 ns for
+0.008747 ns, setup 0.035052 ns for 0.03507 ns, and 2 um more wire).
+
+What this run does not show. One ECO of one routed database ended clean;
+another ECO could still leave a marker on a net that reaches a partition
+pin, which keeps the incremental route's guides, and the marker stage would
+then route the whole die again. Run top-t was built on release 1.1's build
+folder, not from a clean clone of its commit.

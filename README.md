@@ -8,7 +8,7 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
 <img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-s, release 1.1) on the L outline: tiles 0 to 2 in the long leg, front end and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: release 1.1, signed off, with one item open.** Release 1.1 is
+**Status: release 1.1, signed off, with nothing open in `signoff/pending`.** Release 1.1 is
 commit 88dd44f. One uninterrupted `make -k -j3 signoff` of that commit, from
 a fresh clone with an empty build folder, ended in SIGNOFF PASS on the tile
 (run tile-d), the front end (run fe-e) and the top (run top-s), with the
@@ -21,6 +21,17 @@ of commit 88dd44f, except the flat timing at the top's ports and the DRC draw
 with `--seed 2`, which were measured on run top-s in the working checkout,
 whose databases are the same bytes. Release 1.0 (commit e7747a9) and its
 figures are in `runs/release.rst`.
+
+Main has moved on from release 1.1 in the top's ECO only: it now routes its
+own nets on guides clear of the partitions' edge strips, so that its router
+ends without markers and no second routing pass follows. Run top-t (commit
+d936924, make on a copy of the release 1.1 build folder, which reran only the
+top's ECO, marker and final stages) signs off, `--release` included, with
+the same final netlist,
+setup +35.1 ps at SS and hold +9.4 ps at FF, and flat timing as in the table
+(`runs/top_routing.rst`, `runs/top_t.txt`). Its hand-off views differ from
+release 1.1's in the top's GDS, SPEF and Liberty files only; they are not a
+release, and no clean clone of that commit has been built.
 
 ## Targets
 
@@ -62,11 +73,12 @@ and notch), the hand-off documents (`doc/integration.rst`, `doc/budgets.rst`,
 (`runs/clock_insertion.txt`), and the project's own checks on the final
 netlists.
 
-Open (`signoff/pending`):
-
-- The marker stage after the top's ECO stays. Blocking the tiles' edge strips
-  in the floorplan (run top-o) left 50 router markers, 47 of them shorts with
-  the blockages (`runs/top_routing.rst`).
+Open: nothing stands in `signoff/pending`. The marker stage after the top's
+ECO, listed there until run top-t, now only passes the ECO's database on; it
+stays as a guard, since an ECO net that reaches a partition pin keeps the
+incremental route's guides and could still leave a marker. What the chip
+must still allow for (untimed scan capture, no test patterns, the IR-drop
+split) is in `doc/integration.rst`, What stays open.
 
 Earlier CI timings and run history are in `runs/history.rst`.
 
