@@ -232,8 +232,11 @@ header rules show at the profile:
   ``r02 = 16416`` (digit pattern 100 in bits 5 to 3), ``r22 = -16384`` and
   small entries ``r20`` and ``r21``.
 * An eight-beat header and three pixels offered at one beat a cycle to an
-  idle port. The point FIFO is empty and no request waits, so
-  ``disp_tready`` must stay high throughout.
+  idle port, then frames of a one-, four-, seven- and ten-beat header and
+  four pixels, each offered to an idle port. The point FIFO is empty and no
+  request waits, so ``disp_tready`` must stay high throughout, except for the
+  one low cycle that a short header's pixel gives (Interface and behaviour,
+  Ready at a header).
 * A four-beat header followed at once by a road frame, then six frames of a
   four-beat header and one or two pixels back to back, and a five-beat header
   ended by a frame of a single pixel carrying ``disp_tlast``.
@@ -476,7 +479,10 @@ The front-end frames and the planted fault were checked on copies of the RTL
 too. Each of these fails ``edges`` and passes unchanged: IMAGE_WIDTH bit 1
 held at 0, the negative-entry correction of the pose rows held at 0, a Booth
 digit of -2 in rotation bits 5 to 3 (first or third column) taken as 0, an
-eight-beat header that lowers ``disp_tready`` while the port is idle, and a
+eight-beat header that lowers ``disp_tready`` while the port is idle, a
+receiver that counts a ninth header beat and so takes a ten-beat header as
+short (a second START word and a low ``disp_tready`` cycle after its pixel;
+the bench before the idle frames of one to ten beats passed it), and a
 beat queue that files ``disp_tlast`` in the wrong entry when a beat reaches
 an empty queue (the last also fails ``stream``). A point FIFO collar that never
 reads fails ``mbist``.
@@ -792,8 +798,11 @@ Limits
   fallen with nothing leaving the FIFO), and whether CFG_PENDING clears when
   the acknowledge rises or when it falls again.
 * The short-header monitor checks only the low cycle. That a header lowers
-  ``disp_tready`` at no other time is checked in the one eight-beat frame of
-  ``edges`` that is offered to an idle port.
+  ``disp_tready`` at no other time is checked in the frames of ``edges`` that
+  are offered to an idle port, one for each header length class of the
+  interface (one, four, seven, eight and ten beats). Elsewhere the point FIFO
+  and the core may lower it too, so a header's other cycles are not checked
+  there.
 * Some changes at the front end are not visible at the ports. Extra reads of
   the point FIFO while MBIST runs have no effect on any result. Flops of the
   front-end pipelines that reload in every cycle (the header delay line, the

@@ -377,7 +377,7 @@ module elevation_accumulator_tb;
         end
         if (window_open)
             window_cycles++;
-        if (stall_free && disp_tvalid && disp_tready !== 1'b1)
+        if (stall_free && disp_tvalid && disp_tready !== 1'b1 && !split_bubble)
             error("disp_tready low with the point FIFO empty and no request waiting");
 
         // short header bubble
@@ -2022,6 +2022,24 @@ module elevation_accumulator_tb;
             wait_input_drained();
             stall_free = 1'b0;
             wait_quiet();
+
+            // the other header lengths that the receiver tells apart, each to an idle
+            // port, where only the short header's low cycle may come
+            begin
+                int idle_beats[4];
+                idle_beats[0] = 1;
+                idle_beats[1] = 4;
+                idle_beats[2] = 7;
+                idle_beats[3] = 10;
+                foreach (idle_beats[k]) begin
+                    stall_free = 1'b1;
+                    push_header(pose, idle_beats[k]);
+                    push_pixels('{450, 550, 650, 750});
+                    wait_input_drained();
+                    stall_free = 1'b0;
+                    wait_quiet();
+                end
+            end
             pose.rotation[2][2] = 8192;
             push_header(pose, 5);
             push_pixels('{700});
