@@ -197,6 +197,19 @@ of 20 (25 and 95 by the new frames), the front end's 28 of 30 and 17 of 20, and
 the tile's 26 of 30 and 16 of 20, with the survivors listed in
 ``doc/verification.rst``.
 
+Bench run tb-b
+--------------
+
+The bench's ``edges`` run gained frames of a one-, four-, seven- and
+ten-beat header, each offered to an idle port (``doc/verification.rst``,
+Limits). The RTL and the netlists did not change. Run tb-b is ``signoff run
+--only design,bench,coverage,mutants,gatesim`` on each level with that bench,
+in the build folder of run top-t (``bench_tb_b.txt``): every check passes,
+with the same mutant counts and survivors as release 1.1 (top 29 of 30 and
+19 of 20, front end 29 of 30 and 17 of 20, tile 26 of 30 and 16 of 20). A
+receiver copy that counts a ninth header beat passed the bench before and
+fails ``edges`` now (``idle_headers.txt``).
+
 Records
 -------
 
