@@ -22,16 +22,19 @@ with `--seed 2`, which were measured on run top-s in the working checkout,
 whose databases are the same bytes. Release 1.0 (commit e7747a9) and its
 figures are in `runs/release.rst`.
 
-Main has moved on from release 1.1 in the top's ECO only: it now routes its
-own nets on guides clear of the partitions' edge strips, so that its router
-ends without markers and no second routing pass follows. Run top-t (commit
-d936924, make on a copy of the release 1.1 build folder, which reran only the
-top's ECO, marker and final stages) signs off, `--release` included, with
-the same final netlist,
-setup +35.1 ps at SS and hold +9.4 ps at FF, and flat timing as in the table
-(`runs/top_routing.rst`, `runs/top_t.txt`). Its hand-off views differ from
-release 1.1's in the top's GDS, SPEF and Liberty files only; they are not a
-release, and no clean clone of that commit has been built.
+Main has moved on from release 1.1 in the top's ECO and the testbench. The
+ECO now routes its own nets on guides clear of the partitions' edge strips,
+so that its router ends without markers and no second routing pass follows.
+Run top-t (commit d936924, make on a copy of the release 1.1 build folder,
+which reran only the top's ECO, marker and final stages) signs off,
+`--release` included, with the same final netlist, setup +35.1 ps at SS,
+hold +9.4 ps at FF and flat timing as in the table (`runs/top_routing.rst`,
+`runs/top_t.txt`). Its hand-off views differ from release 1.1's in the top's
+GDS, SPEF and Liberty files only; they are not a release, and no clean clone
+of that commit has been built. The bench's `edges` run now offers every
+header length class to an idle port, and passes on every level's RTL and
+final netlists with release 1.1's mutant counts (run tb-b,
+`runs/bench_tb_b.txt`).
 
 ## Targets
 
