@@ -527,3 +527,8 @@ obstructions on the L only, and fixes when ``disp_tready`` falls after a
 short header (Interface and behaviour, Ready at a header). Its build, the
 ``--release`` sign-off of each level and the record of the hand-off views are
 in the run records (Release 1.1), and so is release 1.0.
+
+Since release 1.1 the top's ECO routes its own nets on guides clear of the
+partitions' edge strips (run top-t, signed off on release 1.1's build folder)
+and the testbench offers every header length to an idle port. Neither
+changes the RTL or a netlist, and no release carries them yet.
