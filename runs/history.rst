@@ -47,4 +47,6 @@ cc74296   15    1,179 s the release 1.1 records, fresh clone, empty HOME
 5bf2128   15    1,447 s the top ECO's edge guides (which CI does not run)
                         and the hand-off record's corner order with its
                         bad input, beside run top-t's ECO
+6f19ec5   15    1,169 s the bench's idle header frames (run tb-b), fresh
+                        clone, empty HOME, beside a DRC draw on top-t
 ========= ===== ======= ===================================================
