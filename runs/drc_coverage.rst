@@ -26,6 +26,8 @@ top (top-r)       seed 2   2,429 s  PASS   238       118
 top (top-r)       seed 3   2,523 s  PASS   239       110         458 of 1,247 (37%)
 top (top-s)       sign-off 2,494 s  PASS   230       230
 top (top-s)       seed 2   3,166 s  PASS   238       117         347 of 1,247 (28%)
+top (top-t)       sign-off 1,727 s  PASS   230       230
+top (top-t)       seed 2   2,336 s  PASS   238       118         348 of 1,247 (28%)
 tile (tile-d)     sign-off 869 s    PASS   36        36
 tile (tile-d)     seed 2   232 s    PASS   36        22          58 of 169 (34%)
 front end (fe-e)  sign-off 1,146 s  PASS   36        36
@@ -51,6 +53,12 @@ Run top-s (commit 024b158, after release 1.0) was drawn with ``--seed 2`` at
 build/drc_seed2_s``); it passed with no marker in a judged rule (326,659
 markers in the 18 unjudged rules). Its sign-off draw and this one cover 347 of
 the top's 1,247 windows; a third draw was not run.
+
+Run top-t (commit d936924, the ECO's edge guides, in a copy of the release
+1.1 build folder) was drawn with ``--seed 2`` at 6 jobs beside a CI run
+(``--out build/drc_seed2_t``); it passed with no marker in a judged rule
+(326,610 markers in the 18 unjudged rules). Its draws cover 348 windows; a
+third draw was not run.
 
 What the draws show and leave out
 ---------------------------------
