@@ -49,4 +49,7 @@ cc74296   15    1,179 s the release 1.1 records, fresh clone, empty HOME
                         bad input, beside run top-t's ECO
 6f19ec5   15    1,169 s the bench's idle header frames (run tb-b), fresh
                         clone, empty HOME, beside a DRC draw on top-t
+c76b24b   15    1,113 s the records of runs top-t and tb-b, fresh clone,
+                        empty HOME, beside the top's views in the working
+                        build
 ========= ===== ======= ===================================================
