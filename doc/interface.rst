@@ -264,7 +264,7 @@ each. ``upd_valid``, ``upd_op[2:0]`` and ``upd_data[46:0]``:
    * - 1
      - READ
      - [6:0] ring row, [12:7] column, [20:13] tag
-     - the owning tile returns the decayed cell on ``rsp_``
+     - the owning tile returns the cell and its age difference on ``rsp_``
    * - 2
      - CLEAR
      - [6:0] ring row, [11:7] column pair j
@@ -283,8 +283,8 @@ tile's update queue, whether or not it touched a cell. It never holds more
 operations than ``UPDATE_QUEUE_DEPTH`` plus its input register.
 
 Read responses: ``rsp_valid``, ``rsp_tag[7:0]``, ``rsp_sum[35:0]``,
-``rsp_weight[19:0]``, one cycle per READ that the tile owns, in the order of the
-READs.
+``rsp_weight[19:0]``, ``rsp_distance[4:0]``, one cycle per READ that the tile
+owns, in the order of the READs.
 
 Cell arithmetic
 ---------------
@@ -294,10 +294,11 @@ them one at a time, in order of arrival, with the rules below. Queue depth,
 bank contention and pipeline timing never change it. Operations on different
 cells commute.
 
-``decay(cell, f)``: ``d = (f - age) mod 256``. If ``W = 0`` or ``d >= 32`` the
-result is empty. Otherwise ``S' = (S * k[d] + 128) >> 8`` and
-``W' = (W * k[d] + 128) >> 8``; if ``W' = 0`` the result is empty, else
-``(S', W')``. The table, ``k[d] = round(256 * 2^(-d/8))``:
+``decay(cell, f, h)``: ``d = (f - age) mod 256``. If ``W = 0`` or ``d >= 32``
+the result is empty. Otherwise ``W' = (W * k[d] + 128) >> 8``, and if ``W' = 0``
+the result is empty. Else the result is ``(S', W')`` with
+``S' = (S * k[d] + h * (256 * W' - W * k[d]) + 128) >> 8``, where h is the height
+of the update that the decay serves. The table, ``k[d] = round(256 * 2^(-d/8))``:
 
 ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
@@ -311,7 +312,11 @@ result is empty. Otherwise ``S' = (S * k[d] + 128) >> 8`` and
 64   59   54   49   45   41   38   35   32   29   27   25   23   21   19   17
 ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
-``k[0] = 256``, so a cell of the current frame is returned unchanged.
+``k[0] = 256``, so a cell of the current frame is returned unchanged. The term
+in h hands the rounding of W to the update. With ``e = 256 * W' - W * k[d]``
+(-127 to 128), S' before its own rounding is the old mean times
+``W * k[d] / 256`` plus h times ``e / 256``, so once the update adds ``w * h`` and
+w, the old mean carries its exact decayed weight and h carries ``w + e / 256``.
 
 POINT in tile (pr, pc): the corner row is ``ring_row`` if its parity is pr,
 else ``(ring_row + 1) mod 128``, with ``a = 16 - fx`` for the first and
@@ -321,14 +326,25 @@ same way, with ``b = 16 - fy`` or ``b = fy``. The corner is void when it is the
 ``w = (w_range * a * b) >> 4`` (0 to 4080). A void corner or ``w = 0`` writes
 nothing. Otherwise, with f the tile's frame counter:
 
-1. ``(S, W) = decay(cell, f)``
-2. if ``W + w > 2^20 - 1``: ``S = S >> 1``, ``W = W >> 1``
+1. ``(S, W) = decay(cell, f, h)``
+2. if ``W + w > 2^20 - 1``: ``S = (S + h * (W mod 2)) >> 1``, ``W = (W + 1) >> 1``
 3. ``S = S + w * h``, ``W = W + w``, ``age = f``
 
-Each update is applied alone, including its halving decision. Two updates to
-one cell are never summed before they reach the cell.
+Shifts of S are arithmetic (toward minus infinity). Each update is applied
+alone, including its halving decision. Two updates to one cell are never summed
+before they reach the cell.
 
-READ returns ``decay(cell, f)`` and writes nothing. CLEAR writes
+The result is that ``S / W`` is exactly the weighted mean of the cell's updates,
+up to one rounding of S per step: each update's weight is its w plus at most
+3/4 from the rounding of W in the decay and the halving that precede it, and
+from then on it decays by exactly ``k[d] / 256`` and halves exactly. A cell
+whose updates all have one h holds ``S = h * W``. A decay whose ``W'`` rounds to
+zero empties the cell and so drops an old weight below 1/2. Every step keeps
+``|S| <= 32768 * W``, so S never leaves its 36 bits, since W stays below 2^20.
+
+READ returns the stored S and W with ``d = (f - age) mod 256`` on
+``rsp_distance``, or S = W = d = 0 when ``decay(cell, f, 0)`` is empty, and
+writes nothing. CLEAR writes
 ``S = 0, W = 0, age = 0``. REFRESH writes the empty cell when
 ``W = 0`` or ``(f - age) mod 256 >= 32`` and leaves the cell untouched
 otherwise, so it never restarts a cell's age.
@@ -366,11 +382,12 @@ Dispatch handles the point words in order.
 Profile stream (output, ``core_clk``)
 -------------------------------------
 
-The readout computes, for each cell read, with W and S from the response:
+The readout computes, for each cell read, with S, W and d from the response:
 
 * empty (W = 0): height ``0x8000``, variance ``0xFFFF``
 * height: ``S / W`` rounded toward zero, clamped to -32767..32767
-* variance: ``floor(REF_VARIANCE / W)``, clamped to 0..0xFFFE
+* variance: ``floor(REF_VARIANCE / W')`` with the decayed weight
+  ``W' = (W * k[d] + 128) >> 8``, clamped to 0..0xFFFE
 
 Snapshot entry (``fakeram7_256x32``, address ``{i[6:0], t}``): [31:16] height,
 [15:0] variance.
@@ -651,9 +668,9 @@ it once more before use.
      - out
      - 1
      - one pulse for each operation that leaves the queue
-   * - ``rsp_valid``, ``rsp_tag``, ``rsp_sum``, ``rsp_weight``
+   * - ``rsp_valid``, ``rsp_tag``, ``rsp_sum``, ``rsp_weight``, ``rsp_distance``
      - out
-     - 1, 8, 36, 20
+     - 1, 8, 36, 20, 5
      - READ response
    * - ``bist_en``, ``bist_valid``, ``bist_write``, ``bist_data``,
        ``bist_addr``, ``bist_clear``

@@ -98,9 +98,11 @@ walks across all eight banks.
    * - 4
      - read data register (first register after ``rd_out``)
    * - 5, 6
-     - lazy decay of S and W by the table factor of the age difference
+     - lazy decay of S and W by the table factor of the age difference, with the
+       rounding of W handed to the update's h
    * - 7
-     - forward select, halving, accumulate ``S + w*h`` and ``W + w``
+     - forward select, halving (``W`` rounded up, ``h`` added to an odd W's sum),
+       accumulate ``S + w*h`` and ``W + w``
    * - 8
      - write data register, BIST mux, macro write
 

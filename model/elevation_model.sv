@@ -212,14 +212,17 @@ package elevation_model;
     endfunction
 
     // READOUT ARITHMETIC
+    // The height divides the stored sum by the stored weight, the variance uses the
+    // weight decayed to the current frame.
     function automatic logic [31:0] profile_entry(input longint sum, input longint weight,
+                                                  input longint decayed_weight,
                                                   input longint ref_variance);
         longint height;
         longint variance;
         if (weight == 0)
             return 32'h8000_FFFF;
         height   = clamp(sum / weight, -32767, 32767);
-        variance = clamp(ref_variance / weight, 0, 16'hFFFE);
+        variance = clamp(ref_variance / decayed_weight, 0, 16'hFFFE);
         return {height[15:0], variance[15:0]};
     endfunction
 
@@ -238,6 +241,10 @@ package elevation_model;
         longint cell_sum[128][64];
         longint cell_weight[128][64];
         int     cell_age[128][64];
+        // The same cells in real arithmetic: exact decay by k[d] / 256, an exact half
+        // where the cell halves, and no rounding, for the comparison at each readout.
+        real    exact_sum[128][64];
+        real    exact_weight[128][64];
         int     frame_counter;
 
         // dispatch
@@ -270,6 +277,9 @@ package elevation_model;
         longint       points;
         longint       updates;
         longint       halvings;
+        longint       compared_entries;
+        longint       distant_entries;     // more than 2 + 2 % from the exact mean
+        real          worst_deviation;
         int           unspecified_beats;
         string        name;
 
@@ -284,6 +294,9 @@ package elevation_model;
             points = 0;
             updates = 0;
             halvings = 0;
+            compared_entries = 0;
+            distant_entries = 0;
+            worst_deviation = 0.0;
             unspecified_beats = 0;
             header = '{default: 0};
             calibration = '{default: 0};
@@ -299,6 +312,8 @@ package elevation_model;
                     copy.cell_sum[r][c]    = cell_sum[r][c];
                     copy.cell_weight[r][c] = cell_weight[r][c];
                     copy.cell_age[r][c]    = cell_age[r][c];
+                    copy.exact_sum[r][c]    = exact_sum[r][c];
+                    copy.exact_weight[r][c] = exact_weight[r][c];
                 end
             end
             copy.frame_counter     = frame_counter;
@@ -323,6 +338,9 @@ package elevation_model;
             copy.points            = points;
             copy.updates           = updates;
             copy.halvings          = halvings;
+            copy.compared_entries  = compared_entries;
+            copy.distant_entries   = distant_entries;
+            copy.worst_deviation   = worst_deviation;
             copy.unspecified_beats = unspecified_beats;
             return copy;
         endfunction
@@ -353,6 +371,8 @@ package elevation_model;
                     cell_sum[r][c]    = 0;
                     cell_weight[r][c] = 0;
                     cell_age[r][c]    = 0;
+                    exact_sum[r][c]    = 0.0;
+                    exact_weight[r][c] = 0.0;
                 end
             end
         endfunction
@@ -368,32 +388,65 @@ package elevation_model;
         endfunction
 
         // CELL OPERATIONS
-        function void decayed(input int row, input int col, output longint sum, output longint weight);
-            int     age_difference;
-            longint k;
+        // The cell as a READ returns it: stored sum and weight and the weight decayed to
+        // this frame, all zero when the cell is empty or its decayed weight rounds to zero.
+        function void read_cell(input int row, input int col, output longint sum,
+                                output longint weight, output longint decayed_weight);
+            int age_difference;
             age_difference = (frame_counter - cell_age[row][col]) & 255;
-            sum    = 0;
-            weight = 0;
+            sum            = 0;
+            weight         = 0;
+            decayed_weight = 0;
             if (cell_weight[row][col] == 0 || age_difference >= 32)
                 return;
-            k      = DECAY_FACTOR[age_difference];
-            weight = (cell_weight[row][col] * k + 128) >> 8;
-            if (weight == 0)
+            decayed_weight = (cell_weight[row][col] * DECAY_FACTOR[age_difference] + 128) >> 8;
+            if (decayed_weight == 0)
                 return;
-            sum    = (cell_sum[row][col] * k + 128) >>> 8;
+            sum    = cell_sum[row][col];
+            weight = cell_weight[row][col];
         endfunction
 
+        // The rounding of W in the decay and the halving is carried by the new update:
+        // S takes h times the rounding residual, so that S / W after the update is a
+        // weighted mean of the old mean and h.
         function void update_cell(int row, int col, longint w, longint h);
+            int     age_difference;
+            longint k;
+            longint scaled;
             longint sum;
             longint weight;
-            decayed(row, col, sum, weight);
+            age_difference = (frame_counter - cell_age[row][col]) & 255;
+            sum            = 0;
+            weight         = 0;
+            if (cell_weight[row][col] != 0 && age_difference < 32) begin
+                k      = DECAY_FACTOR[age_difference];
+                scaled = cell_weight[row][col] * k;
+                weight = (scaled + 128) >> 8;
+                if (weight != 0)
+                    sum = (cell_sum[row][col] * k + h * (256 * weight - scaled) + 128) >>> 8;
+            end
+            if (weight == 0) begin
+                exact_sum[row][col]    = 0.0;
+                exact_weight[row][col] = 0.0;
+            end else begin
+                exact_sum[row][col]    = exact_sum[row][col] * real'(k) / 256.0;
+                exact_weight[row][col] = exact_weight[row][col] * real'(k) / 256.0;
+            end
             if (weight + w > WEIGHT_MAX) begin
-                sum    = sum >>> 1;
-                weight = weight >> 1;
+                sum    = (sum + h * (weight & 1)) >>> 1;
+                weight = (weight + 1) >> 1;
+                exact_sum[row][col]    = exact_sum[row][col] / 2.0;
+                exact_weight[row][col] = exact_weight[row][col] / 2.0;
                 halvings++;
             end
-            cell_sum[row][col]    = sign_wrap(sum + w * h, 36);
-            cell_weight[row][col] = (weight + w) & WEIGHT_MAX;
+            exact_sum[row][col]    = exact_sum[row][col] + real'(w * h);
+            exact_weight[row][col] = exact_weight[row][col] + real'(w);
+            sum    = sum + w * h;
+            weight = weight + w;
+            if (sum > 32768 * weight || sum < -32768 * weight)
+                $error("model: cell (%0d, %0d) sum %0d outside 32768 times its weight %0d", row, col, sum, weight);
+            cell_sum[row][col]    = sum;
+            cell_weight[row][col] = weight;
             cell_age[row][col]    = frame_counter;
             updates++;
         endfunction
@@ -402,6 +455,8 @@ package elevation_model;
             cell_sum[row][col]    = 0;
             cell_weight[row][col] = 0;
             cell_age[row][col]    = 0;
+            exact_sum[row][col]    = 0.0;
+            exact_weight[row][col] = 0.0;
         endfunction
 
         function void refresh_cell(int row, int col);
@@ -468,14 +523,36 @@ package elevation_model;
             frames_started++;
         endfunction
 
+        // Distance of a profile height from the exact weighted mean of the cell's updates.
+        function void compare_exact(int row, int col, logic [31:0] entry);
+            real mean;
+            real deviation;
+            mean = exact_sum[row][col] / exact_weight[row][col];
+            if (mean > 32767.0)
+                mean = 32767.0;
+            if (mean < -32767.0)
+                mean = -32767.0;
+            deviation = real'($signed(entry[31:16])) - mean;
+            if (deviation < 0.0)
+                deviation = -deviation;
+            compared_entries++;
+            if (deviation > worst_deviation)
+                worst_deviation = deviation;
+            if (deviation > 2.0 + 0.02 * (mean < 0.0 ? -mean : mean))
+                distant_entries++;
+        endfunction
+
         function void end_frame();
             logic [31:0] entry[2];
             longint      sum;
             longint      weight;
+            longint      decayed_weight;
             for (int i = 0; i < rows; i++) begin
                 for (int t = 0; t < 2; t++) begin
-                    decayed(int'((frame_row_base + i) & 127), calibration.track[t], sum, weight);
-                    entry[t] = profile_entry(sum, weight, calibration.ref_variance);
+                    read_cell(int'((frame_row_base + i) & 127), calibration.track[t], sum, weight, decayed_weight);
+                    entry[t] = profile_entry(sum, weight, decayed_weight, calibration.ref_variance);
+                    if (weight != 0)
+                        compare_exact(int'((frame_row_base + i) & 127), calibration.track[t], entry[t]);
                 end
                 expected.push_back({entry[1], entry[0]});
                 expected_frame.push_back(frames_ended);
@@ -557,8 +634,9 @@ package elevation_model;
         function logic [31:0] cell_entry(int row, int col);
             longint sum;
             longint weight;
-            decayed(row, col, sum, weight);
-            return profile_entry(sum, weight, calibration.ref_variance);
+            longint decayed_weight;
+            read_cell(row, col, sum, weight, decayed_weight);
+            return profile_entry(sum, weight, decayed_weight, calibration.ref_variance);
         endfunction
     endclass
 

@@ -413,11 +413,14 @@ module elevation_accumulator_tb;
             snapshot_stuck = (64'h1 << bit_index) | (64'h1 << (32 + bit_index));
     end
 
+    logic [63:0] profile_rows [128];    // the last profile, by window row
+
     function automatic void profile_beat(logic [63:0] data, logic last);
         bit     matched[$];
         int     survivors;
         logic [63:0] want;
         beats_received++;
+        profile_rows[prof_beat_index] = data;
         check(last === (prof_beat_index == 127),
               $sformatf("prof_tlast %0b on beat %0d", last, prof_beat_index));
         survivors = 0;
@@ -1128,6 +1131,9 @@ module elevation_accumulator_tb;
                      test_name, models.size() > 0 ? models[0].frames_ended : 0, profiles_received, beats_accepted,
                      pixels_accepted, models.size() > 0 ? models[0].points : 0, models.size() > 0 ? models[0].updates : 0,
                      models.size() > 0 ? models[0].halvings : 0, nonempty_entries, core_cycle);
+            if (models.size() > 0)
+                $display("INFO %s: %0d track entries against the exact mean of their updates, worst %0.2f, %0d beyond 2 + 2 %%",
+                         test_name, models[0].compared_entries, models[0].worst_deviation, models[0].distant_entries);
             if (error_count == 0)
                 $display("BENCH PASS");
             else
@@ -2162,6 +2168,132 @@ module elevation_accumulator_tb;
                 end
                 wait_quiet();
             end
+            test_cell_mean();
+        endtask
+
+        // CELL ARITHMETIC
+        // Profile heights against the exact weighted mean of a cell's updates, decayed by
+        // k[d] / 256 without rounding. Every pixel of a frame lands on the pose's
+        // translation, so each frame updates one point.
+        function int track0_height(int row);
+            return int'($signed(profile_rows[row][31:16]));
+        endfunction
+
+        task test_cell_mean();
+            register_set_t registers;
+            pose_t         pose;
+            int            pixels[$];
+            int            height;
+            real           weights[$];
+            real           heights[$];
+            real           total;
+            real           total_weight;
+            real           low;
+            real           high;
+            real           low_weight;
+            real           high_weight;
+
+            // WEIGHT_GAIN 0 gives w_range 1, and fx = 15, fy = 0 give w = 1 in the
+            // point's own row: one light update a frame at a decay distance of 1.
+            registers = REG_RESET;
+            registers[4] = 32'd0;
+            registers[7] = {16'h0, 8'd40, 8'd24};
+            configure(registers, 1'b1);
+            for (int frame = 0; frame < 20; frame++) begin
+                pose = fixed_pose(10, 24, 15, 0, 10000, 0);
+                pixels = '{100};
+                push_frame(pose, pixels);
+                wait_quiet();
+                height = track0_height(10);
+                check(height == 10000, $sformatf("one light update a frame at 10000: frame %0d reads %0d", frame, height));
+            end
+
+            // The same cell rate with heights that alternate. With each update's weight
+            // off by at most one half, which the rounding of the decayed W allows, the
+            // mean lies between the two extremes below, less one for the truncation.
+            weights.delete();
+            heights.delete();
+            for (int frame = 0; frame < 24; frame++) begin
+                pose = fixed_pose(40, 24, 15, 0, (frame % 3 == 0) ? 10600 : 10000, 0);
+                pixels = '{100};
+                push_frame(pose, pixels);
+                wait_quiet();
+                foreach (weights[i])
+                    weights[i] = weights[i] * 235.0 / 256.0;
+                weights.push_back(1.0);
+                heights.push_back(real'(pose.translation[2]));
+                total = 0.0;
+                total_weight = 0.0;
+                low = 0.0;
+                high = 0.0;
+                low_weight = 0.0;
+                high_weight = 0.0;
+                foreach (weights[i]) begin
+                    real slack;
+                    slack = (i == 0) ? 0.0 : 0.5 * weights[i];
+                    total = total + weights[i] * heights[i];
+                    total_weight = total_weight + weights[i];
+                    low = low + (heights[i] > 10300.0 ? weights[i] - slack : weights[i] + slack) * heights[i];
+                    low_weight = low_weight + (heights[i] > 10300.0 ? weights[i] - slack : weights[i] + slack);
+                    high = high + (heights[i] > 10300.0 ? weights[i] + slack : weights[i] - slack) * heights[i];
+                    high_weight = high_weight + (heights[i] > 10300.0 ? weights[i] + slack : weights[i] - slack);
+                end
+                height = track0_height(40);
+                check(real'(height) >= low / low_weight - 1.0 && real'(height) <= high / high_weight + 1.0,
+                      $sformatf("alternating heights: frame %0d reads %0d, exact mean %0.2f, bounds %0.2f to %0.2f",
+                                frame, height, total / total_weight, low / low_weight, high / high_weight));
+            end
+
+            // A single update keeps its height as it ages, until W * k[d] rounds to zero.
+            pose = fixed_pose(60, 24, 15, 0, 10000, 0);
+            pixels = '{100};
+            push_frame(pose, pixels);
+            wait_quiet();
+            for (int distance = 1; distance <= 9; distance++) begin
+                empty_frame(0);
+                wait_quiet();
+                height = track0_height(60);
+                if (distance <= 8)
+                    check(height == 10000, $sformatf("a single update read at distance %0d gives %0d", distance, height));
+                else
+                    check(profile_rows[60][31:0] == 32'h8000_FFFF, "a single update read at distance 9 is not empty");
+            end
+
+            // Height extremes with W near its maximum, through halving and decay. Fifteen
+            // light updates (w = 1), then 514 heavy ones (w_range 255, fx = 8, w = 2040)
+            // and one of w = 8, which leave W at 2^20 - 2, then more heavy frames that
+            // halve and frames without updates that decay.
+            registers[4] = 32'd4095;
+            registers[5] = 32'd0;
+            registers[6] = 32'h00FF_FFFF;
+            registers[7] = {16'h0, 8'd40, 8'd20};
+            configure(registers, 1'b1);
+            for (int side = 0; side < 2; side++) begin
+                int row;
+                int want;
+                row = side == 0 ? 80 : 90;
+                want = side == 0 ? -32767 : 32767;
+                for (int frame = 0; frame < 27; frame++) begin
+                    pixels.delete();
+                    if (frame < 15) begin
+                        pose = fixed_pose(row, 20, 15, 0, side == 0 ? -40000 : 40000, 0);
+                        pixels.push_back(16 + frame);
+                    end else if (frame < 22 && frame != 18 && frame != 19) begin
+                        pose = fixed_pose(row, 20, 8, 0, side == 0 ? -40000 : 40000, 0);
+                        repeat (frame == 15 ? 514 : 300)
+                            pixels.push_back(1024 + scene_range(0, 3000));
+                        pixels.push_back(16 + frame);
+                    end else begin
+                        pose = '{default: 0};
+                        pixels.push_back(0);
+                    end
+                    push_frame(pose, pixels);
+                    wait_quiet();
+                    height = track0_height(row);
+                    check(height == want, $sformatf("every update at %0d: frame %0d reads %0d", want, frame, height));
+                end
+            end
+            check(models[0].halvings > 0, "the heavy frames never halved a cell");
         endtask
 
         // Refresh over 270 frames, longer than the sign-off runs may take. Heavy cells on
@@ -2533,6 +2665,7 @@ module elevation_accumulator_tb;
             "edges":          sequences.test_edges();
             "aging":          sequences.test_aging();
             "stream":         sequences.test_stream();
+            "cell_mean":      sequences.test_cell_mean();
             "refresh":        sequences.test_refresh();
             default:          error($sformatf("unknown test %s", test_name));
         endcase

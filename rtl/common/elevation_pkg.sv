@@ -41,6 +41,46 @@ package elevation_pkg;
     localparam int WEIGHT_BITS = 20;
     localparam int AGE_BITS    = 8;
     localparam int AGE_LIMIT   = 32;    // an age difference of 32 or more is empty
+    localparam int DISTANCE_BITS = 5;   // age difference of a READ response
+
+    // k[d] = round(256 * 2^(-d/8))
+    function automatic logic [8:0] decay_factor(input logic [4:0] distance);
+        case (distance)
+            5'd0:  decay_factor = 9'd256;
+            5'd1:  decay_factor = 9'd235;
+            5'd2:  decay_factor = 9'd215;
+            5'd3:  decay_factor = 9'd197;
+            5'd4:  decay_factor = 9'd181;
+            5'd5:  decay_factor = 9'd166;
+            5'd6:  decay_factor = 9'd152;
+            5'd7:  decay_factor = 9'd140;
+            5'd8:  decay_factor = 9'd128;
+            5'd9:  decay_factor = 9'd117;
+            5'd10: decay_factor = 9'd108;
+            5'd11: decay_factor = 9'd99;
+            5'd12: decay_factor = 9'd91;
+            5'd13: decay_factor = 9'd83;
+            5'd14: decay_factor = 9'd76;
+            5'd15: decay_factor = 9'd70;
+            5'd16: decay_factor = 9'd64;
+            5'd17: decay_factor = 9'd59;
+            5'd18: decay_factor = 9'd54;
+            5'd19: decay_factor = 9'd49;
+            5'd20: decay_factor = 9'd45;
+            5'd21: decay_factor = 9'd41;
+            5'd22: decay_factor = 9'd38;
+            5'd23: decay_factor = 9'd35;
+            5'd24: decay_factor = 9'd32;
+            5'd25: decay_factor = 9'd29;
+            5'd26: decay_factor = 9'd27;
+            5'd27: decay_factor = 9'd25;
+            5'd28: decay_factor = 9'd23;
+            5'd29: decay_factor = 9'd21;
+            5'd30: decay_factor = 9'd19;
+            5'd31: decay_factor = 9'd17;
+            default: decay_factor = 9'd0;
+        endcase
+    endfunction
 
     // MBIST
     localparam int MACRO_COUNT = 35;

@@ -17,6 +17,7 @@ module grid_tile
     output logic [7:0]               rsp_tag,
     output logic [SUM_BITS-1:0]      rsp_sum,
     output logic [WEIGHT_BITS-1:0]   rsp_weight,
+    output logic [DISTANCE_BITS-1:0] rsp_distance,
 
     // MBIST
     input  logic                     bist_en,
@@ -154,6 +155,7 @@ module grid_tile
     logic [7:0] read_word;
     logic [7:0] write_word;
     logic [7:0] data_select;
+    logic       data_identity;
     logic       merge_clear;
     logic [3:0] merge_forward;
     logic       chain;
@@ -196,6 +198,7 @@ module grid_tile
         .read_word         (read_word),
         .write_word        (write_word),
         .data_select       (data_select),
+        .data_identity     (data_identity),
         .merge_clear       (merge_clear),
         .merge_forward     (merge_forward),
         .chain             (chain),
@@ -206,8 +209,10 @@ module grid_tile
     );
 
     // WEIGHT PIPELINE
+    logic signed [15:0] update_height;
     logic [11:0]        weight;
     logic signed [27:0] weighted_height;
+    logic signed [29:0] halving_height;
 
     tile_weight u_weight (
         .clk             (clk),
@@ -216,8 +221,10 @@ module grid_tile
         .footprint       (head_valid ? head_footprint : new_footprint),
         .range_weight    (head_valid ? head_range : new_range),
         .height          (head_valid ? head_payload : new_payload),
+        .update_height   (update_height),
         .weight          (weight),
-        .weighted_height (weighted_height)
+        .weighted_height (weighted_height),
+        .halving_height  (halving_height)
     );
 
     // BANKS
@@ -370,6 +377,7 @@ module grid_tile
     logic [35:0] decayed_sum;
     logic [19:0] decayed_weight;
     logic        decayed_empty;
+    logic [DISTANCE_BITS-1:0] decayed_distance;
     logic [35:0] history_sum    [4];
     logic [19:0] history_weight [4];
     logic [3:0]  history_empty;
@@ -380,6 +388,8 @@ module grid_tile
         .frame          (frame),
         .bank_data      (bank_data),
         .data_select    (data_select),
+        .identity       (data_identity),
+        .update_height  (update_height),
         .merge_clear    (merge_clear),
         .merge_forward  (merge_forward),
         .history_sum    (history_sum),
@@ -387,7 +397,8 @@ module grid_tile
         .history_empty  (history_empty),
         .decayed_sum    (decayed_sum),
         .decayed_weight (decayed_weight),
-        .decayed_empty  (decayed_empty)
+        .decayed_empty  (decayed_empty),
+        .decayed_distance (decayed_distance)
     );
 
     // ACCUMULATE
@@ -398,11 +409,13 @@ module grid_tile
         .decayed_sum       (decayed_sum),
         .decayed_weight    (decayed_weight),
         .decayed_empty     (decayed_empty),
+        .decayed_distance  (decayed_distance),
         .chain             (chain),
         .previous          (previous),
         .accumulate_update (accumulate_update),
         .weight            (weight),
         .weighted_height   (weighted_height),
+        .halving_height    (halving_height),
         .refresh_empty     (refresh_empty),
         .write_data        (write_data),
         .history_sum       (history_sum),
@@ -413,7 +426,8 @@ module grid_tile
         .rsp_valid         (rsp_valid),
         .rsp_tag           (rsp_tag),
         .rsp_sum           (rsp_sum),
-        .rsp_weight        (rsp_weight)
+        .rsp_weight        (rsp_weight),
+        .rsp_distance      (rsp_distance)
     );
 
 endmodule

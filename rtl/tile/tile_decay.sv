@@ -9,6 +9,8 @@ module tile_decay
     // STAGE 2
     input  logic [63:0] bank_data [8],      // read data registers
     input  logic [7:0]  data_select,
+    input  logic        identity,           // a READ, which returns the stored cell
+    input  logic signed [15:0] update_height,   // h of an update, zero otherwise
 
     // STAGE 3
     input  logic        merge_clear,
@@ -20,46 +22,17 @@ module tile_decay
     // STAGE 5
     output logic [35:0] decayed_sum,
     output logic [19:0] decayed_weight,
-    output logic        decayed_empty       // by the REFRESH rule, W = 0 or aged out
+    output logic        decayed_empty,      // by the REFRESH rule, W = 0 or aged out
+    output logic [DISTANCE_BITS-1:0] decayed_distance
 );
 
-    // k[d] = round(256 * 2^(-d/8))
-    function automatic logic [8:0] decay_factor(input logic [4:0] distance);
-        case (distance)
-            5'd0:  decay_factor = 9'd256;
-            5'd1:  decay_factor = 9'd235;
-            5'd2:  decay_factor = 9'd215;
-            5'd3:  decay_factor = 9'd197;
-            5'd4:  decay_factor = 9'd181;
-            5'd5:  decay_factor = 9'd166;
-            5'd6:  decay_factor = 9'd152;
-            5'd7:  decay_factor = 9'd140;
-            5'd8:  decay_factor = 9'd128;
-            5'd9:  decay_factor = 9'd117;
-            5'd10: decay_factor = 9'd108;
-            5'd11: decay_factor = 9'd99;
-            5'd12: decay_factor = 9'd91;
-            5'd13: decay_factor = 9'd83;
-            5'd14: decay_factor = 9'd76;
-            5'd15: decay_factor = 9'd70;
-            5'd16: decay_factor = 9'd64;
-            5'd17: decay_factor = 9'd59;
-            5'd18: decay_factor = 9'd54;
-            5'd19: decay_factor = 9'd49;
-            5'd20: decay_factor = 9'd45;
-            5'd21: decay_factor = 9'd41;
-            5'd22: decay_factor = 9'd38;
-            5'd23: decay_factor = 9'd35;
-            5'd24: decay_factor = 9'd32;
-            5'd25: decay_factor = 9'd29;
-            5'd26: decay_factor = 9'd27;
-            5'd27: decay_factor = 9'd25;
-            5'd28: decay_factor = 9'd23;
-            5'd29: decay_factor = 9'd21;
-            5'd30: decay_factor = 9'd19;
-            5'd31: decay_factor = 9'd17;
-            default: decay_factor = 9'd0;
-        endcase
+    // 3:2 COMPRESSOR
+    function automatic logic [43:0] save_sum(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+        save_sum = a ^ b ^ c;
+    endfunction
+
+    function automatic logic [43:0] save_carry(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+        save_carry = ((a & b) | (a & c) | (b & c)) << 1;
     endfunction
 
     // Largest W that decays to zero, floor(127 / k[d])
@@ -95,48 +68,75 @@ module tile_decay
     // A cell is empty by the REFRESH rule when W = 0 or it has aged out. It decays
     // to nothing also when W * k[d] rounds to zero, which is found without the product.
     logic [7:0] distance;
+    logic [8:0] factor;
     logic [2:0] limit;
     logic       empty;
     logic       vanished;
 
     assign distance = frame - stored[63:56];
+    assign factor   = identity ? 9'd256 : decay_factor(distance[4:0]);
     assign limit    = zero_limit(distance[4:0]);
     assign empty    = (distance >= 8'(AGE_LIMIT)) | (stored[55:36] == 20'd0);
     assign vanished = (distance >= 8'(AGE_LIMIT)) | ((stored[55:39] == 17'd0) & (stored[38:36] <= limit));
+
+    // ROUNDING RESIDUAL OF W
+    // (W * k + 128) mod 256 needs only the low bytes. S takes h * (128 - residual),
+    // which is h times 256 * W' - W * k, so that the update after it sees its old mean
+    // weighted by the exact W * k / 256.
+    logic [7:0] residual;
+
+    assign residual = 8'(stored[43:36] * factor[7:0]) + 8'd128;
 
     // STAGE 3 REGISTERS
     logic [35:0] sum_3;
     logic [19:0] weight_3;
     logic [8:0]  factor_3;
+    logic [7:0]  residual_3;
+    logic [16:0] height_next_3;     // h + 1
+    logic [16:0] height_negated_3;  // -h
+    logic [DISTANCE_BITS-1:0] distance_3;
     logic        empty_3;
     logic        vanished_3;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
-            sum_3      <= 36'd0;
-            weight_3   <= 20'd0;
-            factor_3   <= 9'd0;
-            empty_3    <= 1'b1;
-            vanished_3 <= 1'b1;
+            sum_3            <= 36'd0;
+            weight_3         <= 20'd0;
+            factor_3         <= 9'd0;
+            residual_3       <= 8'd0;
+            height_next_3    <= 17'd1;
+            height_negated_3 <= 17'd0;
+            distance_3       <= '0;
+            empty_3          <= 1'b1;
+            vanished_3       <= 1'b1;
         end else begin
-            sum_3      <= stored[35:0];
-            weight_3   <= stored[55:36];
-            factor_3   <= decay_factor(distance[4:0]);
-            empty_3    <= empty;
-            vanished_3 <= vanished;
+            sum_3            <= stored[35:0];
+            weight_3         <= stored[55:36];
+            factor_3         <= factor;
+            residual_3       <= residual;
+            height_next_3    <= 17'(update_height) + 17'd1;
+            height_negated_3 <= 17'd0 - 17'(update_height);
+            distance_3       <= distance[DISTANCE_BITS-1:0];
+            empty_3          <= empty;
+            vanished_3       <= vanished;
         end
     end
 
     // PARTIAL PRODUCTS
-    // Nine rows each: the factor bits, with k = 256 folded into row 7 since it
-    // excludes every other bit, and the rounding constant 128.
+    // S * k takes eight rows, with k = 256 folded into row 7 since it excludes every
+    // other bit. Row 8 is (h + 1) * 128, the rounding constant with h * 128, and rows
+    // 9 to 16 are -h * residual. W * k takes nine rows with its rounding constant.
     logic [43:0] sum_wide;
+    logic [43:0] next_wide;
+    logic [43:0] negated_wide;
     logic [28:0] weight_wide;
-    logic [43:0] sum_row    [9];
+    logic [43:0] sum_row    [17];
     logic [28:0] weight_row [9];
 
-    assign sum_wide    = {{8{sum_3[35]}}, sum_3};
-    assign weight_wide = {9'd0, weight_3};
+    assign sum_wide     = {{8{sum_3[35]}}, sum_3};
+    assign next_wide    = {{27{height_next_3[16]}}, height_next_3};
+    assign negated_wide = {{27{height_negated_3[16]}}, height_negated_3};
+    assign weight_wide  = {9'd0, weight_3};
 
     always_comb begin
         for (int j = 0; j < 7; j++) begin
@@ -145,48 +145,68 @@ module tile_decay
         end
         sum_row[7]    = factor_3[7] ? sum_wide << 7 : (factor_3[8] ? sum_wide << 8 : 44'd0);
         weight_row[7] = factor_3[7] ? weight_wide << 7 : (factor_3[8] ? weight_wide << 8 : 29'd0);
-        sum_row[8]    = 44'd128;
+        sum_row[8]    = next_wide << 7;
         weight_row[8] = 29'd128;
+        for (int j = 0; j < 8; j++)
+            sum_row[9+j] = residual_3[j] ? negated_wide << j : 44'd0;
     end
 
-    // CARRY-SAVE LEVELS 1 TO 4
-    logic [43:0] sum_level1    [6];
+    // CARRY-SAVE LEVELS
+    // The sum goes from 17 rows to 2 in six levels, the weight from 9 to 2 in four.
+    logic [43:0] sum_level1    [12];
+    logic [43:0] sum_level2    [8];
+    logic [43:0] sum_level3    [6];
+    logic [43:0] sum_level4    [4];
+    logic [43:0] sum_level5    [3];
+    logic [43:0] sum_level6    [2];
     logic [28:0] weight_level1 [6];
-    logic [43:0] sum_level2    [4];
     logic [28:0] weight_level2 [4];
-    logic [43:0] sum_level3    [3];
     logic [28:0] weight_level3 [3];
-    logic [43:0] sum_level4    [2];
     logic [28:0] weight_level4 [2];
 
     always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            sum_level1[2*i]   = save_sum(sum_row[3*i], sum_row[3*i+1], sum_row[3*i+2]);
+            sum_level1[2*i+1] = save_carry(sum_row[3*i], sum_row[3*i+1], sum_row[3*i+2]);
+        end
+        sum_level1[10] = sum_row[15];
+        sum_level1[11] = sum_row[16];
+        for (int i = 0; i < 4; i++) begin
+            sum_level2[2*i]   = save_sum(sum_level1[3*i], sum_level1[3*i+1], sum_level1[3*i+2]);
+            sum_level2[2*i+1] = save_carry(sum_level1[3*i], sum_level1[3*i+1], sum_level1[3*i+2]);
+        end
+        for (int i = 0; i < 2; i++) begin
+            sum_level3[2*i]   = save_sum(sum_level2[3*i], sum_level2[3*i+1], sum_level2[3*i+2]);
+            sum_level3[2*i+1] = save_carry(sum_level2[3*i], sum_level2[3*i+1], sum_level2[3*i+2]);
+        end
+        sum_level3[4] = sum_level2[6];
+        sum_level3[5] = sum_level2[7];
+        for (int i = 0; i < 2; i++) begin
+            sum_level4[2*i]   = save_sum(sum_level3[3*i], sum_level3[3*i+1], sum_level3[3*i+2]);
+            sum_level4[2*i+1] = save_carry(sum_level3[3*i], sum_level3[3*i+1], sum_level3[3*i+2]);
+        end
+        sum_level5[0] = save_sum(sum_level4[0], sum_level4[1], sum_level4[2]);
+        sum_level5[1] = save_carry(sum_level4[0], sum_level4[1], sum_level4[2]);
+        sum_level5[2] = sum_level4[3];
+        sum_level6[0] = save_sum(sum_level5[0], sum_level5[1], sum_level5[2]);
+        sum_level6[1] = save_carry(sum_level5[0], sum_level5[1], sum_level5[2]);
+    end
+
+    always_comb begin
         for (int i = 0; i < 3; i++) begin
-            sum_level1[2*i]      = sum_row[3*i] ^ sum_row[3*i+1] ^ sum_row[3*i+2];
-            sum_level1[2*i+1]    = ((sum_row[3*i] & sum_row[3*i+1]) | (sum_row[3*i] & sum_row[3*i+2])
-                                 | (sum_row[3*i+1] & sum_row[3*i+2])) << 1;
             weight_level1[2*i]   = weight_row[3*i] ^ weight_row[3*i+1] ^ weight_row[3*i+2];
             weight_level1[2*i+1] = ((weight_row[3*i] & weight_row[3*i+1]) | (weight_row[3*i] & weight_row[3*i+2])
                                  | (weight_row[3*i+1] & weight_row[3*i+2])) << 1;
         end
         for (int i = 0; i < 2; i++) begin
-            sum_level2[2*i]      = sum_level1[3*i] ^ sum_level1[3*i+1] ^ sum_level1[3*i+2];
-            sum_level2[2*i+1]    = ((sum_level1[3*i] & sum_level1[3*i+1]) | (sum_level1[3*i] & sum_level1[3*i+2])
-                                 | (sum_level1[3*i+1] & sum_level1[3*i+2])) << 1;
             weight_level2[2*i]   = weight_level1[3*i] ^ weight_level1[3*i+1] ^ weight_level1[3*i+2];
             weight_level2[2*i+1] = ((weight_level1[3*i] & weight_level1[3*i+1]) | (weight_level1[3*i] & weight_level1[3*i+2])
                                  | (weight_level1[3*i+1] & weight_level1[3*i+2])) << 1;
         end
-        sum_level3[0]    = sum_level2[0] ^ sum_level2[1] ^ sum_level2[2];
-        sum_level3[1]    = ((sum_level2[0] & sum_level2[1]) | (sum_level2[0] & sum_level2[2])
-                         | (sum_level2[1] & sum_level2[2])) << 1;
-        sum_level3[2]    = sum_level2[3];
         weight_level3[0] = weight_level2[0] ^ weight_level2[1] ^ weight_level2[2];
         weight_level3[1] = ((weight_level2[0] & weight_level2[1]) | (weight_level2[0] & weight_level2[2])
                          | (weight_level2[1] & weight_level2[2])) << 1;
         weight_level3[2] = weight_level2[3];
-        sum_level4[0]    = sum_level3[0] ^ sum_level3[1] ^ sum_level3[2];
-        sum_level4[1]    = ((sum_level3[0] & sum_level3[1]) | (sum_level3[0] & sum_level3[2])
-                         | (sum_level3[1] & sum_level3[2])) << 1;
         weight_level4[0] = weight_level3[0] ^ weight_level3[1] ^ weight_level3[2];
         weight_level4[1] = ((weight_level3[0] & weight_level3[1]) | (weight_level3[0] & weight_level3[2])
                          | (weight_level3[1] & weight_level3[2])) << 1;
@@ -215,6 +235,7 @@ module tile_decay
     // STAGE 4 REGISTERS
     logic [43:0] sum_rows_4    [2];
     logic [28:0] weight_rows_4 [2];
+    logic [DISTANCE_BITS-1:0] distance_4;
     logic        empty_4;
 
     always_ff @(posedge clk) begin
@@ -223,12 +244,14 @@ module tile_decay
             sum_rows_4[1]    <= 44'd0;
             weight_rows_4[0] <= 29'd0;
             weight_rows_4[1] <= 29'd0;
+            distance_4       <= '0;
             empty_4          <= 1'b1;
         end else begin
-            sum_rows_4[0]    <= ({44{keep_product}} & sum_level4[0]) | ({44{forwarded}} & {forward_sum, 8'd0});
-            sum_rows_4[1]    <= {44{keep_product}} & sum_level4[1];
+            sum_rows_4[0]    <= ({44{keep_product}} & sum_level6[0]) | ({44{forwarded}} & {forward_sum, 8'd0});
+            sum_rows_4[1]    <= {44{keep_product}} & sum_level6[1];
             weight_rows_4[0] <= ({29{keep_product}} & weight_level4[0]) | ({29{forwarded}} & {1'b0, forward_weight, 8'd0});
             weight_rows_4[1] <= {29{keep_product}} & weight_level4[1];
+            distance_4       <= keep_product ? distance_3 : '0;
             empty_4          <= forwarded ? |(merge_forward & history_empty) : (merge_clear | empty_3);
         end
     end
@@ -251,13 +274,15 @@ module tile_decay
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
-            decayed_sum    <= 36'd0;
-            decayed_weight <= 20'd0;
-            decayed_empty  <= 1'b1;
+            decayed_sum      <= 36'd0;
+            decayed_weight   <= 20'd0;
+            decayed_distance <= '0;
+            decayed_empty    <= 1'b1;
         end else begin
-            decayed_sum    <= {sum_low[14] ? sum_high_carry : sum_high, sum_low[13:0]};
-            decayed_weight <= {weight_low[6] ? weight_high_carry : weight_high, weight_low[5:0]};
-            decayed_empty  <= empty_4;
+            decayed_sum      <= {sum_low[14] ? sum_high_carry : sum_high, sum_low[13:0]};
+            decayed_weight   <= {weight_low[6] ? weight_high_carry : weight_high, weight_low[5:0]};
+            decayed_distance <= distance_4;
+            decayed_empty    <= empty_4;
         end
     end
 

@@ -42,6 +42,7 @@ module tile_scheduler (
 
     // DATAPATH CONTROL
     output logic [7:0]  data_select,        // stage 2, one-hot bank
+    output logic        data_identity,      // stage 2, a READ takes the stored cell
     output logic        merge_clear,        // stage 3
     output logic [3:0]  merge_forward,      // stage 3, one-hot history slot 0 to 3
     output logic        chain,              // stage 5, operand is the last result
@@ -233,6 +234,7 @@ module tile_scheduler (
             data_select <= 8'd1 << stage_bank[1];
     end
 
+    assign data_identity     = stage_read[2];
     assign merge_clear       = stage_clear[3];
     assign merge_forward     = stage_forward[3][5:2];
     assign chain             = stage_forward[5][0];

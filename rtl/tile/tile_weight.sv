@@ -8,8 +8,10 @@ module tile_weight (
     input  logic [7:0]         range_weight,
     input  logic [15:0]        height,
 
+    output logic signed [15:0] update_height,      // stage 2, zero unless an update
     output logic [11:0]        weight,             // stage 5, zero unless an update
-    output logic signed [27:0] weighted_height     // stage 5
+    output logic signed [27:0] weighted_height,    // stage 5
+    output logic signed [29:0] halving_height      // stage 5, (2 * w + 1) * h
 );
 
     // STAGE 0
@@ -63,45 +65,55 @@ module tile_weight (
 
     logic [16:0] range_rows_1 [2];
     logic [15:0] height_1;
+    logic        update_1;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             range_rows_1[0] <= 17'd0;
             range_rows_1[1] <= 17'd0;
             height_1        <= 16'd0;
+            update_1        <= 1'b0;
         end else begin
             range_rows_1[0] <= range_level4[0];
             range_rows_1[1] <= range_level4[1];
             height_1        <= height_0;
+            update_1        <= update_0;
         end
     end
 
     // STAGE 2: w
     logic [11:0] weight_2;
     logic [15:0] height_2;
+    logic        update_2;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             weight_2 <= 12'd0;
             height_2 <= 16'd0;
+            update_2 <= 1'b0;
         end else begin
             weight_2 <= 12'((range_rows_1[0] + range_rows_1[1]) >> 4);
             height_2 <= height_1;
+            update_2 <= update_1;
         end
     end
 
-    // STAGE 3: w * h, twelve signed rows reduced to four
-    logic [27:0] height_wide;
-    logic [27:0] height_row    [12];
-    logic [27:0] height_level1 [8];
-    logic [27:0] height_level2 [6];
-    logic [27:0] height_level3 [4];
+    assign update_height = update_2 ? height_2 : 16'sd0;
 
-    assign height_wide = {{12{height_2[15]}}, height_2};
+    // STAGE 3: w * h, twelve signed rows reduced to four
+    // The rows are two bits wider than w * h needs, so that the halving product below
+    // can be formed from them.
+    logic [29:0] height_wide;
+    logic [29:0] height_row    [12];
+    logic [29:0] height_level1 [8];
+    logic [29:0] height_level2 [6];
+    logic [29:0] height_level3 [4];
+
+    assign height_wide = {{14{height_2[15]}}, height_2};
 
     always_comb begin
         for (int j = 0; j < 12; j++)
-            height_row[j] = weight_2[j] ? height_wide << j : 28'd0;
+            height_row[j] = weight_2[j] ? height_wide << j : 30'd0;
         for (int i = 0; i < 4; i++) begin
             height_level1[2*i]   = height_row[3*i] ^ height_row[3*i+1] ^ height_row[3*i+2];
             height_level1[2*i+1] = ((height_row[3*i] & height_row[3*i+1]) | (height_row[3*i] & height_row[3*i+2])
@@ -121,24 +133,27 @@ module tile_weight (
         end
     end
 
-    logic [27:0] height_rows_3 [4];
+    logic [29:0] height_rows_3 [4];
     logic [11:0] weight_3;
+    logic [15:0] height_3;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
             for (int i = 0; i < 4; i++)
-                height_rows_3[i] <= 28'd0;
+                height_rows_3[i] <= 30'd0;
             weight_3 <= 12'd0;
+            height_3 <= 16'd0;
         end else begin
             for (int i = 0; i < 4; i++)
                 height_rows_3[i] <= height_level3[i];
             weight_3 <= weight_2;
+            height_3 <= update_2 ? height_2 : 16'd0;
         end
     end
 
     // STAGE 4: four rows to two
-    logic [27:0] height_level4 [3];
-    logic [27:0] height_level5 [2];
+    logic [29:0] height_level4 [3];
+    logic [29:0] height_level5 [2];
 
     always_comb begin
         height_level4[0] = height_rows_3[0] ^ height_rows_3[1] ^ height_rows_3[2];
@@ -150,20 +165,33 @@ module tile_weight (
                          | (height_level4[1] & height_level4[2])) << 1;
     end
 
-    logic [27:0] height_rows_4 [2];
+    logic [29:0] height_rows_4 [2];
     logic [11:0] weight_4;
+    logic [15:0] height_4;
 
     always_ff @(posedge clk) begin
         if (!rst_q) begin
-            height_rows_4[0] <= 28'd0;
-            height_rows_4[1] <= 28'd0;
+            height_rows_4[0] <= 30'd0;
+            height_rows_4[1] <= 30'd0;
             weight_4         <= 12'd0;
+            height_4         <= 16'd0;
         end else begin
             height_rows_4[0] <= height_level5[0];
             height_rows_4[1] <= height_level5[1];
             weight_4         <= weight_3;
+            height_4         <= height_3;
         end
     end
+
+    // STAGE 5: (2 * w + 1) * h for the halving, from both rows doubled and h
+    logic [29:0] odd_row    [3];
+    logic [29:0] odd_level  [2];
+
+    assign odd_row[0]   = height_rows_4[0] << 1;
+    assign odd_row[1]   = height_rows_4[1] << 1;
+    assign odd_row[2]   = {{14{height_4[15]}}, height_4};
+    assign odd_level[0] = odd_row[0] ^ odd_row[1] ^ odd_row[2];
+    assign odd_level[1] = ((odd_row[0] & odd_row[1]) | (odd_row[0] & odd_row[2]) | (odd_row[1] & odd_row[2])) << 1;
 
     // STAGE 5: w * h, carry-select at bit 14
     logic [14:0] product_low;
@@ -178,9 +206,11 @@ module tile_weight (
         if (!rst_q) begin
             weight          <= 12'd0;
             weighted_height <= 28'sd0;
+            halving_height  <= 30'sd0;
         end else begin
             weight          <= weight_4;
             weighted_height <= {product_low[14] ? product_high_carry : product_high, product_low[13:0]};
+            halving_height  <= odd_level[0] + odd_level[1];
         end
     end
 

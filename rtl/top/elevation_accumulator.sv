@@ -131,6 +131,7 @@ module elevation_accumulator
     logic [3:0][7:0]               rsp_tag;
     logic [3:0][SUM_BITS-1:0]      rsp_sum;
     logic [3:0][WEIGHT_BITS-1:0]   rsp_weight;
+    logic [3:0][DISTANCE_BITS-1:0] rsp_distance;
     logic [3:0][7:0]               tile_bist_fail;
 
     grid_tile u_tile0 (
@@ -145,6 +146,7 @@ module elevation_accumulator
         .rsp_tag    (rsp_tag[0]),
         .rsp_sum    (rsp_sum[0]),
         .rsp_weight (rsp_weight[0]),
+        .rsp_distance (rsp_distance[0]),
         .bist_en    (bist_en),
         .bist_valid (bist_valid),
         .bist_write (bist_write),
@@ -169,6 +171,7 @@ module elevation_accumulator
         .rsp_tag    (rsp_tag[1]),
         .rsp_sum    (rsp_sum[1]),
         .rsp_weight (rsp_weight[1]),
+        .rsp_distance (rsp_distance[1]),
         .bist_en    (bist_en),
         .bist_valid (bist_valid),
         .bist_write (bist_write),
@@ -193,6 +196,7 @@ module elevation_accumulator
         .rsp_tag    (rsp_tag[2]),
         .rsp_sum    (rsp_sum[2]),
         .rsp_weight (rsp_weight[2]),
+        .rsp_distance (rsp_distance[2]),
         .bist_en    (bist_en),
         .bist_valid (bist_valid),
         .bist_write (bist_write),
@@ -217,6 +221,7 @@ module elevation_accumulator
         .rsp_tag    (rsp_tag[3]),
         .rsp_sum    (rsp_sum[3]),
         .rsp_weight (rsp_weight[3]),
+        .rsp_distance (rsp_distance[3]),
         .bist_en    (bist_en),
         .bist_valid (bist_valid),
         .bist_write (bist_write),
@@ -289,6 +294,7 @@ module elevation_accumulator
         .rsp_tag          (rsp_tag),
         .rsp_sum          (rsp_sum),
         .rsp_weight       (rsp_weight),
+        .rsp_distance     (rsp_distance),
         .track0_column    (track0_column),
         .track1_column    (track1_column),
         .ref_variance     (ref_variance),

@@ -17,6 +17,7 @@ module readout
     input  logic [3:0][7:0]               rsp_tag,
     input  logic [3:0][SUM_BITS-1:0]      rsp_sum,
     input  logic [3:0][WEIGHT_BITS-1:0]   rsp_weight,
+    input  logic [3:0][DISTANCE_BITS-1:0] rsp_distance,
 
     input  logic [5:0]                    track0_column,
     input  logic [5:0]                    track1_column,
@@ -34,18 +35,21 @@ module readout
     logic [3:0][7:0]             capture_tag;
     logic [3:0][SUM_BITS-1:0]    capture_sum;
     logic [3:0][WEIGHT_BITS-1:0] capture_weight;
+    logic [3:0][DISTANCE_BITS-1:0] capture_distance;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            capture_valid  <= '0;
-            capture_tag    <= '0;
-            capture_sum    <= '0;
-            capture_weight <= '0;
+            capture_valid    <= '0;
+            capture_tag      <= '0;
+            capture_sum      <= '0;
+            capture_weight   <= '0;
+            capture_distance <= '0;
         end else begin
-            capture_valid  <= rsp_valid;
-            capture_tag    <= rsp_tag;
-            capture_sum    <= rsp_sum;
-            capture_weight <= rsp_weight;
+            capture_valid    <= rsp_valid;
+            capture_tag      <= rsp_tag;
+            capture_sum      <= rsp_sum;
+            capture_weight   <= rsp_weight;
+            capture_distance <= rsp_distance;
         end
     end
 
@@ -54,17 +58,20 @@ module readout
     logic [7:0]             merged_tag;
     logic [SUM_BITS-1:0]    merged_sum;
     logic [WEIGHT_BITS-1:0] merged_weight;
+    logic [DISTANCE_BITS-1:0] merged_distance;
 
     always_comb begin
-        merged_valid  = 1'b0;
-        merged_tag    = '0;
-        merged_sum    = '0;
-        merged_weight = '0;
+        merged_valid    = 1'b0;
+        merged_tag      = '0;
+        merged_sum      = '0;
+        merged_weight   = '0;
+        merged_distance = '0;
         for (int t = 0; t < 4; t++) begin
-            merged_valid  = merged_valid | capture_valid[t];
-            merged_tag    = merged_tag | ({8{capture_valid[t]}} & capture_tag[t]);
-            merged_sum    = merged_sum | ({SUM_BITS{capture_valid[t]}} & capture_sum[t]);
-            merged_weight = merged_weight | ({WEIGHT_BITS{capture_valid[t]}} & capture_weight[t]);
+            merged_valid    = merged_valid | capture_valid[t];
+            merged_tag      = merged_tag | ({8{capture_valid[t]}} & capture_tag[t]);
+            merged_sum      = merged_sum | ({SUM_BITS{capture_valid[t]}} & capture_sum[t]);
+            merged_weight   = merged_weight | ({WEIGHT_BITS{capture_valid[t]}} & capture_weight[t]);
+            merged_distance = merged_distance | ({DISTANCE_BITS{capture_valid[t]}} & capture_distance[t]);
         end
     end
 
@@ -77,6 +84,7 @@ module readout
     logic [7:0]             response_tag;
     logic [SUM_BITS-1:0]    response_sum;
     logic [WEIGHT_BITS-1:0] response_weight;
+    logic [DISTANCE_BITS-1:0] response_distance;
     logic [8:0]             written;
     logic                   divider_start;
     logic                   divider_busy;
@@ -117,6 +125,7 @@ module readout
             response_tag    <= '0;
             response_sum    <= '0;
             response_weight <= '0;
+            response_distance <= '0;
             divider_tag     <= '0;
             written         <= '0;
         end else begin
@@ -138,6 +147,7 @@ module readout
                 response_tag    <= merged_tag;
                 response_sum    <= merged_sum;
                 response_weight <= merged_weight;
+                response_distance <= merged_distance;
             end else if (divider_start) begin
                 response_full <= 1'b0;
             end
@@ -155,6 +165,15 @@ module readout
         end
     end
 
+    // DECAYED WEIGHT FOR THE VARIANCE
+    // The height divides the stored sum by the stored weight. The variance uses the
+    // weight decayed over the response's age difference.
+    logic [28:0] decayed_product;
+    logic [19:0] decayed_weight;
+
+    assign decayed_product = 29'(response_weight) * 29'(decay_factor(response_distance)) + 29'd128;
+    assign decayed_weight  = decayed_product[27:8];
+
     // DIVIDER
     readout_divider u_divider (
         .clk          (clk),
@@ -162,6 +181,7 @@ module readout
         .start        (divider_start),
         .sum          (response_sum),
         .weight       (response_weight),
+        .decayed_weight (decayed_weight),
         .ref_variance (ref_variance),
         .busy         (divider_busy),
         .done         (divider_done),

@@ -6,6 +6,7 @@ module readout_divider (
     input  logic        start,
     input  logic [35:0] sum,
     input  logic [19:0] weight,
+    input  logic [19:0] decayed_weight,
     input  logic [23:0] ref_variance,
     output logic        busy,
 
@@ -27,6 +28,7 @@ module readout_divider (
 
     div_state_t  state;
     logic [19:0] divisor;
+    logic [19:0] variance_divisor;
     logic [19:0] remainder;     // upper dividend bits before the steps
     logic [15:0] dividend;      // low bits still to be shifted in
     logic [15:0] quotient;
@@ -77,6 +79,7 @@ module readout_divider (
         if (!rst_n) begin
             state     <= DIV_IDLE;
             divisor   <= '0;
+            variance_divisor <= '0;
             remainder <= '0;
             dividend  <= '0;
             quotient  <= '0;
@@ -93,6 +96,7 @@ module readout_divider (
                 DIV_IDLE: begin
                     if (start) begin
                         divisor   <= weight;
+                        variance_divisor <= decayed_weight;
                         negative  <= sum[35];
                         remainder <= sum[35:16];
                         dividend  <= sum[15:0];
@@ -133,6 +137,7 @@ module readout_divider (
 
                 DIV_VARIANCE_LOAD: begin
                     height    <= negative ? (16'd0 - {1'b0, height_magnitude}) : {1'b0, height_magnitude};
+                    divisor   <= variance_divisor;
                     remainder <= {12'd0, ref_variance[23:16]};
                     dividend  <= ref_variance[15:0];
                     state     <= DIV_VARIANCE_CHECK;
