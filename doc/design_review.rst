@@ -127,3 +127,44 @@ settled in the specification (doc/interface.rst) before the RTL was written.
      - The readout keeps one READ outstanding, and each response carries its
        tag {track, window row}, from which the snapshot address is formed.
      - bench run ``workload`` (profiles checked against the model)
+
+The cell arithmetic was revised after the RTL, so that a cell's S / W stays the
+weighted mean of its updates. The revised rules were reviewed in the same way,
+by working cases through the text alone, and the findings below changed the
+text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Two updates at h = -32768, w = 1 in frame 0, then h = +32767, w = 1 in
+       frame 4: the decay gives S = -59,904 with W = 1, beyond 32,768 W, so a
+       check after each step of an update would fire.
+     - low
+     - The bound is stated after a whole update, and the step-1 value is
+       stated to stay inside 36 bits.
+     - model's bound check after each update; bench run ``aging`` (extremes)
+   * - C2
+     - W = 189, d = 1: W * k = 44,415, W' = 173, so a w = 1 update carries
+       1 - 127/256. A weight error of 3/4 cannot occur, since no halving
+       follows a decay.
+     - low
+     - The range is stated as -127/256 to 1/2.
+     - bench run ``aging`` (alternating heights within that range)
+   * - C3
+     - One update a frame at d = 1 with chosen heights leaves S 5.83 from the
+       exact weighted sum after 40 updates, more than one rounding.
+     - low
+     - The accumulated limit, 0.5 / (1 - 235/256), is stated.
+     - model's comparison with the exact mean
+   * - C4
+     - A single update at h = -32768 reads -32767, not h.
+     - low
+     - The text says that such a cell reads h clamped to -32767.
+     - bench run ``aging`` (extremes read -32,767)

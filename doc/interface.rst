@@ -334,13 +334,19 @@ Shifts of S are arithmetic (toward minus infinity). Each update is applied
 alone, including its halving decision. Two updates to one cell are never summed
 before they reach the cell.
 
-The result is that ``S / W`` is exactly the weighted mean of the cell's updates,
-up to one rounding of S per step: each update's weight is its w plus at most
-3/4 from the rounding of W in the decay and the halving that precede it, and
-from then on it decays by exactly ``k[d] / 256`` and halves exactly. A cell
-whose updates all have one h holds ``S = h * W``. A decay whose ``W'`` rounds to
-zero empties the cell and so drops an old weight below 1/2. Every step keeps
-``|S| <= 32768 * W``, so S never leaves its 36 bits, since W stays below 2^20.
+The result is that W is exactly the sum of the cell's update weights and
+``S / W`` their weighted mean, up to the rounding of S. Each update's weight is
+its w plus -127/256 to 1/2 from the rounding of W in the decay or the halving
+before it (a halving follows only an update in the same frame, since a decay
+leaves W at 962,559 or less), and from then on it decays by exactly
+``k[d] / 256`` and halves exactly. Each decay or halving rounds S by at most 1/2,
+and that error decays with the cell, so S stays within 0.5 / (1 - 235/256),
+about 6.1, of the exact weighted sum. A cell whose updates all have one h holds
+``S = h * W`` (it reads h, clamped to -32767). A decay whose ``W'`` rounds to
+zero empties the cell and so drops an old weight below 1/2. After every update
+``-32768 * W <= S <= 32767 * W``, so S never leaves its 36 bits, since W stays
+below 2^20. Within an update, the S of step 1 can pass that bound but stays
+inside 36 bits.
 
 READ returns the stored S and W with ``d = (f - age) mod 256`` on
 ``rsp_distance``, or S = W = d = 0 when ``decay(cell, f, 0)`` is empty, and

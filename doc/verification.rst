@@ -27,7 +27,13 @@ Timing never enters the model. Every operation on a cell is applied alone and
 in arrival order, as the document requires, so the expected profile depends
 only on the accepted input beats, the configuration in force and the frame
 boundaries at which requests are taken. All arithmetic is done in 64-bit
-integers, with arithmetic shifts on signed values and the 36-bit wrap of S.
+integers, with arithmetic shifts on signed values. The model stops with an error
+when a cell's S leaves 32,768 times its W, which the cell arithmetic rules out.
+
+Beside the integer grid the model keeps every cell in real arithmetic: the same
+updates, decayed by ``k[d] / 256`` and halved without rounding, and emptied
+where the integer cell is emptied. At each END it compares every non-empty
+track entry's height with that exact mean (see `Cell means`_).
 
 Testbench
 ---------
@@ -175,7 +181,15 @@ from the first clock edges, at their minimum lengths, and ends with
    * - ``aging``
      - A filled window left unobserved for 42 frames across its refresh rows,
        and two light cells decayed to zero weight (W = 3 after 24 frames,
-       W = 1 after 10) and then updated.
+       W = 1 after 10) and then updated. Then the cell arithmetic (see `Cell
+       means`_): one light update a frame (w = 1, d = 1) at 10,000 for 20
+       frames, which must read 10,000 in every profile; 24 frames at the same
+       rate with heights of 10,000 and 10,600, which must stay within the
+       bounds that the stated rounding gives; a single update read at
+       distances 1 to 8 (10,000) and 9 (empty); and on each side every update
+       at -32,768 or +32,767, with W taken to 2^20 - 2 by 514 updates of
+       w = 2,040 and then through 20 halvings and frames of decay, which must
+       read -32,767 or 32,767 in all 27 profiles.
      - R7, R8
    * - ``stream``
      - Register reset values, widths, read-only and unmapped addresses, word
@@ -357,6 +371,107 @@ the frame must stop short of its end. On the RTL ``disp_tready`` falls after
 117 pixels of that frame and stays low. The exact fill level is the design's
 own choice (a limit of 112 words in the pipeline and the FIFO together) and
 is not checked.
+
+Cell means
+----------
+
+The exact mean against which the model compares each profile height is the
+weighted mean of the cell's updates with their nominal weights. The cell
+arithmetic hands the rounding of W (at most 3/4 of a weight unit per update)
+to the update's weight, so a light cell whose heights spread widely can read
+several units away from that mean while a cell whose updates share one height
+reads it exactly. The model counts the entries that differ by more than
+2 + 2 % of the mean. Its counts are reported, not checked, since that
+tolerance is not the specification's. ``aging`` checks the stated rounding
+itself on a light cell with alternating heights (see `Runs`_).
+
+.. list-table:: Profile heights against the exact mean (run tb-c)
+   :header-rows: 1
+
+   * - Run
+     - Entries
+     - Beyond 2 + 2 % before
+     - Beyond 2 + 2 % after
+     - Worst before
+     - Worst after
+   * - ``workload``
+     - 1,442
+     - 57
+     - 14
+     - 77.00
+     - 10.31
+   * - ``mbist``
+     - 1,021
+     - 52
+     - 2
+     - 33.00
+     - 6.50
+   * - ``random_start``
+     - 931
+     - 19
+     - 0
+     - 10.00
+     - 2.51
+   * - ``reset_core``
+     - 2,290
+     - 83
+     - 4
+     - 21.00
+     - 9.08
+   * - ``reset_fabric``
+     - 1,965
+     - 96
+     - 34
+     - 42.00
+     - 21.52
+   * - ``reset_both``
+     - 504
+     - 8
+     - 1
+     - 16.14
+     - 2.93
+   * - ``reset_transfer``
+     - 885
+     - 135
+     - 21
+     - 455.00
+     - 39.52
+   * - ``same_cell``
+     - 1,803
+     - 134
+     - 0
+     - 104.00
+     - 0.99
+   * - ``scroll``
+     - 2,203
+     - 128
+     - 9
+     - 39.00
+     - 12.53
+   * - ``edges``
+     - 4,361
+     - 1,148
+     - 282
+     - 9,768.00
+     - 484.26
+   * - ``aging``
+     - 3,537
+     - 671
+     - 0
+     - 450.00
+     - 0.98
+   * - ``stream``
+     - 4,426
+     - 224
+     - 64
+     - 57.00
+     - 12.26
+
+"Before" is the RTL and model of the previous cell arithmetic, which decayed S
+and W with separate rounding, on the same runs; "after" is the current RTL. The
+largest deviations after are in ``edges``, whose light cells take heights
+thousands of units apart. The ``aging`` row above predates the cell-mean part
+of that run.
 
 Running
 -------
