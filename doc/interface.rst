@@ -69,7 +69,9 @@ A reset of one domain alone:
 No port accepts a transfer while the logic behind it is in reset:
 ``disp_tready`` is low, ``prof_tvalid`` is low, and the AHB slave ignores any
 transfer while ``fabric_rst_n`` or its synchronized copy is low
-(``ahb_hreadyout`` is high, ``ahb_hresp`` OKAY, read data zero).
+(``ahb_hreadyout`` is high, ``ahb_hresp`` OKAY, read data zero). A transfer
+whose address phase was taken before ``fabric_rst_n`` fell completes as if the
+pin were still high.
 
 Disparity stream (input, ``core_clk``)
 --------------------------------------
@@ -82,6 +84,7 @@ A frame is a header of exactly eight beats with ``disp_tuser`` high, followed by
 the frame's pixels in raster order with ``disp_tuser`` low. ``disp_tlast`` marks
 the last pixel of the frame. Pixel coordinates are counted by the front end: ``u``
 runs from 0 to ``IMAGE_WIDTH - 1`` and wraps into the next line ``v``.
+``u`` and ``v`` are 12-bit counters, so ``v`` wraps after 4,096 lines.
 
 .. list-table:: Header beats (low half first)
    :header-rows: 1
@@ -124,11 +127,13 @@ Pixel beat: ``disp_tdata[15:0]`` is the disparity d in 1/16 pixel (unsigned
 Rules at the edges of a frame:
 
 * Pixel beats before the first header after a core reset are accepted and
-  dropped.
+  dropped. A pixel outside a frame is dropped with its ``disp_tlast``, so it
+  sends no END and gives no profile.
 * A header beat that arrives inside a frame (no ``disp_tlast`` yet) ends that
   frame first, as if its last pixel had carried ``disp_tlast``.
 * A pixel beat inside a header (fewer than eight beats with ``disp_tuser``) ends
   the header: fields not yet received keep the previous frame's values.
+  After a core reset those fields are zero.
 * A ninth and later header beat is ignored.
 
 Ready at a header
@@ -468,19 +473,23 @@ response is always OKAY.
      - 0x0000_2818
      - [5:0] track 0 column, [13:8] track 1 column
 
-The calibration registers (0x020 to 0x03C) are the fabric copy. The core uses
-its own copy, which changes only by a configuration transfer.
+In every register but ID, bits outside the listed fields read zero and ignore
+writes. The calibration registers (0x020 to 0x03C) are the fabric copy. The
+core uses its own copy, which changes only by a configuration transfer.
 
-Configuration transfer. Writing CFG_APPLY sets CFG_PENDING. The fabric side
-then latches all calibration registers into a transfer set and raises a
-request, which crosses to the core by a four-phase request-acknowledge
-handshake. The core takes the set only at a frame boundary (below) and
+Configuration transfer. Writing CFG_APPLY sets CFG_PENDING. In the next fabric
+cycle the fabric side latches all calibration registers into a transfer set
+(for a remembered CFG_APPLY, when its transfer starts), so a register written
+from then on is not in that set. At the same time it raises a request, which
+crosses to the core by a four-phase request-acknowledge handshake. The core
+takes the set only at a frame boundary (below) and
 acknowledges; CFG_PENDING clears when the handshake is back at rest, once the
 request has fallen on the acknowledge and the acknowledge's own fall has crossed
 back to the fabric side. Register writes
 during a transfer change the fabric copy only; a CFG_APPLY written while
 CFG_PENDING is set is remembered and starts one more transfer after the current
-one. After every core reset, once the macros hold zero and the seed table is
+one. CFG_PENDING stays set until the remembered transfer is also complete.
+After every core reset, once the macros hold zero and the seed table is
 filled, the core requests a transfer on its own. If no transfer is in flight,
 that request latches the calibration registers as they stand when it reaches the
 fabric side, and CFG_PENDING is set until the transfer completes. If a transfer started by
@@ -501,20 +510,32 @@ synchronized completion event sets MBIST_DONE and clears MBIST_BUSY. The fail
 bits read as recorded by that run from then until the next start. After the
 run every macro holds zero, so the grid is empty, and the front end refills its
 seed table before the core is ready again. A core reset during a run or after it
-clears MBIST_BUSY and MBIST_DONE and sets MBIST_ABORTED.
+clears MBIST_BUSY and MBIST_DONE and sets MBIST_ABORTED. A fabric reset during
+a run clears the MBIST bits. When ``fabric_rst_n`` rises at least four
+``fabric_clk`` cycles before the run ends, STATUS then shows the run's
+MBIST_BUSY and, at its end, MBIST_DONE with its results.
 
 Requests at a frame boundary
 ----------------------------
 
 The core accepts a configuration transfer or an MBIST start only at a frame
-boundary: after a frame's END has left the dispatch and its readout has written
-the snapshot, and before the next header beat is accepted, or while no frame has
-started since reset. While a request is waiting, the front end lowers
-``disp_tready`` after the next ``disp_tlast`` beat (or at once between frames) and
-keeps it low until the request is done (transfer taken, or MBIST and seed refill
-finished). Points of one frame therefore always use one configuration. When a
-configuration transfer and an MBIST start wait together, the transfer is taken
-first.
+boundary: after the END of a frame closed by ``disp_tlast`` has left the
+dispatch and its readout has written the snapshot, and before the receiver
+parses the next header beat, or while no frame has started since reset. With
+CORE_READY set and CFG_PENDING, MBIST_PENDING and MBIST_BUSY clear, a request
+is waiting at the front end by one ``fabric_clk`` and four ``core_clk`` cycles
+after its CONTROL write ends its data phase. A request whose CONTROL write ends
+its data phase at least that long before the first header beat of the frame
+after a boundary is therefore taken at that boundary.
+
+While a request is waiting, the front end lowers ``disp_tready`` after the next
+``disp_tlast`` beat (or at once between frames) and keeps it low until the
+request is done (transfer taken, or MBIST and seed refill finished). At most two
+beats after that ``disp_tlast`` beat (between frames, after the request starts
+waiting) are accepted, and the receiver holds them until then. Points of one
+frame therefore always use one configuration. CORE_READY stays set while a
+configuration transfer holds the stream. When a configuration transfer and an
+MBIST start wait together, the transfer is taken first.
 
 MBIST map
 ---------
