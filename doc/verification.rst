@@ -774,8 +774,8 @@ mutants and left the same two survivors, with the same descriptions.
 Limits
 ------
 
-* A planted fault sets only bit 33, so the other 34 fail bits are only checked
-  to read zero.
+* A planted fault sets only bit 33 (in ``mbist``) or bit 34 (in
+  ``random_start``), so the other 33 fail bits are only checked to read zero.
 * The upper clamp of Z is unreachable: the refined reciprocal never exceeds
   2^42 / m, so Z never exceeds FOCAL_BASELINE. Its lower clamp and the
   clamp of P for x and y cannot be seen at the ports either, since such points
@@ -785,11 +785,11 @@ Limits
   nothing would pass them. The long run ``refresh`` (``make check-refresh``,
   277 frames, 1.32 million core cycles) reaches it, and fails on a copy of
   the RTL whose REFRESH writes nothing (``make case-refresh``).
-* The point link from the front end to the dispatch passes at most 4 words in
-  5 cycles (4 credits and a five-cycle return), so a long run of points leaves
-  the point FIFO full and the input at 0.8 points per cycle. A tile that loses
-  time but still keeps above that rate is not seen at the ports, which is why
-  the bank timing pairs hold the tiles below it. A point that waits one cycle
+* The point link from the front end to the dispatch has 8 credits and a
+  five-cycle return, so it passes one word per cycle, and ``workload`` runs at
+  1.000 points per cycle. A tile that loses time without holding the dispatch
+  back is not seen at the ports, which is why the bank timing pairs hold the
+  tiles below the input rate. A point that waits one cycle
   for a forwarded update at an empty queue is such a case; only the
   readout's first READ, whose wait delays the profile (see `Forwarding
   latency`_), shows such a wait.
@@ -811,8 +811,7 @@ Limits
   MBIST clears the fail flops.
 * Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are held
   at zero.
-* A fabric reset during an MBIST run is not defined by the document and is not
-  tested.
+* A fabric reset during an MBIST run is not tested.
 
 Gate-level MBIST
 ----------------
