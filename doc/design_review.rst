@@ -119,7 +119,7 @@ settled in the specification (doc/interface.rst) before the RTL was written.
      - A core reset clears the fabric copies of done and busy and sets
        MBIST_ABORTED, which the next start clears. Fail bits read zero unless
        done is set.
-     - bench run ``random_start``
+     - bench run ``random_start`` (also core resets across the end of a run)
    * - S5
      - Readout responses could come back out of order across banks, and the
        response carried no tag.

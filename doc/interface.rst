@@ -46,7 +46,9 @@ Minimum reset lengths:
 
 A reset of one domain alone:
 
-* Core reset. Every core flop returns to its reset value. The point FIFO and the
+* Core reset. Every core flop returns to its reset value, except the MBIST
+  result (fail bits and cycle count), which holds until the next run starts.
+  The point FIFO and the
   tile queues are emptied and any frame in progress is lost. After release, the
   MBIST controller writes zero into every word of all 35 macros (one
   ascending write pass of 256 cycles), the front end fills its seed table, and

@@ -110,6 +110,10 @@ from the first clock edges, at their minimum lengths, and ends with
      - Traffic from random macro contents; a core reset at a random point of an
        MBIST run (ABORTED set, busy, done and results clear), then traffic; a
        new start clears ABORTED; a core reset after a finished run sets it.
+       Core resets one core cycle apart across the end of a run, timed from
+       the first STATUS read that shows BUSY, with STATUS read in every
+       fabric cycle: every read that shows MBIST_DONE must show
+       MBIST_FAIL_ANY.
        A fault planted in the snapshot SRAM (bit 7) must set exactly fail bit
        34 in the finished run and read 0 in both tracks' entries of every
        profile beat.

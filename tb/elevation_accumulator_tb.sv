@@ -41,6 +41,12 @@ module elevation_accumulator_tb;
     localparam int MARCH_OPERATIONS = 2560;     // 10 operations over 256 words
     localparam int MBIST_LIMIT      = 12000;
 
+    // Core resets near the end of an MBIST run, in core cycles from the first BUSY read
+    // plus the run's length. That read comes about ten core cycles after the run
+    // starts, so the range brackets the edge of the result.
+    localparam int RESULT_OFFSET_FIRST = -12;
+    localparam int RESULT_OFFSET_LAST  = -7;
+
     typedef struct packed {
         logic [31:0] data;
         logic        user;
@@ -1235,6 +1241,7 @@ module elevation_accumulator_tb;
 
         task test_random_start();
             logic [31:0] status;
+            longint      run_cycles;
             start_road(300.0);
 
             // whatever the banks held at power-up, the grid starts empty
@@ -1270,6 +1277,8 @@ module elevation_accumulator_tb;
                 mbist_polled(1'b0, cycles);
                 models_request_mbist();
                 check_mbist_result(cycles);
+                ahb_read(ADDR_CYCLES, status);
+                run_cycles = status[15:0];
             end
             wait_core_ready();
             next_road_frame();
@@ -1285,6 +1294,65 @@ module elevation_accumulator_tb;
             next_road_frame();
             next_road_frame();
             wait_quiet();
+
+            // Core resets around the end of a run, one core cycle apart. Every STATUS
+            // read that shows MBIST_DONE must carry the planted fail bit.
+            begin
+                int done_reads;
+                int total_done_reads;
+                total_done_reads = 0;
+                for (int offset = RESULT_OFFSET_FIRST; offset <= RESULT_OFFSET_LAST; offset++) begin
+                    mbist_reset_near_result(run_cycles, offset, done_reads);
+                    total_done_reads += done_reads;
+                    wait_core_ready();
+                end
+                check(total_done_reads > 0, "no core reset of the sweep came after MBIST_DONE was set");
+            end
+        endtask
+
+        // Starts a run and asserts a core reset offset core cycles from the first STATUS
+        // read that shows MBIST_BUSY plus the run's length. STATUS is read in every
+        // fabric cycle until MBIST_ABORTED.
+        task mbist_reset_near_result(longint run_cycles, int offset, output int done_reads);
+            logic [31:0] status;
+            logic [31:0] unused;
+            longint      busy_cycle;
+            longint      limit;
+            bit          aborted;
+            done_reads = 0;
+            busy_cycle = -1;
+            aborted = 1'b0;
+            limit = core_cycle + 4 * MBIST_LIMIT;
+            ahb_cycle(ahb_make(1'b1, ADDR_CONTROL, MBIST_START), unused);
+            ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), unused);
+            fork
+                begin
+                    while (!aborted && core_cycle < limit) begin
+                        ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), status);
+                        if (busy_cycle < 0 && status[MBIST_BUSY] === 1'b1)
+                            busy_cycle = core_cycle;
+                        if (status[MBIST_DONE] === 1'b1) begin
+                            done_reads++;
+                            check(status[MBIST_FAIL_ANY] === (planted_fail != 0),
+                                  $sformatf("MBIST_DONE with MBIST_FAIL_ANY %0b and planted fail bits %09h, core reset at offset %0d from the end of the run",
+                                            status[MBIST_FAIL_ANY], planted_fail, offset));
+                        end
+                        aborted = status[MBIST_ABORTED] === 1'b1;
+                    end
+                    ahb_cycle(ahb_idle(), unused);
+                    check(aborted, "MBIST_ABORTED never set by a core reset near the end of a run");
+                end
+                begin
+                    beat_t none[$];
+                    while (busy_cycle < 0 && core_cycle < limit)
+                        @(negedge core_clk);
+                    while (core_cycle < busy_cycle + run_cycles + offset && core_cycle < limit)
+                        @(negedge core_clk);
+                    reset_pulse(1'b1, 1'b0, none, 0);
+                end
+            join
+            $display("INFO core reset at offset %0d from the end of the run: %0d STATUS reads with MBIST_DONE",
+                     offset, done_reads);
         endtask
 
         // Core reset alone at several points of the traffic.

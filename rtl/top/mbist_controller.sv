@@ -183,29 +183,41 @@ module mbist_controller
 
     // FAIL CAPTURE AND RESULT
     logic [MACRO_COUNT-1:0] fail_capture;
+    logic                   run_start;
+    logic                   run_finish;
+
+    assign run_start  = (state == BIST_IDLE) && start && march;
+    assign run_finish = running && (state == BIST_FINISH);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fail_capture <= '0;
-            fail         <= '0;
-            cycles       <= '0;
             running      <= 1'b0;
             result_valid <= 1'b0;
         end else begin
             fail_capture <= {snapshot_fail, fe_fail, tile_fail[3], tile_fail[2], tile_fail[1], tile_fail[0]};
 
-            if (state == BIST_IDLE && start && march) begin
+            if (run_start) begin
                 running      <= 1'b1;
                 result_valid <= 1'b0;
-                fail         <= '0;
-                cycles       <= 16'd1;
-            end else if (running) begin
-                cycles <= cycles + 16'd1;
-                if (state == BIST_FINISH) begin
-                    running      <= 1'b0;
-                    result_valid <= 1'b1;
-                    fail         <= fail_capture;
-                end
+            end else if (run_finish) begin
+                running      <= 1'b0;
+                result_valid <= 1'b1;
+            end
+        end
+    end
+
+    // The fabric side loads the result on result_valid's synchronized edge, which a
+    // core reset can follow by a few cycles, so the result has no reset and holds
+    // until the next run starts.
+    always_ff @(posedge clk) begin
+        if (run_start) begin
+            fail   <= '0;
+            cycles <= 16'd1;
+        end else if (running) begin
+            cycles <= cycles + 16'd1;
+            if (run_finish) begin
+                fail <= fail_capture;
             end
         end
     end
