@@ -110,7 +110,8 @@ settled in the specification (doc/interface.rst) before the RTL was written.
      - high
      - Requests are taken only at a frame boundary, and ``disp_tready`` is held
        low from the next ``disp_tlast`` until the request is done.
-     - bench run ``mbist`` and ``stream``
+     - bench run ``mbist`` (also requests written during the seed refill with
+       frames waiting) and ``stream``
    * - S4
      - A core reset alone cleared the fail flops but left the fabric copy of
        done set, which reads as a pass; a reset during a run left done low

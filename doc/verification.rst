@@ -104,7 +104,10 @@ from the first clock edges, at their minimum lengths, and ends with
        mbist_cycles`` printed. A start written during a run is ignored. After
        MBIST the grid is empty and the seed table works. An MBIST start and a
        configuration change written together in mid-frame wait for the frame
-       boundary.
+       boundary. The second run's start is written during the first run's
+       seed refill with two frames waiting, and no beat may be taken before
+       its MBIST_DONE. A configuration transfer written during a later
+       refill, with frames waiting, must be taken before their first header.
      - R5, S3
    * - ``random_start``
      - Traffic from random macro contents; a core reset at a random point of an
@@ -113,7 +116,8 @@ from the first clock edges, at their minimum lengths, and ends with
        Core resets one core cycle apart across the end of a run, timed from
        the first STATUS read that shows BUSY, with STATUS read in every
        fabric cycle: every read that shows MBIST_DONE must show
-       MBIST_FAIL_ANY.
+       MBIST_FAIL_ANY. An MBIST start written during the start-up after the
+       last of them must run before the frame that waits at the port.
        A fault planted in the snapshot SRAM (bit 7) must set exactly fail bit
        34 in the finished run and read 0 in both tracks' entries of every
        profile beat.

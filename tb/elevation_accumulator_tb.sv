@@ -1184,6 +1184,7 @@ module elevation_accumulator_tb;
         task test_mbist();
             longint cycles;
             longint second;
+            longint beats_before;
             logic [31:0] status;
             start_road(200.0);
             next_road_frame();
@@ -1197,8 +1198,17 @@ module elevation_accumulator_tb;
             check(cycles <= MBIST_LIMIT, $sformatf("MBIST took %0d core cycles", cycles));
             check_mbist_result(cycles);
 
-            // second run straight after, with a start written again while it runs
+            // Second run straight after, with a start written again while it runs. Its
+            // start is written during the first run's seed refill with two frames
+            // waiting at the port, and no beat may be taken before it is done.
+            next_road_frame();
+            next_road_frame();
+            beats_before = beats_accepted;
             mbist_polled(1'b1, second);
+            models_request_mbist();
+            check(beats_accepted == beats_before,
+                  $sformatf("%0d beats taken between a start written during the seed refill and its MBIST_DONE",
+                            beats_accepted - beats_before));
             check_mbist_result(second);
             repeat (1500) begin
                 read_status(status);
@@ -1208,8 +1218,6 @@ module elevation_accumulator_tb;
             wait_core_ready();
 
             // the grid is empty after MBIST, and the seed table is refilled
-            next_road_frame();
-            next_road_frame();
             wait_quiet();
 
             // MBIST start and a configuration change in mid-frame wait for the boundary
@@ -1237,6 +1245,22 @@ module elevation_accumulator_tb;
                 next_road_frame();
                 wait_quiet();
             end
+
+            // A transfer written during the seed refill after a run, with frames
+            // already waiting at the port, is taken before the first header.
+            mbist_polled(1'b0, cycles);
+            models_request_mbist();
+            ahb_write(ADDR_REF_VAR, 32'h0030_0000);
+            ahb_write(ADDR_TRACKS, {16'h0, 8'd37, 8'd27});
+            ahb_write(ADDR_CONTROL, CFG_APPLY);
+            models_request_config(calibration_of(shadow));
+            scene_registers = shadow;
+            read_status(status);
+            check(status[CORE_READY] === 1'b0 && status[CFG_PENDING] === 1'b1,
+                  $sformatf("CFG_APPLY was meant for the seed refill, STATUS %08h", status));
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
         endtask
 
         task test_random_start();
@@ -1304,9 +1328,25 @@ module elevation_accumulator_tb;
                 for (int offset = RESULT_OFFSET_FIRST; offset <= RESULT_OFFSET_LAST; offset++) begin
                     mbist_reset_near_result(run_cycles, offset, done_reads);
                     total_done_reads += done_reads;
-                    wait_core_ready();
+                    if (offset < RESULT_OFFSET_LAST)
+                        wait_core_ready();
                 end
                 check(total_done_reads > 0, "no core reset of the sweep came after MBIST_DONE was set");
+            end
+
+            // An MBIST start written during the start-up after that reset runs before
+            // the first frame, which waits at the port.
+            begin
+                longint beats_before;
+                ahb_write(ADDR_CONTROL, MBIST_START);
+                models_request_mbist();
+                next_road_frame();
+                beats_before = beats_accepted;
+                wait_status(32'h1 << MBIST_DONE, 32'h1 << MBIST_DONE, 40000, "MBIST_DONE of a start written during start-up");
+                check(beats_accepted == beats_before,
+                      $sformatf("%0d beats taken between a start written during start-up and its MBIST_DONE",
+                                beats_accepted - beats_before));
+                wait_quiet();
             end
         endtask
 

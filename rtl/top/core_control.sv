@@ -151,12 +151,18 @@ module core_control (
                     end
                 end
 
+                // A waiting MBIST start keeps the hold, since the stream is still
+                // between frames and a release would let the next header in.
                 CTRL_INIT_CONFIG: begin
                     if (take_config) begin
                         cfg_fetch  <= 1'b0;
-                        cfg_hold   <= 1'b0;
-                        core_ready <= 1'b1;
-                        state      <= CTRL_RELEASE;
+                        core_ready <= !mbist_sync;
+                        if (mbist_sync) begin
+                            state <= CTRL_HOLD;
+                        end else begin
+                            cfg_hold <= 1'b0;
+                            state    <= CTRL_RELEASE;
+                        end
                     end
                 end
 
@@ -175,8 +181,9 @@ module core_control (
                         core_ready  <= 1'b0;
                         state       <= CTRL_MBIST_WAIT;
                     end else if (!config_pending && !mbist_sync) begin
-                        cfg_hold <= 1'b0;
-                        state    <= CTRL_RELEASE;
+                        cfg_hold   <= 1'b0;
+                        core_ready <= 1'b1;
+                        state      <= CTRL_RELEASE;
                     end
                 end
 
@@ -188,11 +195,17 @@ module core_control (
                     end
                 end
 
+                // A request that arrived during the run or the refill is taken
+                // under the same hold, before the next header.
                 CTRL_SEED_WAIT: begin
                     if (seed_settled) begin
-                        cfg_hold   <= 1'b0;
-                        core_ready <= 1'b1;
-                        state      <= CTRL_RELEASE;
+                        core_ready <= !mbist_sync;
+                        if (config_pending || mbist_sync) begin
+                            state <= CTRL_HOLD;
+                        end else begin
+                            cfg_hold <= 1'b0;
+                            state    <= CTRL_RELEASE;
+                        end
                     end
                 end
 
