@@ -558,7 +558,8 @@ Partition ports
 
 Every partition output is driven by a flop and every input is captured by a
 flop. ``rst_n`` is the top's synchronized core reset; each partition registers
-it once more before use.
+it once more before use, and the front end also clears ``disp_tready`` on it
+directly.
 
 .. list-table:: ``front_end`` (instance ``u_front_end``)
    :header-rows: 1

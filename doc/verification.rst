@@ -44,7 +44,8 @@ without races. It contains:
   while ``prof_tready`` is low,
 * a pipelined AHB-Lite master, able to read STATUS in every fabric cycle,
 * monitors for the reset windows (``disp_tready`` and ``prof_tvalid`` low from
-  the sixth core cycle of a reset to 256 cycles after it ends) and for the
+  the fourth core cycle of a reset, the first with the partitions' reset
+  registers asserted, to 256 cycles after it ends) and for the
   zero-wait-state slave (``ahb_hreadyout`` high and ``ahb_hresp`` OKAY in every
   fabric cycle),
 * a monitor for the short header (``disp_tready`` low in cycle n + 2 after a
@@ -124,7 +125,8 @@ from the first clock edges, at their minimum lengths, and ends with
      - R3, R5, S4
    * - ``reset_core``
      - Core reset alone at its minimum length while pixels stream, during the
-       readout, with a profile half streamed, during the row clears of a large
+       readout, with a profile half streamed and a beat held by
+       ``prof_tready`` low, during the row clears of a large
        scroll and during the grid clear after a reset. The next header is
        offered from the first cycle after the reset ends and STATUS is read in
        the first fabric cycle (CORE_READY, busy and done low).

@@ -183,6 +183,8 @@ module elevation_accumulator_tb;
     longint last_pixel_cycle;       // core cycle in which the latest frame's last pixel beat was taken
 
     // RESET WINDOWS (core cycles in which the ports must stay closed)
+    // A core reset pin that falls after core edge F puts the partitions' reset registers
+    // in reset after edge F + 3, so no transfer may happen at edge F + 4 or later.
     longint quiet_from;
     longint quiet_until;
     bit     fabric_checks;
@@ -649,7 +651,7 @@ module elevation_accumulator_tb;
             prof_waiting = 1'b0;
             prof_beat_index = 0;
             profile_offered = 1'b0;
-            quiet_from = core_cycle + 6;
+            quiet_from = core_cycle + 3;
             quiet_until = until_cycle;
         endfunction
 
@@ -1415,6 +1417,9 @@ module elevation_accumulator_tb;
                         repeat (2000) @(negedge core_clk);
                         prof_stall = 1'b0;
                         wait (prof_beat_index > 40);
+                        // a beat held by prof_tready low keeps prof_tvalid high into the reset
+                        prof_stall = 1'b1;
+                        repeat (8) @(negedge core_clk);
                     end
                     3: begin                                                // row clears of a big scroll
                         wait_quiet();
@@ -1447,6 +1452,7 @@ module elevation_accumulator_tb;
                     disp_queue = waiting;
                 end
                 reset_pulse(1'b1, 1'b0, first, 3);
+                prof_stall = 1'b0;
                 wait_core_ready();
                 wait_quiet();
                 next_road_frame();

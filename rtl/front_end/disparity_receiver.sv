@@ -4,6 +4,7 @@ module disparity_receiver
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        early_rst_n,        // the reset one cycle ahead of rst_n
 
     input  logic        disp_tvalid,
     input  logic [31:0] disp_tdata,
@@ -253,13 +254,21 @@ module disparity_receiver
     assign words_pending = {5'd0, pipeline_words} + {1'b0, fifo_words};
     assign room          = words_pending <= WORD_LIMIT;
 
+    // The port closes on the earlier reset, so that no beat is taken in the cycle in
+    // which the receiver itself enters reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !early_rst_n) begin
             disp_tready <= 1'b0;
-            held        <= 1'b0;
         end else begin
             disp_tready <= (queue_demand <= 3'd1) && !next_park && room;
-            held        <= hold_delayed && idle && !end_pending && !pipeline_occupied && fifo_empty;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held <= 1'b0;
+        end else begin
+            held <= hold_delayed && idle && !end_pending && !pipeline_occupied && fifo_empty;
         end
     end
 

@@ -125,6 +125,7 @@ module front_end
     disparity_receiver u_receiver (
         .clk               (clk),
         .rst_n             (reset_n),
+        .early_rst_n       (rst_n),
         .disp_tvalid       (disp_tvalid),
         .disp_tdata        (disp_tdata),
         .disp_tuser        (disp_tuser),

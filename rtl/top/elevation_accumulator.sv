@@ -42,7 +42,7 @@ module elevation_accumulator
     localparam int TILE_SCAN_LSB = TOP_SCAN_CHAINS + FE_SCAN_CHAINS;
 
     // RESETS
-    logic core_reset_sync;     // to the partitions, which register it once more
+    logic core_reset_sync;     // to the partitions, which register it once more, and the profile port
     logic fabric_reset_n;
     logic core_reset_n;        // registered like the partitions' own copies
 
@@ -336,6 +336,7 @@ module elevation_accumulator
     profile_stream u_profile_stream (
         .clk          (core_clk),
         .rst_n        (core_reset_n),
+        .early_rst_n  (core_reset_sync),
         .start        (stream_start),
         .busy         (stream_busy),
         .read_enable  (snapshot_read),

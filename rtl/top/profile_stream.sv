@@ -2,6 +2,7 @@
 module profile_stream (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        early_rst_n,    // the reset one cycle ahead of rst_n
 
     input  logic        start,
     output logic        busy,
@@ -91,19 +92,27 @@ module profile_stream (
     end
 
     // OUTPUT REGISTER
+    // prof_tvalid falls on the earlier reset, so that no beat leaves in the cycle in
+    // which the stream itself enters reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || !early_rst_n) begin
             prof_tvalid <= 1'b0;
-            prof_tdata  <= '0;
-            prof_tlast  <= 1'b0;
         end else begin
             if (load_output) begin
                 prof_tvalid <= 1'b1;
-                prof_tdata  <= staging;
-                prof_tlast  <= staging_last;
             end else if (prof_tready) begin
                 prof_tvalid <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prof_tdata <= '0;
+            prof_tlast <= 1'b0;
+        end else if (load_output) begin
+            prof_tdata <= staging;
+            prof_tlast <= staging_last;
         end
     end
 
