@@ -46,7 +46,9 @@ Minimum reset lengths:
 
 A reset of one domain alone:
 
-* Core reset. Every core flop returns to its reset value. The point FIFO and the
+* Core reset. Every core flop returns to its reset value, except the MBIST
+  result (fail bits and cycle count), which holds until the next run starts.
+  The point FIFO and the
   tile queues are emptied and any frame in progress is lost. After release, the
   MBIST controller writes zero into every word of all 35 macros (one
   ascending write pass of 256 cycles), the front end fills its seed table, and
@@ -600,7 +602,8 @@ Partition ports
 
 Every partition output is driven by a flop and every input is captured by a
 flop. ``rst_n`` is the top's synchronized core reset; each partition registers
-it once more before use.
+it once more before use, and the front end also clears ``disp_tready`` on it
+directly.
 
 .. list-table:: ``front_end`` (instance ``u_front_end``)
    :header-rows: 1

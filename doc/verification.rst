@@ -50,7 +50,8 @@ without races. It contains:
   while ``prof_tready`` is low,
 * a pipelined AHB-Lite master, able to read STATUS in every fabric cycle,
 * monitors for the reset windows (``disp_tready`` and ``prof_tvalid`` low from
-  the sixth core cycle of a reset to 256 cycles after it ends) and for the
+  the fourth core cycle of a reset, the first with the partitions' reset
+  registers asserted, to 256 cycles after it ends) and for the
   zero-wait-state slave (``ahb_hreadyout`` high and ``ahb_hresp`` OKAY in every
   fabric cycle),
 * a monitor for the short header (``disp_tready`` low in cycle n + 2 after a
@@ -110,19 +111,28 @@ from the first clock edges, at their minimum lengths, and ends with
        mbist_cycles`` printed. A start written during a run is ignored. After
        MBIST the grid is empty and the seed table works. An MBIST start and a
        configuration change written together in mid-frame wait for the frame
-       boundary.
+       boundary. The second run's start is written during the first run's
+       seed refill with two frames waiting, and no beat may be taken before
+       its MBIST_DONE. A configuration transfer written during a later
+       refill, with frames waiting, must be taken before their first header.
      - R5, S3
    * - ``random_start``
      - Traffic from random macro contents; a core reset at a random point of an
        MBIST run (ABORTED set, busy, done and results clear), then traffic; a
        new start clears ABORTED; a core reset after a finished run sets it.
+       Core resets one core cycle apart across the end of a run, timed from
+       the first STATUS read that shows BUSY, with STATUS read in every
+       fabric cycle: every read that shows MBIST_DONE must show
+       MBIST_FAIL_ANY. An MBIST start written during the start-up after the
+       last of them must run before the frame that waits at the port.
        A fault planted in the snapshot SRAM (bit 7) must set exactly fail bit
        34 in the finished run and read 0 in both tracks' entries of every
        profile beat.
      - R3, R5, S4
    * - ``reset_core``
      - Core reset alone at its minimum length while pixels stream, during the
-       readout, with a profile half streamed, during the row clears of a large
+       readout, with a profile half streamed and a beat held by
+       ``prof_tready`` low, during the row clears of a large
        scroll and during the grid clear after a reset. The next header is
        offered from the first cycle after the reset ends and STATUS is read in
        the first fabric cycle (CORE_READY, busy and done low).

@@ -41,6 +41,12 @@ module elevation_accumulator_tb;
     localparam int MARCH_OPERATIONS = 2560;     // 10 operations over 256 words
     localparam int MBIST_LIMIT      = 12000;
 
+    // Core resets near the end of an MBIST run, in core cycles from the first BUSY read
+    // plus the run's length. That read comes about ten core cycles after the run
+    // starts, so the range brackets the edge of the result.
+    localparam int RESULT_OFFSET_FIRST = -12;
+    localparam int RESULT_OFFSET_LAST  = -7;
+
     typedef struct packed {
         logic [31:0] data;
         logic        user;
@@ -177,6 +183,8 @@ module elevation_accumulator_tb;
     longint last_pixel_cycle;       // core cycle in which the latest frame's last pixel beat was taken
 
     // RESET WINDOWS (core cycles in which the ports must stay closed)
+    // A core reset pin that falls after core edge F puts the partitions' reset registers
+    // in reset after edge F + 3, so no transfer may happen at edge F + 4 or later.
     longint quiet_from;
     longint quiet_until;
     bit     fabric_checks;
@@ -646,7 +654,7 @@ module elevation_accumulator_tb;
             prof_waiting = 1'b0;
             prof_beat_index = 0;
             profile_offered = 1'b0;
-            quiet_from = core_cycle + 6;
+            quiet_from = core_cycle + 3;
             quiet_until = until_cycle;
         endfunction
 
@@ -1184,6 +1192,7 @@ module elevation_accumulator_tb;
         task test_mbist();
             longint cycles;
             longint second;
+            longint beats_before;
             logic [31:0] status;
             start_road(200.0);
             next_road_frame();
@@ -1197,8 +1206,17 @@ module elevation_accumulator_tb;
             check(cycles <= MBIST_LIMIT, $sformatf("MBIST took %0d core cycles", cycles));
             check_mbist_result(cycles);
 
-            // second run straight after, with a start written again while it runs
+            // Second run straight after, with a start written again while it runs. Its
+            // start is written during the first run's seed refill with two frames
+            // waiting at the port, and no beat may be taken before it is done.
+            next_road_frame();
+            next_road_frame();
+            beats_before = beats_accepted;
             mbist_polled(1'b1, second);
+            models_request_mbist();
+            check(beats_accepted == beats_before,
+                  $sformatf("%0d beats taken between a start written during the seed refill and its MBIST_DONE",
+                            beats_accepted - beats_before));
             check_mbist_result(second);
             repeat (1500) begin
                 read_status(status);
@@ -1208,8 +1226,6 @@ module elevation_accumulator_tb;
             wait_core_ready();
 
             // the grid is empty after MBIST, and the seed table is refilled
-            next_road_frame();
-            next_road_frame();
             wait_quiet();
 
             // MBIST start and a configuration change in mid-frame wait for the boundary
@@ -1237,10 +1253,27 @@ module elevation_accumulator_tb;
                 next_road_frame();
                 wait_quiet();
             end
+
+            // A transfer written during the seed refill after a run, with frames
+            // already waiting at the port, is taken before the first header.
+            mbist_polled(1'b0, cycles);
+            models_request_mbist();
+            ahb_write(ADDR_REF_VAR, 32'h0030_0000);
+            ahb_write(ADDR_TRACKS, {16'h0, 8'd37, 8'd27});
+            ahb_write(ADDR_CONTROL, CFG_APPLY);
+            models_request_config(calibration_of(shadow));
+            scene_registers = shadow;
+            read_status(status);
+            check(status[CORE_READY] === 1'b0 && status[CFG_PENDING] === 1'b1,
+                  $sformatf("CFG_APPLY was meant for the seed refill, STATUS %08h", status));
+            next_road_frame();
+            next_road_frame();
+            wait_quiet();
         endtask
 
         task test_random_start();
             logic [31:0] status;
+            longint      run_cycles;
             start_road(300.0);
 
             // whatever the banks held at power-up, the grid starts empty
@@ -1276,6 +1309,8 @@ module elevation_accumulator_tb;
                 mbist_polled(1'b0, cycles);
                 models_request_mbist();
                 check_mbist_result(cycles);
+                ahb_read(ADDR_CYCLES, status);
+                run_cycles = status[15:0];
             end
             wait_core_ready();
             next_road_frame();
@@ -1291,6 +1326,81 @@ module elevation_accumulator_tb;
             next_road_frame();
             next_road_frame();
             wait_quiet();
+
+            // Core resets around the end of a run, one core cycle apart. Every STATUS
+            // read that shows MBIST_DONE must carry the planted fail bit.
+            begin
+                int done_reads;
+                int total_done_reads;
+                total_done_reads = 0;
+                for (int offset = RESULT_OFFSET_FIRST; offset <= RESULT_OFFSET_LAST; offset++) begin
+                    mbist_reset_near_result(run_cycles, offset, done_reads);
+                    total_done_reads += done_reads;
+                    if (offset < RESULT_OFFSET_LAST)
+                        wait_core_ready();
+                end
+                check(total_done_reads > 0, "no core reset of the sweep came after MBIST_DONE was set");
+            end
+
+            // An MBIST start written during the start-up after that reset runs before
+            // the first frame, which waits at the port.
+            begin
+                longint beats_before;
+                ahb_write(ADDR_CONTROL, MBIST_START);
+                models_request_mbist();
+                next_road_frame();
+                beats_before = beats_accepted;
+                wait_status(32'h1 << MBIST_DONE, 32'h1 << MBIST_DONE, 40000, "MBIST_DONE of a start written during start-up");
+                check(beats_accepted == beats_before,
+                      $sformatf("%0d beats taken between a start written during start-up and its MBIST_DONE",
+                                beats_accepted - beats_before));
+                wait_quiet();
+            end
+        endtask
+
+        // Starts a run and asserts a core reset offset core cycles from the first STATUS
+        // read that shows MBIST_BUSY plus the run's length. STATUS is read in every
+        // fabric cycle until MBIST_ABORTED.
+        task mbist_reset_near_result(longint run_cycles, int offset, output int done_reads);
+            logic [31:0] status;
+            logic [31:0] unused;
+            longint      busy_cycle;
+            longint      limit;
+            bit          aborted;
+            done_reads = 0;
+            busy_cycle = -1;
+            aborted = 1'b0;
+            limit = core_cycle + 4 * MBIST_LIMIT;
+            ahb_cycle(ahb_make(1'b1, ADDR_CONTROL, MBIST_START), unused);
+            ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), unused);
+            fork
+                begin
+                    while (!aborted && core_cycle < limit) begin
+                        ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), status);
+                        if (busy_cycle < 0 && status[MBIST_BUSY] === 1'b1)
+                            busy_cycle = core_cycle;
+                        if (status[MBIST_DONE] === 1'b1) begin
+                            done_reads++;
+                            check(status[MBIST_FAIL_ANY] === (planted_fail != 0),
+                                  $sformatf("MBIST_DONE with MBIST_FAIL_ANY %0b and planted fail bits %09h, core reset at offset %0d from the end of the run",
+                                            status[MBIST_FAIL_ANY], planted_fail, offset));
+                        end
+                        aborted = status[MBIST_ABORTED] === 1'b1;
+                    end
+                    ahb_cycle(ahb_idle(), unused);
+                    check(aborted, "MBIST_ABORTED never set by a core reset near the end of a run");
+                end
+                begin
+                    beat_t none[$];
+                    while (busy_cycle < 0 && core_cycle < limit)
+                        @(negedge core_clk);
+                    while (core_cycle < busy_cycle + run_cycles + offset && core_cycle < limit)
+                        @(negedge core_clk);
+                    reset_pulse(1'b1, 1'b0, none, 0);
+                end
+            join
+            $display("INFO core reset at offset %0d from the end of the run: %0d STATUS reads with MBIST_DONE",
+                     offset, done_reads);
         endtask
 
         // Core reset alone at several points of the traffic.
@@ -1313,6 +1423,9 @@ module elevation_accumulator_tb;
                         repeat (2000) @(negedge core_clk);
                         prof_stall = 1'b0;
                         wait (prof_beat_index > 40);
+                        // a beat held by prof_tready low keeps prof_tvalid high into the reset
+                        prof_stall = 1'b1;
+                        repeat (8) @(negedge core_clk);
                     end
                     3: begin                                                // row clears of a big scroll
                         wait_quiet();
@@ -1345,6 +1458,7 @@ module elevation_accumulator_tb;
                     disp_queue = waiting;
                 end
                 reset_pulse(1'b1, 1'b0, first, 3);
+                prof_stall = 1'b0;
                 wait_core_ready();
                 wait_quiet();
                 next_road_frame();
