@@ -547,9 +547,11 @@ The core accepts a configuration transfer or an MBIST start only at a frame
 boundary: after the END of a frame closed by ``disp_tlast`` has left the
 dispatch and its readout has written the snapshot, and before the receiver
 parses the next header beat, or while no frame has started since reset. With
-CORE_READY set and CFG_PENDING, MBIST_PENDING and MBIST_BUSY clear, a request
-is waiting at the front end by one ``fabric_clk`` and four ``core_clk`` cycles
-after its CONTROL write ends its data phase. A request whose CONTROL write ends
+CORE_READY set for at least eight ``core_clk`` cycles and CFG_PENDING,
+MBIST_PENDING and MBIST_BUSY clear, a request is waiting at the front end by
+one ``fabric_clk`` and four ``core_clk`` cycles after its CONTROL write ends its
+data phase. In the first cycles after CORE_READY rises the core is still
+releasing its previous hold, and a request is seen only once that is done. A request whose CONTROL write ends
 its data phase at least that long before the first header beat of the frame
 after a boundary is therefore taken at that boundary.
 
