@@ -8,8 +8,19 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
 <img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-s, release 1.1) on the L outline: tiles 0 to 2 in the long leg, front end and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: release 1.1, signed off, with nothing open in `signoff/pending`.** Release 1.1 is
-commit 88dd44f. One uninterrupted `make -k -j3 signoff` of that commit, from
+**Status: main carries new RTL on every level that is not yet laid out.
+The figures below are release 1.1's (commit 88dd44f), which was signed off with
+nothing open in `signoff/pending`, and they are not figures of main's RTL.**
+Main changes the cell arithmetic, so that a cell's S / W stays the weighted
+mean of its updates and S stays inside its field (`doc/interface.rst`, Cell
+arithmetic), takes a request that waits when the core becomes ready before the
+next header, keeps the MBIST result through a core reset, and closes
+`disp_tready` and `prof_tvalid` from the first cycle of a core reset. The
+bench passes on that RTL (`runs/control_reset_fixes.txt`,
+`doc/verification.rst`); a full layout run of every level has not yet been made
+from it.
+
+Release 1.1 is commit 88dd44f. One uninterrupted `make -k -j3 signoff` of that commit, from
 a fresh clone with an empty build folder, ended in SIGNOFF PASS on the tile
 (run tile-d), the front end (run fe-e) and the top (run top-s), with the
 outline goal, the project's checks (the notch check among them) and flat
