@@ -395,7 +395,7 @@ reads it exactly. The model counts the entries that differ by more than
 tolerance is not the specification's. ``aging`` checks the stated rounding
 itself on a light cell with alternating heights (see `Runs`_).
 
-.. list-table:: Profile heights against the exact mean (run tb-c)
+.. list-table:: Profile heights against the exact mean (run tb-c, commit bc43e0f)
    :header-rows: 1
 
    * - Run
@@ -411,13 +411,13 @@ itself on a light cell with alternating heights (see `Runs`_).
      - 77.00
      - 10.31
    * - ``mbist``
-     - 1,021
-     - 52
+     - 1,333
+     - 78
      - 2
      - 33.00
      - 6.50
    * - ``random_start``
-     - 931
+     - 1,051
      - 19
      - 0
      - 10.00
@@ -465,11 +465,11 @@ itself on a light cell with alternating heights (see `Runs`_).
      - 9,768.00
      - 484.26
    * - ``aging``
-     - 3,537
+     - 3,537 / 3,885
      - 671
      - 0
      - 450.00
-     - 0.98
+     - 36.85
    * - ``stream``
      - 4,426
      - 224
@@ -477,11 +477,12 @@ itself on a light cell with alternating heights (see `Runs`_).
      - 57.00
      - 12.26
 
-"Before" is the RTL and model of the previous cell arithmetic, which decayed S
-and W with separate rounding, on the same runs; "after" is the current RTL. The
+"Before" is the same bench on the same commit with the previous cell
+arithmetic put back (the tile's and the readout's RTL before the change, and
+the model's decay with S and W rounded apart), where ``aging`` leaves out its
+cell-mean part, which that arithmetic fails; "after" is the current RTL. The
 largest deviations after are in ``edges``, whose light cells take heights
-thousands of units apart. The ``aging`` row above predates the cell-mean part
-of that run.
+thousands of units apart (``runs/cell_arithmetic.txt``).
 
 Running
 -------
@@ -936,7 +937,22 @@ Limits
   MBIST clears the fail flops.
 * Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are held
   at zero.
-* A fabric reset during an MBIST run is not tested.
+* A fabric reset during an MBIST run is not tested. Reading the RTL shows a
+  case that is not mended: if ``fabric_rst_n`` is released as the run ends, so
+  that the fabric side's copies of the run flag and of the result flag both
+  come out of their synchronizers high on the same fabric edge, MBIST_BUSY is
+  set and MBIST_DONE never follows, and since a start is ignored while
+  MBIST_BUSY is set, only another reset clears it. No run has shown it.
+* A request that arrives in the few core cycles in which the core releases a
+  previous hold is seen only after the release, so a header on the pins may
+  pass first. The interface states the request bound only once CORE_READY has
+  been set for eight core cycles. A CFG_APPLY remembered on the fabric side
+  reaches the core after it has released the first transfer's hold, so it is
+  taken at a later boundary. Neither case is checked.
+* The cell means are compared with the exact mean of each cell's updates and
+  counted (see `Cell means`_), but only ``aging`` checks a bound, on one light
+  cell; the stated rounding allows larger deviations on light cells whose
+  heights spread widely.
 
 Gate-level MBIST
 ----------------

@@ -38,6 +38,7 @@ tile-d      grid_tile placement    45.0      0         7.9       -11.0          
 tile-d      grid_tile clock tree   18.0      0         38.9      15.0                      8,238
 tile-d      grid_tile global route 11.3      0         39.1      15.0      0               8,244
 tile-d      grid_tile final        28.4      0         36.1      6.6                0      8,244
+tile-e      grid_tile placement    49.2      0         8.6       -11.0                     8,322
 fe-d        front_end placement    -1.4      -1.5      10.6      -9.8                      5,962
 fe-d        front_end clock tree   0.1       0         39.5      15.0                      6,144
 fe-d        front_end global route 0.7       0         39.5      14.9      0               6,154
@@ -210,6 +211,14 @@ with the same mutant counts and survivors as release 1.1 (top 29 of 30 and
 receiver copy that counts a ninth header beat passed the bench before and
 fails ``edges`` now (``idle_headers.txt``).
 
+Run tile-e places the tile with the revised cell arithmetic (commit e8f022c):
+setup as in tile-d at placement, with the new residual of W's decay as the
+worst register path, and 2,400 more cells in about the same area
+(``cell_arithmetic.txt``). Run tb-c is the bench on commit bc43e0f, which
+carries the cell arithmetic and the control and reset fixes: all twelve runs
+pass, and the profile heights are compared with the exact mean of each cell's
+updates (``doc/verification.rst``, Cell means).
+
 Records
 -------
 
@@ -229,3 +238,7 @@ Records
   it found, and its sign-off.
 * signoff_tile.rst: the tile's two whole sign-off runs, the merged MBIST
   collars and the unbuffered scan enable, and the SIGNOFF PASS of run tile-d.
+* cell_arithmetic.txt: the revised cell arithmetic, its failing bench lines
+  on the previous RTL, run tb-c and the tile placement trial tile-e.
+* control_reset_fixes.txt: the request, MBIST result and reset-entry fixes,
+  each with its failing bench lines on the previous RTL.
