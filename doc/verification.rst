@@ -199,7 +199,9 @@ from the first clock edges, at their minimum lengths, and ends with
        distances 1 to 8 (10,000) and 9 (empty); and on each side every update
        at -32,768 or +32,767, with W taken to 2^20 - 2 by 514 updates of
        w = 2,040 and then through 20 halvings and frames of decay, which must
-       read -32,767 or 32,767 in all 27 profiles.
+       read -32,767 or 32,767 in all 27 profiles; then 1,400 heavy points at
+       each extreme that alternate between two rows, so that a cell's halving
+       takes the result of the update two before it rather than the last one.
      - R7, R8
    * - ``stream``
      - Register reset values, widths, read-only and unmapped addresses, word
@@ -513,7 +515,8 @@ Notes on the simulator
 Results
 -------
 
-All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
+All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16), in run tb-c
+(commit bc43e0f).
 
 .. list-table::
    :header-rows: 1
@@ -527,15 +530,15 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 8
      - pass, points_per_cycle 1.000
    * - ``mbist``
-     - 92,488
-     - 7
+     - 111,282
+     - 9
      - pass, mbist_cycles 2,620, fail bit 33 in both runs
    * - ``random_start``
-     - 81,384
-     - 7
+     - 123,784
+     - 8
      - pass
    * - ``reset_core``
-     - 174,456
+     - 174,464
      - 16
      - pass
    * - ``reset_fabric``
@@ -566,20 +569,20 @@ All twelve runs pass on the current RTL (UPDATE_QUEUE_DEPTH 16).
      - 22
      - pass
    * - ``edges``
-     - 272,702
-     - 36
+     - 309,517
+     - 40
      - pass
    * - ``aging``
-     - 284,051
-     - 44
-     - pass
+     - 777,332
+     - 152
+     - pass, with the cell means of its last 108 frames (20 halvings)
    * - ``stream``
      - 256,188
      - 24
      - pass; with the point link stopped ``disp_tready`` falls after 117
        pixels and stays low
 
-The twelve runs simulate 2.28 million core cycles (2.06 million before the forwarding latency and point FIFO frames). In the unmutated runs of
+The twelve runs simulate 2.87 million core cycles in run tb-c (2.28 million before the cell-mean frames and the control and reset checks). In the unmutated runs of
 the front end's mutant check in run tb-a they took 13.7 s of Verilator CPU
 time together (15.7 s in an earlier check, before those frames). The figure moves with the load on the machine
 (an earlier, busier check gave 24.3 s for nearly the same bench, and 23.2 s

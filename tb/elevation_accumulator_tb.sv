@@ -2408,6 +2408,42 @@ module elevation_accumulator_tb;
                 end
             end
             check(models[0].halvings > 0, "the heavy frames never halved a cell");
+
+            // The same extremes with the halving on an operand that is not the last
+            // result: each point lands in the row of its disparity, and the pixels
+            // alternate between rows 100 and 101, so that in each tile a cell's
+            // operand is the result of the update two before it. Side 0 is on
+            // track 0's column, side 1 on track 1's.
+            begin
+                calibration_t calibration;
+                int           shift;
+                longint       inverse;
+                longint       depth;
+                int           far_pixel;
+                calibration = calibration_of(registers);
+                for (int side = 0; side < 2; side++) begin
+                    int want;
+                    want = side == 0 ? -32767 : 32767;
+                    pose = '{default: 0};
+                    pose.rotation[0][2] = 16384;
+                    pose.translation[1] = (side == 0 ? 20 : 40) * 256;
+                    pose.translation[2] = side == 0 ? -40000 : 40000;
+                    inverse = reciprocal(1100, shift);
+                    depth = (calibration.focal_baseline * inverse) >>> (38 - shift);
+                    pose.translation[0] = 100 * 256 + 128 - depth;
+                    far_pixel = disparity_for_row(calibration, pose, 101, 1'b1);
+                    check(far_pixel >= 512, $sformatf("no heavy disparity reaches row 101 (%0d)", far_pixel));
+                    pixels.delete();
+                    for (int i = 0; i < 1400; i++)
+                        pixels.push_back(i % 2 == 0 ? 1100 : far_pixel);
+                    push_frame(pose, pixels);
+                    wait_quiet();
+                    for (int row = 100; row <= 102; row++) begin
+                        height = side == 0 ? track0_height(row) : int'($signed(profile_rows[row][63:48]));
+                        check(height == want, $sformatf("interleaved updates at %0d: row %0d reads %0d", want, row, height));
+                    end
+                end
+            end
         endtask
 
         // Refresh over 270 frames, longer than the sign-off runs may take. Heavy cells on
