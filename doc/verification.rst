@@ -736,6 +736,18 @@ run. The survivors are 16, 94, 101 and 106, as above
 Tile mutants
 ------------
 
+The revised cell arithmetic changed the tile's RTL and with it the draw. In
+run tb-d (``--only coverage,mutants`` on commit ca79d8b) 27 of the 30
+mutants over all modules and 17 of the 20 in control logic are caught or
+replaced. The six survivors are mutations that the earlier draw below also
+left, in the update queue, the scheduler and the bank, which the change did
+not touch: 14 (was 12), 18 (was 16), 27 (was 25), 94 (was 93), 104 (was 103)
+and 109 (was 108). The answers below were made on the RTL of release 1.1 and
+were not run again on the revised RTL. A survivor in the halving adder of
+the operand that is not the last result, left by the first draw on the
+revised RTL, was answered with the alternating heavy points of ``aging``
+(``runs/cell_arithmetic.txt``, Mutants).
+
 In run tb-a (the same draw as the whole sign-off run tile-d),
 ``signoff run signoff/grid_tile.toml --only mutants`` counts 26 of the 30
 mutants over all modules as caught or replaced, two of them by a hung run
