@@ -324,10 +324,18 @@ module elevation_accumulator
     );
 
     // A random start state is not a reset one, so the checks wait for the first reset.
-    logic checks_armed = 1'b0;
+    // For the first clock edges the synchronizer and this level's reset register
+    // still hold their random start values, so a reset counts only once it has
+    // been low for four edges in a row.
+    logic       checks_armed = 1'b0;
+    logic [2:0] reset_edges  = 3'd0;
 
     always @(posedge core_clk) begin
-        if (!core_reset_n)
+        if (core_reset_n)
+            reset_edges <= 3'd0;
+        else if (reset_edges != 3'd4)
+            reset_edges <= reset_edges + 3'd1;
+        if (reset_edges == 3'd4)
             checks_armed <= 1'b1;
     end
 
