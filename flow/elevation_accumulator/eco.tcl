@@ -110,6 +110,7 @@ report_check_types -max_slew -violators
 # This session's timer counts derates and a register set of its own, so its
 # figures differ from sign-off's: on run top-k's routed database it put
 # row_base_old[9] 32.7 ps (3.5%) after a mean of 516.9 ps, hence 3% here.
+# The same limits hold at each corner.
 set port_move 0.03
 set port_near 0.015
 set port_reach 40.0
@@ -138,10 +139,30 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -to [al
     if { $name ne "" } { dict set port_registers $name 1 }
   }
 }
+# Both corners count. A leaf at the end of a long wire comes relatively later
+# at FF, where the input ports' hold binds: in run top-u's tree the leaf
+# driver clkbuf_leaf_102, behind a long-wire buffer, put the profile port's
+# registers 9 ps before the mean at SS but 110 ps after it at FF, and the
+# hold repair could not add the 57 ps that prof_tready's paths then lacked
+# without breaking their setup.
+source /opt/signoff/sdc.tcl
+set port_corners {slow fast}
+proc port_arrivals { sta_pin clock_name } {
+  set times [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise 1]
+  set found {}
+  foreach corner $::port_corners {
+    if { ![dict exists $times $clock_name $corner] } {
+      return {}
+    }
+    dict set found $corner [sta::time_sta_ui [dict get $times $clock_name $corner]]
+  }
+  return $found
+}
 set moved 0
 set moved_pins {}
 set moved_nets {}
 foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
   set period [get_property $clock period]
   set ports {}
   set leaves {}
@@ -149,28 +170,47 @@ foreach clock [all_clocks] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     if { [[$inst getMaster] isBlock] } { continue }
-    set arrival [get_property $pin arrival_max_rise]
+    set arrivals [port_arrivals $pin $clock_name]
+    if { $arrivals eq "" } { continue }
     set net [$iterm getNet]
-    dict lappend leaves [$net getName] $arrival
+    dict lappend leaves [$net getName] $arrivals
     if { [dict exists $port_registers [$inst getName]] } {
-      dict set ports [$inst getName] [list $iterm $arrival $pin]
+      dict set ports [$inst getName] [list $iterm $arrivals $pin]
     }
   }
   if { [dict size $ports] == 0 } { continue }
-  set sum 0.0
-  dict for {name entry} $ports { set sum [expr {$sum + [lindex $entry 1]}] }
-  set mean [expr {$sum / [dict size $ports]}]
-  utl::info FLW 53 [format "ECO: %d port registers of %s, mean clock arrival %.1f ps." \
-    [dict size $ports] [get_name $clock] $mean]
+  set means {}
+  foreach corner $port_corners {
+    set sum 0.0
+    dict for {name entry} $ports { set sum [expr {$sum + [dict get [lindex $entry 1] $corner]}] }
+    dict set means $corner [expr {$sum / [dict size $ports]}]
+  }
+  utl::info FLW 53 [format "ECO: %d port registers of %s, mean clock arrival %.1f ps (SS) and %.1f ps (FF)." \
+    [dict size $ports] $clock_name [dict get $means slow] [dict get $means fast]]
+  set leaf_means {}
+  dict for {leaf entries} $leaves {
+    foreach corner $port_corners {
+      set sum 0.0
+      foreach entry $entries { set sum [expr {$sum + [dict get $entry $corner]}] }
+      dict set leaf_means $leaf $corner [expr {$sum / [llength $entries]}]
+    }
+  }
   dict for {name entry} $ports {
-    lassign $entry iterm arrival sta_pin
-    if { abs($arrival - $mean) <= $port_move * $period } { continue }
+    lassign $entry iterm arrivals sta_pin
+    set far 0
+    foreach corner $port_corners {
+      if { abs([dict get $arrivals $corner] - [dict get $means $corner]) > $port_move * $period } { set far 1 }
+    }
+    if { !$far } { continue }
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance $port_reach
-    dict for {leaf arrivals} $leaves {
-      set leaf_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      if { abs($leaf_arrival - $mean) > $port_near * $period } { continue }
+    dict for {leaf corners} $leaf_means {
+      set near 1
+      foreach corner $port_corners {
+        if { abs([dict get $corners $corner] - [dict get $means $corner]) > $port_near * $period } { set near 0 }
+      }
+      if { !$near } { continue }
       set net [$block findNet $leaf]
       set driver [$net getFirstOutput]
       if { $driver eq "NULL" } { continue }
@@ -179,12 +219,12 @@ foreach clock [all_clocks] {
       if { $distance < $best_distance } {
         set best $net
         set best_distance $distance
-        set best_arrival $leaf_arrival
+        set best_corners $corners
       }
     }
     if { $best eq "" } {
-      utl::warn FLW 54 [format "ECO: port register %s at %.1f ps has no leaf within %.0f um near the mean." \
-        $name $arrival $port_reach]
+      utl::warn FLW 54 [format "ECO: port register %s at %.1f ps (SS) and %.1f ps (FF) has no leaf within %.0f um near the mean." \
+        $name [dict get $arrivals slow] [dict get $arrivals fast] $port_reach]
       continue
     }
     set old [[$iterm getNet] getName]
@@ -194,8 +234,9 @@ foreach clock [all_clocks] {
     lappend moved_pins $sta_pin
     dict set moved_nets $old 1
     dict set moved_nets [$best getName] 1
-    utl::info FLW 55 [format "ECO: port register %s moved from %s (%.1f ps) to %s (%.1f ps, %.1f um)." \
-      $name $old $arrival [$best getName] $best_arrival $best_distance]
+    utl::info FLW 55 [format "ECO: port register %s moved from %s (%.1f and %.1f ps) to %s (%.1f and %.1f ps, %.1f um)." \
+      $name $old [dict get $arrivals slow] [dict get $arrivals fast] [$best getName] \
+      [dict get $best_corners slow] [dict get $best_corners fast] $best_distance]
   }
 }
 utl::info FLW 56 "ECO: $moved port registers on another leaf."
