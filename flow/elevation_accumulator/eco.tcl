@@ -510,7 +510,57 @@ if { [llength $edge_targets] > 0 } {
   replace_edge_guides $block $edge_targets 5_4_eco_guides.odb $::env(LOG_DIR)/5_4_eco_guides.log
   file delete $::env(RESULTS_DIR)/5_4_eco_guides.odb
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 32 -verbose 1
+# PINS WITHOUT ACCESS
+# The router can stop on a pin that has no access point (DRT-1231), on a net
+# that the ECO did not touch: run top-u's ECO stopped 24 seconds into its route
+# on u_ahb_registers.reference_variance[18]'s D pin. The error names the pin
+# only in the log, so it is read from there; that net's wires are destroyed
+# in a new incremental global route and the route runs again, at most four
+# times.
+proc access_failure { log } {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set found ""
+  foreach {line pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set found $pin
+  }
+  return $found
+}
+set access_nets {}
+for { set attempt 0 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 32 -verbose 1 } message] } {
+    break
+  }
+  set pin [access_failure $::env(LOG_DIR)/5_4_eco.log]
+  if { $pin eq "" || $attempt == 4 } {
+    error $message
+  }
+  set iterm [$block findITerm [string map {\\ ""} $pin]]
+  if { $iterm eq "NULL" } {
+    set iterm [$block findITerm $pin]
+  }
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    utl::error FLW 86 "ECO: the router's pin without access $pin is not found."
+  }
+  set net [$iterm getNet]
+  if { [lsearch -exact $access_nets [$net getName]] >= 0 } {
+    utl::error FLW 87 "ECO: the pin $pin has no access again after its net was routed again."
+  }
+  lappend access_nets [$net getName]
+  utl::warn FLW 88 "ECO: $pin has no access point; its net [$net getName] is routed again."
+  global_route -start_incremental -allow_congestion
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  set driver [$net getFirstOutput]
+  if { $driver ne "NULL" } {
+    $driver disconnect
+    $driver connect $net
+  }
+  global_route -end_incremental -allow_congestion
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
