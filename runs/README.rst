@@ -39,6 +39,9 @@ tile-d      grid_tile clock tree   18.0      0         38.9      15.0           
 tile-d      grid_tile global route 11.3      0         39.1      15.0      0               8,244
 tile-d      grid_tile final        28.4      0         36.1      6.6                0      8,244
 tile-e      grid_tile placement    49.2      0         8.6       -11.0                     8,322
+tile-f      grid_tile clock tree   12.8      0         34.3      15.0                      8,511
+tile-f      grid_tile global route 13.6      0         33.9      15.0      0               8,520
+tile-f      grid_tile final        23.6      0         30.0      5.5                0      8,520
 fe-d        front_end placement    -1.4      -1.5      10.6      -9.8                      5,962
 fe-d        front_end clock tree   0.1       0         39.5      15.0                      6,144
 fe-d        front_end global route 0.7       0         39.5      14.9      0               6,154
@@ -49,6 +52,9 @@ fe-e        front_end placement    -3.5      -7.3      -20.1     -46.9          
 fe-e        front_end clock tree   0.0       0         28.3      14.8                      6,207
 fe-e        front_end global route 0.5       0         40.0      15.0      0               6,244
 fe-e-eco4   front_end final        11.8      0         33.5      9.6                0      6,244
+fe-f        front_end clock tree   1.2       0         37.3      13.4                      6,220
+fe-f        front_end global route 0.0       0         38.6      15.0      0               6,263
+fe-f        front_end final        5.9       0         34.5      10.0               0      6,263
 =========== ========= ============ ========= ========= ========= ========= ======== ====== ==========
 
 Top
@@ -141,7 +147,15 @@ top-s       marker stage 5,  33.8      0         50.4      8.7       0 markers
 top-t       ECO                                                      0 markers (5th)
 top-t       marker stage 5,  33.8      0         50.2      9.4       0 markers
             final
+top-u       clock tree       2.3       0         -19.8     -49.9
+top-u       global route     1.1       0         -36.4     -57.0     0
+top-u       ECO (stopped)                                            DRT-1231
 =========== ================ ========= ========= ========= ========= ==================
+
+Run top-u is the top of the ``make -k -j3 signoff`` of commit bc43e0f. Its
+clock tree and global route left hold at FF short on the paths from
+``prof_tready`` to the profile output registers, and its ECO stopped in its
+detailed route on a pin without access (``layout_cell_arithmetic.rst``).
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
 were placed again from a changed netlist and floorplan. Their figures stay here
@@ -210,6 +224,13 @@ with the same mutant counts and survivors as release 1.1 (top 29 of 30 and
 19 of 20, front end 29 of 30 and 17 of 20, tile 26 of 30 and 16 of 20). A
 receiver copy that counts a ninth header beat passed the bench before and
 fails ``edges`` now (``idle_headers.txt``).
+
+Runs tile-f and fe-f are the partitions of the ``make -k -j3 signoff`` of
+commit bc43e0f from a fresh clone (``layout_cell_arithmetic.rst``). Both sign
+off on commit dd6cb76 (SIGNOFF PASS): the tile with setup +21.3 ps at SS and
+hold +5.5 ps at FF, the front end with +8.9 ps and +9.7 ps. The front end's
+first sign-off, on bc43e0f, failed its gate-level runs from one random start,
+which the top's RTL checks caused (mended in commit 7f37d16).
 
 Run tile-e places the tile with the revised cell arithmetic (commit e8f022c):
 setup as in tile-d at placement, with the new residual of W's decay as the

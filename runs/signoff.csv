@@ -16,29 +16,29 @@ elevation_accumulator,timed_endpoints,14274
 elevation_accumulator,wire_length_um,197817
 front_end,bench_mbist_cycles,2620
 front_end,bench_points_per_cycle,1
-front_end,cell_area_um2,5827.14
-front_end,core_area_um2,11609.3
-front_end,die_area_um2,12083.5
+front_end,cell_area_um2,5846.59
+front_end,core_area_um2,11661.4
+front_end,die_area_um2,12136.6
 front_end,excepted_endpoints,0
 front_end,exceptions,5
-front_end,hold_slack_ns,0.009125
+front_end,hold_slack_ns,0.00965
 front_end,period_ns,0.943
-front_end,power_mw,19.23
-front_end,setup_slack_ns,0.012756
-front_end,synth_cells,46122
+front_end,power_mw,19.2795
+front_end,setup_slack_ns,0.00888
+front_end,synth_cells,46310
 front_end,timed_endpoints,17725
-front_end,wire_length_um,201850
+front_end,wire_length_um,206709
 grid_tile,bench_mbist_cycles,2620
 grid_tile,bench_points_per_cycle,1
-grid_tile,cell_area_um2,2572.23
-grid_tile,core_area_um2,15607.2
-grid_tile,die_area_um2,16151.6
+grid_tile,cell_area_um2,2835.61
+grid_tile,core_area_um2,16076.2
+grid_tile,die_area_um2,16628.6
 grid_tile,excepted_endpoints,0
 grid_tile,exceptions,5
-grid_tile,hold_slack_ns,0.006568
+grid_tile,hold_slack_ns,0.005518
 grid_tile,period_ns,0.943
-grid_tile,power_mw,43.8847
-grid_tile,setup_slack_ns,0.023718
-grid_tile,synth_cells,16723
-grid_tile,timed_endpoints,18042
-grid_tile,wire_length_um,119088
+grid_tile,power_mw,44.4133
+grid_tile,setup_slack_ns,0.021278
+grid_tile,synth_cells,18550
+grid_tile,timed_endpoints,18879
+grid_tile,wire_length_um,130108

@@ -1,0 +1,94 @@
+Layout of the revised cell arithmetic
+=====================================
+
+Commit bc43e0f carries the revised cell arithmetic and the control and reset
+fixes on every level. ``make -k -j3 signoff`` ran on it from a fresh clone with
+an empty build folder (11:08 to 13:57). The tile and the front end were laid
+out once; the top reached its ECO. Two faults that the run found were mended in
+later commits, and the partitions' sign-off ran again on the mended RTL in the
+same build folder. The top was then routed again from its placement (run
+top-v), since the flow's route stages take an existing placement as it is.
+
+Tile, run tile-f
+----------------
+
+Global route +13.6 ps (tile-d: +11.3), final +23.6 ps at SS and +5.5 ps at FF
+on the flow's timer. ``signoff run signoff/grid_tile.toml`` passed twice, on
+commit bc43e0f and again on commit dd6cb76, whose tile RTL is the same::
+
+    SIGNOFF PASS grid_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +21.3 ps at SS, hold +5.5 ps at FF, 16,909 cells, utilization 53.0%,
+IR drop 0.23%, no DRC marker, mutants 27 of 30 and 17 of 20 (the second run,
+with the bench's alternating points).
+
+Front end, run fe-f
+-------------------
+
+Final +5.9 ps at SS and +10.0 ps at FF after its ECO. The first sign-off, on
+commit bc43e0f, failed in one check::
+
+    FAIL  gatesim      12 of 24 items passed, 1534 s
+        fail synth/test=workload: fails from seed2: %Error: elevation_accumulator.sv:339:
+        Assertion failed in elevation_accumulator_tb.dut.held_quiet_check
+
+Every run failed at 1 ns from random start 2 on the synthesis netlist; the
+final netlist passed every start. A rebuilt copy of that bench with a print at
+each core edge showed the cause: at the first edge the top's registered reset
+was low from its random start, which armed the top's checks, and at the
+second it was high from the synchronizer's random output, while the front
+end's netlist held ``cfg_held`` and ``pt_valid`` high from its own start. The
+top's RTL checks now arm only after the reset has been low for four edges in a
+row (commit 7f37d16); that logic drives nothing that synthesis keeps. The
+sign-off on commit dd6cb76 passed::
+
+    SIGNOFF PASS front_end: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +8.9 ps at SS, hold +9.7 ps at FF, 41,383 cells, utilization 53.7%,
+IR drop 0.62%, no DRC marker, mutants 29 of 30 and 17 of 20.
+
+Top, run top-u
+--------------
+
+The clock tree and the global route left hold misses at FF on the profile
+port, after the clock step's hold repair::
+
+    cts:  setup WNS slow 2.3 ps, hold WNS slow -19.8 ps, hold WNS fast -49.9 ps
+    grt:  setup WNS slow 1.1 ps, hold WNS slow -36.4 ps, hold WNS fast -57.0 ps
+
+    u_profile_stream.prof_tdata[63]$_SDFFE_PN0P_/D  474.65  417.66  -56.99 (VIOLATED)
+    u_profile_stream.prof_tlast$_SDFFE_PN0P_/D      474.98  418.22  -56.76 (VIOLATED)
+    u_profile_stream.prof_tdata[58]$_SDFFE_PN0P_/D  466.40  449.08  -17.33 (VIOLATED)
+
+The paths run from ``prof_tready`` (minimum input delay 0 from the reference
+register) to the profile output registers. Their leaf driver
+``clkbuf_leaf_102`` hangs behind a long-wire buffer (``wire3990``): at FF it
+clocks them 110 ps after the reference, at SS 9 ps before it. Setup through
+the same registers had +32 ps, and the repair, which buffers the D pin, could
+not add the 57 ps that hold lacked without breaking it.
+
+The ECO, with the routed parasitics, started at setup -19.2 ps and hold
+-53.6 ps, repaired setup to +30.0 ps, and left hold short on one register
+in its own view (16.2 ps of hold uncertainty on input paths)::
+
+    [INFO FLW-0172] ECO: u_profile_stream.prof_tdata[58]$_SDFFE_PN0P_ at slow: hold slack 5.3 ps from an input port, short of 10.8 ps.
+        final |       1 |       0 |            0 |    +0.0% | -26.255 | -35.845 | u_profile_stream.prof_tdata[58]$_SDFFE_PN0P_/D
+
+Its detailed route then stopped 24 seconds in::
+
+    [ERROR DRT-1231] Pin u_ahb_registers.reference_variance\[18\]$_SDFFE_PN0P_/D does not have access point
+
+so the top got no final database and no sign-off. Two changes followed. The
+ECO's move of port registers to a leaf nearer their clock's mean now takes
+both corners' arrivals (commit af2f137; in run top-u's own ECO, which read the
+changed script, it moved two registers, not the profile port's, whose
+arrivals lie within 3% of the port registers' mean at FF after routing). The
+ECO's detailed route now routes again the net of a pin without access, up to
+four times (commit dd6cb76).
+
+Top, run top-v
+--------------
+
+``make -k -j3 signoff-elevation_accumulator final-checks signoff-flat-timing``
+on commit dd6cb76 in the same build folder, from the top's placement of run
+top-u. Its results are not part of this record.

@@ -8,17 +8,21 @@ grid-tile partition, 35 SRAM macros, memory BIST and full scan.
 
 <img src="runs/elevation_accumulator_route.png" width="420" alt="Routed top level (run top-s, release 1.1) on the L outline: tiles 0 to 2 in the long leg, front end and tile 3 in the short leg, with the north-east notch empty">
 
-**Status: main carries new RTL on every level that is not yet laid out.
-The figures below are release 1.1's (commit 88dd44f), which was signed off with
-nothing open in `signoff/pending`, and they are not figures of main's RTL.**
-Main changes the cell arithmetic, so that a cell's S / W stays the weighted
-mean of its updates and S stays inside its field (`doc/interface.rst`, Cell
-arithmetic), takes a request that waits when the core becomes ready before the
-next header, keeps the MBIST result through a core reset, and closes
-`disp_tready` and `prof_tvalid` from the first cycle of a core reset. The
-bench passes on that RTL (`runs/control_reset_fixes.txt`,
-`doc/verification.rst`); a full layout run of every level has not yet been made
-from it.
+**Status: main is not signed off.** Main carries new RTL on every level: the
+cell arithmetic, so that a cell's S / W stays the weighted mean of its
+updates and S stays inside its field (`doc/interface.rst`, Cell arithmetic),
+a request that waits when the core becomes ready taken before the next
+header, the MBIST result kept through a core reset, and `disp_tready` and
+`prof_tvalid` closed from the first cycle of a core reset
+(`runs/cell_arithmetic.txt`, `runs/control_reset_fixes.txt`). A
+`make -k -j3 signoff` from a fresh clone of commit bc43e0f laid out the tile
+and the front end, which sign off on main's RTL (runs tile-f and fe-f,
+SIGNOFF PASS on commit dd6cb76 in that build folder). The top is not signed
+off: run top-u stopped in its ECO's detailed route (DRT-1231) with hold at FF
+short on `prof_tready`'s paths to the profile output registers, and run top-v
+routes it again with the ECO mended (`runs/layout_cell_arithmetic.rst`,
+`signoff/pending`). The hand-off views and the last release are release 1.1's
+(commit 88dd44f), whose figures stand in the table beside main's.
 
 Release 1.1 is commit 88dd44f. One uninterrupted `make -k -j3 signoff` of that commit, from
 a fresh clone with an empty build folder, ended in SIGNOFF PASS on the tile
@@ -49,50 +53,52 @@ final netlists with release 1.1's mutant counts (run tb-b,
 
 ## Targets
 
-| Target | Specification | Release 1.1 (commit 88dd44f) | Where it comes from |
-|---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +23.7 ps, front end +12.8 ps, top +35.1 ps | sign-off runs tile-d, fe-e, top-s |
-| Hold at FF | met | tile +6.6 ps, front end +9.1 ps, top +8.7 ps | as above |
-| Slew at every pin | at most 320 ps | met on every level; top worst 261 ps at SS | as above |
-| Flat timing across both levels | met | met: setup +13.6 ps at SS, hold +6.6 ps at FF, both inside the partitions; at the top's ports +34.7 ps and 14.0 ps | `runs/release_1_1.txt`; ports: `runs/flat_timing_top_s.txt` |
-| Outline, fixed at RTL freeze | die area at most 120,420 um2 | 120,419.4 um2, notch free in the GDS and the LEF view | sign-off run top-s, `make check-notch` (`runs/release_1_1.txt`) |
-| Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 | bench run `workload` |
-| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench); 2,621 at gate level on the final netlists | `runs/release_1_1.txt` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 17,581, 45,680, 12,801 after routing (128,805 in all) | `make cell-counts`; per unit in the specification's Planned size |
-| Utilization per partition | 53% | tile 53%, front end 54% after routing | flow's final reports |
-| SLVT share | at most 32% | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/release_1_1.txt` |
-| Scan chains | at most 300 flops | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
-| One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | as above |
-| Static IR drop | 1% partition, 2% top | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
-| Port clock skew at the top | at most 5% of the period (47.15 ps) | 31.2 ps at SS (core clock) | sign-off run top-s |
-| Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS, routing | clean | clean on every level (top: 258 rules, no marker; no short or open among 13,335 nets) | sign-off runs tile-d, fe-e, top-s |
-| DRC over further draws | clean | no marker; windows through the deck: top 347 of 1,247, tile 58 of 169, front end 61 of 130 | sign-off draw and `--seed 2` on top-s; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
+| Target | Specification | Main, partitions (runs tile-f, fe-f, commit dd6cb76) | Release 1.1 (commit 88dd44f) | Where it comes from |
+|---|---|---|---|---|
+| Core clock at SS, 943 ps | setup met in every mode | tile +21.3 ps, front end +8.9 ps; top not signed off | tile +23.7 ps, front end +12.8 ps, top +35.1 ps | sign-off runs tile-d, fe-e, top-s |
+| Hold at FF | met | tile +5.5 ps, front end +9.7 ps; top not signed off | tile +6.6 ps, front end +9.1 ps, top +8.7 ps | as above |
+| Slew at every pin | at most 320 ps | met on both partitions | met on every level; top worst 261 ps at SS | as above |
+| Flat timing across both levels | met | not run | met: setup +13.6 ps at SS, hold +6.6 ps at FF, both inside the partitions; at the top's ports +34.7 ps and 14.0 ps | `runs/release_1_1.txt`; ports: `runs/flat_timing_top_s.txt` |
+| Outline, fixed at RTL freeze | die area at most 120,420 um2 | top not routed | 120,419.4 um2, notch free in the GDS and the LEF view | sign-off run top-s, `make check-notch` (`runs/release_1_1.txt`) |
+| Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 (run tb-c) | 1.000 | bench run `workload` |
+| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench, run tb-c) | 2,620 (RTL bench); 2,621 at gate level on the final netlists | `runs/release_1_1.txt` |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 16,909, 41,383 (sign-off's count of logic cells); top not routed | 17,581, 45,680, 12,801 after routing (128,805 in all) | `make cell-counts`; per unit in the specification's Planned size |
+| Utilization per partition | 53% | tile 53.0%, front end 53.7% | tile 53%, front end 54% after routing | flow's final reports |
+| SLVT share | at most 32% | not measured | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/release_1_1.txt` |
+| Scan chains | at most 300 flops | tile 176, front end 179 (the flow's chains); shift not run | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
+| One mux of test logic at each macro pin | held | not measured | held at all 2,590 macro input pins | as above |
+| Static IR drop | 1% partition, 2% top | tile 0.23%, front end 0.62% | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
+| Port clock skew at the top | at most 5% of the period (47.15 ps) | top not signed off | 31.2 ps at SS (core clock) | sign-off run top-s |
+| Channels between partitions | at most 12 um | unchanged floorplan; top not checked | 10.8 um, spine 11.88 um | top floorplan check |
+| DRC, LVS, routing | clean | clean on both partitions | clean on every level (top: 258 rules, no marker; no short or open among 13,335 nets) | sign-off runs tile-d, fe-e, top-s |
+| DRC over further draws | clean | not run | no marker; windows through the deck: top 347 of 1,247, tile 58 of 169, front end 61 of 130 | sign-off draw and `--seed 2` on top-s; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
 power are estimates (`runs/handoff_record.txt`).
 
 ## What is closed and what is open
 
-Closed: the specification with its planned size, the reference model and the
-self-checking testbench, mutants of all three levels (every survivor has a
-run that settles it, `doc/verification.rst`), the RTL freeze and the outline,
-every level from RTL to signed-off GDS, flat timing (the top's clock step
-aligns the partitions' clock pins with the top's registers, so that flat
-timing binds inside the partitions, `runs/top_routing.rst`, run top-s), the
-hand-off views with their release record (`runs/handoff_record.txt`), an LEF
-view of the top that leaves the notch free (`doc/integration.rst`, Outline
-and notch), the hand-off documents (`doc/integration.rst`, `doc/budgets.rst`,
-`doc/mbist_map.rst`), clock insertion and skew per level
-(`runs/clock_insertion.txt`), and the project's own checks on the final
-netlists.
+Closed on main: the specification, the reference model and the
+self-checking testbench with the revised cell arithmetic and the control and
+reset fixes; mutants of all three levels (every survivor has a run that
+settles it or an answer from the earlier draw, `doc/verification.rst`); the
+tile and the front end from RTL to signed-off GDS (runs tile-f and fe-f).
 
-Open: nothing stands in `signoff/pending`. The marker stage after the top's
-ECO, listed there until run top-t, now only passes the ECO's database on; it
-stays as a guard, since an ECO net that reaches a partition pin keeps the
-incremental route's guides and could still leave a marker. What the chip
-must still allow for (untimed scan capture, no test patterns, the IR-drop
-split) is in `doc/integration.rst`, What stays open.
+Open on main (`signoff/pending`): the top's layout and sign-off. Run top-u's
+ECO left hold at FF short on the paths from `prof_tready` to the profile
+output registers, whose leaf clock comes late at FF, and its detailed route
+stopped on a pin without access; run top-v, with the ECO mended for the
+latter, is the next measurement. Flat timing, the project's checks on the
+final netlists, the hand-off views and a release of main follow once the top
+signs off. A fabric reset released as an MBIST run ends can leave
+MBIST_BUSY set, found by reading the RTL and not mended (`doc/verification.rst`,
+Limits). What the chip must still allow for (untimed scan capture, no test
+patterns, the IR-drop split) is in `doc/integration.rst`, What stays open.
+
+Release 1.1 closed every level from RTL to signed-off GDS, flat timing, the
+hand-off views with their release record (`runs/handoff_record.txt`), an LEF
+view of the top that leaves the notch free, the hand-off documents and the
+project's own checks on its final netlists.
 
 Earlier CI timings and run history are in `runs/history.rst`.
 
