@@ -455,6 +455,68 @@ if { [dict size $flat_second] > 0 } {
   utl::info FLW 173 "ECO: [dict size $flat_second] registers repaired again with the larger corner's difference."
   repair_timing -hold -hold_margin $hold_margin -setup_margin 30
 }
+# INPUT HOLD PATHS LEFT SHORT
+# Hold repair buffers a register's D pin, which also delays the setup paths
+# into it. Run top-u's repair left prof_tready's path to
+# u_profile_stream.prof_tdata[58] 26 ps short at FF in this session's view:
+# the profile port's leaf clock came late at FF, and the setup slack at the D
+# pin, through the output registers' load enable, left no room. The input's
+# own branch reaches the register's last gate on a pin of its own, whose
+# setup slack is large. A path from an input port still short of the hold
+# margin gets a buffer at the input pin nearest its register whose setup
+# slack exceeds the setup margin by input_hold_room, up to four rounds. The
+# new nets have no parasitics until routing, which makes their hold look
+# shorter, not longer. Any error here leaves the database as the repair left
+# it.
+set input_hold_cell BUFx2_ASAP7_75t_R
+set input_hold_room 40.0
+set input_hold_added 0
+if { [catch {
+  for { set round 0 } { $round < 4 } { incr round } {
+    set targets {}
+    foreach corner {slow fast} {
+      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+        -slack_max $hold_margin -from [all_inputs -no_clocks]] {
+        set pins {}
+        foreach point [get_property $end points] {
+          lappend pins [get_property $point pin]
+        }
+        lappend targets $pins
+      }
+    }
+    if { [llength $targets] == 0 } {
+      break
+    }
+    set placed {}
+    foreach pins $targets {
+      for { set i [expr {[llength $pins] - 2}] } { $i > 0 } { incr i -1 } {
+        set pin [lindex $pins $i]
+        if { [get_property $pin direction] ne "input" || [$pin is_top_level_port] } {
+          continue
+        }
+        set name [get_full_name $pin]
+        if { [dict exists $placed $name] } {
+          break
+        }
+        if { [get_property $pin slack_max] < 30.0 + $input_hold_room } {
+          continue
+        }
+        set net [get_nets -of_objects $pin]
+        insert_buffer -buffer_cell $input_hold_cell -net $net -load_pins $pin \
+          -buffer_name input_hold_${input_hold_added} -net_name input_hold_net_${input_hold_added}
+        dict set placed $name 1
+        incr input_hold_added
+        break
+      }
+    }
+    if { [dict size $placed] == 0 } {
+      break
+    }
+  }
+} message] } {
+  utl::warn FLW 89 "ECO: input hold buffers stopped: $message"
+}
+utl::info FLW 90 "ECO: $input_hold_added buffers on input hold paths."
 if { [llength $flat_clock_pins] > 0 } {
   unset_clock_uncertainty -hold $flat_clock_pins
 }
