@@ -52,4 +52,8 @@ cc74296   15    1,179 s the release 1.1 records, fresh clone, empty HOME
 c76b24b   15    1,113 s the records of runs top-t and tb-b, fresh clone,
                         empty HOME, beside the top's views in the working
                         build
+11a1115   15    1,677 s the cell arithmetic, the control and reset fixes and
+                        the records of runs tile-f, fe-f and top-u, fresh
+                        clone, empty HOME, at lower priority beside run
+                        top-v's routing
 ========= ===== ======= ===================================================
