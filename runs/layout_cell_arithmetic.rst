@@ -90,5 +90,19 @@ Top, run top-v
 --------------
 
 ``make -k -j3 signoff-elevation_accumulator final-checks signoff-flat-timing``
-on commit dd6cb76 in the same build folder, from the top's placement of run
-top-u. Its results are not part of this record.
+in the same build folder, from the top's placement of run top-u, with the ECO
+of commit 7905897. The clock tree and the global route repeat top-u's figures
+exactly. The ECO's new step put buffers on the short input hold paths::
+
+    [INFO FLW-0090] ECO: 11 buffers on input hold paths.
+
+Its detailed route stopped again on the same pin, and the retry routed that
+net again and started over::
+
+    [ERROR DRT-1231] Pin u_ahb_registers.reference_variance\[18\]$_SDFFE_PN0P_/D does not have access point
+    [WARNING FLW-0088] ECO: u_ahb_registers.reference_variance\[18\]$_SDFFE_PN0P_/D has no access point; its net _06888_ is routed again.
+
+The second route began with 4,409 violations, against 1,391 in the first,
+and stood at 63 from its seventh to its tenth iteration (15:45). The run was
+still going when this record was written; its end, the marker stage and the
+sign-off are not part of it.

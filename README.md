@@ -19,8 +19,10 @@ header, the MBIST result kept through a core reset, and `disp_tready` and
 and the front end, which sign off on main's RTL (runs tile-f and fe-f,
 SIGNOFF PASS on commit dd6cb76 in that build folder). The top is not signed
 off: run top-u stopped in its ECO's detailed route (DRT-1231) with hold at FF
-short on `prof_tready`'s paths to the profile output registers, and run top-v
-routes it again with the ECO mended (`runs/layout_cell_arithmetic.rst`,
+short on `prof_tready`'s paths to the profile output registers. Run top-v
+routes it again with the ECO mended (11 buffers on those paths, and a retry
+that passed the pin); its ECO route stood at 63 violations from its seventh
+to its tenth iteration when last read (`runs/layout_cell_arithmetic.rst`,
 `signoff/pending`). The hand-off views and the last release are release 1.1's
 (commit 88dd44f), whose figures stand in the table beside main's.
 
