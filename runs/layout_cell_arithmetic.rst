@@ -103,6 +103,17 @@ net again and started over::
     [WARNING FLW-0088] ECO: u_ahb_registers.reference_variance\[18\]$_SDFFE_PN0P_/D has no access point; its net _06888_ is routed again.
 
 The second route began with 4,409 violations, against 1,391 in the first,
-and stood at 63 from its seventh to its tenth iteration (15:45). The run was
-still going when this record was written; its end, the marker stage and the
-sign-off are not part of it.
+and ended its 32 iterations with 50 (38 metal spacing, 9 shorts, 3 end-of-line
+keep-outs, most of them against the supply and the clock root's nets). The
+marker stage routed those nets again on new guides and ended with none::
+
+    [INFO DRT-0199]   Number of violations = 887.
+    [INFO DRT-0199]   Number of violations = 29.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report gives setup +2.6 ps at SS, on ``prof_tready``'s path
+to ``u_profile_stream.prof_tdata[45]``, and hold +2.5 ps at FF, on the scan
+input of ``u_readout.capture_weight[5]``, one of the two registers that the
+ECO moved to another leaf; the profile port's registers no longer lead the
+hold list. The sign-off was running when this record was written.

@@ -21,8 +21,9 @@ SIGNOFF PASS on commit dd6cb76 in that build folder). The top is not signed
 off: run top-u stopped in its ECO's detailed route (DRT-1231) with hold at FF
 short on `prof_tready`'s paths to the profile output registers. Run top-v
 routes it again with the ECO mended (11 buffers on those paths, and a retry
-that passed the pin); its ECO route stood at 63 violations from its seventh
-to its tenth iteration when last read (`runs/layout_cell_arithmetic.rst`,
+that passed the pin); its marker stage ended without a violation and its
+final report gives setup +2.6 ps at SS and hold +2.5 ps at FF, with its
+sign-off still to be read (`runs/layout_cell_arithmetic.rst`,
 `signoff/pending`). The hand-off views and the last release are release 1.1's
 (commit 88dd44f), whose figures stand in the table beside main's.
 
