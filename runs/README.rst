@@ -150,12 +150,20 @@ top-t       marker stage 5,  33.8      0         50.2      9.4       0 markers
 top-u       clock tree       2.3       0         -19.8     -49.9
 top-u       global route     1.1       0         -36.4     -57.0     0
 top-u       ECO (stopped)                                            DRT-1231
+top-v       ECO                                                      50 (32nd)
+top-v       marker stage 5,  2.6       0         44.1      2.5       0 markers
+            final
 =========== ================ ========= ========= ========= ========= ==================
 
 Run top-u is the top of the ``make -k -j3 signoff`` of commit bc43e0f. Its
 clock tree and global route left hold at FF short on the paths from
 ``prof_tready`` to the profile output registers, and its ECO stopped in its
 detailed route on a pin without access (``layout_cell_arithmetic.rst``).
+Run top-v routes top-u's placement again with the ECO mended: the marker stage
+ends without a marker, and sign-off passes setup (+6.3 ps at SS) and hold
+(+2.5 ps at FF) but fails the port clock skew (63.2 ps against 47.15 ps) and
+the outline goal (123,252 um2 against 120,420 um2, since the tile's core grew
+with its cells), and flat timing misses by 12.2 ps of hold at FF.
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
 were placed again from a changed netlist and floorplan. Their figures stay here

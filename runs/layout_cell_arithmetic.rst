@@ -116,4 +116,35 @@ The flow's final report gives setup +2.6 ps at SS, on ``prof_tready``'s path
 to ``u_profile_stream.prof_tdata[45]``, and hold +2.5 ps at FF, on the scan
 input of ``u_readout.capture_weight[5]``, one of the two registers that the
 ECO moved to another leaf; the profile port's registers no longer lead the
-hold list. The sign-off was running when this record was written.
+hold list. The sign-off then failed in two checks::
+
+    FAIL  clocks       18 of 24 items passed, 182 s
+        fail port_skew/func/SS/core_clk: 0.063202 ns (at most 0.04715), u_profile_stream.prof_tlast$_SDFFE_PN0P_/CLK at 0.5952, mean 0.532; 69 of 80 port registers over
+    FAIL  goals        2 of 3 items passed, 0 s
+        fail die_area_um2: 1.2325e+05 (at most 1.2042e+05)
+    SIGNOFF FAIL elevation_accumulator (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +6.3 ps at SS and hold +2.5 ps at FF pass, as do DRC, LVS, IR drop
+(1.18%), the bench on the netlists and the mutants. The port skew is the
+profile port's late leaf clock again: sign-off counts its own port registers'
+mean (532 ps at SS), and the ECO, whose own register set and derates put that
+mean at 571 ps, saw the profile registers within its 3% and moved none of
+them. The die area follows the partitions: each partition's core is sized
+from its synthesized cells at 53% (flow/lib/core_size.tcl), the tile's cells
+grew with the revised arithmetic, its die went from 126 x 126 to 128.8 x
+129.1 um, and the top's outline grew with it, to 123,252 um2 against the
+120,420 um2 fixed at RTL freeze. Holding the partitions at their frozen sizes
+would put the tile near 55% utilization, inside the floorplan check's 53 +/- 5.
+
+The project's checks on the final netlists pass (MBIST structure at all 2,590
+macro input pins, SLVT 11.5% of the whole design, reset X, the notch, scan
+shift through every chain, MBIST at gate level in 2,621 core cycles). Flat
+timing fails::
+
+    func   slow         -0.3         -0.3       28.1          0.0           1           0  spef       FAIL
+    func   fast        132.5          0.0      -12.2        -32.3           0           8  spef       FAIL
+
+The hold miss runs from tile 0's ``u_accumulate.rsp_weight[5]`` to
+``u_readout.capture_weight[5]``, the register that the ECO moved to a later
+leaf for the port skew; the setup miss ends on ``prof_tvalid``. These three
+stand in ``signoff/pending`` with their figures.

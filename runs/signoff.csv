@@ -1,19 +1,19 @@
 name,figure,value
 elevation_accumulator,bench_mbist_cycles,2620
 elevation_accumulator,bench_points_per_cycle,1
-elevation_accumulator,cell_area_um2,1857.83
-elevation_accumulator,core_area_um2,118893
-elevation_accumulator,die_area_um2,120419
-elevation_accumulator,excepted_endpoints,1726
+elevation_accumulator,cell_area_um2,2070.64
+elevation_accumulator,core_area_um2,121709
+elevation_accumulator,die_area_um2,123252
+elevation_accumulator,excepted_endpoints,1728
 elevation_accumulator,exceptions,24
-elevation_accumulator,hold_slack_ns,0.009396
+elevation_accumulator,hold_slack_ns,0.002492
 elevation_accumulator,max_delays_ns,5.943
 elevation_accumulator,period_ns,0.943
-elevation_accumulator,power_mw,204.579
-elevation_accumulator,setup_slack_ns,0.035052
-elevation_accumulator,synth_cells,10480
-elevation_accumulator,timed_endpoints,14274
-elevation_accumulator,wire_length_um,197817
+elevation_accumulator,power_mw,207.065
+elevation_accumulator,setup_slack_ns,0.006265
+elevation_accumulator,synth_cells,11650
+elevation_accumulator,timed_endpoints,14598
+elevation_accumulator,wire_length_um,203835
 front_end,bench_mbist_cycles,2620
 front_end,bench_points_per_cycle,1
 front_end,cell_area_um2,5846.59

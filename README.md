@@ -18,13 +18,15 @@ header, the MBIST result kept through a core reset, and `disp_tready` and
 `make -k -j3 signoff` from a fresh clone of commit bc43e0f laid out the tile
 and the front end, which sign off on main's RTL (runs tile-f and fe-f,
 SIGNOFF PASS on commit dd6cb76 in that build folder). The top is not signed
-off: run top-u stopped in its ECO's detailed route (DRT-1231) with hold at FF
-short on `prof_tready`'s paths to the profile output registers. Run top-v
-routes it again with the ECO mended (11 buffers on those paths, and a retry
-that passed the pin); its marker stage ended without a violation and its
-final report gives setup +2.6 ps at SS and hold +2.5 ps at FF, with its
-sign-off still to be read (`runs/layout_cell_arithmetic.rst`,
-`signoff/pending`). The hand-off views and the last release are release 1.1's
+off. Run top-u stopped in its ECO's detailed route (DRT-1231) with hold at FF
+short on `prof_tready`'s paths to the profile output registers. Run top-v,
+with the ECO mended, reached a final database whose sign-off passes setup
+(+6.3 ps at SS), hold (+2.5 ps at FF), DRC, LVS and IR drop, but fails the
+port clock skew (63.2 ps against 47.15 ps, the profile port's leaf clock) and
+the outline goal (123,252 um2 against 120,420 um2: the partitions' cores are
+sized from their synthesized cells, and the tile's grew with the revised
+arithmetic), and flat timing misses by 12.2 ps of hold at FF
+(`runs/layout_cell_arithmetic.rst`, `signoff/pending`). The hand-off views and the last release are release 1.1's
 (commit 88dd44f), whose figures stand in the table beside main's.
 
 Release 1.1 is commit 88dd44f. One uninterrupted `make -k -j3 signoff` of that commit, from
@@ -56,24 +58,24 @@ final netlists with release 1.1's mutant counts (run tb-b,
 
 ## Targets
 
-| Target | Specification | Main, partitions (runs tile-f, fe-f, commit dd6cb76) | Release 1.1 (commit 88dd44f) | Where it comes from |
+| Target | Specification | Main (runs tile-f, fe-f, top-v) | Release 1.1 (commit 88dd44f) | Where it comes from |
 |---|---|---|---|---|
-| Core clock at SS, 943 ps | setup met in every mode | tile +21.3 ps, front end +8.9 ps; top not signed off | tile +23.7 ps, front end +12.8 ps, top +35.1 ps | sign-off runs tile-d, fe-e, top-s |
-| Hold at FF | met | tile +5.5 ps, front end +9.7 ps; top not signed off | tile +6.6 ps, front end +9.1 ps, top +8.7 ps | as above |
-| Slew at every pin | at most 320 ps | met on both partitions | met on every level; top worst 261 ps at SS | as above |
-| Flat timing across both levels | met | not run | met: setup +13.6 ps at SS, hold +6.6 ps at FF, both inside the partitions; at the top's ports +34.7 ps and 14.0 ps | `runs/release_1_1.txt`; ports: `runs/flat_timing_top_s.txt` |
-| Outline, fixed at RTL freeze | die area at most 120,420 um2 | top not routed | 120,419.4 um2, notch free in the GDS and the LEF view | sign-off run top-s, `make check-notch` (`runs/release_1_1.txt`) |
+| Core clock at SS, 943 ps | setup met in every mode | tile +21.3 ps, front end +8.9 ps, top +6.3 ps | tile +23.7 ps, front end +12.8 ps, top +35.1 ps | sign-off runs tile-d, fe-e, top-s |
+| Hold at FF | met | tile +5.5 ps, front end +9.7 ps, top +2.5 ps | tile +6.6 ps, front end +9.1 ps, top +8.7 ps | as above |
+| Slew at every pin | at most 320 ps | met on every level | met on every level; top worst 261 ps at SS | as above |
+| Flat timing across both levels | met | missed: hold -12.2 ps at FF, setup -0.3 ps at SS | met: setup +13.6 ps at SS, hold +6.6 ps at FF, both inside the partitions; at the top's ports +34.7 ps and 14.0 ps | `runs/release_1_1.txt`; ports: `runs/flat_timing_top_s.txt` |
+| Outline, fixed at RTL freeze | die area at most 120,420 um2 | missed: 123,252 um2 | 120,419.4 um2, notch free in the GDS and the LEF view | sign-off run top-s, `make check-notch` (`runs/release_1_1.txt`) |
 | Sustained rate, road-scene workload | at least 0.7 points per cycle | 1.000 (run tb-c) | 1.000 | bench run `workload` |
-| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench, run tb-c) | 2,620 (RTL bench); 2,621 at gate level on the final netlists | `runs/release_1_1.txt` |
-| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 16,909, 41,383 (sign-off's count of logic cells); top not routed | 17,581, 45,680, 12,801 after routing (128,805 in all) | `make cell-counts`; per unit in the specification's Planned size |
+| MBIST over 35 macros | at most 12,000 core cycles | 2,620 (RTL bench, run tb-c); 2,621 at gate level on the final netlists | 2,620 (RTL bench); 2,621 at gate level on the final netlists | `runs/release_1_1.txt` |
+| Cells: tile, front end, top | about 20,000, 24,000, 10,000 | 16,909, 41,383, 9,712 (sign-off's count of logic cells) | 17,581, 45,680, 12,801 after routing (128,805 in all) | `make cell-counts`; per unit in the specification's Planned size |
 | Utilization per partition | 53% | tile 53.0%, front end 53.7% | tile 53%, front end 54% after routing | flow's final reports |
-| SLVT share | at most 32% | not measured | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/release_1_1.txt` |
-| Scan chains | at most 300 flops | tile 176, front end 179 (the flow's chains); shift not run | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
-| One mux of test logic at each macro pin | held | not measured | held at all 2,590 macro input pins | as above |
-| Static IR drop | 1% partition, 2% top | tile 0.23%, front end 0.62% | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
-| Port clock skew at the top | at most 5% of the period (47.15 ps) | top not signed off | 31.2 ps at SS (core clock) | sign-off run top-s |
-| Channels between partitions | at most 12 um | unchanged floorplan; top not checked | 10.8 um, spine 11.88 um | top floorplan check |
-| DRC, LVS, routing | clean | clean on both partitions | clean on every level (top: 258 rules, no marker; no short or open among 13,335 nets) | sign-off runs tile-d, fe-e, top-s |
+| SLVT share | at most 32% | tile 8.4%, front end 18.3%, whole design 11.5% | tile 7.8%, front end 13.7%, whole design 9.5% | `runs/release_1_1.txt` |
+| Scan chains | at most 300 flops | tile 176, front end 179, 284 the longest of the whole design; shift passes on every final netlist | tile 167, front end 179, top 275; shift passes on every final netlist | as above |
+| One mux of test logic at each macro pin | held | held at all 2,590 macro input pins | held at all 2,590 macro input pins | as above |
+| Static IR drop | 1% partition, 2% top | tile 0.23%, front end 0.62%, top 1.18% | tile 0.25%, front end 0.61%, top 0.98% (VDD) and 1.09% (VSS) | sign-off runs |
+| Port clock skew at the top | at most 5% of the period (47.15 ps) | missed: 63.2 ps at SS | 31.2 ps at SS (core clock) | sign-off run top-s |
+| Channels between partitions | at most 12 um | not measured | 10.8 um, spine 11.88 um | top floorplan check |
+| DRC, LVS, routing | clean | clean on every level | clean on every level (top: 258 rules, no marker; no short or open among 13,335 nets) | sign-off runs tile-d, fe-e, top-s |
 | DRC over further draws | clean | not run | no marker; windows through the deck: top 347 of 1,247, tile 58 of 169, front end 61 of 130 | sign-off draw and `--seed 2` on top-s; tile-d and fe-e as drawn before (`runs/drc_coverage.rst`) |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
@@ -87,13 +89,13 @@ reset fixes; mutants of all three levels (every survivor has a run that
 settles it or an answer from the earlier draw, `doc/verification.rst`); the
 tile and the front end from RTL to signed-off GDS (runs tile-f and fe-f).
 
-Open on main (`signoff/pending`): the top's layout and sign-off. Run top-u's
-ECO left hold at FF short on the paths from `prof_tready` to the profile
-output registers, whose leaf clock comes late at FF, and its detailed route
-stopped on a pin without access; run top-v, with the ECO mended for the
-latter, is the next measurement. Flat timing, the project's checks on the
-final netlists, the hand-off views and a release of main follow once the top
-signs off. A fabric reset released as an MBIST run ends can leave
+Open on main (`signoff/pending`): the top's sign-off. Run top-v misses the
+port clock skew at the top (the profile port's leaf clock comes late, and the
+ECO's port-register move measures a mean of its own), the outline goal (the
+flow sizes each partition's core from its cells, and does not yet hold the
+sizes frozen at RTL freeze), and flat timing (a capture register that the ECO
+moved to a later leaf). The hand-off views and a release of main follow once
+the top signs off. A fabric reset released as an MBIST run ends can leave
 MBIST_BUSY set, found by reading the RTL and not mended (`doc/verification.rst`,
 Limits). What the chip must still allow for (untimed scan capture, no test
 patterns, the IR-drop split) is in `doc/integration.rst`, What stays open.
