@@ -530,15 +530,20 @@ MBIST. Writing MBIST_START sets MBIST_PENDING, clears MBIST_DONE and
 MBIST_ABORTED at once, and hides the fail bits. A start written while
 MBIST_PENDING or MBIST_BUSY is set is ignored. The core takes the start only at a
 frame boundary, clears every macro's fail flop, sets BUSY and runs March C- over
-all 35 macros at the core clock. On completion the fail bits are frozen, and the
-synchronized completion event sets MBIST_DONE and clears MBIST_BUSY. The fail
+all 35 macros at the core clock. On completion the fail bits are frozen. The
+run and result flags cross by synchronizers of their own, and the first fabric
+cycle in which MBIST_BUSY is set, the synchronized result flag high and the
+synchronized run flag low, in whichever order the two arrived, sets MBIST_DONE
+and clears MBIST_BUSY. The fail
 bits read as recorded by that run from then until the next start. After the
 run every macro holds zero, so the grid is empty, and the front end refills its
 seed table before the core is ready again. A core reset during a run or after it
 clears MBIST_BUSY and MBIST_DONE and sets MBIST_ABORTED. A fabric reset during
 a run clears the MBIST bits. When ``fabric_rst_n`` rises at least four
 ``fabric_clk`` cycles before the run ends, STATUS then shows the run's
-MBIST_BUSY and, at its end, MBIST_DONE with its results.
+MBIST_BUSY and, at its end, MBIST_DONE with its results. Released later, STATUS
+shows no MBIST bit or MBIST_DONE with the run's results, and never MBIST_BUSY
+once the run has ended.
 
 Requests at a frame boundary
 ----------------------------

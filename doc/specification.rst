@@ -110,7 +110,10 @@ A bank is single-port, so an update costs it a read cycle and a write cycle.
 Raster order puts runs of 20 to 60 consecutive points into one cell, which at
 two bank cycles each would hold the block near 0.5 points per cycle. An update
 whose cell is already between read and write therefore skips the read and
-takes the predecessor's result through the forward path at cycle 7. Each update
+takes the predecessor's result through the forward path at cycle 7. Only an
+update or a CLEAR is such a predecessor: an operation behind a REFRESH or a READ
+of its cell reads the bank, since a REFRESH's result is its operand decayed
+without the update's height. Each update
 keeps its own write slot, reserved when it is selected, and is applied alone
 with its own halving decision, so the result never depends on contention.
 

@@ -14,6 +14,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL  = $(FLOW_LIB)/core_size.tcl
+# Core frozen with the outline (specification, Outline).
+export FROZEN_CORE        = 94.500 122.850
 export CORE_ASPECT_RATIO  = 1.3
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/front_end/floorplan.tcl
 export PDN_TCL            = $(PROJECT_DIR)/flow/front_end/pdn.tcl

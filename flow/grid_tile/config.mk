@@ -14,6 +14,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL  = $(FLOW_LIB)/core_size.tcl
+# Core frozen with the outline (specification, Outline).
+export FROZEN_CORE        = 124.848 125.010
 export CORE_ASPECT_RATIO  = 1.0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/grid_tile/floorplan.tcl
 export PDN_TCL            = $(PROJECT_DIR)/flow/grid_tile/pdn.tcl

@@ -26,6 +26,8 @@ export FLOW_MODES_MERGED = 1
 
 # FLOORPLAN
 export PARTITION_UTILIZATION = 0.53
+# A frozen core may fill to the floorplan check's upper bound.
+export FROZEN_UTILIZATION_MAX = 0.58
 export CORE_MARGIN       = 1.08
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08

@@ -40,10 +40,30 @@ set width [expr {$site_width * ceil(sqrt($core_area / $::env(CORE_ASPECT_RATIO))
 set height [expr {$row_height * ceil($core_area / $width / $row_height)}]
 set margin $::env(CORE_MARGIN)
 
+# FROZEN CORE
+# The outline is fixed with the RTL, so a partition whose core was frozen keeps
+# that core (FROZEN_CORE, width and height in um, from the specification's
+# Outline) however its cells change, as long as they fit within
+# FROZEN_UTILIZATION_MAX of it.
+if { [info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) != "" } {
+  lassign $::env(FROZEN_CORE) width height
+  if { abs($width / $site_width - round($width / $site_width)) > 1e-6 ||
+       abs($height / $row_height - round($height / $row_height)) > 1e-6 } {
+    utl::error FLW 12 "core_size: frozen core $width x $height um is off the site and row grid"
+  }
+  set frozen_utilization [expr {($cell_area + $macro_area + $buffer_area) / ($width * $height)}]
+  utl::info FLW 13 [format "Frozen core %.3f x %.3f um: %.1f%% utilization, %.1f%% sized afresh." \
+    $width $height [expr {100.0 * $frozen_utilization}] [expr {100.0 * $::env(PARTITION_UTILIZATION)}]]
+  if { $frozen_utilization > $::env(FROZEN_UTILIZATION_MAX) } {
+    utl::error FLW 14 [format "core_size: the cells need %.1f%% of the frozen core, more than %.0f%%" \
+      [expr {100.0 * $frozen_utilization}] [expr {100.0 * $::env(FROZEN_UTILIZATION_MAX)}]]
+  }
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
 utl::info FLW 10 [format "Cells %.1f um2, macros %.1f um2, hold buffers %.1f um2 for %d macro inputs." \
   $cell_area $macro_area $buffer_area $macro_inputs]
-utl::info FLW 11 [format "Core %.3f x %.3f um at %.0f%% utilization." $width $height \
-  [expr {100.0 * $::env(PARTITION_UTILIZATION)}]]
+utl::info FLW 11 [format "Core %.3f x %.3f um at %.1f%% utilization." $width $height \
+  [expr {100.0 * ($cell_area + $macro_area + $buffer_area) / ($width * $height)}]]

@@ -71,9 +71,14 @@ module tile_scheduler (
     logic       pipeline_busy;
     logic       write_due;
 
+    // A REFRESH is no producer. Its result is its operand decayed with h = 0, which
+    // the operation behind it must not take in place of its own decay (a READ takes
+    // the stored cell, an update decays with its own height). That operation reads
+    // the bank instead: a cell that the REFRESH empties decays to empty there too,
+    // since both see W = 0 or the same age in the same frame.
     always_comb begin
         for (int j = 0; j < 6; j++)
-            producer[j] = stage_update[j] | stage_clear[j] | stage_refresh[j];
+            producer[j] = stage_update[j] | stage_clear[j];
     end
 
     assign pipeline_busy = stage_valid[0] | stage_valid[1] | stage_valid[2]

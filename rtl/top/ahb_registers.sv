@@ -244,11 +244,17 @@ module ahb_registers
     assign config_pending = apply_queued || fetch_sync || xfer_state != XFER_IDLE;
 
     // MBIST STATUS
+    // The run and result flags cross by synchronizers of their own, so they can
+    // arrive in either order, or together after a fabric reset released as a run
+    // ends. A run seen starting sets MBIST_BUSY, and a busy run completes on the
+    // levels, in the first cycle that shows the result flag high and the run flag
+    // low, whichever arrived first. The controller raises the result flag only as
+    // the run flag falls, and the run flag stays high from a run's start to its
+    // end, so a result flag left from the last run never ends the next one.
     logic                   mbist_busy;
     logic                   mbist_done;
     logic                   mbist_aborted;
     logic                   running_seen;
-    logic                   result_seen;
     logic [MACRO_COUNT-1:0] fail_bits;
     logic [15:0]            cycle_count;
 
@@ -259,12 +265,10 @@ module ahb_registers
             mbist_done    <= 1'b0;
             mbist_aborted <= 1'b0;
             running_seen  <= 1'b0;
-            result_seen   <= 1'b0;
             fail_bits     <= '0;
             cycle_count   <= '0;
         end else begin
             running_seen <= running_sync;
-            result_seen  <= result_sync;
 
             if (!core_reset_sync) begin
                 if (mbist_busy || mbist_done) begin
@@ -272,7 +276,7 @@ module ahb_registers
                 end
                 mbist_busy <= 1'b0;
                 mbist_done <= 1'b0;
-            end else if (result_sync && !result_seen && mbist_busy) begin
+            end else if (mbist_busy && result_sync && !running_sync) begin
                 mbist_busy  <= 1'b0;
                 mbist_done  <= 1'b1;
                 fail_bits   <= mbist_fail;

@@ -207,9 +207,9 @@ module mbist_controller
         end
     end
 
-    // The fabric side loads the result on result_valid's synchronized edge, which a
-    // core reset can follow by a few cycles, so the result has no reset and holds
-    // until the next run starts.
+    // The fabric side loads the result while the synchronized result_valid is high
+    // and the synchronized running is low, which a core reset can follow by a few
+    // cycles, so the result has no reset and holds until the next run starts.
     always_ff @(posedge clk) begin
         if (run_start) begin
             fail   <= '0;
