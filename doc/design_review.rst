@@ -131,8 +131,8 @@ settled in the specification (doc/interface.rst) before the RTL was written.
 
 The cell arithmetic was revised after the RTL, so that a cell's S / W stays the
 weighted mean of its updates. The revised rules were reviewed in the same way,
-by working cases through the text alone, and the findings below changed the
-text.
+by working cases through the text alone, and the findings C1 to C4 below
+changed the text. C5 is a defect of the RTL against those rules.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +169,16 @@ text.
      - low
      - The text says that such a cell reads h clamped to -32767.
      - bench run ``aging`` (extremes read -32,767)
+   * - C5
+     - A REFRESH counted as a forwarding producer. A cell of three updates of
+       w = 1 at 6,555 (S = 19,665, W = 3) refreshed at d = 13 gives the
+       REFRESH's result S = 6,376, W = 1, which the readout's READ two cycles
+       behind it returns, so the profile reads 6,376. A point one cycle behind
+       a REFRESH at d = 5 misses ``h * (256 * W' - W * k[d])`` and reads -8,122
+       instead of -8,273.
+     - medium
+     - The RTL no longer counts a REFRESH as a producer, so the operation
+       behind it reads the bank (commit 3175d0a). The specification names an
+       update or a CLEAR as the only forwarded predecessors.
+     - bench run ``same_cell`` (a READ and points behind their cells'
+       REFRESH, light and at 32,767)

@@ -175,8 +175,9 @@ from the first clock edges, at their minimum lengths, and ends with
        whose two members must take exactly as many cycles at the disparity
        port (see `Bank timing`_), and for each tile eight frames whose
        profiles must start as many cycles after their last pixel beat (see
-       `Forwarding latency`_).
-     - R1, S1, S2
+       `Forwarding latency`_). Last, a READ and points right behind their
+       cells' REFRESH (see `Operations behind a REFRESH`_).
+     - R1, S1, S2, C5
    * - ``scroll``
      - A filled window scrolled by 0, +1, -1, +127, -127, +128, -128, +129,
        -129, +3 and -2 rows with empty frames, across the 16-bit wrap of the
@@ -370,6 +371,52 @@ profile must start as many cycles after the frame's last pixel beat for every
 g. The READ goes to tile ``{row[0], col[0]}``, so the row base's parity and
 track 0's column (24 or 25) take the sweep to each of the four tiles in turn.
 On the RTL all 32 frames give 3,662 cycles.
+
+Operations behind a REFRESH
+---------------------------
+
+Every frame's START sends a REFRESH of one ring row, the row after the
+previous frame's (row 0 first after a core reset), and every tile sends the
+REFRESH of columns 62 and 63 last. An operation on one of those cells that
+issues within six cycles must read the cell and not take the REFRESH's result,
+which is the cell decayed with h = 0 (Interface and behaviour, Cell
+arithmetic). ``same_cell`` ends with three cases of this kind, which also run
+alone as ``+test=refresh_neighbour``. Each puts its cells at window row 0 with
+a row base that places that row on the ring row of a later frame's refresh,
+taken from the model's refresh row, and ends with that frame. Every pose has a
+zero rotation, so each frame updates one point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 26 18
+
+   * - Case
+     - Cells
+     - Frame of the REFRESH
+     - Must read
+   * - READ
+     - Column 62, three updates of w = 1 at 6,555 (WEIGHT_GAIN 0, fx = 15,
+       fy = 0)
+     - 13 frames later, one dropped pixel, so the readout's first READ is
+       the next operation
+     - 6,555
+   * - POINT
+     - Column 63, three updates of w = 1 at -8,273
+     - 5 frames later, one more update of w = 1
+     - -8,273
+   * - Heavy
+     - 30 points at 32,767 with WEIGHT_GAIN 4095, fx = 0 and fy = 1, so
+       w = 3,825 in column 62 and 255 in column 63
+     - 4 frames later, 12 more points
+     - 32,767 on both tracks
+
+The first two cases take an even number of frames and age their cells by an
+odd number, and the third ages its cells by an even number, so the three
+cases reach all four tiles. Besides the profile comparison, the bench checks
+each height directly. On the RTL of commit 06246da, where a REFRESH was a
+forwarding producer, they read 6,376, -8,122 and 32,766 on both tracks, and
+on that RTL no other run of the bench makes an operation take a REFRESH's
+result (``runs/refresh_forwarding.txt``).
 
 Point FIFO filled
 -----------------
@@ -934,6 +981,9 @@ Limits
   for a forwarded update at an empty queue is such a case; only the
   readout's first READ, whose wait delays the profile (see `Forwarding
   latency`_), shows such a wait.
+* The operations behind a REFRESH meet it at the distances that the dispatch
+  gives: one cycle for a point and two for the readout's first READ. A live
+  cell at three to six cycles behind its REFRESH is not reached.
 * Timing that the document leaves open is not checked: the fill level of the
   point FIFO at which ``disp_tready`` falls (only that it stays low once it has
   fallen with nothing leaving the FIFO), and whether CFG_PENDING clears when

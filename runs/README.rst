@@ -271,3 +271,6 @@ Records
   on the previous RTL, run tb-c and the tile placement trial tile-e.
 * control_reset_fixes.txt: the request, MBIST result and reset-entry fixes,
   each with its failing bench lines on the previous RTL.
+* refresh_forwarding.txt: the READ and points behind their cells' REFRESH,
+  their failing bench lines on the RTL before the scheduler fix, and the
+  twelve runs after it.

@@ -1923,6 +1923,7 @@ module elevation_accumulator_tb;
 
             next_road_frame();
             wait_quiet();
+            test_refresh_neighbour();
         endtask
 
         // One disparity for each listed window row, with both footprint rows weighted. A row
@@ -1955,6 +1956,101 @@ module elevation_accumulator_tb;
             cycles = window_cycles - cycles_before;
             $display("INFO %0d points in %0d cycles", pixels.size(), cycles);
             wait_quiet();
+        endtask
+
+        // OPERATIONS BEHIND A REFRESH
+        // Every frame's START refreshes the ring row after the previous frame's, and in
+        // each tile the REFRESH of columns 62 and 63 is the last one it sends. Each case
+        // puts its cells in that row's column 62 or 63 at window row 0, so that the
+        // operation right behind their REFRESH is a READ (no point in the frame, so the
+        // readout's first READ) or the frame's first point. A REFRESH leaves a live cell
+        // untouched, so neither may see the cell decayed with h = 0.
+        task test_refresh_neighbour();
+            register_set_t registers;
+            int            first[$];
+            int            last[$];
+            int            saved_gap;
+            int            saved_ready;
+            int            height;
+            saved_gap   = disp_gap_percent;
+            saved_ready = prof_ready_percent;
+            disp_gap_percent   = 0;
+            prof_ready_percent = 100;
+
+            // w_range 1, so fx = 15, fy = 0 give w = 1 in the point's own cell
+            registers = REG_RESET;
+            registers[4] = 32'd0;
+            registers[5] = 32'd0;
+            registers[6] = 32'h00FF_FFFF;
+            registers[7] = {16'h0, 8'd63, 8'd62};
+            configure(registers, 1'b1);
+
+            // READ behind the REFRESH: three updates at 6555 in column 62, read 13 frames later
+            first.delete();
+            repeat (3)
+                first.push_back(scene_range(16, 2000));
+            last.delete();
+            refresh_case(13, 18176, 62, 15, 0, 6555, first, last);
+            height = track_height(0, 0);
+            check(height == 6555, $sformatf("a READ behind its cell's REFRESH (d = 13) reads %0d, want 6555", height));
+
+            // POINT behind the REFRESH: a fourth update at -8273 in column 63, 5 frames later
+            first.delete();
+            repeat (3)
+                first.push_back(scene_range(16, 2000));
+            last = '{scene_range(16, 2000)};
+            refresh_case(5, 33920, 63, 15, 0, -8273, first, last);
+            height = track_height(0, 1);
+            check(height == -8273, $sformatf("a POINT behind its cell's REFRESH (d = 5) reads %0d, want -8273", height));
+
+            // Heavy cells at the height clamp: w_range 255, fx = 0 and fy = 1 give w = 3825
+            // in column 62 and 255 in 63. Every update is at 32767, so both must read 32767.
+            // The two cases above take an even number of frames and age their cells by an
+            // odd one, so this even distance puts the heavy cells in a ring row of the other
+            // parity, and the three cases reach all four tiles.
+            registers[4] = 32'd4095;
+            configure(registers, 1'b1);
+            first.delete();
+            repeat (30)
+                first.push_back(scene_range(1024, 9000));
+            last.delete();
+            repeat (12)
+                last.push_back(scene_range(1024, 9000));
+            refresh_case(4, 49152, 62, 0, 1, 32767, first, last);
+            for (int track = 0; track < 2; track++) begin
+                height = track_height(0, track);
+                check(height == 32767, $sformatf("heavy points behind their cell's REFRESH (d = 4) read %0d on track %0d, want 32767",
+                                                 height, track));
+            end
+
+            disp_gap_percent   = saved_gap;
+            prof_ready_percent = saved_ready;
+        endtask
+
+        // Points at window row 0 in the frame that refreshes ring row r, whose row base
+        // puts window row 0 on ring row r + distance, then empty frames, then the frame
+        // that refreshes that row, carrying the pixels in last. The refresh row starts at
+        // 0 with the core and moves on by one at every START, as the model's does.
+        task refresh_case(int distance, longint block, int col, int fx, int fy, longint h, int first[$], int last[$]);
+            pose_t  pose;
+            int     row;
+            longint base;
+            row  = (models[0].refresh_row + distance) & 127;
+            base = block + row;
+            pose = fixed_pose(0, col, fx, fy, h, base);
+            push_frame(pose, first);
+            wait_quiet();
+            repeat (distance - 1) begin
+                empty_frame(base);
+                wait_quiet();
+            end
+            if (last.size() == 0)
+                empty_frame(base);
+            else
+                push_frame(pose, last);
+            wait_quiet();
+            check(models[0].refresh_row == ((row + 1) & 127),
+                  $sformatf("the last frame refreshed ring row %0d, not %0d", (models[0].refresh_row + 127) & 127, row));
         endtask
 
         // Row clears for signed scroll distances, across the 16-bit wrap of the row base.
@@ -2291,6 +2387,10 @@ module elevation_accumulator_tb;
         // translation, so each frame updates one point.
         function int track0_height(int row);
             return int'($signed(profile_rows[row][31:16]));
+        endfunction
+
+        function int track_height(int row, int track);
+            return int'($signed(profile_rows[row][32 * track + 16 +: 16]));
         endfunction
 
         task test_cell_mean();
@@ -2817,6 +2917,7 @@ module elevation_accumulator_tb;
             "stream":         sequences.test_stream();
             "cell_mean":      sequences.test_cell_mean();
             "refresh":        sequences.test_refresh();
+            "refresh_neighbour": sequences.test_refresh_neighbour();
             default:          error($sformatf("unknown test %s", test_name));
         endcase
         sequences.finish_run();
