@@ -176,8 +176,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing
-# check-refresh is the long bench run that the sign-off bench's budget leaves out.
-signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing check-refresh
+# check-refresh is the long bench run that the sign-off bench's budget leaves out,
+# and check-flag-skew the bench build that reaches inside the design.
+signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing check-refresh check-flag-skew
 
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: $(BUILD)/%/final.odb
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) --record

@@ -169,3 +169,17 @@ text.
      - low
      - The text says that such a cell reads h clamped to -32767.
      - bench run ``aging`` (extremes read -32,767)
+   * - C5
+     - A fabric reset released as an MBIST run ends, with the run flag's
+       crossing one core cycle slower than the result flag's (skew, or a late
+       metastable resolution): both synchronized flags rise on one fabric
+       edge with MBIST_BUSY clear, so MBIST_BUSY is set, and MBIST_DONE, set
+       only on a rising edge of the result flag, never follows. Every later
+       MBIST_START is ignored (STATUS 0x09) until another reset.
+     - medium
+     - A busy run ends on the levels of the two synchronized flags, result
+       high and run low, in whichever order they arrive. The interface states
+       what STATUS shows after a release near the run's end.
+     - bench run ``reset_fabric`` (release swept across the run's end, no
+       skew); ``make check-flag-skew`` (the same sweep with either flag one
+       core cycle late)

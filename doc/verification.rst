@@ -142,8 +142,10 @@ from the first clock edges, at their minimum lengths, and ends with
        undisturbed, every register returns to its reset value, and a write or
        an ID read in the first fabric cycle after the reset is ignored. A last
        fabric reset is followed by an MBIST run and frames, which must still
-       use the core's own calibration.
-     - 
+       use the core's own calibration. Then MBIST runs whose fabric reset is
+       released in each fabric cycle around the run's end (see `Fabric reset
+       at the end of an MBIST run`_).
+     - C5
    * - ``reset_both``
      - Both resets together at their minimum lengths in mid-traffic; the core
        then takes the registers' reset values, checked with one frame before
@@ -238,6 +240,68 @@ REFRESH, where it must fail (it does, from profile frame 256 on). CI and
 ``make signoff`` run both.
 Note that with some seeds (1 and 3, for example) an RTL assertion fires at time
 zero, before the reset has reached the partition's reset register.
+
+Fabric reset at the end of an MBIST run
+---------------------------------------
+
+The fabric side learns of an MBIST run from two flags of the controller, the
+run flag and the result flag, each through a synchronizer of its own. Both
+change on the core edge that ends the run, so in zero-delay simulation they
+always arrive together. In silicon one path can be slower, or one first stage
+can resolve late, so that one fabric edge takes the new value of one flag and
+the old value of the other. A fabric reset released on such an edge used to
+leave MBIST_BUSY set for good (Design review, C5).
+
+The test ``fabric_reset_at_mbist_end`` ends ``reset_fabric`` and can also be
+run alone. A first MBIST run empties the grid, since a frame takes longer to
+read out from a grid that holds cells. Every later run is started at the end
+of an empty frame (64 pixels that make no point), with MBIST_START written
+while the frame is in progress, so the core alone times it. The frames are
+queued at core edges a whole number of 2,357.5 ns apart (2,500 core cycles,
+or 943 fabric cycles), after which core and fabric edges stand in the same
+relation again, plus a phase of zero to three core cycles. For each phase
+used, one undisturbed run with STATUS read in every fabric cycle gives the
+fabric edge that sets MBIST_DONE, which is the third after the run's end.
+Every later run at that phase therefore ends just before a known fabric edge,
+found without a look inside the design.
+
+The release of ``fabric_rst_n`` is placed so that the reset synchronizer first
+takes it at each fabric edge from six cycles before the first fabric edge
+after the run's end to three after it, with the pin low for exactly its
+minimum of 10 ns. For each release point:
+
+* MBIST_BUSY must be read before the reset.
+* From ten fabric cycles after the later of the run's end and the release,
+  STATUS is read in every fabric cycle for 4 us. It must never show
+  MBIST_BUSY, MBIST_PENDING or MBIST_ABORTED, it must show either no MBIST bit
+  or MBIST_DONE with MBIST_FAIL_ANY as planted, and it must not change.
+* With MBIST_DONE, the fail bits and MBIST_CYCLES must equal those of the
+  undisturbed run. A release five or more fabric cycles before that edge,
+  which is at least four before the run's end, must give MBIST_DONE.
+* A new MBIST_START must then run to MBIST_DONE with the same results.
+
+The sign-off bench may not reach inside the design, so it runs the sweep
+without skew. ``make check-flag-skew`` builds the bench with ``FLAG_SKEW``
+defined and runs the test alone (``make signoff`` runs it too). That build
+forces the register slave's input of one flag to a copy of the controller's
+flag one core cycle late, and a check in every core cycle fails the run when
+the slave's inputs differ from that copy or from the controller's flags, so a
+force that the simulator drops, or applies to the controller, is seen. The
+sweep runs with the result flag late, then with the run flag late, then
+without skew once the force is released. The skewed sweeps use a phase at
+which the first fabric edge after the run's end falls within the core cycle
+after it, found as the phase at which the late result flag makes MBIST_DONE
+come one fabric cycle later than without skew. Only at such a phase does the
+skew change what the synchronizers take, since elsewhere both flags have
+changed before the next fabric edge. A start written between frames is timed
+by the fabric clock, and with the bench's clock periods it never gives such a
+phase, which is why the runs are started from frames.
+
+On the RTL before the fix (commit 06246da), the run flag late with the release
+taken two fabric cycles before the first fabric edge after the end leaves
+MBIST_BUSY set, and the next start never runs. The same sweep passes on the
+fixed RTL, and the sign-off sweep without skew passes on both
+(``runs/mbist_fabric_reset.txt``).
 
 Front-end frames
 ----------------
@@ -952,12 +1016,15 @@ Limits
   MBIST clears the fail flops.
 * Scan is not exercised; ``scan_en``, ``scan_mode`` and ``scan_in`` are held
   at zero.
-* A fabric reset during an MBIST run is not tested. Reading the RTL shows a
-  case that is not mended: if ``fabric_rst_n`` is released as the run ends, so
-  that the fabric side's copies of the run flag and of the result flag both
-  come out of their synchronizers high on the same fabric edge, MBIST_BUSY is
-  set and MBIST_DONE never follows, and since a start is ignored while
-  MBIST_BUSY is set, only another reset clears it. No run has shown it.
+* A fabric reset released at the end of an MBIST run is swept one fabric
+  cycle at a time (see `Fabric reset at the end of an MBIST run`_), but skew
+  between the two MBIST flags' crossings is modelled only as one flag one
+  core cycle late, forced inside the design in ``make check-flag-skew``, which
+  CI does not run. A metastable first stage is covered only as far as such a
+  one-cycle skew stands for it. Longer skews and skew on the other crossings
+  are not tried, and each skewed sweep uses one phase. The sign-off bench sweeps without skew, which also passes on the RTL
+  before the fix. A fabric reset released earlier in a run than six fabric
+  cycles before its end is not tried.
 * A request that arrives in the few core cycles in which the core releases a
   previous hold is seen only after the release, so a header on the pins may
   pass first. The interface states the request bound only once CORE_READY has

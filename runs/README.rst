@@ -271,3 +271,6 @@ Records
   on the previous RTL, run tb-c and the tile placement trial tile-e.
 * control_reset_fixes.txt: the request, MBIST result and reset-entry fixes,
   each with its failing bench lines on the previous RTL.
+* mbist_fabric_reset.txt: a fabric reset released at the end of an MBIST run,
+  with either MBIST flag one core cycle late, and its failing bench lines on
+  the RTL before the fix.

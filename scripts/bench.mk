@@ -7,13 +7,14 @@
 BENCH_WORK ?= build/bench
 BENCH_RTL  ?= rtl
 BENCH_NAME ?= rtl
+BENCH_DEFINES ?=
 
 bench_obj = $(BENCH_WORK)/$(BENCH_NAME)
 
 define bench_build
 	mkdir -p $(bench_obj)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module elevation_accumulator_tb \
-	  --timescale 1ns/1ps --Mdir $(bench_obj) -o Vtb \
+	  --timescale 1ns/1ps --Mdir $(bench_obj) -o Vtb $(BENCH_DEFINES) \
 	  $(BENCH_RTL)/common/elevation_pkg.sv model/elevation_model.sv \
 	  $(BENCH_RTL)/common/synchronizer.sv $(BENCH_RTL)/common/reset_synchronizer.sv \
 	  $(BENCH_RTL)/front_end/*.sv $(BENCH_RTL)/tile/*.sv $(BENCH_RTL)/top/*.sv sim/macros/*.v \
@@ -39,6 +40,17 @@ endef
 check-refresh:
 	$(bench_build)
 	$(call bench_run,refresh,+test=refresh)
+
+# MBIST FLAG SKEW
+# The bench built with FLAG_SKEW forces one MBIST flag into the register slave a
+# core cycle late. The force reaches inside the design, which the sign-off bench
+# may not, so this build and run stand apart (about 10 s of simulation).
+.PHONY: check-flag-skew
+check-flag-skew: BENCH_NAME = flag_skew
+check-flag-skew: BENCH_DEFINES = +define+FLAG_SKEW
+check-flag-skew:
+	$(bench_build)
+	$(call bench_run,fabric_reset_at_mbist_end,+test=fabric_reset_at_mbist_end)
 
 # BAD INPUT
 # A copy of the RTL whose tiles never write a REFRESH.

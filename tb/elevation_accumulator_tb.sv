@@ -533,6 +533,56 @@ module elevation_accumulator_tb;
         end
     end
 
+    // MBIST FLAG SKEW
+    // Built with FLAG_SKEW defined, the bench makes the register slave take one MBIST
+    // flag a core cycle late (flag_skew 1 the run flag, 2 the result flag). This
+    // stands in for skew, or a late metastable resolution, between the two flags'
+    // crossings, which zero-delay simulation never shows because both flags change
+    // on one core edge. The force reaches inside the design, so the sign-off bench
+    // is built without it and runs the same sweep with no skew.
+    localparam longint FABRIC_PERIOD_PS = 2500;
+    localparam longint FABRIC_RESET_PS  = 10000;    // fabric_rst_n minimum: 4 fabric cycles, over 8 core cycles
+    localparam int     RELEASE_FIRST    = -6;   // fabric cycles from the first fabric edge after a run's end
+    localparam int     RELEASE_LAST     = 3;
+`ifdef FLAG_SKEW
+    localparam int     FLAG_SKEW_LAST   = 2;
+`else
+    localparam int     FLAG_SKEW_LAST   = 0;
+`endif
+
+    int flag_skew;      // 0 none, 1 run flag late, 2 result flag late
+
+`ifdef FLAG_SKEW
+    logic running_late;
+    logic result_late;
+
+    always @(posedge core_clk) begin
+        running_late <= dut.u_mbist_controller.running;
+        result_late  <= dut.u_mbist_controller.result_valid;
+    end
+
+    // The force is repeated at every change of the late copy, because in Verilator
+    // 5.046 a forced value holds until the force statement runs again.
+    always @(flag_skew or running_late or result_late) begin
+        if (flag_skew == 1)
+            force dut.u_ahb_registers.mbist_running = running_late;
+        else
+            release dut.u_ahb_registers.mbist_running;
+        if (flag_skew == 2)
+            force dut.u_ahb_registers.mbist_result_valid = result_late;
+        else
+            release dut.u_ahb_registers.mbist_result_valid;
+    end
+
+    // A force that the simulator drops, or spreads to the controller, fails here.
+    always @(negedge core_clk) begin
+        check(dut.u_ahb_registers.mbist_running === (flag_skew == 1 ? running_late : dut.u_mbist_controller.running),
+              $sformatf("register slave's run flag %b with flag skew %0d", dut.u_ahb_registers.mbist_running, flag_skew));
+        check(dut.u_ahb_registers.mbist_result_valid === (flag_skew == 2 ? result_late : dut.u_mbist_controller.result_valid),
+              $sformatf("register slave's result flag %b with flag skew %0d", dut.u_ahb_registers.mbist_result_valid, flag_skew));
+    end
+`endif
+
     // SEQUENCES
     // The tasks live in a class so that each is compiled once instead of being
     // inlined at every call, which took minutes to compile.
@@ -1502,6 +1552,262 @@ module elevation_accumulator_tb;
                 next_road_frame();
                 wait_quiet();
             end
+
+            test_fabric_reset_at_mbist_end();
+        endtask
+
+        // MBIST RUN END AT A FABRIC RESET RELEASE
+        // Runs are started at the end of an empty frame, which the core alone times,
+        // and the frames are queued at core edges that stand in one relation to the
+        // fabric edges. The fabric edge that sets MBIST_DONE of an undisturbed run
+        // then gives the first fabric edge after every such run's end, without a look
+        // inside the design. A start written between frames is timed by the fabric
+        // clock, and with the bench's clock periods that never lets a run end within
+        // a core cycle before a fabric edge.
+        longint      skew_period_ps;        // core and fabric edges line up again after this
+        longint      skew_anchor_ps;        // a core edge
+        longint      skew_slot;             // the latest frame was queued this many periods after the anchor
+        longint      skew_done_ps[4];       // edge that set MBIST_DONE, by phase, for a frame queued at the anchor
+        int          skew_inside;           // phase whose runs end just before a fabric edge
+        logic [31:0] skew_cycles_value;     // MBIST_CYCLES of an undisturbed run
+
+        function longint time_ps(realtime t);
+            return longint'(t * 1000.0);
+        endfunction
+
+        function longint common_divisor(longint a, longint b);
+            while (b != 0) begin
+                longint rest;
+                rest = a % b;
+                a = b;
+                b = rest;
+            end
+            return a;
+        endfunction
+
+        // Queues an empty frame at the core edge phase cycles after the next slot that
+        // leaves time, then writes MBIST_START while the frame is in progress.
+        task skew_queue(int phase);
+            pose_t  pose;
+            int     pixels[$];
+            longint period;
+            longint queue_ps;
+            longint beats_before;
+            wait_core_ready();
+            repeat (64) @(negedge core_clk);
+            period = time_ps(core_high_ns) + time_ps(core_low_ns);
+            skew_slot = (time_ps($realtime) + 2 * period - skew_anchor_ps - phase * period + skew_period_ps - 1) / skew_period_ps;
+            queue_ps = skew_anchor_ps + phase * period + skew_slot * skew_period_ps;
+            #(real'(queue_ps - time_ps($realtime) - period / 2) / 1000.0);
+            @(posedge core_clk);
+            check(time_ps($realtime) == queue_ps, $sformatf("frame queued at %0d ps, not at %0d ps", time_ps($realtime), queue_ps));
+
+            // 64 pixels that make no point, so the start arrives well inside the frame
+            pose = '{default: 0};
+            pose.row_base = vehicle_row_base & 16'hFFFF;
+            pixels = {};
+            repeat (64)
+                pixels.push_back(0);
+            beats_before = beats_accepted;
+            push_frame(pose, pixels);
+            wait (beats_accepted > beats_before);
+            ahb_write(ADDR_CONTROL, MBIST_START);
+            models_request_mbist();
+        endtask
+
+        // Reads STATUS in every fabric cycle until MBIST_DONE and returns the fabric
+        // edge that set it, then checks the result.
+        task skew_run_done(output longint done_ps);
+            logic [31:0] status;
+            logic [31:0] unused;
+            longint      limit;
+            done_ps = -1;
+            limit = core_cycle + 2 * MBIST_LIMIT;
+            ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), unused);
+            while (done_ps < 0 && core_cycle < limit) begin
+                ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), status);
+                if (status[MBIST_DONE] === 1'b1)
+                    done_ps = time_ps($realtime) - FABRIC_PERIOD_PS / 2;
+            end
+            ahb_cycle(ahb_idle(), unused);
+            if (done_ps < 0) begin
+                error($sformatf("no MBIST_DONE after a start with flag skew %0d, STATUS %08h", flag_skew, status));
+                return;
+            end
+            read_expect(ADDR_FAIL0, planted_fail[31:0], "MBIST_FAIL0");
+            read_expect(ADDR_FAIL1, {29'h0, planted_fail[34:32]}, "MBIST_FAIL1");
+            read_expect(ADDR_CYCLES, skew_cycles_value, "MBIST_CYCLES against the first undisturbed run");
+        endtask
+
+        // An undisturbed run without skew at one phase.
+        task skew_reference(int phase);
+            longint done_ps;
+            int     skew;
+            if (skew_done_ps[phase] >= 0)
+                return;
+            skew = flag_skew;
+            flag_skew = 0;
+            skew_queue(phase);
+            skew_run_done(done_ps);
+            skew_done_ps[phase] = done_ps - skew_slot * skew_period_ps;
+            flag_skew = skew;
+        endtask
+
+        // Finds a phase at which the first fabric edge after the run's end falls in
+        // the core cycle after it. There, and only there, a result flag one core
+        // cycle late sets MBIST_DONE one fabric cycle later than without skew.
+        task skew_inside_phase(output int phase);
+            phase = skew_inside;
+            if (phase >= 0)
+                return;
+            for (int candidate = 0; candidate < 4 && phase < 0; candidate++) begin
+                longint done_ps;
+                skew_reference(candidate);
+                flag_skew = 2;
+                skew_queue(candidate);
+                skew_run_done(done_ps);
+                flag_skew = 0;
+                done_ps = done_ps - skew_slot * skew_period_ps;
+                if (done_ps == skew_done_ps[candidate] + FABRIC_PERIOD_PS)
+                    phase = candidate;
+                else
+                    check(done_ps == skew_done_ps[candidate],
+                          $sformatf("MBIST_DONE %0d ps from the unskewed run's with the result flag late", done_ps - skew_done_ps[candidate]));
+            end
+            if (phase < 0) begin
+                error("the result flag one core cycle late never delays MBIST_DONE");
+                phase = 0;
+            end
+            skew_inside = phase;
+            $display("INFO runs queued at phase %0d end within a core cycle before a fabric edge", phase);
+        endtask
+
+        // One run whose fabric reset is released so that the reset synchronizer first
+        // takes the release at the fabric edge release_cycle cycles from the first
+        // fabric edge after the run's end. The reset is low for exactly its minimum.
+        task mbist_release_point(int release_cycle, int phase);
+            logic [31:0] status;
+            logic [31:0] unused;
+            logic [4:0]  settled;
+            longint      edge_ps;
+            longint      release_ps;
+            longint      check_from_ps;
+            bit          seen_busy;
+            bit          first;
+            bit          reported;
+            string       where;
+            skew_queue(phase);
+            edge_ps = skew_done_ps[phase] + skew_slot * skew_period_ps - 2 * FABRIC_PERIOD_PS;
+            release_ps = edge_ps + release_cycle * FABRIC_PERIOD_PS - FABRIC_PERIOD_PS / 2;
+            where = $sformatf("flag skew %0d, release %0d fabric cycles from the first fabric edge after the run's end",
+                              flag_skew, release_cycle);
+
+            // busy up to the reset
+            seen_busy = 1'b0;
+            ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), unused);
+            while (time_ps($realtime) + 3 * FABRIC_PERIOD_PS < release_ps - FABRIC_RESET_PS) begin
+                ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), status);
+                if (status[MBIST_BUSY] === 1'b1)
+                    seen_busy = 1'b1;
+            end
+            ahb_cycle(ahb_idle(), status);
+            check(seen_busy || status[MBIST_BUSY] === 1'b1, $sformatf("MBIST_BUSY not set before the fabric reset (%s)", where));
+
+            #(real'(release_ps - FABRIC_RESET_PS - time_ps($realtime)) / 1000.0);
+            fabric_reset_pin = 1'b0;
+            -> pins_changed;
+            shadow = REG_RESET;
+            #(real'(FABRIC_RESET_PS) / 1000.0);
+            fabric_reset_pin = 1'b1;
+            -> pins_changed;
+
+            // STATUS for 4 us from ten fabric cycles after the later of the end and the release
+            check_from_ps = (edge_ps > release_ps ? edge_ps : release_ps) + 10 * FABRIC_PERIOD_PS;
+            repeat (3) @(negedge fabric_clk);
+            ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), unused);
+            first = 1'b1;
+            reported = 1'b0;
+            while (time_ps($realtime) < check_from_ps + 4000000) begin
+                ahb_cycle(ahb_make(1'b0, ADDR_STATUS, 32'h0), status);
+                if (time_ps($realtime) < check_from_ps)
+                    continue;
+                if (first)
+                    settled = status[6:2];
+                first = 1'b0;
+                if (reported)
+                    continue;
+                reported = 1'b1;
+                if (status[MBIST_BUSY] !== 1'b0)
+                    error($sformatf("STATUS %08h with MBIST_BUSY at least %0.1f ns after the run's end (%s)",
+                                    status, real'(time_ps($realtime) - edge_ps) / 1000.0, where));
+                else if (status[6:2] !== 5'b0 && status[6:2] !== {planted_fail != 0, 4'b0100})
+                    error($sformatf("STATUS %08h after the run's end, want no MBIST bit or MBIST_DONE (%s)", status, where));
+                else if (status[6:2] !== settled)
+                    error($sformatf("STATUS %08h after the run's end, %08h before (%s)", status, {25'h0, settled, 2'h0}, where));
+                else
+                    reported = 1'b0;
+            end
+            ahb_cycle(ahb_idle(), unused);
+            if (settled[MBIST_DONE - 2] === 1'b1) begin
+                read_expect(ADDR_FAIL0, planted_fail[31:0], $sformatf("MBIST_FAIL0 (%s)", where));
+                read_expect(ADDR_FAIL1, {29'h0, planted_fail[34:32]}, $sformatf("MBIST_FAIL1 (%s)", where));
+                read_expect(ADDR_CYCLES, skew_cycles_value, $sformatf("MBIST_CYCLES (%s)", where));
+            end
+            // five cycles before the first edge after the end is four before the end
+            if (release_cycle <= -5)
+                check(settled[MBIST_DONE - 2] === 1'b1, $sformatf("no MBIST_DONE after a release four fabric cycles before the end (%s)", where));
+            $display("INFO %s: STATUS MBIST bits %02h", where, {settled, 2'h0});
+
+            // a new start runs to its end
+            ahb_write(ADDR_CONTROL, MBIST_START);
+            models_request_mbist();
+            wait_status(32'h1 << MBIST_DONE, 32'h1 << MBIST_DONE, 2 * MBIST_LIMIT, $sformatf("MBIST_DONE of the next start (%s)", where));
+            read_status(status);
+            if (status[MBIST_DONE] !== 1'b1) begin
+                beat_t none[$];
+                reset_pulse(1'b0, 1'b1, none, 0);
+                return;
+            end
+            read_expect(ADDR_FAIL0, planted_fail[31:0], $sformatf("MBIST_FAIL0 of the next start (%s)", where));
+            read_expect(ADDR_FAIL1, {29'h0, planted_fail[34:32]}, $sformatf("MBIST_FAIL1 of the next start (%s)", where));
+            read_expect(ADDR_CYCLES, skew_cycles_value, $sformatf("MBIST_CYCLES of the next start (%s)", where));
+        endtask
+
+        // MBIST runs that end around a fabric reset release, each flag skew in turn.
+        task test_fabric_reset_at_mbist_end();
+            longint cycles;
+            longint period;
+
+            // A frame takes longer to read out from a grid that holds cells, so a
+            // first run empties it before the frames that time the runs.
+            wait_core_ready();
+            mbist_polled(1'b0, cycles);
+            models_request_mbist();
+            check_mbist_result(cycles);
+            ahb_read(ADDR_CYCLES, skew_cycles_value);
+
+            period = time_ps(core_high_ns) + time_ps(core_low_ns);
+            skew_period_ps = period * FABRIC_PERIOD_PS / common_divisor(period, FABRIC_PERIOD_PS);
+            @(posedge core_clk);
+            skew_anchor_ps = time_ps($realtime);
+            foreach (skew_done_ps[i])
+                skew_done_ps[i] = -1;
+            skew_inside = -1;
+
+            // the unskewed sweep last, once the force is released
+            for (int skew = FLAG_SKEW_LAST; skew >= 0; skew--) begin
+                int phase;
+                flag_skew = 0;
+                phase = 0;
+                if (skew > 0)
+                    skew_inside_phase(phase);
+                else
+                    skew_reference(0);
+                flag_skew = skew;
+                for (int release_cycle = RELEASE_FIRST; release_cycle <= RELEASE_LAST; release_cycle++)
+                    mbist_release_point(release_cycle, phase);
+            end
+            flag_skew = 0;
         endtask
 
         // Both resets together, at their minimum lengths, in mid-traffic.
@@ -2808,6 +3114,7 @@ module elevation_accumulator_tb;
             "random_start":   sequences.test_random_start();
             "reset_core":     sequences.test_reset_core();
             "reset_fabric":   sequences.test_reset_fabric();
+            "fabric_reset_at_mbist_end": sequences.test_fabric_reset_at_mbist_end();
             "reset_both":     sequences.test_reset_both();
             "reset_transfer": sequences.test_reset_transfer();
             "same_cell":      sequences.test_same_cell();
