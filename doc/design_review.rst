@@ -132,7 +132,8 @@ settled in the specification (doc/interface.rst) before the RTL was written.
 The cell arithmetic was revised after the RTL, so that a cell's S / W stays the
 weighted mean of its updates. The revised rules were reviewed in the same way,
 by working cases through the text alone, and the findings C1 to C4 below
-changed the text. C5 is a defect of the RTL against those rules.
+changed the text. C5 and C6 are defects of the RTL against the specification,
+found after the RTL was laid out.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,17 @@ changed the text. C5 is a defect of the RTL against those rules.
        update or a CLEAR as the only forwarded predecessors.
      - bench run ``same_cell`` (a READ and points behind their cells'
        REFRESH, light and at 32,767)
+   * - C6
+     - A fabric reset released as an MBIST run ends, with the run flag's
+       crossing one core cycle slower than the result flag's (skew, or a late
+       metastable resolution): both synchronized flags rise on one fabric
+       edge with MBIST_BUSY clear, so MBIST_BUSY is set, and MBIST_DONE, set
+       only on a rising edge of the result flag, never follows. Every later
+       MBIST_START is ignored (STATUS 0x09) until another reset.
+     - medium
+     - A busy run ends on the levels of the two synchronized flags, result
+       high and run low, in whichever order they arrive. The interface states
+       what STATUS shows after a release near the run's end.
+     - bench run ``reset_fabric`` (release swept across the run's end, no
+       skew); ``make check-flag-skew`` (the same sweep with either flag one
+       core cycle late)

@@ -274,3 +274,6 @@ Records
 * refresh_forwarding.txt: the READ and points behind their cells' REFRESH,
   their failing bench lines on the RTL before the scheduler fix, and the
   twelve runs after it.
+* mbist_fabric_reset.txt: a fabric reset released at the end of an MBIST run,
+  with either MBIST flag one core cycle late, and its failing bench lines on
+  the RTL before the fix.
