@@ -283,7 +283,9 @@ minimum of 10 ns. For each release point:
 
 The sign-off bench may not reach inside the design, so it runs the sweep
 without skew. ``make check-flag-skew`` builds the bench with ``FLAG_SKEW``
-defined and runs the test alone (``make signoff`` runs it too). That build
+defined and runs the test alone (``make signoff`` and CI run it too, and
+``make case-flag-skew`` shows it failing on a copy of the RTL that sets
+MBIST_DONE only on the result flag's rising edge). That build
 forces the register slave's input of one flag to a copy of the controller's
 flag one core cycle late, and a check in every core cycle fails the run when
 the slave's inputs differ from that copy or from the controller's flags, so a

@@ -65,3 +65,15 @@ case-refresh: | $(CHECK_WORK)/cases
 	  || { echo "FAIL refresh_none: the RTL copy could not be changed"; exit 1; }
 	$(call expect_failure,$(MAKE) --no-print-directory check-refresh BENCH_RTL=$(BENCH_WORK)/no_refresh_rtl BENCH_NAME=no_refresh,\
 	  REFRESH that writes nothing,refresh_none,"FAIL refresh (no_refresh)" "profile frame 256")
+
+# A copy of the RTL whose register slave ends a run only on the result flag's
+# rising edge, which a fabric reset released as the run ends can miss.
+check-cases: case-flag-skew
+case-flag-skew: | $(CHECK_WORK)/cases
+	rm -rf $(BENCH_WORK)/edge_done_rtl
+	mkdir -p $(BENCH_WORK)
+	cp -r rtl $(BENCH_WORK)/edge_done_rtl
+	patch -s -p2 -d $(BENCH_WORK)/edge_done_rtl < tests/cases/mbist_done_on_edge.patch \
+	  || { echo "FAIL flag_skew_edge: the RTL copy could not be changed"; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory check-flag-skew BENCH_RTL=$(BENCH_WORK)/edge_done_rtl BENCH_NAME=edge_done,\
+	  MBIST_DONE on the result flag's edge,flag_skew_edge,"FAIL fabric_reset_at_mbist_end (edge_done)" "with MBIST_BUSY")
