@@ -261,6 +261,12 @@ input, at 53%. A 1.08 um margin surrounds each core and the top's core.
      - 94.500 x 122.850
      - 96.660 x 125.010
 
+The flow keeps these cores after the freeze (``FROZEN_CORE`` in each
+partition's setup) and stops if the cells would need more than 58% of one.
+With the revised cell arithmetic the tile's synthesized cells take 2,661.2 um2,
+54.4% of its core, and the front end's 53.2% (the floorplan step's FLW-0013 in
+the build of commit 3175d0a).
+
 The long leg stacks the south strip, tiles 0 to 2 and the spine, and its core
 ends a margin below the notch line, which lies at 55% of the height. The spine
 is 11.88 um high, the most that the 12 um channel limit allows on the row

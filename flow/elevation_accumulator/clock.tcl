@@ -239,5 +239,194 @@ dict for {name buffer} $align_chain {
 }
 utl::info FLW 179 "Clock alignment: $align_count buffers ahead of the partitions' clock pins."
 
+# PORT REGISTER ALIGNMENT
+# Sign-off holds every register on a port path within 5% of the period of its
+# clock's mean arrival over all registers. Run top-v's tree put the profile
+# port's 66 output registers on leaves behind a long-wire buffer, 57 ps after
+# the mean at SS on the ECO's parasitics, and the ECO found no leaf near the
+# mean within its reach to move them to. Here each leaf net whose port
+# registers stray more than port_align_limit of the period from the mean at
+# either corner is driven again from the point of the tree that brings them
+# nearest it: a late leaf's driver takes the input net of one of the buffers
+# above it, and an early leaf's driver gets a buffer ahead of it. On run
+# top-v's clock tree stage database, with these estimates, 17 leaf nets were
+# driven again and their port registers came from up to 10.8% (SS) of the
+# period from the mean to within 2.0%; the mean moved by 2.7 ps.
+set port_align_limit 0.02
+set port_align_depth 6
+set port_align_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+proc port_align_register { pin } {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isSequential] } {
+    return ""
+  }
+  return $inst
+}
+set port_align_registers {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -from [all_inputs -no_clocks]] {
+  set pin [$end pin]
+  if { ![$pin is_top_level_port] && [set inst [port_align_register $pin]] ne "" } {
+    dict set port_align_registers [$inst getName] $inst
+  }
+}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -to [all_outputs]] {
+  set pin [get_property $end startpoint]
+  if { ![$pin is_top_level_port] && [set inst [port_align_register $pin]] ne "" } {
+    dict set port_align_registers [$inst getName] $inst
+  }
+}
+# Worst distance from the clock's mean, in percent of the period, over the
+# port registers on one leaf net, at each corner and at the worse one. One
+# leaf moves the mean of some 1,700 registers by little, so the mean is
+# measured once for each clock.
+proc port_align_spread { clock leaf_pins means } {
+  if { $::port_align_changed } {
+    estimate_parasitics -placement
+    set ::port_align_changed 0
+  }
+  # Arrivals only, which the timer finds up to the clock pins' level
+  foreach pin $leaf_pins {
+    get_property $pin arrival_max_rise
+    get_property $pin arrival_min_rise
+  }
+  set period [get_property [get_clocks $clock] period]
+  set worst {}
+  dict for {corner mean} $means {
+    set far 0.0
+    foreach pin $leaf_pins {
+      set offset [expr {[align_arrival $pin $clock $corner] - $mean}]
+      if { abs($offset) > abs($far) } { set far $offset }
+    }
+    dict set worst $corner [expr {100.0 * $far / $period}]
+  }
+  set either [tcl::mathfunc::max {*}[lmap value [dict values $worst] { expr {abs($value)} }]]
+  return [list $worst $either]
+}
+proc port_align_means { clock corners } {
+  estimate_parasitics -placement
+  set ::port_align_changed 0
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  lassign [::clock_arrival::measure $clock] - - means
+  set found {}
+  foreach corner $corners {
+    dict set found $corner [align_ps [dict get $means $corner]]
+  }
+  return $found
+}
+# The leaf driver's input goes to net, behind a new buffer of size when one
+# is named; a buffer from an earlier trial on this driver is removed first.
+set ::port_align_changed 1
+proc port_align_connect { input net size name } {
+  set ::port_align_changed 1
+  set block [ord::get_db_block]
+  set old [$block findInst $name]
+  if { $old ne "NULL" } {
+    set old_net [[$old findITerm Y] getNet]
+    $input disconnect
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $old_net
+  } else {
+    $input disconnect
+  }
+  if { $size eq "" } {
+    $input connect $net
+    return
+  }
+  lassign [[$input getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
+  set buffer_net [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_]]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $input connect $buffer_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set port_align_moved 0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set port_align_mean [port_align_means $clock_name $align_corners]
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![dict exists $port_align_registers [[$iterm getInst] getName]] } {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] $pin
+  }
+  dict for {leaf leaf_pins} $leaves {
+    lassign [port_align_spread $clock_name $leaf_pins $port_align_mean] before either
+    if { $either <= 100.0 * $port_align_limit } {
+      continue
+    }
+    set driver [[$block findNet $leaf] getFirstOutput]
+    if { $driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL" } {
+      utl::warn FLW 188 "Port alignment: leaf $leaf of $clock_name has no buffer driving it."
+      continue
+    }
+
+    # Nets above the driver, nearest first
+    set feed [$input getNet]
+    set chain [list $feed]
+    set above $feed
+    for { set level 0 } { $level < $port_align_depth } { incr level } {
+      set upper [$above getFirstOutput]
+      if { $upper eq "NULL" || [set upper_input [[$upper getInst] findITerm A]] eq "NULL" || [$upper_input getNet] eq "NULL" } {
+        break
+      }
+      set above [$upper_input getNet]
+      lappend chain $above
+    }
+
+    # Each net up to the first that brings them early, alone or behind a buffer
+    set name clkbuf_port_${port_align_moved}
+    set best [list $either $feed "" $before]
+    foreach net $chain {
+      set early 0
+      foreach size [concat {{}} $port_align_sizes] {
+        if { $net eq $feed && $size eq "" } {
+          set trial $before
+        } else {
+          port_align_connect $input $net $size $name
+          lassign [port_align_spread $clock_name $leaf_pins $port_align_mean] trial trial_either
+          if { $trial_either < [lindex $best 0] } {
+            set best [list $trial_either $net $size $trial]
+          }
+        }
+        if { $size eq "" } {
+          if { [dict get $trial slow] + [dict get $trial fast] > 0.0 } {
+            break
+          }
+          set early 1
+        }
+      }
+      # Nets further up come earlier still
+      if { $early } {
+        break
+      }
+    }
+    lassign $best - net size worst
+    port_align_connect $input $net $size $name
+    if { $net eq $feed && $size eq "" } {
+      set action kept
+    } else {
+      set action "on [$net getName]"
+      if { $size ne "" } {
+        append action " behind $name ($size)"
+      }
+      incr port_align_moved
+    }
+    utl::info FLW 189 [format "Port alignment: %s, %d port registers of %s at %+.1f%% (SS) and %+.1f%% (FF) of the period from the mean, now %+.1f%% and %+.1f%%: driver %s %s." \
+      $leaf [llength $leaf_pins] $clock_name [dict get $before slow] [dict get $before fast] \
+      [dict get $worst slow] [dict get $worst fast] [[$driver getInst] getName] $action]
+  }
+  set after [port_align_means $clock_name $align_corners]
+  utl::info FLW 191 [format "Port alignment: mean clock arrival of %s %.1f ps (SS) and %.1f ps (FF) before, %.1f and %.1f ps after." \
+    $clock_name [dict get $port_align_mean slow] [dict get $port_align_mean fast] [dict get $after slow] [dict get $after fast]]
+}
+utl::info FLW 190 "Port alignment: $port_align_moved leaf nets driven again."
+
 source $::env(TOP_LIMITS_TCL)
 source $::env(FLOW_LIB)/clock.tcl

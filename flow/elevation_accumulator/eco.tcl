@@ -107,10 +107,12 @@ report_check_types -max_slew -violators
 # a 100 ps wire from its parent. A port register further than port_move of the
 # period from its clock's mean moves to the nearest leaf net of that clock,
 # within port_reach um, whose registers arrive within port_near of the mean.
-# This session's timer counts derates and a register set of its own, so its
-# figures differ from sign-off's: on run top-k's routed database it put
-# row_base_old[9] 32.7 ps (3.5%) after a mean of 516.9 ps, hence 3% here.
-# The same limits hold at each corner.
+# The mean is sign-off's, over every register of the clock that is not in a
+# macro (::clock_arrival::measure). Run top-v's ECO took the port registers'
+# own mean (571.4 ps at SS), saw the profile port's registers within 3% of it
+# and moved none of them, and sign-off, whose mean was 532.8 ps, put
+# prof_tlast 63.2 ps after it. This session's parasitics are not sign-off's,
+# hence 3% here. The same limits hold at each corner.
 set port_move 0.03
 set port_near 0.015
 set port_reach 40.0
@@ -179,14 +181,16 @@ foreach clock [all_clocks] {
     }
   }
   if { [dict size $ports] == 0 } { continue }
+  lassign [::clock_arrival::measure $clock] - clock_registers clock_means
   set means {}
   foreach corner $port_corners {
-    set sum 0.0
-    dict for {name entry} $ports { set sum [expr {$sum + [dict get [lindex $entry 1] $corner]}] }
-    dict set means $corner [expr {$sum / [dict size $ports]}]
+    if { ![dict exists $clock_means $corner] } {
+      utl::error FLW 185 "ECO: no mean clock arrival of $clock_name at corner $corner."
+    }
+    dict set means $corner [sta::time_sta_ui [dict get $clock_means $corner]]
   }
-  utl::info FLW 53 [format "ECO: %d port registers of %s, mean clock arrival %.1f ps (SS) and %.1f ps (FF)." \
-    [dict size $ports] $clock_name [dict get $means slow] [dict get $means fast]]
+  utl::info FLW 53 [format "ECO: %d port registers of %s; mean clock arrival of its %d registers %.1f ps (SS) and %.1f ps (FF)." \
+    [dict size $ports] $clock_name [dict size $clock_registers] [dict get $means slow] [dict get $means fast]]
   set leaf_means {}
   dict for {leaf entries} $leaves {
     foreach corner $port_corners {
@@ -404,6 +408,36 @@ set flat_first [tcl::mathfunc::min {*}[dict values $flat_margins]]
 utl::info FLW 170 [format "ECO: %d registers on hold paths from input ports take %.1f ps more hold uncertainty (%.1f ps) in the hold repair." \
   [dict size $flat_hold_clock] $flat_first [expr {$hold_uncertainty + $flat_first}]]
 
+# HOLD FROM THE PARTITIONS
+# A partition's timing view gives its outputs' earliest change for one clock
+# pin slew and without the partition's own derated cells. Run top-v met hold
+# at FF by 2.5 ps at the top, and the flat timing missed by 12.2 ps on tile
+# 0's rsp_weight[5] to u_readout.capture_weight[5]. The registers at the end
+# of a hold path from a partition's output take partition_hold_extra more
+# hold uncertainty in the hold repair.
+set partition_hold_extra 15.0
+set partition_outputs {}
+foreach inst [concat {*}[dict values $partitions]] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" } {
+      lappend partition_outputs [get_pins [$inst getName]/[$mterm getName]]
+    }
+  }
+}
+set partition_hold_clock {}
+foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -through $partition_outputs] {
+  set name [get_full_name [get_cells -of_objects [$end pin]]]
+  if { [dict exists $clock_pin_of $name] } {
+    dict set partition_hold_clock $name [dict get $clock_pin_of $name]
+  }
+}
+if { [dict size $partition_hold_clock] == 0 } {
+  utl::error FLW 186 "ECO: no register at the end of a hold path from the [llength $partition_outputs] partition outputs."
+}
+utl::info FLW 187 [format "ECO: %d registers on hold paths from %d partition outputs take %.1f ps more hold uncertainty." \
+  [dict size $partition_hold_clock] [llength $partition_outputs] $partition_hold_extra]
+
 # SLEW, SETUP AND HOLD
 # The SDC holds scan_mode by case analysis in every mode, and repair_design
 # takes a constant net as needing no repair; sign-off still judges its slew
@@ -425,6 +459,15 @@ set hold_margin 10
 set flat_clock_pins [dict values $flat_hold_clock]
 if { [llength $flat_clock_pins] > 0 && $flat_first > 0.0 } {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $flat_first}] $flat_clock_pins
+}
+set partition_clock_pins {}
+dict for {name pin} $partition_hold_clock {
+  if { ![dict exists $flat_hold_clock $name] || $flat_first < $partition_hold_extra } {
+    lappend partition_clock_pins $pin
+  }
+}
+if { [llength $partition_clock_pins] > 0 } {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $partition_hold_extra}] $partition_clock_pins
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 30
 set flat_second {}
@@ -519,6 +562,9 @@ if { [catch {
 utl::info FLW 90 "ECO: $input_hold_added buffers on input hold paths."
 if { [llength $flat_clock_pins] > 0 } {
   unset_clock_uncertainty -hold $flat_clock_pins
+}
+if { [llength $partition_clock_pins] > 0 } {
+  unset_clock_uncertainty -hold $partition_clock_pins
 }
 report_check_types -max_slew -violators
 
