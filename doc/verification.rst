@@ -1071,12 +1071,13 @@ Limits
 * A fabric reset released at the end of an MBIST run is swept one fabric
   cycle at a time (see `Fabric reset at the end of an MBIST run`_), but skew
   between the two MBIST flags' crossings is modelled only as one flag one
-  core cycle late, forced inside the design in ``make check-flag-skew``, which
-  CI does not run. A metastable first stage is covered only as far as such a
-  one-cycle skew stands for it. Longer skews and skew on the other crossings
-  are not tried, and each skewed sweep uses one phase. The sign-off bench sweeps without skew, which also passes on the RTL
-  before the fix. A fabric reset released earlier in a run than six fabric
-  cycles before its end is not tried.
+  core cycle late, forced inside the design in ``make check-flag-skew`` (run
+  by CI and ``make signoff``). A metastable first stage is covered only as far
+  as such a one-cycle skew stands for it. Longer skews and skew on the other
+  crossings are not tried, and each skewed sweep uses one phase. The sign-off
+  bench sweeps without skew, which also passes on the RTL before the fix. A
+  fabric reset released earlier in a run than six fabric cycles before its end
+  is not tried.
 * A request that arrives in the few core cycles in which the core releases a
   previous hold is seen only after the release, so a header on the pins may
   pass first. The interface states the request bound only once CORE_READY has
