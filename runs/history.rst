@@ -56,4 +56,8 @@ c76b24b   15    1,113 s the records of runs top-t and tb-b, fresh clone,
                         the records of runs tile-f, fe-f and top-u, fresh
                         clone, empty HOME, at lower priority beside run
                         top-v's routing
+fc145f7   16    1,220 s the REFRESH forwarding and MBIST flag fixes, their
+                        tests, the skewed MBIST bench as a new step, fresh
+                        clone, empty HOME, at lower priority beside the
+                        partitions' layout (runs tile-g, fe-g)
 ========= ===== ======= ===================================================
