@@ -42,6 +42,9 @@ tile-e      grid_tile placement    49.2      0         8.6       -11.0          
 tile-f      grid_tile clock tree   12.8      0         34.3      15.0                      8,511
 tile-f      grid_tile global route 13.6      0         33.9      15.0      0               8,520
 tile-f      grid_tile final        23.6      0         30.0      5.5                0      8,520
+tile-g      grid_tile clock tree   6.1       0         33.5      14.9                      8,403
+tile-g      grid_tile global route 1.2       0         33.5      15.0      0               8,493
+tile-g      grid_tile final        8.6       0         31.1      5.8                0      8,493
 fe-d        front_end placement    -1.4      -1.5      10.6      -9.8                      5,962
 fe-d        front_end clock tree   0.1       0         39.5      15.0                      6,144
 fe-d        front_end global route 0.7       0         39.5      14.9      0               6,154
@@ -55,6 +58,9 @@ fe-e-eco4   front_end final        11.8      0         33.5      9.6            
 fe-f        front_end clock tree   1.2       0         37.3      13.4                      6,220
 fe-f        front_end global route 0.0       0         38.6      15.0      0               6,263
 fe-f        front_end final        5.9       0         34.5      10.0               0      6,263
+fe-g        front_end clock tree   0.7       0         35.9      14.5                      6,128
+fe-g        front_end global route 0.2       0         40.1      15.0      0               6,272
+fe-g        front_end final        6.1       0         34.6      10.1               0      6,272
 =========== ========= ============ ========= ========= ========= ========= ======== ====== ==========
 
 Top
