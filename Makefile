@@ -183,7 +183,11 @@ signoff: $(addprefix signoff-,$(LEVELS)) final-checks signoff-flat-timing check-
 $(addprefix signoff-,$(PARTITIONS)): signoff-%: $(BUILD)/%/final.odb
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_JOBS) --record
 
-signoff-$(TOP): $(BUILD)/$(TOP)/final.odb
+# The top's levels and power checks read the partitions' own sign-off runs, and
+# a run empties its folder first, so the top's run waits for theirs. With every
+# stage up to date all three had started together, and the top failed its
+# levels check against the partitions' emptied folders.
+signoff-$(TOP): $(BUILD)/$(TOP)/final.odb | $(addprefix signoff-,$(PARTITIONS))
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_TOP_JOBS) --record
 
 final-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) $(BUILD)/$(TOP)/views/$(TOP).lef
