@@ -316,7 +316,7 @@ SLVT check counts them, so every standard cell of the kit is included, while
 macros, partition instances and tap, filler and decap cells are not. The
 routed netlists list no physical-only cells.
 
-The figures come from the signed-off runs: tile-d, fe-e and top-s (release 1.1). They are
+The figures come from the signed-off runs tile-g, fe-g and top-w (release 1.2). They are
 made by ``make cell-counts`` (``scripts/cell_counts.py``).
 
 .. list-table::
@@ -328,24 +328,24 @@ made by ``make cell-counts`` (``scripts/cell_counts.py``).
      - After routing
    * - ``grid_tile`` (each of four)
      - 20,000
-     - 16,723
-     - 17,581
+     - 18,480
+     - 19,471
    * - ``front_end``
      - 24,000
-     - 46,122
-     - 45,680
+     - 46,310
+     - 45,916
    * - ``elevation_accumulator`` (own cells)
      - 10,000
-     - 10,480
-     - 12,801
+     - 11,633
+     - 14,284
    * - Block
      - 114,000
-     - 123,494
-     - 128,805
+     - 131,863
+     - 138,084
 
-The tile stays below its estimate and the top exceeds its own by 28%, mostly
+The tile stays below its estimate and the top exceeds its own by 43%, mostly
 through hold buffers. The front end is almost twice its estimate. Its excess of
-21,680 cells is more than the block's excess of 14,805.
+21,916 cells is most of the block's excess of 24,084.
 
 Cells per unit
 ~~~~~~~~~~~~~~
@@ -360,106 +360,106 @@ register, so its cells are counted with the tile's input register and the
 units around it. The share is that of the routed netlist. These tables are
 made by ``make cell-counts``.
 
-``grid_tile`` (run tile-d):
+``grid_tile`` (run tile-g):
 
 ==================================== =============== ============= =====
 Unit                                 After synthesis After routing Share
 ==================================== =============== ============= =====
-``u_queue``                          4,785           4,287         24.4%
-``u_decay``                          3,573           3,325         18.9%
-``u_accumulate``                     2,801           2,461         14.0%
-``u_weight``                         2,084           1,956         11.1%
-``u_bank0`` to ``u_bank7`` (all)     2,244           2,089         11.9%
-``u_scheduler``                      547             509           2.9%
-Input register and glue              555             420           2.4%
-Shared by several units              134             124           0.7%
-Hold buffers                         0               1,123         6.4%
-Placement repair buffers             0               803           4.6%
-Other repair buffers                 0               3             0.0%
-Port buffers                         0               173           1.0%
-Clock tree                           0               308           1.8%
-Total                                16,723          17,581        100%
+``u_queue``                          4,746           4,254         21.8%
+``u_decay``                          4,954           4,652         23.9%
+``u_accumulate``                     2,651           2,347         12.1%
+``u_weight``                         2,680           2,501         12.8%
+``u_bank0`` to ``u_bank7`` (all)     2,249           2,097         10.8%
+``u_scheduler``                      551             512           2.6%
+Input register and glue              516             384           2.0%
+Shared by several units              133             124           0.6%
+Hold buffers                         0               1,243         6.4%
+Placement repair buffers             0               852           4.4%
+Other repair buffers                 0               2             0.0%
+Port buffers                         0               173           0.9%
+Clock tree                           0               330           1.7%
+Total                                18,480          19,471        100%
 ==================================== =============== ============= =====
 
-``front_end`` (run fe-e):
+``front_end`` (run fe-g):
 
 ==================================== =============== ============= =====
 Unit                                 After synthesis After routing Share
 ==================================== =============== ============= =====
-``u_pose``                           24,553          21,736        47.6%
-``u_triangulation``                  9,981           9,033         19.8%
-``u_reciprocal``                     5,647           5,132         11.2%
-``u_weight``                         2,527           2,354         5.2%
-``u_slots``                          926             884           1.9%
-``u_receiver``                       794             673           1.5%
+``u_pose``                           24,617          21,809        47.5%
+``u_triangulation``                  9,983           9,048         19.7%
+``u_reciprocal``                     5,727           5,210         11.3%
+``u_weight``                         2,562           2,383         5.2%
+``u_slots``                          928             884           1.9%
+``u_receiver``                       778             655           1.4%
 ``u_seed_fill``                      384             331           0.7%
 ``u_fifo_ram``                       309             294           0.6%
-``u_grid``                           281             244           0.5%
-``u_fifo``                           142             137           0.3%
-``u_seed_ram``                       201             125           0.3%
-Configuration, test and glue         377             252           0.6%
-Hold buffers                         0               1,398         3.1%
-Placement repair buffers             0               1,642         3.6%
-Other repair buffers                 0               771           1.7%
-Port buffers                         0               259           0.6%
-Clock tree                           0               344           0.8%
+``u_grid``                           282             245           0.5%
+``u_fifo``                           144             140           0.3%
+``u_seed_ram``                       202             125           0.3%
+Configuration, test and glue         394             259           0.6%
+Hold buffers                         0               1,408         3.1%
+Placement repair buffers             0               1,627         3.5%
+Other repair buffers                 0               823           1.8%
+Port buffers                         0               258           0.6%
+Clock tree                           0               346           0.8%
 Tie cells                            0               71            0.2%
-Total                                46,122          45,680        100%
+Total                                46,310          45,916        100%
 ==================================== =============== ============= =====
 
-``elevation_accumulator``, own cells (run top-s):
+``elevation_accumulator``, own cells (run top-w):
 
 ==================================== =============== ============= =====
 Unit                                 After synthesis After routing Share
 ==================================== =============== ============= =====
-``u_dispatch``                       3,728           3,000         23.4%
-``u_readout``                        2,270           2,047         16.0%
-``u_ahb_registers``                  1,952           1,530         12.0%
-``u_core_control``                   832             671           5.2%
-``u_profile_stream``                 749             579           4.5%
-``u_mbist_controller``               611             542           4.2%
-``u_snapshot_memory``                252             232           1.8%
-Reset synchronizers                  6               6             0.0%
-Glue                                 80              12            0.1%
-Hold buffers                         0               2,264         17.7%
-Placement repair buffers             0               679           5.3%
-Other repair buffers                 0               606           4.7%
-Port and south strip buffers         0               309           2.4%
-Clock tree                           0               314           2.5%
+``u_dispatch``                       3,711           2,984         20.9%
+``u_readout``                        3,425           3,134         21.9%
+``u_ahb_registers``                  1,906           1,490         10.4%
+``u_core_control``                   841             681           4.8%
+``u_profile_stream``                 749             578           4.0%
+``u_mbist_controller``               626             550           3.9%
+``u_snapshot_memory``                236             218           1.5%
+Reset synchronizers                  8               8             0.1%
+Glue                                 131             53            0.4%
+Hold buffers                         0               2,497         17.5%
+Placement repair buffers             0               695           4.9%
+Other repair buffers                 0               758           5.3%
+Port and south strip buffers         0               310           2.2%
+Clock tree                           0               318           2.2%
 Tie cells                            0               10            0.1%
-Total                                10,480          12,801        100%
+Total                                11,633          14,284        100%
 ==================================== =============== ============= =====
 
 Other repair buffers are the fanout, slew, long-wire and timing rebuffers. In
-the top, 549 of its 613 are long-wire buffers.
+the top, 510 of its 758 are long-wire buffers.
 
 Front end
 ~~~~~~~~~
 
-The front end reaches 45,680 cells because it does its arithmetic at one pixel
+The front end reaches 45,916 cells because it does its arithmetic at one pixel
 per cycle. Every product takes a new pixel's operand each cycle, so none can be
 shared, and the level holds 17 full Booth multipliers. The four arithmetic units take
-38,255 cells (83.7%) after routing.
+38,450 cells (83.7%) after routing.
 
-* The pose transform (``u_pose``, 21,736 cells) is close to the estimate for
+* The pose transform (``u_pose``, 21,809 cells) is close to the estimate for
   the whole front end. It applies the frame's rotation to every point with nine
   products of a 16-bit rotation entry and a 25-bit coordinate. Each output row
   adds 24 radix-4 Booth rows, a translation row and a constant row in a
   carry-save tree 47 bits wide, and ends in a 47-bit adder.
-* The triangulation (``u_triangulation``, 9,033 cells) has four products. The
+* The triangulation (``u_triangulation``, 9,048 cells) has four products. The
   reciprocal of the disparity (27 bits) is multiplied by the focal length times
   baseline (24 bits) for Z and by the baseline (16 bits) for the scale, in trees
   51 and 43 bits wide. Both results pass through a variable shift, and the two
   13-bit pixel offsets are then multiplied by the 24-bit scale for X and Y.
-* The reciprocal (``u_reciprocal``, 5,132 cells) holds the Newton-Raphson step.
+* The reciprocal (``u_reciprocal``, 5,210 cells) holds the Newton-Raphson step.
   The 16-bit mantissa is multiplied by the 27-bit seed, and the seed by the
   14-bit correction in a tree 47 bits wide, after a leading-one normalization.
-* The range weight (``u_weight``, 2,354 cells) squares the 12-bit disparity,
+* The range weight (``u_weight``, 2,383 cells) squares the 12-bit disparity,
   multiplies the square by the weight gain and delays the result to the pose
   transform's output stage.
 
-Placement, clock tree synthesis and repair added 4,485 cells, of which 1,642
-are placement repair buffers and 1,398 hold buffers. Scan adds none, because
+Placement, clock tree synthesis and repair added 4,533 cells, of which 1,627
+are placement repair buffers and 1,408 hold buffers. Scan adds none, because
 the 2,860 flops of the synthesized netlist are replaced by the 2,860 scan flops
 of the routed one.
 

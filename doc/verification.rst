@@ -1025,6 +1025,18 @@ mutants and left the same two survivors, with the same descriptions.
   track's entry is only checked to read 0 in that run's profiles; every
   other run checks it against the model.
 
+Release 1.2 draws
+-----------------
+
+The sign-off runs of release 1.2 (``make signoff`` and ``--release`` on runs
+tile-g, fe-g and top-w, the bench with the REFRESH and MBIST flag tests) drew
+the same mutations as the runs above and left survivors with the same
+descriptions: the tile 14, 18, 27, 94, 104 and 109 (27 of 30, 17 of 20), the
+front end 16, 94, 102 and 107, which are the pipeline flops kept through a
+reset answered as 16, 94, 101 and 106 above (29 of 30, 17 of 20), and the top
+12 and 106 (29 of 30, 19 of 20). Their answers were not run again on this
+RTL.
+
 Limits
 ------
 

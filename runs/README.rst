@@ -159,6 +159,11 @@ top-u       ECO (stopped)                                            DRT-1231
 top-v       ECO                                                      50 (32nd)
 top-v       marker stage 5,  2.6       0         44.1      2.5       0 markers
             final
+top-w       clock tree       0.9       0         32.3      -2.3
+top-w       global route     6.9       0         48.6      25.0      0
+top-w       ECO                                                      0 markers (3rd)
+top-w       marker stage 5,  12.7      0         44.9      11.4      0 markers
+            final
 =========== ================ ========= ========= ========= ========= ==================
 
 Run top-u is the top of the ``make -k -j3 signoff`` of commit bc43e0f. Its
@@ -170,6 +175,13 @@ ends without a marker, and sign-off passes setup (+6.3 ps at SS) and hold
 (+2.5 ps at FF) but fails the port clock skew (63.2 ps against 47.15 ps) and
 the outline goal (123,252 um2 against 120,420 um2, since the tile's core grew
 with its cells), and flat timing misses by 12.2 ps of hold at FF.
+
+Runs tile-g, fe-g and top-w are the ``make -k -j3 signoff`` of commit 3175d0a,
+pulled forward to fc145f7 before the top's floorplan (``layout_refresh_mbist.rst``).
+The partitions keep the cores frozen with the outline, the top's clock stage
+drives the leaves of late or early port registers again, and the ECO measures
+them against sign-off's mean. All three sign off, with ``--release`` too, and
+flat timing passes (``release_1_2.txt``).
 
 Runs tile-a and fe-a were stopped after global routing because the partitions
 were placed again from a changed netlist and floorplan. Their figures stay here
@@ -283,3 +295,7 @@ Records
 * mbist_fabric_reset.txt: a fabric reset released at the end of an MBIST run,
   with either MBIST flag one core cycle late, and its failing bench lines on
   the RTL before the fix.
+* layout_refresh_mbist.rst: runs tile-g, fe-g and top-w, the frozen partition
+  cores, the port register alignment and the partitions' hold margin.
+* release_1_2.txt: the sign-off, ``--release``, project check and flat timing
+  lines of release 1.2.

@@ -418,3 +418,50 @@ insertion (``clock_insertion.txt``), the cell counts of the specification's Plan
 size and the route picture. Each came out the same as when generated from
 the working checkout's top-s databases, apart from the Liberty views' dates
 that ``clock_insertion.txt`` quotes.
+
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit 3bd1f97: the RTL of commit 3175d0a (the
+REFRESH forwarding and MBIST flag fixes on top of the revised cell
+arithmetic and the control and reset fixes), the partitions' frozen cores,
+and the top's port register alignment and ECO of commit fc145f7
+(``layout_refresh_mbist.rst``).
+
+Build. A fresh clone of commit 3175d0a beside the locked limits, its
+``build`` a link to an empty folder, ran ``make -k -j3 signoff`` from 18:20
+to 20:40 on 2026-12-27 (8,390 s, exit code 2). While it ran, the clone was
+pulled to commits e330338 and a9ffe7d (testbench and documents) and, before
+the top's floorplan, to fc145f7 (the top's clock stage and ECO). The
+partitions' sign-off passed (27 passed each). The top's failed only in two
+checks, each on a row of ``signoff/pending`` under which nothing failed any
+more::
+
+    fail pending/port_skew/*/*/core_clk: nothing fails under the pending row elevation_accumulator:clocks:port_skew/*/*/core_clk: remove the row
+    fail pending/die_area_um2: nothing fails under the pending row elevation_accumulator:goals:die_area_um2: remove the row
+
+Flat timing, the project's checks and the long refresh run passed in that
+make. Commit 3bd1f97 empties ``signoff/pending``, the clone was pulled to it,
+and ``make -k -j3 signoff`` ran again in the same folder with every stage up
+to date (no flow stage ran). The partitions passed again, but the top failed
+its levels check, since all three sign-off runs had started together and the
+partitions' folders were being rewritten::
+
+    fail front_end: no run of its own has judged this GDS; see 'signoff help levels'
+
+The Makefile now makes the top's sign-off wait for the partitions'
+(commit 1e2f9af), and the top's sign-off ran once more alone, as the make
+recipe runs it. ``signoff run --release`` passed on every level, the
+partitions' on commit a9ffe7d and the top's on 3bd1f97 (lock and record among
+the checks). The lines are in ``release_1_2.txt``.
+
+Not run: an uninterrupted make of the release commit from an empty folder,
+and a DRC draw with another seed on any level.
+
+Hand-off. ``make handoff`` and ``make handoff-record`` wrote and listed the
+30 views (``handoff_record.txt``, now release 1.2's). The hand-off documents
+were generated from this build's databases with ``TOP_RUN=top-w``,
+``FRONT_END_RUN=fe-g`` and ``TILE_RUN=tile-g``: the MBIST map, the pin, bump
+and chain tables, the port-group slack (``doc/budgets.rst``,
+``budgets_flat.txt``), clock insertion (``clock_insertion.txt``), the cell
+counts of the specification's Planned size and the layout pictures.

@@ -3,9 +3,9 @@
 # into the generated files, so give them anew after a level is run again
 # (make mbist-map TOP_RUN=top-o).
 
-TOP_RUN       ?= top-n
-FRONT_END_RUN ?= fe-e
-TILE_RUN      ?= tile-d
+TOP_RUN       ?= top-w
+FRONT_END_RUN ?= fe-g
+TILE_RUN      ?= tile-g
 HANDOFF_PYTHON ?= python3
 
 HANDOFF_TOP_ODB       ?= $(CURDIR)/build/elevation_accumulator/final.odb
