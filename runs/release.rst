@@ -451,7 +451,11 @@ partitions' folders were being rewritten::
 
 The Makefile now makes the top's sign-off wait for the partitions'
 (commit 1e2f9af), and the top's sign-off ran once more alone, as the make
-recipe runs it. ``signoff run --release`` passed on every level, the
+recipe runs it, after the partitions' runs::
+
+    SIGNOFF PASS elevation_accumulator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``signoff run --release`` passed on every level, the
 partitions' on commit a9ffe7d and the top's on 3bd1f97 (lock and record among
 the checks). The lines are in ``release_1_2.txt``.
 
