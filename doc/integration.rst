@@ -10,8 +10,8 @@ the ports and registers do is given in Interface and behaviour, and the
 structure, clocks and floorplan in the specification (Wheel-track elevation
 accumulator). These notes give what the chip needs on top of them.
 
-The figures come from the final databases of run top-s (top, release 1.1),
-run fe-e (front end) and run tile-d (tile), and from the sign-off reports of
+The figures come from the final databases of run top-w (top, release 1.2),
+run fe-g (front end) and run tile-g (tile), and from the sign-off reports of
 the same runs.
 The pin, bump and chain tables at the end are generated from those databases
 (see `Generated tables`_), and the per-macro MBIST map is a generated document
@@ -25,7 +25,7 @@ from x = 255.852 um and y = 155.520 um to the box's corner (170.532 x
 126.900 um), is left for the lockstep safety processor (specification,
 Outline).
 
-* The block draws nothing in the notch. In run top-s's final database the
+* The block draws nothing in the notch. In run top-w's final database the
   notch holds no cell, row, wire or strap, and the database reserves it on
   every layer of the kit, from the implants and wells to Pad.
 * No pin lies on a notch edge. Signal pins lie on the west and south edges
@@ -95,23 +95,24 @@ measured at sign-off are:
      - VSS
      - Limit
    * - top (bumps to partition pins)
-     - top-s
-     - 0.98%
-     - 1.09%
+     - top-w
+     - 0.99%
+     - 1.94%
      - 2%
    * - ``front_end``
-     - fe-e
+     - fe-g
      - 0.61%
      - 0.61%
      - 1%
    * - ``grid_tile``
-     - tile-d
-     - 0.25%
-     - 0.19%
+     - tile-g
+     - 0.20%
+     - 0.28%
      - 1%
 
-The worst sum, on VSS through the front end, is 1.70%, so 1.3 points of the 3%
-are unused. The chip can spend them only if the specification's split is
+The top's VSS drop peaks at one clock buffer in the hub
+(``clkbuf_4_7_0_core_clk_regs``), close to its 2% share. The worst sum, on
+VSS through the front end, is 2.55%, so 0.45 points of the 3% are unused. The chip can spend them only if the specification's split is
 changed to give it a share. These drops rest on assumed macro power (`Estimates and
 what the checks leave out`_).
 
@@ -137,35 +138,38 @@ tree. Every port budget below counts from the mean clock arrival at the
 block's own registers, so the chip must count the block's insertion delay into
 its side of each path.
 
-Insertion delay from each clock port to the sinks, on run top-s with the
-partitions of runs fe-e and tile-d (``runs/clock_insertion.txt``, late edge
+Insertion delay from each clock port to the sinks, on run top-w with the
+partitions of runs fe-g and tile-g (``runs/clock_insertion.txt``, late edge
 with the constraints' derates, in ps):
 
 ============== ========== ================== ================== ======
 Clock          Sinks      SS, min to max     FF, min to max     Skew SS
 ============== ========== ================== ================== ======
-``core_clk``   top        498.4 to 580.9     319.4 to 394.4     82.5
-``core_clk``   front end  496.7 to 549.6     328.9 to 362.2     52.9
-``core_clk``   tiles      498.8 to 558.2     332.3 to 374.3     37.4
-``fabric_clk`` top        196.9 to 277.8     118.4 to 194.1     80.9
+``core_clk``   top        501.7 to 600.5     324.1 to 401.7     98.8
+``core_clk``   front end  525.1 to 564.6     340.8 to 373.0     39.5
+``core_clk``   tiles      494.6 to 558.4     327.8 to 377.9     35.9
+``fabric_clk`` top        206.5 to 308.4     118.2 to 210.8     101.9
 ============== ========== ================== ================== ======
 
-Each tile's own skew is 37 ps; the range above spans all four copies. The
-chip sees the mean arrival at the top's registers (526.9 ps for ``core_clk``
-and 248.7 ps for ``fabric_clk`` at SS) as the block's insertion delay. The
+Each tile's own skew is 36 ps; the range above spans all four copies. The
+chip sees the mean arrival at the top's registers (537.9 ps for ``core_clk``
+and 260.9 ps for ``fabric_clk`` at SS) as the block's insertion delay. The
 top's clock step puts buffers ahead of each partition's clock pin so that
-the partitions' registers meet that mean (the partitions' means lie 513.6 to
-535.7 ps at SS), and the mean over every core-clock register of the block
-lies within 10 ps of the top's (the ECO's own measure, without derates: 8.9
-ps later at SS and 9.8 ps later at FF).
+the partitions' registers meet that mean (the partitions' means lie 511.3 to
+539.6 ps at SS), and the mean over every core-clock register of the block
+lies within 10 ps of the top's (the ECO's own measure, without derates: 4.6
+ps later at SS and 5.2 ps later at FF). The top's clock step also drives the
+leaves of port registers that stray more than 2% of the period from the mean
+from another point of the tree, so every core-clock port register lies within 33.1 ps
+of the mean at SS (sign-off's port clock skew).
 
 The Liberty views are written one corner a session, since a timing model
 written with several corners loaded gave its fast view the slow corner's
 delays, which hides hold misses where the view is used. The hand-off record
 fails unless every delay of a fast view lies below the typical view's, and
-that below the slow view's. The top's clock-to-output arcs span 228.7 to
-710.5 ps in the fast view and 363.7 to 1,216.2 ps in the slow one
-(``runs/handoff_record.txt``, release 1.1).
+that below the slow view's. The top's clock-to-output arcs span 228.8 to
+731.4 ps in the fast view and 383.6 to 1,232.4 ps in the slow one
+(``runs/handoff_record.txt``, release 1.2).
 
 Resets
 ------
@@ -259,14 +263,14 @@ level and holds at most 300 flops.
 * Shift: ``scan_en = 1`` and ``scan_mode = 1``, with ``core_clk`` and
   ``fabric_clk`` both at 100 MHz. The top's chains 6 and 7 are clocked by
   ``fabric_clk``, and all other chains by ``core_clk``.
-* The generated table gives each level's chains. The longest holds 275 flops
-  (one of the top's), so 275 shift cycles load every chain.
+* The generated table gives each level's chains. The longest holds 284 flops
+  (one of the top's), so 284 shift cycles load every chain.
 * ``scan_mode`` also bypasses the reset synchronizers, so the tester controls
   the resets directly.
 
 The scan shift check passed through every chain of the final netlists of runs
-top-s, fe-e and tile-d (88 chains, 15,558 flops, every bit out after exactly
-its chain length, ``runs/release_1_1.txt``). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
+top-w, fe-g and tile-g (88 chains, 16,159 flops, every bit out after exactly
+its chain length, ``runs/release_1_2.txt``). Capture with ``scan_mode = 1`` and ``scan_en = 0`` is not
 one of the specification's modes and was not timed, and no test patterns or
 fault coverage were produced for this block.
 
@@ -288,7 +292,8 @@ boundary):
    set during the run.
 4. Poll ``STATUS`` until ``MBIST_DONE`` (bit 4) or ``MBIST_ABORTED`` (bit 5) is
    set. A core reset during the run sets ``MBIST_ABORTED``, and the run must be
-   started again.
+   started again. A fabric reset during the run clears the MBIST bits, so
+   software that resets the fabric side must start the run again too.
 5. Read ``MBIST_FAIL0`` (0x00C) and ``MBIST_FAIL1`` (0x010). Each set bit is
    one failing macro, named in the Per-macro MBIST map. ``MBIST_FAIL_ANY``
    (bit 6) is their OR, and ``MBIST_CYCLES`` (0x014) gives the run's length.
@@ -297,7 +302,7 @@ The fail registers and ``MBIST_CYCLES`` read zero until ``MBIST_DONE`` is set,
 so a result must be taken only from a ``STATUS`` read that shows
 ``MBIST_DONE``. After the run every macro holds zero, so the grid starts empty,
 and the core is ready again once the seed table is refilled. On the final
-netlists of runs top-s, fe-e and tile-d, the gate-level run finished
+netlists of runs top-w, fe-g and tile-g, the gate-level run finished
 2,621 core cycles after the start write (``MBIST_CYCLES`` 2,602), against the
 specification's 12,000, with all 35 macros passing (the same record).
 
@@ -308,16 +313,16 @@ Estimates and what the checks leave out
   corners with 10% derate each way, so every slack of a path through a macro
   is an estimate.
 * Macro power is assumed: 1.5 mW for each 256x64 macro and 0.5 mW for each
-  other macro (specification, Power and IR drop). The power of run top-s's
-  sign-off (204.6 mW, with 19.23 mW for each front end and 43.88 mW for each
+  other macro (specification, Power and IR drop). The power of run top-w's
+  sign-off (207.1 mW, with 19.35 mW for the front end and 44.43 mW for each
   tile from their own runs) and every IR drop above are estimates. The
   activity comes from a simulation without cell delays, so glitch power is
   left out.
 * The four SRAM macros are the kit's abstract memories, with no layout of
   their own in the GDS. DRC and LVS take them as their LEF pins.
 * Sign-off DRC ran on a sample of windows that a seed selects: 250 of 1,247
-  at the top (top-s), 36 of 130 in the front end (fe-e) and 36 of 169 in the
-  tile (tile-d). The kit has no LVS deck, so LVS traced the GDS's metal and
+  at the top (top-w), 36 of 130 in the front end (fe-g) and 36 of 169 in the
+  tile (tile-g). No further draw was run on release 1.2. The kit has no LVS deck, so LVS traced the GDS's metal and
   vias to the cells' pins without extracting devices, and at the top it stops
   at the partitions' pins, which each partition's own sign-off traces
   further.
@@ -325,21 +330,16 @@ Estimates and what the checks leave out
 What stays open
 ---------------
 
-No item stands open in the sign-off's pending list. After release 1.1 the
-top's ECO routes its own nets on guides clear of the partitions' edge strips,
-so that the second routing pass after it is no longer needed (run top-t).
-That changes the routing of 74 top nets and with it the top's GDS, SPEF and
-Liberty views, not its LEF, netlist or pins; the views described here stay
-those of release 1.1 until a release carries the change. What the chip must
-still allow for:
+No item stands open in the sign-off's pending list. The views described
+here are release 1.2's. What the chip must still allow for:
 
 * Scan capture is untimed and no test patterns exist (`Test`_).
 * The IR-drop split leaves the chip no share of the 3% (`Supply`_).
-* Flat timing binds inside the partitions, not at the top's ports: setup
-  +13.6 ps at SS inside the front end and hold +6.6 ps at FF inside the tiles,
-  with +34.7 ps of setup and 14.0 ps of hold left at the top's ports
-  (``runs/flat_timing_top_s.txt``). A chip that times the block flat sees the
-  port budgets within 10 ps of the Liberty view's reference (`Clocks`_).
+* Flat timing binds inside the tiles: setup +8.6 ps at SS and hold +5.8 ps
+  at FF (``runs/release_1_2.txt``). The slack at the top's own ports was not
+  extracted from release 1.2's flat timing. A chip that times the block flat
+  sees the port budgets within 10 ps of the Liberty view's reference
+  (`Clocks`_).
 
 Generated tables
 ----------------

@@ -529,17 +529,14 @@ charges 1.5 mW to each 256x64 macro and 0.5 mW to every other macro.
 Release
 -------
 
-Release 1.1 is commit 88dd44f: the tile of run tile-d, the front end of run
-fe-e and the top of run top-s, each signed off, with flat timing and the
-project's checks passing on the final netlists. Against release 1.0 (commit
-e7747a9, top of run top-r) it aligns the partitions' clock pins with the
-top's registers in the top's clock step, writes the top's LEF view with its
-obstructions on the L only, and fixes when ``disp_tready`` falls after a
-short header (Interface and behaviour, Ready at a header). Its build, the
-``--release`` sign-off of each level and the record of the hand-off views are
-in the run records (Release 1.1), and so is release 1.0.
-
-Since release 1.1 the top's ECO routes its own nets on guides clear of the
-partitions' edge strips (run top-t, signed off on release 1.1's build folder)
-and the testbench offers every header length to an idle port. Neither
-changes the RTL or a netlist, and no release carries them yet.
+Release 1.2 is the build of commit 3bd1f97: the tile of run tile-g, the
+front end of run fe-g and the top of run top-w, each signed off, with flat
+timing and the project's checks passing on the final netlists. Against
+release 1.1 (commit 88dd44f) it carries the revised cell arithmetic, the
+request, MBIST result and reset-entry fixes, the REFRESH forwarding fix and
+the MBIST flag fix in the RTL (Interface and behaviour, Cell arithmetic and
+AHB-Lite registers), the partitions' cores held at their frozen size, the
+top's port register alignment in its clock step, and the ECO's own routing
+guides clear of the partitions' edge strips. Its build, the ``--release``
+sign-off of each level and the record of the hand-off views are in the run
+records (Release 1.2), and so are releases 1.1 and 1.0.
