@@ -60,4 +60,8 @@ fc145f7   16    1,220 s the REFRESH forwarding and MBIST flag fixes, their
                         tests, the skewed MBIST bench as a new step, fresh
                         clone, empty HOME, at lower priority beside the
                         partitions' layout (runs tile-g, fe-g)
+9b45e8c   16    1,335 s release 1.2's records and documents, the empty
+                        pending list, fresh clone, empty HOME, at lower
+                        priority beside the release commit's make from an
+                        empty folder
 ========= ===== ======= ===================================================
