@@ -84,8 +84,8 @@ define expect_failure
 	@echo "PASS $(3), bad input caught: $$(grep '^FAIL' $(CHECK_WORK)/cases/$(3).log)"
 endef
 
-.PHONY: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows case-notch
-check-cases: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows case-notch
+.PHONY: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows case-notch case-frozen-core
+check-cases: case-mbist case-slvt case-reset-x case-scan case-floorplan case-floorplan-rows case-notch case-frozen-core
 
 $(CHECK_WORK)/cases:
 	mkdir -p $@
@@ -146,3 +146,14 @@ case-notch: | $(CHECK_WORK)/cases
 	  --gds $(CHECK_WORK)/cases/notch_faults/notch_block.gds --layer-map $(LAYER_MAP),\
 	  obstruction and fill cell in the notch and a pin on its edge,notch_faults,\
 	  "obstruction on M2 .* reaches into the notch" "pin alarm on M4 .* lies on a notch edge" "GDS layer 19/0 draws")
+
+# The tile's cells in a frozen core that may hold only 50% of it stop the
+# floorplan step; the flow's own bound of 58% passes.
+case-frozen-core: | $(CHECK_WORK)/cases
+	set -a && source $(BUILD)/grid_tile/vars.sh && CASE_NETLIST=$(BUILD)/grid_tile/synth.v \
+	  openroad -no_splash -exit scripts/core_size_case.tcl > $(CHECK_WORK)/cases/frozen_core_clean.log 2>&1 \
+	  && grep -q "FLW-0013" $(CHECK_WORK)/cases/frozen_core_clean.log \
+	  || { cat $(CHECK_WORK)/cases/frozen_core_clean.log; echo "FAIL frozen_core: the tile's own frozen core failed"; exit 1; }
+	$(call expect_failure,bash -c 'set -a && source $(BUILD)/grid_tile/vars.sh && FROZEN_UTILIZATION_MAX=0.50 \
+	  CASE_NETLIST=$(BUILD)/grid_tile/synth.v openroad -no_splash -exit scripts/core_size_case.tcl',\
+	  frozen core too small for the cells,frozen_core,"FLW-0014")
