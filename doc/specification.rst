@@ -262,7 +262,8 @@ input, at 53%. A 1.08 um margin surrounds each core and the top's core.
      - 96.660 x 125.010
 
 The flow keeps these cores after the freeze (``FROZEN_CORE`` in each
-partition's setup) and stops if the cells would need more than 58% of one.
+partition's setup) and stops if the cells would need more than 58% of one
+(``make case-frozen-core`` shows the stop on the tile at a bound of 50%).
 With the revised cell arithmetic the tile's synthesized cells take 2,661.2 um2,
 54.4% of its core, and the front end's 53.2% (the floorplan step's FLW-0013 in
 the build of commit 3175d0a).
