@@ -64,4 +64,7 @@ fc145f7   16    1,220 s the REFRESH forwarding and MBIST flag fixes, their
                         pending list, fresh clone, empty HOME, at lower
                         priority beside the release commit's make from an
                         empty folder
+0b6933d   16    1,297 s the frozen core's bad input among the checks' cases,
+                        fresh clone, empty HOME, at lower priority beside
+                        the same make
 ========= ===== ======= ===================================================
