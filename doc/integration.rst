@@ -322,7 +322,9 @@ Estimates and what the checks leave out
   their own in the GDS. DRC and LVS take them as their LEF pins.
 * Sign-off DRC ran on a sample of windows that a seed selects: 250 of 1,247
   at the top (top-w), 36 of 130 in the front end (fe-g) and 36 of 169 in the
-  tile (tile-g). No further draw was run on release 1.2. The kit has no LVS deck, so LVS traced the GDS's metal and
+  tile (tile-g). A second draw on each (``--seed 2``) brought the windows
+  through the deck to 346, 63 and 58, with no marker in a judged rule
+  (``runs/drc_coverage.rst``). The kit has no LVS deck, so LVS traced the GDS's metal and
   vias to the cells' pins without extracting devices, and at the top it stops
   at the partitions' pins, which each partition's own sign-off traces
   further.

@@ -32,6 +32,12 @@ tile (tile-d)     sign-off 869 s    PASS   36        36
 tile (tile-d)     seed 2   232 s    PASS   36        22          58 of 169 (34%)
 front end (fe-e)  sign-off 1,146 s  PASS   36        36
 front end (fe-e)  seed 2   294 s    PASS   36        25          61 of 130 (47%)
+top (top-w)       sign-off 1,609 s  PASS   230       230
+top (top-w)       seed 2   2,574 s  PASS   238       116         346 of 1,247 (28%)
+tile (tile-g)     sign-off          PASS   36        36
+tile (tile-g)     seed 2   251 s    PASS   36        22          58 of 169 (34%)
+front end (fe-g)  sign-off          PASS   36        36
+front end (fe-g)  seed 2   306 s    PASS   36        27          63 of 130 (48%)
 ================= ======== ======== ====== ========= =========== ====================
 
 No draw found a marker in a judged rule. Each run's last lines read, for the
@@ -76,3 +82,12 @@ What the draws show and leave out
 * ``drc_windows.py`` counts a level's windows as a grid of at most 10 um,
   which gives the totals that the check's note states for all three levels.
   It was seen to fail on a folder without window files.
+
+Release 1.2 (runs top-w, tile-g and fe-g, in the release build) was drawn
+with ``--seed 2`` on every level at 4 jobs, one level after another, beside
+the release commit's make from an empty folder (``--out
+build/signoff_drc_seed2/LEVEL``). Every draw passed with no marker in a
+judged rule (324,977 markers in the top's 17 unjudged rules, 21,271 in the
+tile's 13 and 21,691 in the front end's 15). The union counts take the
+sign-off draw from the top's sign-off run alone and from the partitions'
+second make. A third draw was not run.

@@ -94,5 +94,6 @@ the two rows of ``signoff/pending`` under which nothing failed any more
 make was run again in the same folder, with every stage up to date. The
 lines are in ``release_1_2.txt``.
 
-Not run: a second DRC draw (``--seed``) on any level, and the uninterrupted
-make of the release commit from an empty folder.
+A second DRC draw (``--seed 2``) passed on every level afterwards
+(``drc_coverage.rst``). Not run to its end: the uninterrupted make of the
+release commit from an empty folder.

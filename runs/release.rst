@@ -459,8 +459,9 @@ recipe runs it, after the partitions' runs::
 partitions' on commit a9ffe7d and the top's on 3bd1f97 (lock and record among
 the checks). The lines are in ``release_1_2.txt``.
 
-Not run: an uninterrupted make of the release commit from an empty folder,
-and a DRC draw with another seed on any level.
+A second DRC draw (``--seed 2``) passed on every level
+(``drc_coverage.rst``). Not run to its end in this session: an uninterrupted
+make of the release commit from an empty folder.
 
 Hand-off. ``make handoff`` and ``make handoff-record`` wrote and listed the
 30 views (``handoff_record.txt``, now release 1.2's). The hand-off documents

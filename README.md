@@ -46,7 +46,7 @@ been run.
 | Port clock skew at the top | at most 5% of the period (47.15 ps) | 33.1 ps at SS (core clock) | 31.2 ps | sign-off run of top-w |
 | Channels between partitions | at most 12 um | 10.8 um, spine 11.88 um (11.89 um beside the front end) | 10.8 um, spine 11.88 um | `make elevation_accumulator-check` on top-w's placement |
 | DRC, LVS, routing | clean | clean on every level | clean on every level | sign-off runs |
-| DRC over further draws | clean | not run on release 1.2 (the sign-off draw only: top 250 of 1,247 windows) | no marker with `--seed 2` on top-s | `runs/drc_coverage.rst` |
+| DRC over further draws | clean | no marker with `--seed 2` on every level; windows through the deck: top 346 of 1,247, tile 58 of 169, front end 63 of 130 | no marker with `--seed 2` on top-s | `runs/drc_coverage.rst` |
 | Mutants (all, control) | caught | tile 27 of 30, 17 of 20; front end 29 of 30, 17 of 20; top 29 of 30, 19 of 20 | tile 26 of 30, 16 of 20; front end 29 of 30, 17 of 20; top 29 of 30, 19 of 20 | sign-off runs; survivors in `doc/verification.rst` |
 
 Figures that rest on the SRAMs' typical-only timing views or their assumed
@@ -66,8 +66,9 @@ pin tables, port-group slack) from this build.
 
 Open: the weaknesses listed in `doc/verification.rst`, Limits (among them
 the MBIST flag skew modelled only as one core cycle, and requests that
-arrive while the core releases a hold). No second DRC draw and no
-uninterrupted make of the release commit have been run. What the chip must
+arrive while the core releases a hold). No uninterrupted make of the
+release commit from an empty folder has finished, and no third DRC draw has
+been run. What the chip must
 still allow for (untimed scan capture, no test patterns, the IR-drop split)
 is in `doc/integration.rst`, What stays open.
 
