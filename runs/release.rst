@@ -460,8 +460,19 @@ partitions' on commit a9ffe7d and the top's on 3bd1f97 (lock and record among
 the checks). The lines are in ``release_1_2.txt``.
 
 A second DRC draw (``--seed 2``) passed on every level
-(``drc_coverage.rst``). Not run to its end in this session: an uninterrupted
-make of the release commit from an empty folder.
+(``drc_coverage.rst``).
+
+Uninterrupted run. A fresh clone of commit 5a9c9c3 (release 1.2's flow, with
+the sign-off order of commit 1e2f9af), beside the locked limits and with an
+empty build folder, started ``make -k -j3 signoff`` at 21:57. By 23:53 it
+had built every level up to the top's final stage, and both partitions had
+signed off (27 passed each). Every placed, clock tree, routed and final
+database of the partitions, the top's placed, clock tree, global route,
+routed, ECO and marker stage databases and the partitions' final netlists
+are the same bytes as the release build's. The front end's global route
+database differs from the release build's, and its routed database does
+not; the synthesized netlists differ in their source paths. The top's
+final stage and sign-off had not ended when this record was written.
 
 Hand-off. ``make handoff`` and ``make handoff-record`` wrote and listed the
 30 views (``handoff_record.txt``, now release 1.2's). The hand-off documents

@@ -23,8 +23,10 @@ that change the testbench, the documents and, before the top's floorplan,
 the top's clock stage and ECO. Its top sign-off failed only on the two pending
 rows under which nothing failed any more, which commit 3bd1f97 removed, and
 the sign-off runs were then repeated in the same folder with every stage up
-to date. No uninterrupted make of the release commit from an empty folder has
-been run.
+to date. An uninterrupted make of the same flow from an empty folder
+(commit 5a9c9c3) rebuilt every database up to the top's marker stage with the
+same bytes and signed off both partitions; its top had not finished when
+this was written (`runs/release.rst`, Release 1.2).
 
 ## Targets
 
@@ -66,9 +68,8 @@ pin tables, port-group slack) from this build.
 
 Open: the weaknesses listed in `doc/verification.rst`, Limits (among them
 the MBIST flag skew modelled only as one core cycle, and requests that
-arrive while the core releases a hold). No uninterrupted make of the
-release commit from an empty folder has finished, and no third DRC draw has
-been run. What the chip must
+arrive while the core releases a hold). The uninterrupted make from an
+empty folder has not finished its top, and no third DRC draw has been run. What the chip must
 still allow for (untimed scan capture, no test patterns, the IR-drop split)
 is in `doc/integration.rst`, What stays open.
 
