@@ -471,8 +471,9 @@ database of the partitions, the top's placed, clock tree, global route,
 routed, ECO and marker stage databases and the partitions' final netlists
 are the same bytes as the release build's. The front end's global route
 database differs from the release build's, and its routed database does
-not; the synthesized netlists differ in their source paths. The top's
-final stage and sign-off had not ended when this record was written.
+not; the synthesized netlists differ in their source paths. By 00:18 the
+top's final database and netlist were the same bytes too (its SPEF differs in
+its date line); its sign-off had not ended when this record was written.
 
 Hand-off. ``make handoff`` and ``make handoff-record`` wrote and listed the
 30 views (``handoff_record.txt``, now release 1.2's). The hand-off documents

@@ -24,9 +24,9 @@ the top's clock stage and ECO. Its top sign-off failed only on the two pending
 rows under which nothing failed any more, which commit 3bd1f97 removed, and
 the sign-off runs were then repeated in the same folder with every stage up
 to date. An uninterrupted make of the same flow from an empty folder
-(commit 5a9c9c3) rebuilt every database up to the top's marker stage with the
-same bytes and signed off both partitions; its top had not finished when
-this was written (`runs/release.rst`, Release 1.2).
+(commit 5a9c9c3) rebuilt every level's final database and netlist with the
+same bytes and signed off both partitions; the top's sign-off in it had not
+ended when this was written (`runs/release.rst`, Release 1.2).
 
 ## Targets
 
@@ -69,7 +69,8 @@ pin tables, port-group slack) from this build.
 Open: the weaknesses listed in `doc/verification.rst`, Limits (among them
 the MBIST flag skew modelled only as one core cycle, and requests that
 arrive while the core releases a hold). The uninterrupted make from an
-empty folder has not finished its top, and no third DRC draw has been run. What the chip must
+empty folder had not finished the top's sign-off at this writing, and no
+third DRC draw has been run. What the chip must
 still allow for (untimed scan capture, no test patterns, the IR-drop split)
 is in `doc/integration.rst`, What stays open.
 
