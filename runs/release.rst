@@ -471,9 +471,13 @@ database of the partitions, the top's placed, clock tree, global route,
 routed, ECO and marker stage databases and the partitions' final netlists
 are the same bytes as the release build's. The front end's global route
 database differs from the release build's, and its routed database does
-not; the synthesized netlists differ in their source paths. By 00:18 the
-top's final database and netlist were the same bytes too (its SPEF differs in
-its date line); its sign-off had not ended when this record was written.
+not; the synthesized netlists differ in their source paths. The top's final
+database and netlist are the same bytes too (its SPEF differs in its date
+line). The make ended with exit code 0 at 00:19 on 2026-12-28 (8,568 s):
+SIGNOFF PASS on every level (27, 27 and 29 passed), flat timing in all six
+runs, the project's checks on the final netlists (MBIST at gate level in 2,621
+core cycles, the notch, reset X, scan shift, SLVT and MBIST structure), the
+long refresh run and the skewed MBIST run.
 
 Hand-off. ``make handoff`` and ``make handoff-record`` wrote and listed the
 30 views (``handoff_record.txt``, now release 1.2's). The hand-off documents

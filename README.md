@@ -23,10 +23,11 @@ that change the testbench, the documents and, before the top's floorplan,
 the top's clock stage and ECO. Its top sign-off failed only on the two pending
 rows under which nothing failed any more, which commit 3bd1f97 removed, and
 the sign-off runs were then repeated in the same folder with every stage up
-to date. An uninterrupted make of the same flow from an empty folder
-(commit 5a9c9c3) rebuilt every level's final database and netlist with the
-same bytes and signed off both partitions; the top's sign-off in it had not
-ended when this was written (`runs/release.rst`, Release 1.2).
+to date. One uninterrupted `make -k -j3 signoff` of the same flow from an
+empty folder (commit 5a9c9c3, 2 h 23 min, exit code 0) then rebuilt every
+level's final database and netlist with the same bytes, and ended in SIGNOFF
+PASS on every level with flat timing and the project's checks passing
+(`runs/release.rst`, Release 1.2).
 
 ## Targets
 
@@ -68,9 +69,7 @@ pin tables, port-group slack) from this build.
 
 Open: the weaknesses listed in `doc/verification.rst`, Limits (among them
 the MBIST flag skew modelled only as one core cycle, and requests that
-arrive while the core releases a hold). The uninterrupted make from an
-empty folder had not finished the top's sign-off at this writing, and no
-third DRC draw has been run. What the chip must
+arrive while the core releases a hold). No third DRC draw has been run. What the chip must
 still allow for (untimed scan capture, no test patterns, the IR-drop split)
 is in `doc/integration.rst`, What stays open.
 
